@@ -1,0 +1,746 @@
+Specification
+=============
+
+Cuitzeo-DMX is the ODU4 demultiplexer and ODU0 slot switch of the OTN switch chip, which holds three
+of these subsystems, one for every four OTU4 lines. Four aligned ODU4 streams enter the subsystem.
+Each demultiplexer slice separates its ODU4 into ODU0 tributaries, including the eight ODU0s of an
+ODU2 carried in eight tributary slots, and keeps every tributary in its own FIFO. The slot switch
+moves the 4 x 80 ODU0 slots onto four fabric lanes. The design is built in ASAP7 and runs at 1.0625
+GHz (941 ps).
+
+The governing text is ITU-T G.709, Interfaces for the optical transport network, clause 19 and Annex
+D for the multiplexing structure and the generic mapping procedure (GMP). This specification types
+in every figure that verification needs.
+
+Levels
+------
+
+The subsystem is hardened in two levels. The slice and the switch are partitions, and the top
+instantiates them with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Memories
+   * - Partition A
+     - ``demux_slice``
+     - 4 times
+     - 32 ``fakeram7_64x21`` (FIFO banks)
+   * - Partition B
+     - ``slot_switch``
+     - once
+     - 18 ``fakeram7_128x64`` (16 page, 2 map)
+   * - Top
+     - ``dmx_top``
+     - once
+     - none of its own
+
+As placed, the subsystem holds 128 macros of 64x21 and 18 of 128x64. The sizing parameter is
+``NESTED_CONTEXTS`` of ``demux_slice``, the number of ODU2s that one slice can demultiplex again. It
+is 4 (accepted range 2 to 10) and is set in the module's default. Direct ODU0 capacity is 80 per
+slice in every setting. Memories are reached only through the wrappers ``sram_64x21`` and
+``sram_128x64``, clock gates only through ``clock_gate``, and the reset synchronizer through
+``reset_synchronizer``.
+
+Clocking, reset and modes
+-------------------------
+
+Clock and timing corners
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is one clock, ``clk``, defined in every SDC as ``core_clk`` on that port, and every flop and
+macro uses its rising edge. The subsystem has no asynchronous clock and no clock-domain crossing.
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. Uncertainty is 28 ps for
+setup and 8 ps for hold in both modes. The SRAM views are typical-only, so they carry a 10% derate.
+The clock-to-output of a macro is 218 ps typical, 240 ps late and 196 ps early, with 50 ps of setup
+and hold. Every macro output therefore goes to a register with little logic before it, and every
+figure that rests on these views is an estimate.
+
+The top's port budgets are counted from the mean clock arrival. ODU4 ingress inputs have an input
+delay of 420 ps, fabric egress outputs an output delay of 470 ps, and the configuration stream 380
+ps each way. The partition port budgets are derived in the document Budgets and hold for all four
+slice placements. Every partition input goes into a flop with little logic before it, and every
+partition output is driven straight from a flop.
+
+Modes, scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two modes are ``func`` at 941 ps and ``shift`` at 10 ns (100 MHz scan shift). ``scan_en`` and
+``test_mode`` are held by case analysis, both 0 in ``func`` and both 1 in ``shift``. The design has
+full scan with ``SDFHx*`` flops, whose output is inverted, so every chain inverts at each flop. Each
+partition declares its scan ports in its RTL with the outputs tied low, and scan insertion connects
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Top-level scan bits
+   * - Slice k (k = 0 to 3)
+     - 8 each
+     - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
+   * - Switch
+     - 8
+     - bits 39 to 32
+   * - Top
+     - 4
+     - bits 43 to 40
+
+The 44 chains each have their own pins. No chain ends on the first stage of the reset synchronizer.
+Register groups that load together may be gated through ``clock_gate``, which instantiates
+``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``, so every flop shifts in ``shift`` mode.
+
+Reset
+~~~~~
+
+The subsystem has one reset input, ``rst_n`` of ``dmx_top``, active low. It is asynchronous at the
+pin and enters ``reset_synchronizer``, which asserts the internal reset at once and releases it on
+the second rising edge of ``clk`` after the pin rises. When ``test_mode`` is 1 a multiplexer
+bypasses the synchronizer, so the pin controls the reset directly. The synchronized reset is
+pipelined through stations to the five partitions and used synchronously there, because no ASAP7
+scan flop has an asynchronous reset. All five partitions leave reset in the same cycle, the reset
+stations to a slice have the same depth as its ingress station, and every partition leaves reset
+before the first ``calendar_sync`` reaches it.
+
+A reset of the subsystem alone, with the rest of the chip running, behaves as follows. While the
+reset is asserted no port accepts a transfer. ``config_in_ready`` is 0, so the management ring holds
+its words. Ingress words are dropped, since the framers cannot stall. Every egress ``valid`` and
+``config_out_valid`` is 0, and a partition ignores ``config_request_valid`` and sends no response.
+Reset clears control state, FIFO pointers and partial pieces, and the kind, enable and valid fields
+of every table, so every slot-table kind becomes 0 and every calendar and nested enable becomes 0.
+It also clears ``cm_valid``, the contexts' in-frame state, every counter and every status bit. It
+keeps table payload fields, Cm values, the last-JC fields, MFAS and SRAM contents, which are
+undefined after power-up until written or received. Traffic in the FIFOs and pages at the time of a
+reset is lost, and after it no tributary is demultiplexed and every egress slot is idle until
+configuration provisions the tributaries and commits a calendar and a map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First cycles after its reset ends
+   * - Top
+     - The calendar generator is at count 0 in the first cycle. ``config_in_ready`` stays 0 for
+       INIT_CYCLES = 160 cycles, and after that the decoder discards words until one has bit 31 set.
+       ``config_out_valid`` is 0 in the first cycle.
+   * - Slice
+     - Words are processed from the first ``multiframe_start`` on, which may come in the first cycle.
+       Configuration requests are accepted from the first cycle.
+   * - Switch
+     - An initialization walk writes zero (disabled) to rows 0 to 127 of both map macros in 128
+       cycles. Page row valid bits are already clear, so every output slot is idle.
+
+Slice data path
+---------------
+
+Frame and tributary slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice takes one aligned ODU4 from an OTU4 framer as 128 bits a cycle. Byte 0 of a word (first
+transmitted, lowest column) is ``data[127:120]`` and byte b is ``data[127-8b -: 8]``, called lane b.
+Rows are numbered 0 to 3 (G.709 numbers them 1 to 4) and columns 1 to 3824. A row of 3824 bytes is
+exactly 239 words, and a frame is four rows (956 words). ``frame_start`` marks word 0 of row 0 of
+every frame, and ``multiframe_start``, together with ``frame_start``, marks frame 0 of the 80-frame
+OPU4 multiframe. Words count only when ``ingress_valid`` is 1, and nothing is processed before the
+first ``multiframe_start`` after reset.
+
+Word 0 of a row holds columns 1 to 16, the overhead and the justification overhead. Words 1 to 237
+and lanes 0 to 7 of word 238 hold the 3800 tributary-slot columns 17 to 3816, and lanes 8 to 15 of
+word 238 are fixed stuff. Payload byte p of a row (p = 0 to 3799, so word 1 + p div 16, lane p mod
+16) carries TS ((40 x (row mod 2) + p) mod 80) + 1. Because 3800 is 47.5 times 80, even rows start
+at TS 1 and odd rows at TS 41. A round is 80 consecutive tributary-slot bytes starting at TS 1, so
+every TS gets exactly one byte a round, a round spans at least five words, a frame has 190 rounds
+and a multiframe has P = 15,200 rounds.
+
+G.709 clause 7 gives the rates. An ODU4 runs at 239/227 x 99,532,800 kbit/s and an ODU0 at 1,244,160
+kbit/s, which is 99,532,800/80. During one OPU4 multiframe (80 frames of 15,296 bytes) an ODU0
+therefore delivers 15,296 x 227/239 = 14,528 bytes, the nominal Cm. An ODU2 (239/237 x 9,953,280
+kbit/s) delivers 15,296 x 227/237 = 14,650.6 entities of 8 bytes, so its Cm alternates around that
+value and 14,650 is the nominal value used in tests.
+
+Justification control
+~~~~~~~~~~~~~~~~~~~~~
+
+Frame f (0 to 79) of the multiframe carries the justification control (JC) of TS f + 1 in word 0 of
+rows 0, 1 and 2. JC1, JC2 and JC3 are byte 15 (column 16) of rows 0, 1 and 2, and JC4, JC5 and JC6
+are byte 14 (column 15) of the same rows. One shared decoder handles the one JC of each frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits 7 to 0
+   * - JC1
+     - C1 to C8
+   * - JC2
+     - C9 to C14 in bits 7 to 2, II in bit 1, DI in bit 0
+   * - JC3
+     - CRC-8
+   * - JC4
+     - D1 to D5 in bits 7 to 3, bits 2 to 0 zero
+   * - JC5
+     - D6 to D10 in bits 7 to 3, bits 2 to 0 zero
+   * - JC6
+     - CRC-5 in bits 7 to 3, bits 2 to 0 zero
+
+C1 (bit 7 of JC1) is the most significant bit of the 14-bit Cm, and D1 the most significant bit of
+the 10-bit CnD. The CRC-8 covers JC1 and JC2 (16 bits, most significant first) with the polynomial
+x^8 + x^3 + x^2 + 1 and initial value 0. The CRC-5 covers D1 to D10 with the polynomial x^5 + x + 1
+and initial value 0. II and DI are not used, because every good JC carries the whole Cm. The
+following values check an encoder or decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cm or CnD
+     - JC1
+     - JC2
+     - JC3
+   * - Cm 14,528
+     - 0xE3
+     - 0x00
+     - 0x40
+   * - Cm 14,650
+     - 0xE4
+     - 0xE8
+     - 0xC6
+   * - Cm 15,168
+     - 0xED
+     - 0x00
+     - 0x39
+   * - Cm 15,200
+     - 0xED
+     - 0x80
+     - 0x97
+
+For CnD 1 the bytes JC4, JC5 and JC6 are 0x00, 0x08 and 0x18, and for CnD 5 they are 0x00, 0x28 and
+0x78.
+
+A JC with a good CRC-8 sets the tributary's next Cm. A bad CRC-8 keeps the earlier next Cm and adds
+one to the TS's CRC-8 error count. At each multiframe start the next Cm becomes the active Cm, so a
+Cm received in one multiframe is applied in the next one. A TS carries data only when ``cm_valid``
+is 1, which it becomes at the first multiframe start after a good JC received since its slot-table
+entry was last written. CnD and the CRC-5 result are reported in the status registers and are not
+used otherwise. An ODU2 in eight TS takes its JC from the frame of its highest TS (the member of
+rank 7). The last-JC registers and the error counts record the JC of every frame, whatever the kind
+of its TS.
+
+GMP rule
+~~~~~~~~
+
+Round j = 1 to 15,200 of the multiframe carries data for a direct ODU0 (ODTU4.1, one TS) exactly
+when (j x Cm) mod 15,200 < Cm, as in G.709 Annex D. For an ODU2 in eight TS (ODTU4.8) the eight
+bytes of round j, in ascending TS order, form one 8-byte entity, Cm counts entities, and the entity
+is data under the same rule. Every TS has its own accumulator acc = (j x Cm) mod P, updated once a
+round by adding Cm and reducing modulo P, and uses the Cm of the tributary that owns it, so the
+eight members of an ODU2 decide alike. A TS is touched once a round, that is once in at least five
+cycles, so the update may be pipelined over those cycles as long as the result is ready for the TS's
+next round.
+
+At the nominal Cm of 14,528 a multiframe has 672 stuff rounds, the first of them rounds 1, 23, 46,
+68 and 91. Round 15,200 always carries data. Cm 0 carries no data, and a Cm of P or more (the field
+reaches 16,383) marks every round as data, as the rule gives.
+
+ODU2 contexts
+~~~~~~~~~~~~~
+
+Each of the ``NESTED_CONTEXTS`` contexts rebuilds one ODU2 from the data entities of its eight
+member TS, at most one entity a round. Its ODU2 frame has 4 rows of 3824 bytes (15,296 bytes) with
+the frame alignment signal (FAS) F6 F6 F6 28 28 28 in columns 1 to 6 of row 0 and the MFAS in column
+7. Out of frame, the context looks for the FAS at every byte offset and goes in frame on the first
+match. In frame, it checks the FAS at each expected position and leaves frame after two consecutive
+mismatches, adding one to its frame loss count.
+
+The OPU2 carries eight TS of 1.25G. Columns 17 to 3824 of each row are payload, and column c carries
+OPU2 TS ((c - 17) mod 8) + 1, so every row starts at TS 1. A level-2 round is eight payload bytes,
+one per OPU2 TS, and an 8-frame multiframe (from the frame with MFAS mod 8 = 0) has P = 15,232
+rounds. The frame with MFAS mod 8 = k carries the JC of OPU2 TS k + 1 in column 16 (JC1 to JC3) and
+column 15 (JC4 to JC6) of rows 0 to 2, in the layout above. A nested ODU0 (ODTU2.1) has data in
+round j exactly when (j x Cm) mod 15,232 < Cm, its next Cm becomes active at the next OPU2
+multiframe start, and its nominal Cm is 15,296 x 237/239 = 15,168. At that value the first stuff
+rounds are 1, 239 and 477, and a multiframe has 64 of them. A context produces nested data only
+while in frame.
+
+A context needs eight member entries with ranks 0 to 7 in ascending TS order. Other settings give
+wrong data in that context's nested FIFOs and affect no other tributary.
+
+Byte lanes to the bank writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data bytes reach the bank writer on 16 + 2 ``NESTED_CONTEXTS`` byte lanes, each with a valid bit, a
+FIFO index and a byte. Lanes 0 to 15 carry the direct ODU0 bytes of the ingress word's lanes after a
+fixed delay, and lanes 16 + 2c and 17 + 2c carry the nested bytes of context c. The bytes of one
+FIFO appear in stream order, at most one in any five cycles. Direct tributaries meet this because a
+TS gets one byte a round. Each context's elastic buffer meets it by sending every byte of an entity
+at a fixed offset from the entity's arrival instead of packing the data bytes together, since
+entities arrive at least five cycles apart and two lanes empty an entity in four cycles. The
+bank-write bounds below rest on this spacing.
+
+FIFOs and banks
+~~~~~~~~~~~~~~~
+
+Every tributary (80 direct, 8 per context) is given a FIFO index n (0 to 79) when it is provisioned,
+and keeps it. The 80 FIFOs live in the 32 banks of 64 words of 21 bits. FIFO n is in bank group g =
+n mod 4 (banks 8g to 8g + 7) with slot index m = n div 4 (0 to 19), and uses rows 3m to 3m + 2, one
+128-bit word a row across the eight banks of its group. Rows 60 to 63 are unused. Piece k of a word
+(bytes 2k and 2k + 1, with byte 2k in bits 15 to 8) goes to bank 8g + k. A bank word is the piece in
+bits 15 to 0 with five Hamming check bits in bits 20 to 16.
+
+The code is a Hamming(21,16) single-error-correcting code. Code positions 1 to 21 hold check bit c_i
+at position 2^i and data bits d0 to d15 (piece bits 0 to 15) at positions 3, 5, 6, 7, 9 to 15 and 17
+to 21 in that order. Check bit c_i is the XOR of the piece bits selected by a mask, and the
+syndrome, recomputed on reading, is the code position of a single flipped bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check bit
+     - Piece bits
+     - Mask
+   * - c0 (bank bit 16)
+     - 0, 1, 3, 4, 6, 8, 10, 11, 13, 15
+     - 0xAD5B
+   * - c1 (bank bit 17)
+     - 0, 2, 3, 5, 6, 9, 10, 12, 13
+     - 0x366D
+   * - c2 (bank bit 18)
+     - 1, 2, 3, 7, 8, 9, 10, 14, 15
+     - 0xC78E
+   * - c3 (bank bit 19)
+     - 4 to 10
+     - 0x07F0
+   * - c4 (bank bit 20)
+     - 11 to 15
+     - 0xF800
+
+For example, piece 0xF628 is stored as 0x0CF628 and piece 0xFFFF as 0x1EFFFF. A syndrome that names
+a data position flips that bit, a syndrome that names a check position or lies above 21 leaves the
+piece as read, and every nonzero syndrome sets ``parity_corrected``.
+
+Bank write schedule
+~~~~~~~~~~~~~~~~~~~
+
+Each FIFO keeps its partial piece (one byte) and up to three completed pieces waiting to be written.
+The banks are shared by time division, with no queue shared between FIFOs. Group g is read by the
+egress reader in the cycles whose calendar slot s has s mod 4 = g, and its other cycles are write
+cycles, 60 a period. A counter w_g (0 to 19) advances on every write cycle of group g, so it wraps
+three times a period and the schedule repeats every period. In write cycle w, bank k of group g may
+be written only by the FIFO with slot index m = (w + 3k) mod 20, which then writes its waiting piece
+for bank k if it has one. The values 3k mod 20 for k = 0 to 7 are 0, 3, 6, 9, 12, 15, 18 and 1, all
+different, so one write cycle serves eight different FIFOs and offers a FIFO at most one bank.
+
+Every (FIFO, bank) pair is offered once in 20 write cycles. The next offer to a pair comes 20 write
+cycles later, with at most seven read cycles among them, so a piece waits at most 27 cycles. Bytes
+of one FIFO come at least five cycles apart, so its pieces complete at least ten cycles apart, and a
+fourth piece completes at least 30 cycles after the first, which has been written by then. At most
+three pieces of a FIFO wait at once. The three waiting slots are asserted in the RTL never to
+overflow, and an overflow would set the sticky ``pending_overflow`` status.
+
+The schedule replaces a static rotation of pieces across banks with per-bank write queues.
+Tributaries with equal Cm mark the same rounds as data, and the nominal Cm (14,528 = 16 x 908) adds
+a whole number of words a multiframe, so the FIFOs keep their relative piece phases whatever earlier
+Cm changes left. With the rotation (piece k of FIFO n in bank (k + n div 4) mod 8), FIFO n at piece
+-(n div 4) mod 8 lands in bank 0 for all 20 FIFOs of a group, so 20 pieces reach one bank in one
+round of five cycles in which it can write at most four. Queues for that case (32 queues of 16
+entries of 22 bits) need about 11,000 flops, more than the rest of the slice's planned state, and a
+random search of start phases misses the alignment. The schedule needs 3,840 flops of waiting pieces
+(80 FIFOs x 3 x 16 bits) and has a bound that does not depend on phases.
+
+Table: to be filled from the bank-schedule analysis of the reference model.
+
+FIFO depth
+~~~~~~~~~~
+
+A word is committed, and can be read, when all eight of its pieces have been written. A FIFO holds
+at most three words, counting committed words not yet read, a word whose pieces are still being
+written and the word receiving bytes. A row is in use from the word's first byte until the word is
+read, and a byte that arrives when three rows are in use is dropped and sets ``fifo_overflow``.
+
+Three rows suffice while the FIFO's calendar slot stays put. A word's last piece is written at most
+27 cycles after its last byte. Since the schedule repeats every 80 cycles and words complete at
+least 80 cycles apart, words commit at least 80 cycles apart, so each is read within 80 cycles of
+its commit. The first byte of the word three words later comes at least 33 byte intervals (165
+cycles) after the last byte of this one. A fourth row would be needed only if a word waited 138
+cycles or more between commit and read, so the depth has 58 cycles to spare. A move of the FIFO to a
+later slot of its residue (see the calendar below) lengthens one interval between reads by the
+distance moved, which the 58 cycles cover for moves of up to 56 slots. The 20 FIFOs of a group take
+60 of the 64 rows of their banks, so the depth cannot grow.
+
+Egress reader
+~~~~~~~~~~~~~
+
+In calendar slot s, if the active calendar entry of slot s is enabled and its FIFO n has a committed
+word, the reader reads the oldest word of FIFO n from the eight banks of group s mod 4, corrects it
+and sends it in slot s with ``egress_valid`` = 1. Otherwise the slot is idle, with ``egress_valid``
+= 0 and data 0. The latency is fixed at SLICE_LATENCY = 6 cycles in every case. If ``calendar_sync``
+is at the slice port in cycle 0, the word of slot s is on the egress port in cycle 6 + s, with
+``egress_calendar_start`` = 1 in cycle 6. The cycle in which the banks of group s mod 4 are read for
+slot s is that group's read cycle in the bank write schedule.
+
+Calendar and connections
+------------------------
+
+The calendar of a slice names, for each egress slot s (0 to 79), whether the slot is enabled and
+which FIFO it reads. An enabled entry must name a FIFO with n mod 4 = s mod 4, because slot s reads
+bank group s mod 4. The four groups are therefore read in turn and each bank is read in one cycle of
+four. A write of an enabled entry that breaks this rule or names a FIFO of 80 or more is rejected.
+The entry is not written and ``calendar_reject`` is set. The calendar is the first time stage of a
+time-space-time switch, the crossbar is the space stage and the output pages are the second time
+stage.
+
+A connection joins a tributary (slice i, FIFO n) to an output (lane L, page row r). It uses a
+calendar slot s of the residue n mod 4, and map row s sends input lane i to lane L at page row r. A
+rearrangement is hitless when no byte of a connection that stays is lost, duplicated or reordered.
+
+* A move of a connection to another slot of the same residue, with its map entry moved in the same
+  commit, keeps its FIFO and its output row, so it is hitless within the limit that follows from the
+  FIFO depth. A move to an earlier slot has no limit. A move to a later slot is at most 56 slots in
+  one commit, and the same FIFO is not moved later again within 256 calendar periods (19.3 us),
+  which lets the extra read delay drain at the highest Cm.
+* A move to another residue needs another FIFO index. The slot-table entry is written again, which
+  clears the new FIFO and the TS's GMP state. The words left in the old FIFO are lost, and so are
+  the bytes that arrive before the next good JC takes effect, so such a move is not hitless.
+
+The switch is rearrangeably non-blocking for point-to-point connections. Every set of connections
+has a valid assignment of residues, because the 4 x 4 connection multigraph between slices and lanes
+has at most 80 connections at each slice and each lane, so it has an edge colouring with 80 colours,
+and grouping those colours into four sets of 20 gives each connection its residue and slot. A new
+set can be reached without re-homing any FIFO exactly when, for every output lane and every residue,
+at most 20 of its connections whose FIFOs have that residue end on that lane. Otherwise some
+connections must move to another residue first. A map row may also send one input to several lanes,
+which this statement does not cover.
+
+A tributary is provisioned by committing its calendar slot and map entry first and writing its
+slot-table entry afterwards. Its FIFO then starts empty and is read from its first byte on.
+
+Commit, map swap and shadow copy
+--------------------------------
+
+The slice calendars and the switch maps each have an active and a shadow copy. Configuration writes
+only the shadow. A commit packet asks the top to swap them, and the top sends ``calendar_commit`` to
+all five partitions only in the same cycle as ``calendar_sync``, with every earlier request already
+at its partition. Every partition sees the two together in the same cycle (cycle 0) and applies the
+new calendar or map to the calendar period that this sync starts, each at its own point of the
+pipeline. The slices read slots 0 to 79 of that period (egress cycles 6 to 85) with the new
+calendars, and the switch routes the same words with the new map. Because the commit travels with
+the sync and never alone, no partition can swap one period before another.
+
+The slice calendars are flops. A commit copies the shadow into the active calendar in one cycle, so
+afterwards the shadow still equals the active calendar and a later change can start from it. Only
+the entries written since are different at the next commit.
+
+The switch maps are two macros that change roles. Its map address counter runs from
+``calendar_sync``, delayed inside the switch, two cycles ahead of the data, because the map row of
+slot s must be read one edge before the word of slot s enters the switch input register and be
+registered before the crossbar. The map swap happens at that counter's wrap. After each swap the
+switch copies every active row into the new shadow as the calendar reads it, two edges after the
+read, so the copy takes the 80 rows of one period. The page swap and the alignment check use the
+``calendar_start`` that travels with the data. Words written under one map are read out in the next
+period, so a swap corrupts no slot.
+
+The top holds the configuration stream from the commit header until the sync that carries the commit
+and two further periods (160 cycles) have passed, so no commit, shadow write or read overlaps a
+copy. A shadow write that reaches the switch during a copy anyway is held in a one-entry buffer and
+written when the copy ends, a second one is dropped and sets ``write_dropped``, and a shadow read is
+answered after the copy.
+
+Slot switch
+-----------
+
+The switch is the space stage and the second time stage. Each cycle the active map row of the
+current calendar slot gives, for every output lane, an enable, an input lane and a page row. The 4x4
+crossbar at 128 bits selects the input word, which is written into the lane's write page at that row
+together with its valid bit. A disabled lane field writes nothing. The read page is read in row
+order, so output slot r of lane L carries page row r of the page written in the previous period. A
+row that no enabled entry wrote in a period is sent idle (valid 0, data 0). Two entries that write
+one page row in one period both write it, and the later slot wins.
+
+Each lane has two pages of 80 x 128 bits. Each page is a pair of ``fakeram7_128x64``, and the pages
+change roles at every calendar boundary, so each macro is either written or read in a cycle, never
+both. The page row valid bits are flops, because the macros have no spare bit. The active and shadow
+maps are the other two ``fakeram7_128x64``. A map word holds the four lane fields of 10 bits in bits
+39 to 0 (lane 0 lowest), and bits 63 to 40 are 0.
+
+A word takes 4 cycles from the slice egress register to the page write, through the switch input
+register, the crossbar output register, the page write register and the macro. With the word of slot
+0 on ``switch_in`` in cycle 6, it is written at the edge that ends cycle 9. In that cycle the read
+of row 0 of the other page, written in the previous period, begins, and the output register drives
+it in cycle 11. The word of slot 0 therefore leaves in cycle 91, one period later, and the
+``calendar_start`` of ``switch_out`` follows that of ``switch_in`` by SWITCH_LATENCY = 85 cycles in
+every case. The page swap and the read row counter follow ``switch_in0_calendar_start``. The switch
+compares the four ``calendar_start`` inputs every cycle and sets the sticky ``misalignment`` status
+when they differ.
+
+An active-map read of rows 0 to 79 waits until the calendar reads that row, so the calendar never
+loses a read cycle, and is answered within 96 cycles. Rows 80 to 127 are never visited, so a read of
+those active rows gets an error response at once.
+
+Top
+---
+
+The top holds the ingress stations (one register stage per slice beside the west pins), the egress
+stations (one stage per lane beside the east pins), the calendar generator, the reset synchronizer
+and its stations, and the configuration decoder. Each slice's egress port drives the switch input of
+the same number directly, with no station between them. The top's repeaters and stations sit only in
+its strips and channels.
+
+The calendar generator counts 0 to 79, starting at 0 in the first cycle after the top's reset ends,
+and asserts ``calendar_sync`` at count 0. ``calendar_sync`` and ``calendar_commit`` reach the five
+partitions through the same number of stations, so every partition sees them in the same cycle and
+the four slice outputs reach the switch aligned.
+
+Configuration arrives as in-band packets on the 32-bit valid/ready stream ``config_in_*`` and read
+responses leave on ``config_out_*``, both on the core clock. Bit 31 of every word marks the first
+word of a packet. After reset and after any malformed packet the decoder discards words until it
+takes one with bit 31 set, so a packet cut short by a reset cannot shift the framing of later
+packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31
+     - 1, first word of a packet
+   * - 30 to 29
+     - opcode (0 write, 1 read, 2 commit, 3 reserved)
+   * - 28 to 26
+     - target (0 to 3 slice, 4 switch, 5 top registers, 6 and 7 invalid)
+   * - 25 to 16
+     - reserved, sent as 0 and ignored
+   * - 15 to 0
+     - address
+
+A payload word has bit 31 clear and carries data in bits 30 to 0. A write packet is a header and one
+payload word, and a read packet or a commit packet is a header alone. The decoder passes each
+request to the selected partition on a pipelined request bus with one valid per partition, returns
+read data in order, and keeps one read outstanding. The packet rules, ready behaviour and read
+bounds are given in the document Interface.
+
+Sizes and margins
+-----------------
+
+The state below is planned from the tables of this specification for ``NESTED_CONTEXTS`` = 4, in
+scan flops. The measured cell counts come from synthesis and are given in a later section of this
+specification once the first synthesis has run. Each further context adds about 1,000 flops, so the
+accepted range of 2 to 10 gives about 17,900 to 25,900 flops in a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice unit
+     - Main state
+     - Flops
+   * - ``slice_ingress``
+     - input register (131), row, word and frame counters (18), JC bytes (48)
+     - 200
+   * - ``position_generator``
+     - registered word and per-lane TS, kind, context, rank and FIFO (128 + 16 x 23), round counter
+     - 510
+   * - ``jc_decoder``
+     - decoded Cm, CnD, TS and flags
+     - 50
+   * - ``gmp_engine``
+     - per TS next Cm, active Cm, accumulator and two valid bits (80 x 44), output lanes, entities
+     - 4,040
+   * - ``odu2_context`` x 4
+     - entity and FAS window, frame position, MFAS, JC, per nested TS Cm and accumulator (8 x 44),
+       elastic buffer, two lanes
+     - 3,320
+   * - ``bank_writer``
+     - per FIFO partial byte, three waiting pieces, indices and row pointers (80 x 68), lane registers
+       (24 x 16), bank input registers (32 x 29), write-cycle counters
+     - 6,770
+   * - ``egress_reader``
+     - request pipeline, bank read register (168), corrected word, egress register
+     - 470
+   * - ``slice_config``
+     - slot table (1,280), calendars (1,280), nested table (256), last JC (960), CRC-8 counts (640),
+       request, response and status
+     - 4,510
+   * - Slice total
+     -
+     - 19,870
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch and top
+     - Main state
+     - Flops
+   * - Switch input registers
+     - 4 x 130
+     - 520
+   * - Map pipeline
+     - address counter, map read and select registers, copy and held-write registers, walk counter
+     - 260
+   * - Crossbar and page write registers
+     - 4 x 138 and 4 x 137
+     - 1,100
+   * - Page row valid bits
+     - 4 lanes x 2 pages x 80
+     - 640
+   * - Page read and output registers
+     - row counter, 4 x 130
+     - 530
+   * - Switch configuration and status
+     - request, response, status
+     - 90
+   * - Switch total
+     -
+     - 3,140
+   * - Top
+     - ingress stations (524), egress stations (520), decoder, request and response stations (about
+       420), generator and reset stations (about 40)
+     - 1,500
+
+The planned slice state is about twice the first estimate of 9,900 flops, mainly because of the
+waiting pieces (3,840 flops) and the per-TS Cm registers and accumulators (3,360 flops). At 0.3645
+um2 for an ``SDFHx1`` its flops alone take about 7,240 um2, more than the first outline estimate of
+165 x 82 um leaves for standard cells outside the banks at 52% utilization (about 6,000 um2). The
+slice outline is therefore derived from the first synthesis in the document Floorplan.
+
+Each ``fakeram7_64x21`` is 5.51 x 11.2 um and each ``fakeram7_128x64`` 16.72 x 21.6 um, so the banks
+take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins are derived above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Need
+     - Provided
+   * - Ingress words
+     - 104.8 Gb/s line rate (about 77% of cycles)
+     - 136 Gb/s, one word every cycle
+   * - Switch page writes
+     - 4 per cycle
+     - 4 per cycle
+   * - Valid words at the egress, nominal Cm, all slots mapped
+     - 3.80 per cycle (0.95 of each slot)
+     - 4 per cycle
+   * - Write chances per (FIFO, bank) pair
+     - at most 1 piece a period
+     - 3 a period
+   * - Waiting pieces per FIFO
+     - at most 3
+     - 3
+   * - FIFO rows
+     - 3 per FIFO, 60 per bank
+     - 64 per bank, 58 cycles of read slack
+   * - Entities into a context
+     - 1.6 bytes a cycle (8 every 5 cycles), 1.2 at line rate
+     - 2 lanes
+   * - Accumulator update of a TS
+     - once a round
+     - at least 5 cycles
+   * - SRAM inputs needing hold
+     - 928 a slice, 1,314 in the switch, 5,026 as placed
+     - SRAM clock pins about 40 ps ahead of their drivers
+
+Late change
+-----------
+
+The late change, designed in now and built as an ECO after sign-off, replaces the data of a direct
+ODU0 whose Cm fails CRC-8 in two consecutive multiframes with ODU-AIS. It must keep the outline,
+pins and macro placement and add at most 5% of the slice's cells. The slice keeps placement room
+beside the bank writer for it, the address map reserves its alarm registers, and the frozen database
+is saved for the ECO script.
+
+G.709 clause 16.5.1 defines ODU-AIS as all ones except the frame alignment overhead, the OTU
+overhead area and the FTFL. A downstream ODU0 framer must find FAS and MFAS in every 15,296-byte
+frame, or it reports loss of frame instead of AIS. Plain all-ones data is therefore not enough, and
+a frame position and MFAS for each of the 80 tributaries would take 1,760 flops, more than the
+budget.
+
+One AIS frame generator per slice, shared by all tributaries in alarm, is specified instead. It
+walks an ODU0 frame of 4 rows of 3824 bytes. Columns 1 to 6 of row 0 are F6 F6 F6 28 28 28 and
+column 7 is the MFAS, which rises by one every AIS frame. Columns 8 to 14 of row 0 (the OTU overhead
+area, carried as zeros in an ODTU) and the FTFL in column 14 of row 1 are 0x00, and every other byte
+is 0xFF. The generator advances once a round at the nominal Cm, that is in round j of the multiframe
+exactly when (j x 14,528) mod 15,200 < 14,528, so it produces 14,528 bytes a multiframe.
+
+On the bank-write path, in every round in which the generator advances, each FIFO of a tributary in
+alarm receives the generator's current byte in place of its own data, and in other rounds it
+receives nothing. A direct ODU0 enters alarm when the JCs of its TS fail CRC-8 in two consecutive
+multiframes, and insertion starts at the next multiframe start, where the second failed Cm would
+have applied. It leaves alarm at the multiframe start after a JC with a good CRC-8, and a write of
+its slot-table entry clears its history. The alarm bit of TS t is set when insertion starts and is
+cleared by a read of its register once insertion has ended. The bits are at slice addresses 0x0700
+(TS 1 to 31 in bits 30 to 0), 0x0701 (TS 32 to 62) and 0x0702 (TS 63 to 80 in bits 17 to 0), and
+read 0 in the frozen design. ODU2 members and nested ODU0s are not covered, and their bits stay 0.
+
+The change needs 80 flops of failure history, 80 of alarm state, 80 alarm bits and about 40 in the
+generator (frame position, MFAS and accumulator), with multiplexers on the 16 direct lanes, about
+700 cells against a limit of 5% of the slice (about 1,200 cells at the first estimate of 24,000).
+
+Test plan
+---------
+
+The self-checking top-level testbench is written from this specification and checks every egress
+word against a Python reference model. Its runs are listed below. The table is completed from the
+testbench once its runs exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained traffic with every slice fed every cycle, 80 direct ODU0s per slice at nominal Cm
+       started in lockstep, and every output slot mapped. It prints ``FIGURE ingress_words_per_cycle``
+       (at least 1.0), ``FIGURE switch_words_per_cycle`` (at least 4.0) and ``FIGURE
+       valid_words_per_cycle`` (3.80 at nominal Cm, checked against the model) and writes the
+       activity for power.
+   * - ``nested``
+     - ODU2s in eight TS with nominal and varied Cm, frame search and loss, and their nested ODU0s.
+   * - ``jc_errors``
+     - CRC-8 and CRC-5 errors, one and two in a row, the error counts and the kept Cm.
+   * - ``cm_range``
+     - Cm of 0, 1, P - 1, P and 16,383 at both levels, and Cm changes between multiframes.
+   * - ``reset``
+     - Reset in mid-traffic and in mid-packet, an ingress word and a configuration word in the first
+       cycle after reset, and the first commit after reset.
+   * - ``staggered``
+     - Tributaries started at staggered and random phases, with the pending and overflow status.
+   * - ``commit``
+     - Incremental commits, moves within a residue, and commits requested at every phase of the
+       calendar.
+   * - ``config``
+     - Every register, rejected and unmapped accesses, map rows 79, 80 and 127, malformed packets
+       and the read bounds.
+
+The runs cover the following cases, with the identifiers of the document Design review.
+
+* R1 and S1. Twenty FIFOs of a group aligned on one bank at nominal Cm (lockstep start), and
+  staggered and random starts, with no ``pending_overflow`` or ``fifo_overflow`` (``workload``,
+  ``staggered``).
+* R2 and S2. Two commits in a row that change one entry of slice 0, with every other connection in
+  every slice and the switch checked hitless, and the first commit after reset (``commit``,
+  ``reset``).
+* R3. A commit that changes the map rows of slots 0, 1 and 79, checked word by word (``commit``).
+* R4. A live tributary moved within its residue to an earlier slot and 56 slots later, checked
+  hitless, and a calendar entry with the wrong residue rejected (``commit``, ``config``).
+* R5. Reads of active and shadow map rows 79, 80 and 127 and of an unmapped address, each within its
+  bound (``config``).
+* R6. ``switch_words_per_cycle`` counting page slot writes, valid or idle, with the valid words
+  printed beside it (``workload``).
+* R7 and R8. The first synthesis and placement of every level, and the hold buffer count and SRAM
+  clock arrivals after clock tree synthesis (runs of the flow).
+* S3. Commit headers taken at every phase of the calendar, with the slices and the switch swapping
+  for the same period (``commit``).
+* S4. A commit packet and a write packet offered directly after a commit, held by
+  ``config_in_ready`` until the copy is done (``commit``).
+* S5. A reset in the middle of a write packet while the driver goes on with the old packet, and a
+  stray payload word discarded and counted (``reset``, ``config``).
+* S6. A direct ODU0 whose JCs fail CRC-8 in two consecutive multiframes receives AIS frames with FAS
+  and MFAS from the next multiframe, and its alarm bit is set and cleared as specified. This case
+  belongs to the late change and is not built yet.
+* CRC-8 and CRC-5 errors in single and consecutive multiframes (``jc_errors``).
+* Cm of 0, P and near P at both levels (``cm_range``).
+* Reset in mid-traffic, and an ingress word and a configuration access in the first cycle after
+  reset (``reset``).
+* The sustained workload with its three figures (``workload``).
