@@ -1,0 +1,315 @@
+module bank_writer #(
+  parameter  int NESTED_CONTEXTS = 4,
+  localparam int LANES = 16 + 2 * NESTED_CONTEXTS
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic [LANES-1:0]   lane_valid,
+  input  logic [LANES*7-1:0] lane_fifo,
+  input  logic [LANES*8-1:0] lane_byte,
+  input  logic [79:0]        fifo_clear,
+
+  input  logic [1:0]         read_group,
+  input  logic               read_request,
+  input  logic [6:0]         read_fifo,
+  input  logic [5:0]         read_address,
+
+  output logic [79:0]        fifo_ready,
+  output logic [159:0]       fifo_read_row,
+  output logic [671:0]       bank_read_data,
+
+  output logic               fifo_overflow,
+  output logic               pending_overflow
+);
+
+  localparam int FIFOS = 80;
+  localparam int GROUPS = 4;
+  localparam int SLOTS = 20;
+  localparam int BANKS = 8;
+  localparam int PENDING = 4;
+
+  // hamming(21,16): data bit i sits at code position 3, 5, 6, 7, 9, ... 21,
+  // check bit j at position 2**j covers the data bits listed in its mask
+  localparam logic [79:0] CHECK_MASK = {16'hF800, 16'h07F0, 16'hC78E, 16'h366D, 16'hAD5B};
+
+  function automatic logic [4:0] check_bits(input logic [15:0] piece);
+    for (int j = 0; j < 5; j++)
+      check_bits[j] = ^(piece & CHECK_MASK[16*j +: 16]);
+  endfunction
+
+  function automatic logic [1:0] next_row(input logic [1:0] row);
+    return (row == 2'd2) ? 2'd0 : row + 2'd1;
+  endfunction
+
+  logic [LANES-1:0]  lane_in_group [GROUPS];
+  logic [LANES-1:0]  lane_in_slot [SLOTS];
+  logic [GROUPS-1:0] read_in_group;
+  logic [SLOTS-1:0]  read_in_slot;
+
+  logic [SLOTS-1:0]  ring [GROUPS];
+  logic [GROUPS-1:0] write_now;
+
+  logic [PENDING-1:0]      fifo_pending_valid [FIFOS];
+  logic [2:0]              fifo_next_piece [FIFOS];
+  logic [1:0]              fifo_fill_row [FIFOS];
+  logic [15:0]             pending_piece [FIFOS][PENDING];
+  logic [GROUPS*BANKS-1:0] bank_taken;
+  logic [FIFOS-1:0]        drop_event;
+  logic [FIFOS-1:0]        overflow_event;
+
+  // lane decode
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int g = 0; g < GROUPS; g++)
+        lane_in_group[g][i] = lane_valid[i] && lane_fifo[7*i +: 2] == 2'(g);
+      for (int m = 0; m < SLOTS; m++)
+        lane_in_slot[m][i] = lane_fifo[7*i+2 +: 5] == 5'(m);
+    end
+  end
+
+  // egress pop decode
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      read_in_group[g] = read_request && read_fifo[1:0] == 2'(g);
+    for (int m = 0; m < SLOTS; m++)
+      read_in_slot[m] = read_fifo[6:2] == 5'(m);
+  end
+
+  // write cycle counters, one-hot in the write cycle
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ring
+    assign write_now[g] = read_group != 2'(g);
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        ring[g] <= SLOTS'(1);
+      else if (write_now[g])
+        ring[g] <= {ring[g][SLOTS-2:0], ring[g][SLOTS-1]};
+    end
+  end
+
+  for (genvar n = 0; n < FIFOS; n++) begin : g_fifo
+    localparam int GROUP = n % GROUPS;
+    localparam int SLOT = n / GROUPS;
+
+    logic [LANES-1:0] hit;
+    logic             arrive;
+    logic [7:0]       arriving_byte;
+    logic             clear;
+    logic             pop;
+
+    logic               partial_valid;
+    logic [2:0]         next_piece;
+    logic [1:0]         fill_row;
+    logic [PENDING-1:0] pending_valid;
+    logic [1:0]         committed;
+    logic [1:0]         finished;
+    logic [1:0]         read_row;
+
+    logic [7:0] partial;
+    logic       partial_clock;
+
+    logic               first_byte;
+    logic               second_byte;
+    logic               rows_full;
+    logic               word_done;
+    logic [PENDING-1:0] pending_load;
+    logic [PENDING-1:0] pending_written;
+    logic [PENDING-1:0] pending_valid_next;
+    logic               older_pending;
+    logic               commit;
+
+    // byte steering
+    assign hit = lane_in_group[GROUP] & lane_in_slot[SLOT];
+    assign arrive = |hit;
+
+    always_comb begin
+      arriving_byte = '0;
+      for (int i = 0; i < LANES; i++)
+        arriving_byte = arriving_byte | ({8{hit[i]}} & lane_byte[8*i +: 8]);
+    end
+
+    assign clear = fifo_clear[n];
+    assign pop = read_in_group[GROUP] && read_in_slot[SLOT];
+
+    // piece assembly
+    assign first_byte = arrive && !partial_valid;
+    assign second_byte = arrive && partial_valid;
+    assign rows_full = 3'(committed) + 3'(finished) >= 3'd3;
+    assign drop_event[n] = first_byte && next_piece == 3'd0 && rows_full;
+    assign word_done = second_byte && next_piece == 3'd7;
+
+    clock_gate partial_gate (
+      .clk       (clk),
+      .enable    (arrive),
+      .scan_en   (scan_en),
+      .gated_clk (partial_clock)
+    );
+
+    always_ff @(posedge partial_clock)
+      partial <= arriving_byte;
+
+    // piece k waits in pending slot k mod 4 until bank k or k+4 takes it
+    for (genvar j = 0; j < PENDING; j++) begin : g_pending
+      logic        pending_clock;
+      logic [15:0] piece;
+
+      assign pending_load[j] = second_byte && next_piece[1:0] == 2'(j);
+      assign pending_written[j] =
+        (ring[GROUP][(SLOT - 3 * j + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j]) ||
+        (ring[GROUP][(SLOT - 3 * (j + PENDING) + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j+PENDING]);
+
+      clock_gate pending_gate (
+        .clk       (clk),
+        .enable    (pending_load[j]),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clock)
+      );
+
+      always_ff @(posedge pending_clock)
+        piece <= {partial, arriving_byte};
+
+      assign pending_piece[n][j] = piece;
+    end
+
+    assign pending_valid_next = pending_load | (pending_valid & ~pending_written);
+    assign overflow_event[n] = &pending_valid_next;
+
+    // commit once no piece of the oldest finished word is pending; pieces 4
+    // to 7 of that word sit in pending slots 0 to 3
+    always_comb begin
+      case (next_piece)
+        3'd0:    older_pending = |pending_valid;
+        3'd1:    older_pending = |pending_valid[3:1];
+        3'd2:    older_pending = |pending_valid[3:2];
+        3'd3:    older_pending = pending_valid[3];
+        default: older_pending = 1'b0;
+      endcase
+    end
+
+    assign commit = finished != 2'd0 && (finished != 2'd1 || !older_pending);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        partial_valid <= 1'b0;
+        next_piece <= 3'd0;
+        fill_row <= 2'd0;
+        pending_valid <= '0;
+        committed <= 2'd0;
+        finished <= 2'd0;
+        read_row <= 2'd0;
+      end else begin
+        if (first_byte && !drop_event[n])
+          partial_valid <= 1'b1;
+        else if (second_byte)
+          partial_valid <= 1'b0;
+        if (second_byte)
+          next_piece <= next_piece + 3'd1;
+        if (word_done)
+          fill_row <= next_row(fill_row);
+        pending_valid <= pending_valid_next;
+        committed <= committed + 2'(commit) - 2'(pop);
+        finished <= finished + 2'(word_done) - 2'(commit);
+        if (pop)
+          read_row <= next_row(read_row);
+      end
+    end
+
+    assign fifo_pending_valid[n] = pending_valid;
+    assign fifo_next_piece[n] = next_piece;
+    assign fifo_fill_row[n] = fill_row;
+    assign fifo_ready[n] = committed != 2'd0;
+    assign fifo_read_row[2*n +: 2] = read_row;
+  end
+
+  // banks and their input registers
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar k = 0; k < BANKS; k++) begin : g_bank
+      localparam int BANK = BANKS * g + k;
+      localparam int PENDING_SLOT = k % PENDING;
+
+      logic [SLOTS-1:0] source;
+      logic             pending_full;
+      logic [2:0]       source_piece;
+      logic [1:0]       source_row;
+      logic [15:0]      write_piece;
+      logic [5:0]       write_base;
+      logic [2:0]       distance;
+      logic             ready_piece;
+      logic [1:0]       write_row;
+
+      logic        bank_enable;
+      logic        bank_write;
+      logic [5:0]  bank_address;
+      logic [20:0] bank_write_data;
+
+      // fifo slot m writes bank k in write cycle (m - 3k) mod 20
+      for (genvar m = 0; m < SLOTS; m++) begin : g_source
+        assign source[m] = ring[g][(m - 3 * k + 3 * SLOTS) % SLOTS];
+      end
+
+      always_comb begin
+        pending_full = 1'b0;
+        source_piece = '0;
+        source_row = '0;
+        write_piece = '0;
+        write_base = '0;
+        for (int m = 0; m < SLOTS; m++) begin
+          pending_full = pending_full | (source[m] && fifo_pending_valid[GROUPS*m+g][PENDING_SLOT]);
+          source_piece = source_piece | ({3{source[m]}} & fifo_next_piece[GROUPS*m+g]);
+          source_row = source_row | ({2{source[m]}} & fifo_fill_row[GROUPS*m+g]);
+          write_piece = write_piece | ({16{source[m]}} & pending_piece[GROUPS*m+g][PENDING_SLOT]);
+          write_base = write_base | ({6{source[m]}} & 6'(3 * m));
+        end
+      end
+
+      // the pending slot holds piece k when k is one of the last four pieces completed;
+      // the fourth only occurs after a pending overflow, and taking it keeps
+      // the fifo from stalling
+      assign distance = source_piece - 3'(k);
+      assign ready_piece = pending_full && distance != 3'd0 && distance <= 3'd4;
+      assign write_row = (distance <= source_piece) ? source_row : ((source_row == 2'd0) ? 2'd2 : source_row - 2'd1);
+      assign bank_taken[BANK] = write_now[g] && ready_piece;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          bank_enable <= 1'b0;
+        else
+          bank_enable <= write_now[g] ? ready_piece : read_request;
+      end
+
+      always_ff @(posedge clk) begin
+        bank_write <= write_now[g];
+        bank_address <= write_now[g] ? write_base + 6'(write_row) : read_address;
+        bank_write_data <= {check_bits(write_piece), write_piece};
+      end
+
+      sram_64x21 bank (
+        .clk        (clk),
+        .enable     (bank_enable),
+        .write      (bank_write),
+        .address    (bank_address),
+        .write_data (bank_write_data),
+        .read_data  (bank_read_data[21*BANK +: 21])
+      );
+    end
+  end
+
+  // status pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_overflow <= 1'b0;
+      pending_overflow <= 1'b0;
+    end else begin
+      fifo_overflow <= |drop_event;
+      pending_overflow <= |overflow_event;
+    end
+  end
+
+  // no more than three pieces of a legal stream are ever pending
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (overflow_event == '0);
+  end
+
+endmodule

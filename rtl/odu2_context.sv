@@ -1,0 +1,470 @@
+module odu2_context #(
+  parameter int CONTEXT = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic [15:0]   member_valid,
+  input  logic [111:0]  member_tag,
+  input  logic [127:0]  member_byte,
+
+  input  logic [7:0]    nested_enable,
+  input  logic [55:0]   nested_fifo,
+  input  logic [7:0]    nested_clear,
+
+  output logic [1:0]    lane_valid,
+  output logic [13:0]   lane_fifo,
+  output logic [15:0]   lane_byte,
+
+  output logic          in_frame,
+  output logic [7:0]    mfas,
+  output logic [7:0]    loss_count,
+  output logic [7:0]    nested_cm_valid,
+  output logic [111:0]  nested_cm
+);
+
+  localparam logic [14:0] ROUNDS = 15'd15232;
+  localparam logic [10:0] LAST_PAIR = 11'd1911;
+  localparam logic [10:0] MFAS_PAIR = 11'd3;
+  localparam logic [10:0] JC_PAIR = 11'd7;
+  localparam logic [10:0] PAYLOAD_PAIR = 11'd8;
+  localparam logic [8:0]  FIRST_ROUND_QUAD = 9'd2;
+  localparam logic [7:0]  FAS_FIRST = 8'hF6;
+  localparam logic [7:0]  FAS_SECOND = 8'h28;
+
+  logic [7:0]   pick [16];
+  logic [7:0]   entity_write;
+  logic [63:0]  entity_in;
+  logic [63:0]  entity;
+  logic [63:0]  serial;
+  logic         serial_load;
+  logic         serial_clk;
+  logic         serial_active;
+  logic [1:0]   serial_pair;
+
+  logic         raw_valid;
+  logic [7:0]   raw_byte0;
+  logic [7:0]   raw_byte1;
+  logic [1:0]   raw_first;
+  logic [1:0]   raw_second;
+  logic [4:0]   history_first;
+  logic [1:0]   history_second;
+  logic [7:0]   hold_byte;
+  logic         found_at_byte0;
+  logic         found_at_byte1;
+  logic         found;
+  logic         take;
+  logic         odd_alignment;
+
+  logic [1:0]   next_row;
+  logic [10:0]  next_pair;
+  logic [1:0]   pair_row;
+  logic [10:0]  pair_index;
+
+  logic         aligned_valid;
+  logic [7:0]   aligned_byte [2];
+  logic [1:0]   aligned_first;
+  logic [1:0]   aligned_second;
+  logic [1:0]   aligned_row;
+  logic [1:0]   aligned_quarter;
+  logic [2:0]   aligned_fas;
+  logic         aligned_found;
+  logic         aligned_mfas;
+  logic         aligned_jc;
+  logic         aligned_payload;
+
+  logic         current;
+  logic [2:0]   fas_pair_good;
+  logic         fas_good;
+  logic         fas_missed;
+  logic         fas_check;
+  logic         frame_lost;
+  logic         locked;
+  logic         frame_first;
+  logic         mfas_seen;
+  logic         multiframe_start;
+
+  logic         jc_seen;
+  logic         jc_ready;
+  logic [47:0]  jc_bytes;
+  logic         decoded_valid;
+  logic [2:0]   decoded_slot;
+  logic [13:0]  decoded_cm;
+  logic         decoded_crc8_error;
+
+  logic         touch;
+  logic         upcoming_first_round;
+  logic         shift_clk;
+  logic         active_clk;
+  logic [7:0]   next_write;
+
+  // entity of the round, bytes placed by rank
+  always_comb begin
+    entity_write = '0;
+    entity_in = '0;
+    for (int ring = 0; ring < 16; ring++) begin
+      for (int rank = 0; rank < 8; rank++) begin
+        pick[ring][rank] = member_valid[ring] && member_tag[7*ring+3 +: 4] == 4'(CONTEXT) && member_tag[7*ring +: 3] == 3'(rank);
+        entity_write[rank] |= pick[ring][rank];
+        entity_in[8*rank +: 8] |= {8{pick[ring][rank]}} & member_byte[8*ring +: 8];
+      end
+    end
+  end
+
+  for (genvar rank = 0; rank < 8; rank++) begin : ranks
+    logic       write_clk;
+    logic [7:0] stored;
+
+    clock_gate write_gate (
+      .clk       (clk),
+      .enable    (entity_write[rank]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored <= entity_in[8*rank +: 8];
+    end
+
+    assign entity[8*rank +: 8] = stored;
+  end
+
+  // the highest rank completes the entity, which then leaves as four pairs. entities
+  // arrive at least five cycles apart, so the copy is free before the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      serial_load <= 1'b0;
+    else
+      serial_load <= entity_write[7];
+  end
+
+  clock_gate serial_gate (
+    .clk       (clk),
+    .enable    (serial_load),
+    .scan_en   (scan_en),
+    .gated_clk (serial_clk)
+  );
+
+  always_ff @(posedge serial_clk) begin
+    serial <= entity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      serial_active <= 1'b0;
+    else if (serial_load)
+      serial_active <= 1'b1;
+    else if (serial_pair == 2'd3)
+      serial_active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (serial_load)
+      serial_pair <= 2'd0;
+    else if (serial_active)
+      serial_pair <= serial_pair + 2'd1;
+  end
+
+  assign raw_valid = serial_active;
+  assign raw_byte0 = serial[16*serial_pair +: 8];
+  assign raw_byte1 = serial[16*serial_pair+8 +: 8];
+  assign raw_first = {raw_byte1 == FAS_FIRST, raw_byte0 == FAS_FIRST};
+  assign raw_second = {raw_byte1 == FAS_SECOND, raw_byte0 == FAS_SECOND};
+
+  // frame search over both byte offsets of a pair
+  assign found_at_byte1 = history_first[3] && history_first[2] && history_first[1] && history_second[0] && raw_second[0] && raw_second[1];
+  assign found_at_byte0 = history_first[4] && history_first[3] && history_first[2] && history_second[1] && history_second[0] && raw_second[0];
+  assign found = raw_valid && !in_frame && (found_at_byte0 || found_at_byte1);
+  assign take = raw_valid && (in_frame || found);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_first <= '0;
+      history_second <= '0;
+    end else if (raw_valid) begin
+      history_first <= {history_first[2:0], raw_first[0], raw_first[1]};
+      history_second <= {raw_second[0], raw_second[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid)
+      hold_byte <= raw_byte1;
+    if (found)
+      odd_alignment <= found_at_byte0;
+  end
+
+  // pair position in the odu2 frame
+  always_comb begin
+    pair_row = next_row;
+    pair_index = next_pair;
+    if (found) begin
+      pair_row = 2'd0;
+      pair_index = 11'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      if (pair_index == LAST_PAIR) begin
+        next_pair <= 11'd0;
+        next_row <= pair_row + 2'd1;
+      end else begin
+        next_pair <= pair_index + 11'd1;
+        next_row <= pair_row;
+      end
+    end
+  end
+
+  // aligned pair register
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      aligned_valid <= 1'b0;
+    else
+      aligned_valid <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd_alignment) begin
+      aligned_byte[0] <= hold_byte;
+      aligned_byte[1] <= raw_byte0;
+      aligned_first <= {raw_first[0], history_first[0]};
+      aligned_second <= {raw_second[0], history_second[0]};
+    end else begin
+      aligned_byte[0] <= raw_byte0;
+      aligned_byte[1] <= raw_byte1;
+      aligned_first <= raw_first;
+      aligned_second <= raw_second;
+    end
+    aligned_row <= pair_row;
+    aligned_quarter <= pair_index[1:0];
+    aligned_found <= found;
+    for (int pair = 0; pair < 3; pair++)
+      aligned_fas[pair] <= pair_row == 2'd0 && pair_index == 11'(pair);
+    aligned_mfas <= pair_row == 2'd0 && pair_index == MFAS_PAIR;
+    aligned_jc <= pair_row != 2'd3 && pair_index == JC_PAIR;
+    aligned_payload <= pair_index >= PAYLOAD_PAIR;
+  end
+
+  assign current = aligned_valid && in_frame;
+
+  // frame alignment, lost after two bad frames in a row
+  assign fas_pair_good[0] = aligned_first[0] && aligned_first[1];
+  assign fas_pair_good[1] = aligned_first[0] && aligned_second[1];
+  assign fas_pair_good[2] = aligned_second[0] && aligned_second[1];
+  assign fas_check = current && aligned_fas[2] && !aligned_found;
+  assign frame_lost = fas_check && !(fas_good && fas_pair_good[2]) && fas_missed;
+
+  always_ff @(posedge clk) begin
+    if (current && aligned_fas[0])
+      fas_good <= fas_pair_good[0];
+    else if (current && aligned_fas[1])
+      fas_good <= fas_good && fas_pair_good[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || found)
+      fas_missed <= 1'b0;
+    else if (fas_check)
+      fas_missed <= !(fas_good && fas_pair_good[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_frame <= 1'b0;
+    else if (frame_lost)
+      in_frame <= 1'b0;
+    else if (found)
+      in_frame <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      loss_count <= '0;
+    else if (frame_lost && loss_count != 8'hFF)
+      loss_count <= loss_count + 8'd1;
+  end
+
+  // multiframe alignment from mfas
+  assign mfas_seen = current && aligned_mfas;
+  assign multiframe_start = mfas_seen && aligned_byte[0][2:0] == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mfas <= '0;
+    else if (mfas_seen)
+      mfas <= aligned_byte[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (mfas_seen)
+      frame_first <= aligned_byte[0][2:0] == 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_lost)
+      locked <= 1'b0;
+    else if (multiframe_start)
+      locked <= 1'b1;
+  end
+
+  // opu2 justification overhead
+  assign jc_seen = current && aligned_jc;
+
+  always_ff @(posedge clk) begin
+    if (jc_seen) begin
+      case (aligned_row)
+        2'd0: begin
+          jc_bytes[47:40] <= aligned_byte[1];
+          jc_bytes[23:16] <= aligned_byte[0];
+        end
+        2'd1: begin
+          jc_bytes[39:32] <= aligned_byte[1];
+          jc_bytes[15:8] <= aligned_byte[0];
+        end
+        default: begin
+          jc_bytes[31:24] <= aligned_byte[1];
+          jc_bytes[7:0] <= aligned_byte[0];
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      jc_ready <= 1'b0;
+    else
+      jc_ready <= jc_seen && aligned_row == 2'd2;
+  end
+
+  jc_decoder #(
+    .SLOT_WIDTH (3),
+    .ROUNDS     (15232)
+  ) decoder (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .jc_ready           (jc_ready),
+    .jc_slot            (mfas[2:0]),
+    .jc_bytes           (jc_bytes),
+    .decoded_valid      (decoded_valid),
+    .decoded_slot       (decoded_slot),
+    .decoded_cm         (decoded_cm),
+    .decoded_cnd        (),
+    .decoded_crc8_error (decoded_crc8_error),
+    .decoded_crc5_error ()
+  );
+
+  // nested gmp, lane 0 takes the even opu2 ts and lane 1 the odd ones
+  assign touch = current && locked && aligned_payload;
+  assign upcoming_first_round = frame_first && next_row == 2'd0 && next_pair[10:2] == FIRST_ROUND_QUAD;
+
+  clock_gate shift_gate (
+    .clk       (clk),
+    .enable    (touch),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  for (genvar lane = 0; lane < 2; lane++) begin : lanes
+    logic [55:0] accumulator;
+    logic [14:0] total;
+    logic [13:0] difference;
+    logic        borrow;
+    logic        take_next;
+    logic        take_head;
+    logic [13:0] head;
+    logic [13:0] remainder;
+    logic        data;
+    logic [2:0]  ts;
+    logic [2:0]  upcoming_ts;
+    logic        output_valid;
+    logic [6:0]  output_fifo;
+    logic [7:0]  output_byte;
+
+    assign ts = {aligned_quarter, 1'(lane)};
+    assign upcoming_ts = {next_pair[1:0], 1'(lane)};
+    assign {borrow, difference} = total - ROUNDS;
+    assign data = !borrow;
+    assign remainder = borrow ? total[13:0] : difference[13:0];
+
+    always_ff @(posedge shift_clk) begin
+      accumulator <= {remainder, accumulator[55:14]};
+    end
+
+    assign take_next = touch && !upcoming_first_round;
+    assign take_head = !touch && !upcoming_first_round;
+    assign head = ({14{take_next}} & accumulator[27:14]) | ({14{take_head}} & accumulator[13:0]);
+
+    always_ff @(posedge clk) begin
+      total <= {1'b0, head} + {1'b0, nested_cm[14*upcoming_ts +: 14]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        output_valid <= 1'b0;
+      else
+        output_valid <= touch && data && nested_cm_valid[ts] && nested_enable[ts];
+    end
+
+    always_ff @(posedge clk) begin
+      output_fifo <= nested_fifo[7*ts +: 7];
+      output_byte <= aligned_byte[lane];
+    end
+
+    assign lane_valid[lane] = output_valid;
+    assign lane_fifo[7*lane +: 7] = output_fifo;
+    assign lane_byte[8*lane +: 8] = output_byte;
+  end
+
+  // next and active cm per nested ts
+  clock_gate active_gate (
+    .clk       (clk),
+    .enable    (multiframe_start),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  for (genvar ts = 0; ts < 8; ts++) begin : slots
+    logic        next_clk;
+    logic [13:0] next;
+    logic [13:0] active;
+    logic        next_flag;
+    logic        active_flag;
+
+    assign next_write[ts] = decoded_valid && !decoded_crc8_error && decoded_slot == 3'(ts);
+
+    clock_gate next_gate (
+      .clk       (clk),
+      .enable    (next_write[ts]),
+      .scan_en   (scan_en),
+      .gated_clk (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next <= decoded_cm;
+    end
+
+    always_ff @(posedge active_clk) begin
+      active <= next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || nested_clear[ts])
+        next_flag <= 1'b0;
+      else if (next_write[ts])
+        next_flag <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || nested_clear[ts])
+        active_flag <= 1'b0;
+      else if (multiframe_start)
+        active_flag <= next_flag;
+    end
+
+    assign nested_cm[14*ts +: 14] = active;
+    assign nested_cm_valid[ts] = active_flag;
+  end
+
+endmodule

@@ -1,0 +1,472 @@
+module slice_config #(
+  parameter  int NESTED_CONTEXTS = 4,
+  localparam int NESTED = 8 * NESTED_CONTEXTS
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         request_valid,
+  input  logic                         request_write,
+  input  logic [15:0]                  request_address,
+  input  logic [30:0]                  request_data,
+  output logic                         response_valid,
+  output logic                         response_error,
+  output logic [30:0]                  response_data,
+
+  input  logic                         calendar_sync,
+  input  logic                         calendar_commit,
+
+  output logic [159:0]                 slot_kind,
+  output logic [319:0]                 slot_context,
+  output logic [239:0]                 slot_rank,
+  output logic [559:0]                 slot_fifo,
+  output logic [NESTED-1:0]            nested_enable,
+  output logic [NESTED*7-1:0]          nested_fifo,
+  output logic [79:0]                  ts_clear,
+  output logic [NESTED-1:0]            nested_clear,
+  output logic [79:0]                  fifo_clear,
+
+  output logic [79:0]                  calendar_enable,
+  output logic [559:0]                 calendar_fifo,
+  output logic                         shadow_first_enable,
+  output logic [6:0]                   shadow_first_fifo,
+
+  input  logic                         jc_valid,
+  input  logic [6:0]                   jc_ts,
+  input  logic                         jc_crc8_error,
+  input  logic                         jc_crc5_error,
+  input  logic [9:0]                   jc_cnd,
+  input  logic [79:0]                  ts_cm_valid,
+  input  logic [1119:0]                ts_cm,
+  input  logic [NESTED_CONTEXTS-1:0]   context_in_frame,
+  input  logic [NESTED_CONTEXTS*8-1:0] context_mfas,
+  input  logic [NESTED_CONTEXTS*8-1:0] context_loss_count,
+  input  logic [NESTED-1:0]            nested_cm_valid,
+  input  logic [NESTED*14-1:0]         nested_cm,
+
+  input  logic                         fifo_overflow,
+  input  logic                         pending_overflow,
+  input  logic                         parity_corrected
+);
+
+  localparam int SLOTS = 80;
+  localparam logic [1:0] KIND_DIRECT = 2'd1;
+
+  // status register bits
+  localparam int CALENDAR_REJECT = 0;
+  localparam int BAD_ADDRESS = 1;
+  localparam int FIFO_OVERFLOW = 2;
+  localparam int PENDING_OVERFLOW = 3;
+  localparam int PARITY_CORRECTED = 4;
+
+  // read blocks
+  localparam int SLOT_TABLE = 0;
+  localparam int SHADOW = 1;
+  localparam int ACTIVE = 2;
+  localparam int NESTED_TABLE = 3;
+  localparam int TS_STATUS = 4;
+  localparam int LAST_JC = 5;
+  localparam int ERROR_COUNT = 6;
+  localparam int CONTEXT_STATUS = 7;
+  localparam int NESTED_STATUS = 8;
+  localparam int SLICE_STATUS = 9;
+  localparam int BLOCKS = 10;
+
+  logic              write;
+  logic [6:0]        index;
+  logic              index_in_range;
+  logic [15:0]       nested_offset;
+  logic [15:0]       nested_status_offset;
+  logic [BLOCKS-1:0] hit;
+  logic              alarm_hit;
+  logic              reject;
+
+  logic [1:0] kind_bus;
+  logic       enable_bus;
+
+  logic [8*SLOTS-1:0]  shadow;
+  logic [8*SLOTS-1:0]  active;
+  logic [8*NESTED-1:0] nested;
+  logic                commit;
+  logic                active_enable_clock;
+  logic                active_fifo_clock;
+  logic [16*SLOTS-1:0] slot_entry;
+
+  logic       clear_ts;
+  logic       clear_nested;
+  logic       clear_fifo;
+  logic [6:0] clear_index;
+  logic [6:0] clear_fifo_index;
+
+  logic                jc_pending;
+  logic [6:0]          jc_pending_ts;
+  logic [11:0]         jc_pending_fields;
+  logic                jc_apply;
+  logic [12*SLOTS-1:0] last_jc;
+  logic [8*SLOTS-1:0]  error_count;
+  logic [7:0]          count_bus;
+  logic [7:0]          pending_count;
+
+  logic              read_pending;
+  logic              read_error;
+  logic [BLOCKS-1:0] read_block;
+  logic [6:0]        read_index;
+  logic              count_clear;
+  logic              status_clear;
+  logic [4:0]        status;
+
+  logic [SLOTS-1:0]  ts_select;
+  logic [NESTED-1:0] nested_select;
+  logic [66:0]       ts_record;
+  logic [22:0]       nested_record;
+  logic [16:0]       context_record;
+  logic [30:0]       read_data;
+
+  // request decode
+  assign write = request_valid && request_write;
+  assign index = request_address[6:0];
+  assign index_in_range = index < 7'(SLOTS);
+  assign nested_offset = request_address - 16'h0200;
+  assign nested_status_offset = request_address - 16'h0640;
+
+  assign hit[SLOT_TABLE] = request_address[15:7] == 9'h000 && index_in_range;
+  assign hit[SHADOW] = request_address[15:7] == 9'h002 && index_in_range;
+  assign hit[ACTIVE] = request_address[15:7] == 9'h003 && index_in_range;
+  assign hit[NESTED_TABLE] = nested_offset < 16'(NESTED);
+  assign hit[TS_STATUS] = request_address[15:7] == 9'h006 && index_in_range;
+  assign hit[LAST_JC] = request_address[15:7] == 9'h008 && index_in_range;
+  assign hit[ERROR_COUNT] = request_address[15:7] == 9'h00A && index_in_range;
+  assign hit[CONTEXT_STATUS] = request_address[15:6] == 10'h018 && request_address[5:0] < 6'(NESTED_CONTEXTS);
+  assign hit[NESTED_STATUS] = nested_status_offset < 16'(NESTED);
+  assign hit[SLICE_STATUS] = request_address == 16'h0800;
+  assign alarm_hit = request_address >= 16'h0700 && request_address <= 16'h0702;
+
+  // a calendar entry must name an existing fifo of the slot's residue
+  assign reject = request_data[7] && (request_data[1:0] != index[1:0] || request_data[6:0] >= 7'(SLOTS));
+
+  // write buses; reset clears every kind and enable field and keeps the rest
+  assign kind_bus = rst_n ? request_data[1:0] : 2'd0;
+  assign enable_bus = rst_n && request_data[7];
+
+  // each entry has a gated kind or enable field that reset also loads, and a
+  // gated payload that only a write loads
+  for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+    logic        slot_write;
+    logic        shadow_write;
+    logic        kind_clock;
+    logic        payload_clock;
+    logic        shadow_enable_clock;
+    logic        shadow_fifo_clock;
+    logic [1:0]  kind;
+    logic [13:0] payload;
+    logic        shadow_enable;
+    logic [6:0]  shadow_fifo;
+    logic        active_enable;
+    logic [6:0]  active_fifo;
+
+    assign slot_write = write && hit[SLOT_TABLE] && index == 7'(t);
+    assign shadow_write = write && hit[SHADOW] && index == 7'(t) && !reject;
+
+    clock_gate kind_gate (
+      .clk       (clk),
+      .enable    (!rst_n || slot_write),
+      .scan_en   (scan_en),
+      .gated_clk (kind_clock)
+    );
+
+    clock_gate payload_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .scan_en   (scan_en),
+      .gated_clk (payload_clock)
+    );
+
+    always_ff @(posedge kind_clock)
+      kind <= kind_bus;
+
+    always_ff @(posedge payload_clock)
+      payload <= request_data[15:2];
+
+    assign slot_kind[2*t +: 2] = kind;
+    assign slot_context[4*t +: 4] = payload[3:0];
+    assign slot_rank[3*t +: 3] = payload[6:4];
+    assign slot_fifo[7*t +: 7] = payload[13:7];
+    assign slot_entry[16*t +: 16] = {payload, kind};
+
+    clock_gate shadow_enable_gate (
+      .clk       (clk),
+      .enable    (!rst_n || shadow_write),
+      .scan_en   (scan_en),
+      .gated_clk (shadow_enable_clock)
+    );
+
+    clock_gate shadow_fifo_gate (
+      .clk       (clk),
+      .enable    (shadow_write),
+      .scan_en   (scan_en),
+      .gated_clk (shadow_fifo_clock)
+    );
+
+    always_ff @(posedge shadow_enable_clock)
+      shadow_enable <= enable_bus;
+
+    always_ff @(posedge shadow_fifo_clock)
+      shadow_fifo <= request_data[6:0];
+
+    always_ff @(posedge active_enable_clock)
+      active_enable <= rst_n && shadow_enable;
+
+    always_ff @(posedge active_fifo_clock)
+      active_fifo <= shadow_fifo;
+
+    assign shadow[8*t +: 8] = {shadow_enable, shadow_fifo};
+    assign active[8*t +: 8] = {active_enable, active_fifo};
+    assign calendar_enable[t] = active_enable;
+    assign calendar_fifo[7*t +: 7] = active_fifo;
+  end
+
+  assign shadow_first_enable = shadow[7];
+  assign shadow_first_fifo = shadow[6:0];
+
+  // commit copies the whole shadow calendar in one cycle
+  assign commit = calendar_sync && calendar_commit;
+
+  clock_gate active_enable_gate (
+    .clk       (clk),
+    .enable    (!rst_n || commit),
+    .scan_en   (scan_en),
+    .gated_clk (active_enable_clock)
+  );
+
+  clock_gate active_fifo_gate (
+    .clk       (clk),
+    .enable    (commit),
+    .scan_en   (scan_en),
+    .gated_clk (active_fifo_clock)
+  );
+
+  // nested table
+  for (genvar i = 0; i < NESTED; i++) begin : g_nested
+    logic       nested_write;
+    logic       enable_clock;
+    logic       fifo_clock;
+    logic       entry_enable;
+    logic [6:0] entry_fifo;
+
+    assign nested_write = write && hit[NESTED_TABLE] && nested_offset[6:0] == 7'(i);
+
+    clock_gate enable_gate (
+      .clk       (clk),
+      .enable    (!rst_n || nested_write),
+      .scan_en   (scan_en),
+      .gated_clk (enable_clock)
+    );
+
+    clock_gate fifo_gate (
+      .clk       (clk),
+      .enable    (nested_write),
+      .scan_en   (scan_en),
+      .gated_clk (fifo_clock)
+    );
+
+    always_ff @(posedge enable_clock)
+      entry_enable <= enable_bus;
+
+    always_ff @(posedge fifo_clock)
+      entry_fifo <= request_data[6:0];
+
+    assign nested[8*i +: 8] = {entry_enable, entry_fifo};
+    assign nested_enable[i] = entry_enable;
+    assign nested_fifo[7*i +: 7] = entry_fifo;
+  end
+
+  // clear pulses for the entry just written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_ts <= 1'b0;
+      clear_nested <= 1'b0;
+      clear_fifo <= 1'b0;
+    end else begin
+      clear_ts <= write && hit[SLOT_TABLE];
+      clear_nested <= write && hit[NESTED_TABLE];
+      clear_fifo <= write && ((hit[SLOT_TABLE] && request_data[1:0] == KIND_DIRECT) ||
+                              (hit[NESTED_TABLE] && request_data[7]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_index <= hit[SLOT_TABLE] ? index : nested_offset[6:0];
+    clear_fifo_index <= hit[SLOT_TABLE] ? request_data[15:9] : request_data[6:0];
+  end
+
+  always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      ts_clear[t] = clear_ts && clear_index == 7'(t);
+      fifo_clear[t] = clear_fifo && clear_fifo_index == 7'(t);
+    end
+    for (int i = 0; i < NESTED; i++)
+      nested_clear[i] = clear_nested && clear_index == 7'(i);
+  end
+
+  // justification status; an error count cleared by a read takes the
+  // pending event one cycle later, so one counter is written per cycle
+  assign jc_apply = jc_pending && !count_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      jc_pending <= 1'b0;
+    else if (jc_valid)
+      jc_pending <= 1'b1;
+    else if (jc_apply)
+      jc_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (jc_valid) begin
+      jc_pending_ts <= jc_ts;
+      jc_pending_fields <= {jc_crc8_error, jc_cnd, jc_crc5_error};
+    end
+  end
+
+  assign pending_count = error_count[8*jc_pending_ts +: 8];
+  assign count_bus = (!rst_n || count_clear) ? 8'd0 :
+                     (pending_count == 8'hFF) ? 8'hFF : pending_count + 8'd1;
+
+  for (genvar t = 0; t < SLOTS; t++) begin : g_status
+    logic        jc_clock;
+    logic        count_clock;
+    logic        jc_here;
+    logic [11:0] jc_entry;
+    logic [7:0]  count;
+
+    assign jc_here = jc_apply && jc_pending_ts == 7'(t);
+
+    clock_gate jc_gate (
+      .clk       (clk),
+      .enable    (jc_here),
+      .scan_en   (scan_en),
+      .gated_clk (jc_clock)
+    );
+
+    always_ff @(posedge jc_clock)
+      jc_entry <= jc_pending_fields;
+
+    assign last_jc[12*t +: 12] = jc_entry;
+
+    clock_gate count_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (count_clear && read_index == 7'(t)) || (jc_here && jc_pending_fields[11])),
+      .scan_en   (scan_en),
+      .gated_clk (count_clock)
+    );
+
+    always_ff @(posedge count_clock)
+      count <= count_bus;
+
+    assign error_count[8*t +: 8] = count;
+  end
+
+  // sticky status, cleared by its read; a new event wins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else begin
+      status[CALENDAR_REJECT] <= (status[CALENDAR_REJECT] && !status_clear) || (write && hit[SHADOW] && reject);
+      status[BAD_ADDRESS] <= (status[BAD_ADDRESS] && !status_clear) ||
+                             (write && !hit[SLOT_TABLE] && !hit[SHADOW] && !hit[NESTED_TABLE]);
+      status[FIFO_OVERFLOW] <= (status[FIFO_OVERFLOW] && !status_clear) || fifo_overflow;
+      status[PENDING_OVERFLOW] <= (status[PENDING_OVERFLOW] && !status_clear) || pending_overflow;
+      status[PARITY_CORRECTED] <= (status[PARITY_CORRECTED] && !status_clear) || parity_corrected;
+    end
+  end
+
+  // read stage one: block and index
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= request_valid && !request_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_error <= hit == '0 && !alarm_hit;
+    read_block <= hit;
+    if (hit[NESTED_TABLE])
+      read_index <= nested_offset[6:0];
+    else if (hit[NESTED_STATUS])
+      read_index <= nested_status_offset[6:0];
+    else
+      read_index <= index;
+  end
+
+  assign count_clear = read_pending && read_block[ERROR_COUNT];
+  assign status_clear = read_pending && read_block[SLICE_STATUS];
+
+  // read stage two: multiplex and respond
+  always_comb begin
+    ts_record = '0;
+    for (int t = 0; t < SLOTS; t++) begin
+      ts_select[t] = read_index == 7'(t);
+      ts_record = ts_record | ({67{ts_select[t]}} &
+                  {slot_entry[16*t +: 16], shadow[8*t +: 8], active[8*t +: 8],
+                   ts_cm_valid[t], ts_cm[14*t +: 14], last_jc[12*t +: 12], error_count[8*t +: 8]});
+    end
+  end
+
+  always_comb begin
+    nested_record = '0;
+    for (int i = 0; i < NESTED; i++) begin
+      nested_select[i] = read_index == 7'(i);
+      nested_record = nested_record | ({23{nested_select[i]}} &
+                      {nested[8*i +: 8], nested_cm_valid[i], nested_cm[14*i +: 14]});
+    end
+  end
+
+  always_comb begin
+    context_record = '0;
+    for (int c = 0; c < NESTED_CONTEXTS; c++) begin
+      if (read_index[3:0] == 4'(c))
+        context_record = {context_in_frame[c], context_mfas[8*c +: 8], context_loss_count[8*c +: 8]};
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    if (read_block[SLOT_TABLE])
+      read_data[15:0] = ts_record[66:51];
+    if (read_block[SHADOW])
+      read_data[7:0] = ts_record[50:43];
+    if (read_block[ACTIVE])
+      read_data[7:0] = ts_record[42:35];
+    if (read_block[TS_STATUS])
+      read_data[14:0] = ts_record[34:20];
+    if (read_block[LAST_JC])
+      read_data[16:5] = ts_record[19:8];
+    if (read_block[ERROR_COUNT])
+      read_data[7:0] = ts_record[7:0];
+    if (read_block[NESTED_TABLE])
+      read_data[7:0] = nested_record[22:15];
+    if (read_block[NESTED_STATUS])
+      read_data[14:0] = nested_record[14:0];
+    if (read_block[CONTEXT_STATUS])
+      read_data[16:0] = context_record;
+    if (read_block[SLICE_STATUS])
+      read_data[4:0] = status;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      response_valid <= 1'b0;
+    else
+      response_valid <= read_pending;
+  end
+
+  // the response port stays at zero between responses
+  always_ff @(posedge clk) begin
+    response_error <= read_pending && read_error;
+    response_data <= read_pending ? read_data : '0;
+  end
+
+endmodule
