@@ -1,0 +1,932 @@
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from . import odu
+from .framer import Odu2Source, SliceSource
+from .slice import SliceConfig, SliceReceiver, MEMBER, DIRECT
+from .switch import SwitchModel
+from .top import ConfigDecoder, header
+
+MAGIC = 0x0D4DCA5E
+SLICES = 4
+LANES = 4
+SWITCH = 4
+TOP = 5
+
+WRITE = 0x01
+READ = 0x02
+COMMIT = 0x03
+SEND = 0x04
+EXPECT = 0x05
+OFFER = 0x06
+WAIT_WORDS = 0x07
+WAIT_CYCLES = 0x08
+WAIT_PHASE = 0x09
+RESET = 0x0A
+WINDOW = 0x0B
+GUARD = 0x0C
+HOLD_OUTPUT = 0x0D
+END = 0x0F
+
+# bounds in cycles, from the interface document
+READ_BOUND = 32
+ACTIVE_MAP_BOUND = 128
+INIT_MIN = 160
+INIT_MAX = 170
+HOLD_MIN = 160
+HOLD_MAX = 290
+RESET_SETTLE = 16
+FULL_MASK = 0xFFFFFFFF
+
+COMMAND = "python3 -m model.cases"
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+class Unsynchronised(Exception):
+    """A status read needs the bench and the model at the same ingress word."""
+
+
+class SlicePort:
+    def __init__(self, builder, index):
+        self.builder = builder
+        self.index = index
+
+    def write(self, address, data):
+        self.builder.configs[self.index].write(address, data)
+
+    def read(self, address):
+        return self.builder.slice_read(self.index, address)
+
+    def commit(self):
+        self.builder.configs[self.index].commit()
+
+
+class SwitchPort:
+    def __init__(self, builder):
+        self.builder = builder
+
+    def write(self, address, data):
+        self.builder.switch.write(address, data)
+
+    def read(self, address):
+        return self.builder.switch.table_read(address)
+
+    def commit(self):
+        self.builder.switch.commit()
+        self.builder.commit_epoch()
+
+
+class Builder:
+    """Writes one test case while keeping the reference model in step with it."""
+
+    def __init__(self, name, seed, leads, gaps=(0, 0, 0, 0)):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.leads = leads
+        self.gaps = gaps
+        self.commands = []
+        self.epoch_records = []
+        self.epoch_maps = [{}]
+        self.configs = [SliceConfig() for _ in range(SLICES)]
+        self.switch = SwitchModel()
+        ports = [SlicePort(self, i) for i in range(SLICES)] + [SwitchPort(self)]
+        self.decoder = ConfigDecoder(ports)
+        self.sources = [SliceSource(i, leads[i]) for i in range(SLICES)]
+        self.odu2_count = 0
+        self.context_odu2 = [dict() for _ in range(SLICES)]
+        self.era = 0
+        self.resets = 0
+        self.now = 0
+        self.sure_now = 0
+        self.receivers = None
+        self.fifo_info = {}
+        self.tributary_records = []
+        self.window_rates = {}
+        self.crc8_read = {}
+        self.watchdog = 0
+        self.multiframes = 2
+        self.valid_ppm = 0
+        self.valid_tolerance_ppm = 0
+        self.reads = 0
+        self.cycle_base = 0
+
+    # timing of the ingress streams
+    def valid_cycle(self, slice_index, cycle):
+        gap = self.gaps[slice_index]
+        return gap == 0 or (cycle + 3 * slice_index) % gap != 0
+
+    def cycle_of_word(self, slice_index, word):
+        """Stream cycle in which the given word (counted from the stream start) is sent."""
+        gap = self.gaps[slice_index]
+        if gap == 0:
+            return word
+        cycle = word + word // (gap - 1)
+        while True:
+            count = cycle + 1 - self.invalid_before(slice_index, cycle + 1)
+            if count == word + 1 and self.valid_cycle(slice_index, cycle):
+                return cycle
+            cycle += 1 if count <= word else -1
+
+    def invalid_before(self, slice_index, cycle):
+        gap = self.gaps[slice_index]
+        if gap == 0:
+            return 0
+        offset = (3 * slice_index) % gap
+        first = (gap - offset) % gap
+        if cycle <= first:
+            return 0
+        return (cycle - 1 - first) // gap + 1
+
+    def word_at_cycle(self, slice_index, cycle):
+        return cycle - self.invalid_before(slice_index, cycle)
+
+    def multiframe_word(self, slice_index, multiframe):
+        return self.leads[slice_index] + multiframe * odu.WORDS_PER_MULTIFRAME
+
+    # command stream
+    def emit(self, value):
+        self.commands.append(value & 0xFFFFFFFFFFFFFFFF)
+
+    def words_elapse(self, count):
+        self.now += count
+
+    def write(self, target, address, data):
+        self.emit((WRITE << 56) | (target << 48) | (address << 32) | (data & 0x7FFFFFFF))
+        self.decoder.word(header(0, target, address))
+        self.decoder.word(data & 0x7FFFFFFF)
+        self.words_elapse(2)
+
+    def read(self, target, address, mask=None, bound=None):
+        try:
+            responses = self.decoder.word(header(1, target, address))
+        except Unsynchronised:
+            self.wait_words(self.now)
+            responses = self.decoder.word(header(1, target, address))
+        assert len(responses) == 1
+        error, data, response_mask = responses[0]
+        value = (error << 31) | data
+        mask_value = ((1 << 31) | response_mask) if mask is None else mask
+        if bound is None:
+            bound = ACTIVE_MAP_BOUND if target == SWITCH and 0x100 <= address < 0x200 else READ_BOUND
+        self.emit((READ << 56) | (target << 48) | (address << 32) | bound)
+        self.emit((mask_value << 32) | value)
+        self.reads += 1
+        self.words_elapse(bound // 2 + 2)
+        return value
+
+    def send(self, word, expect_bound=None):
+        """A raw word; a read header among them gets its expected response."""
+        self.emit((SEND << 56) | word)
+        responses = self.decoder.word(word)
+        self.words_elapse(1)
+        for error, data, mask in responses:
+            self.emit((EXPECT << 56) | (expect_bound or READ_BOUND))
+            self.emit((((1 << 31) | mask) << 32) | (error << 31) | data)
+            self.reads += 1
+            self.words_elapse(READ_BOUND)
+
+    def offer(self, word):
+        self.emit((OFFER << 56) | word)
+
+    def commit(self):
+        self.emit(COMMIT << 56)
+        self.decoder.word(header(2, 0, 0))
+        self.words_elapse(260)
+
+    def wait_words(self, words):
+        self.emit((WAIT_WORDS << 56) | words)
+        self.now = max(self.now, words)
+        self.sure_now = max(self.sure_now, words)
+
+    def wait_cycles(self, cycles):
+        self.emit((WAIT_CYCLES << 56) | cycles)
+        self.now += cycles
+
+    def wait_phase(self, phase):
+        self.emit((WAIT_PHASE << 56) | phase)
+        self.now += 80
+
+    def reset(self, cycles):
+        self.emit((RESET << 56) | cycles)
+        if self.resets > 0:
+            self.finish_era()
+            self.era += 1
+        self.cycle_base += self.cycle_of_word(0, self.now) + cycles
+        self.resets += 1
+        self.decoder.reset()
+        for config in self.configs:
+            config.reset()
+        self.switch.reset()
+        self.epoch_records.append(0x03 << 56)
+        self.epoch_maps.append({})
+        self.receivers = None
+        self.fifo_info = {}
+        self.crc8_read = {}
+        self.now = INIT_MAX
+        self.sure_now = 0
+
+    def window(self, start):
+        self.emit((WINDOW << 56) | (1 if start else 0))
+        self.now += 80
+
+    def guard(self):
+        self.emit(GUARD << 56)
+        for i in range(SLICES):
+            if self.cycle_of_word(0, self.now) >= self.cycle_of_word(i, self.multiframe_word(i, 0)) - 200:
+                raise ValueError("%s: configuration may not finish before multiframe 0 of slice %d" % (self.name, i))
+
+    def hold_output(self, cycles):
+        self.emit((HOLD_OUTPUT << 56) | cycles)
+
+    # configuration helpers
+    def provision_direct(self, slice_index, ts, fifo):
+        self.write(slice_index, ts, (fifo << 9) | DIRECT)
+
+    def provision_member(self, slice_index, ts, context, rank):
+        self.write(slice_index, ts, (rank << 6) | (context << 2) | MEMBER)
+
+    def provision_nested(self, slice_index, context, k, fifo):
+        self.write(slice_index, 0x200 + 8 * context + k, 0x80 | fifo)
+
+    def calendar(self, slice_index, slot, fifo, enable=1):
+        self.write(slice_index, 0x100 + slot, (enable << 7) | fifo)
+
+    def map_row(self, row, fields):
+        self.write(SWITCH, 2 * row, fields[0] | (fields[1] << 10))
+        self.write(SWITCH, 2 * row + 1, fields[2] | (fields[3] << 10))
+
+    def shadow_map(self):
+        return [list(row) for row in self.switch.shadow]
+
+    def full_map(self):
+        """Every output slot of every lane mapped: a lane permutation per slot and a row permutation per lane."""
+        rows = [self.rng.sample(range(odu.CALENDAR_SLOTS), odu.CALENDAR_SLOTS) for _ in range(LANES)]
+        table = []
+        for slot in range(odu.CALENDAR_SLOTS):
+            sources = self.rng.sample(range(SLICES), SLICES)
+            table.append([(1 << 9) | (sources[lane] << 7) | rows[lane][slot] for lane in range(LANES)])
+        return table
+
+    def fifo_slots(self):
+        """A calendar slot for every FIFO, of the same residue."""
+        slots = {}
+        for residue in range(4):
+            fifos = list(range(residue, odu.SLOTS, 4))
+            places = list(range(residue, odu.CALENDAR_SLOTS, 4))
+            self.rng.shuffle(places)
+            slots.update(dict(zip(fifos, places)))
+        return slots
+
+    # reference model hooks
+    def owners(self):
+        """FIFO -> tributary code of every slice, from the slot and nested tables."""
+        result = []
+        for i, config in enumerate(self.configs):
+            owner = {}
+            for t in range(odu.SLOTS):
+                kind, context, rank, fifo = config.slot_entry(t)
+                if kind == DIRECT:
+                    owner[fifo] = odu.direct_code(i, t) if fifo not in owner else None
+            for context, number in self.context_odu2[i].items():
+                for k in range(8):
+                    enable, fifo = config.nested_entry(context, k)
+                    if enable:
+                        owner[fifo] = odu.nested_code(i, number, k) if fifo not in owner else None
+            result.append(owner)
+        return result
+
+    def commit_epoch(self):
+        calendars = [[config.calendar(s) for s in range(odu.CALENDAR_SLOTS)] for config in self.configs]
+        routes = self.switch.routes(calendars, self.owners())
+        previous = self.epoch_maps[-1]
+        self.epoch_records.append(0x01 << 56)
+        for lane in range(LANES):
+            for row in range(odu.CALENDAR_SLOTS):
+                old = previous.get((lane, row))
+                new = routes.get((lane, row))
+                if old != new:
+                    record = (0x02 << 56) | (lane << 16) | (row << 8)
+                    record |= (1 << 42) if new is None else (new << 32)
+                    self.epoch_records.append(record)
+        self.epoch_maps.append(routes)
+
+    def slice_read(self, slice_index, address):
+        config = self.configs[slice_index]
+        if address == 0x800 and self.receivers is not None and self.unread_fifos(slice_index):
+            if self.sure_now < self.now:
+                raise Unsynchronised()
+            if self.overflowed(slice_index):
+                config.status |= 4
+        known = config.table_read(address)
+        if known is not None:
+            return known[0], known[1], 0x7FFFFFFF
+        if self.receivers is None:
+            raise ValueError("status read before the traffic is defined")
+        if self.sure_now < self.now:
+            raise Unsynchronised()
+        receiver = self.receivers[slice_index]
+        cycle = self.cycle_of_word(0, self.now)
+        word = self.word_at_cycle(slice_index, cycle)
+        registers = receiver.registers
+        if 0x300 <= address < 0x350:
+            t = address - 0x300
+            valid, cm = registers.value(word, ("ts_status", t), (False, 0), margin=300)
+            return 0, (int(valid) << 14) | cm, 0x7FFF if valid else 0x4000
+        if 0x400 <= address < 0x450:
+            t = address - 0x400
+            crc8_error, cnd, crc5_error = registers.value(word, ("last_jc", t), (False, 0, False), margin=300)
+            mask = (1 << 16) | (1 << 5) | (0 if crc5_error else 0x3FF << 6)
+            return 0, (int(crc8_error) << 16) | (cnd << 6) | (int(crc5_error) << 5), mask
+        if 0x500 <= address < 0x550:
+            t = address - 0x500
+            count = registers.value(word, ("crc8_count", t), 0, margin=300)
+            value = count - self.crc8_read.get((slice_index, t), 0)
+            self.crc8_read[(slice_index, t)] = count
+            return 0, min(value, 255), 0xFF
+        if 0x600 <= address < 0x640:
+            context = address - 0x600
+            in_frame = registers.value(word, ("in_frame", context), 0, margin=300)
+            mfas = registers.value(word, ("mfas", context), 0, margin=300)
+            loss = registers.value(word, ("loss_count", context), 0, margin=300)
+            return 0, (in_frame << 16) | (mfas << 8) | loss, 0x1FFFF if in_frame else 0x100FF
+        if 0x640 <= address < 0x6A0:
+            context, k = divmod(address - 0x640, 8)
+            valid, cm = registers.value(word, ("nested_status", context, k), (False, 0), margin=300)
+            return 0, (int(valid) << 14) | cm, 0x7FFF if valid else 0x4000
+        raise ValueError("no model for slice address %04x" % address)
+
+    def unread_fifos(self, slice_index):
+        """Byte arrival words of every FIFO with data that no enabled calendar slot reads."""
+        config = self.configs[slice_index]
+        read = {config.calendar(s)[1] for s in range(odu.CALENDAR_SLOTS) if config.calendar(s)[0]}
+        return [words for code, (i, fifo, first, words) in self.fifo_info.items()
+                if i == slice_index and fifo not in read and words.size > 48]
+
+    def overflowed(self, slice_index, margin=300):
+        """Whether a FIFO that no enabled calendar slot reads has taken more than three words."""
+        word = self.word_at_cycle(slice_index, self.cycle_of_word(0, self.now))
+        result = False
+        for words in self.unread_fifos(slice_index):
+            if abs(int(words[48]) - word) <= margin:
+                raise ValueError("an unread FIFO overflows too close to a status read")
+            result = result or int(words[48]) < word
+        return result
+
+    # traffic
+    def direct_traffic(self, slice_index, ts, entries):
+        self.sources[slice_index].direct(ts, entries)
+
+    def odu2_traffic(self, slice_index, slots, entries, nested, lock_residue, lead_bytes=900, fas_error_frames=()):
+        """An ODU2 whose first whole frame after level-1 activation has MFAS = lock_residue (mod 8).
+
+        fas_error_frames counts frames from that first whole frame.
+        """
+        number = self.odu2_count
+        self.odu2_count += 1
+        first_cm = entries[0][0]
+        lock_byte = 8 * first_cm + lead_bytes
+        frames = lock_byte // odu.ODU2_FRAME_BYTES
+        preroll = lock_byte - frames * odu.ODU2_FRAME_BYTES
+        first_mfas = (lock_residue - frames) % 8 + 8 * self.rng.randrange(24)
+        errors = [frames + offset for offset in fas_error_frames]
+        source = Odu2Source(slice_index, number, slots, preroll, first_mfas, nested, errors)
+        self.sources[slice_index].odu2(source, entries)
+        return number
+
+    def read_settled(self, target, address, step=400, tries=40):
+        """A status read placed where the register is not about to change."""
+        for _ in range(tries):
+            try:
+                saved = (dict(self.crc8_read), self.now)
+                return self.read(target, address)
+            except ValueError:
+                self.crc8_read, self.now = saved
+                self.wait_words(self.now + step)
+        raise ValueError("no settled time for reading %d:%04x" % (target, address))
+
+    def data_until(self, least_words):
+        """Slice-0 word by which every FIFO with data holds least_words whole words."""
+        latest = 0
+        for code, (i, fifo, first, words) in self.fifo_info.items():
+            if first is None or words.size < 16 * least_words:
+                continue
+            cycle = self.cycle_of_word(i, int(words[16 * least_words - 1]))
+            latest = max(latest, self.word_at_cycle(0, cycle))
+        return latest
+
+    def start_data(self, multiframes):
+        """Runs the reference slices over the traffic defined so far."""
+        self.multiframes = multiframes
+        self.receivers = []
+        for i, source in enumerate(self.sources):
+            words, frame_start, multiframe_start = source.build(multiframes)
+            config = self.configs[i]
+            slots = [config.slot_entry(t) for t in range(odu.SLOTS)]
+            nested = {}
+            for context in self.context_odu2[i]:
+                for k in range(8):
+                    nested[(context, k)] = config.nested_entry(context, k)
+            receiver = SliceReceiver(i, slots, nested).run(words, multiframe_start)
+            self.receivers.append(receiver)
+        self.identify_streams()
+
+    def identify_streams(self):
+        """First byte of every FIFO's tributary, checked against the reference slice's output."""
+        owners = self.owners()
+        self.fifo_info = {}
+        for i, receiver in enumerate(self.receivers):
+            for fifo in range(odu.SLOTS):
+                data, words = receiver.fifo_stream(fifo)
+                code = owners[i].get(fifo)
+                if code is None:
+                    if data.size:
+                        raise ValueError("slice %d FIFO %d has data but no tributary" % (i, fifo))
+                    continue
+                if data.size == 0:
+                    self.fifo_info[code] = (i, fifo, None, words)
+                    continue
+                first = self.find_first(code, data)
+                self.fifo_info[code] = (i, fifo, first, words)
+
+    def find_first(self, code, data):
+        limit = 400_000
+        candidates = np.nonzero(odu.pattern_array(code, np.arange(limit)) == data[0])[0]
+        probe = min(data.size, 64)
+        for candidate in candidates:
+            if np.array_equal(odu.pattern_array(code, np.arange(probe) + candidate), data[:probe]):
+                if not np.array_equal(odu.pattern_array(code, np.arange(data.size) + candidate), data):
+                    raise ValueError("%s: FIFO stream departs from the pattern" % odu.describe_code(code))
+                return int(candidate)
+        raise ValueError("%s: FIFO stream not found in the pattern" % odu.describe_code(code))
+
+    def finish_era(self):
+        """Records the first byte and the least word count of every tributary seen at the end."""
+        if self.receivers is None:
+            return
+        end_cycle = self.cycle_of_word(0, self.sure_now)
+        final = self.epoch_maps[-1]
+        seen = set(code for code in final.values() if code is not None)
+        for code, (i, fifo, first, words) in sorted(self.fifo_info.items()):
+            if first is None:
+                continue
+            last_word = self.word_at_cycle(i, max(0, end_cycle - 300))
+            complete = int(np.count_nonzero(words[15::16] <= last_word))
+            least = max(0, complete - 2) if code in seen else 0
+            record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
+            self.tributary_records.append(record)
+
+    def end(self, margin=300):
+        self.emit(END << 56)
+        self.now += margin
+        self.finish_era()
+        self.watchdog = self.cycle_of_word(0, self.now) + 20_000 + self.cycle_base
+
+    # output
+    def hex_text(self):
+        params = [
+            self.watchdog,
+            self.table_last(),
+            sum(lead << (16 * i) for i, lead in enumerate(self.leads)),
+            sum(gap << (16 * i) for i, gap in enumerate(self.gaps)),
+            self.odu2_total(),
+            self.nested_last(),
+            (self.valid_tolerance_ppm << 32) | self.valid_ppm,
+            (INIT_MAX << 32) | INIT_MIN,
+            (HOLD_MAX << 32) | HOLD_MIN,
+            RESET_SETTLE,
+        ]
+        slots = []
+        table = []
+        last = self.table_last()
+        for source in self.sources:
+            for t in range(odu.SLOTS):
+                odu2 = source.odu2_of[t]
+                slots.append(source.kind[t] | ((odu2.number if odu2 else 0) << 4) | (source.rank[t] << 8)
+                             | (int(source.highest[t]) << 12) | (int(source.decoy[t]) << 13))
+                for m in range(last + 1):
+                    cm, cnd, cm_flip, cnd_flip = source.entry(t, m)
+                    table.append(cm | (cnd << 16) | (cm_flip << 32) | (cnd_flip << 48))
+        odu2s = sorted((o for s in self.sources for o in s.odu2s), key=lambda o: o.number)
+        odu2_words = []
+        nested_words = []
+        nested_last = self.nested_last()
+        for source in odu2s:
+            error_frame = min(source.fas_errors) if source.fas_errors else 0xFF
+            odu2_words.append(source.slice_index | (source.preroll << 16) | (source.first_mfas << 32)
+                              | (error_frame << 40) | (len(source.fas_errors) << 48))
+            for k in range(8):
+                for index in range(nested_last + 1):
+                    cm, cnd, cm_flip, cnd_flip = source.entry(k, index)
+                    nested_words.append(cm | (cnd << 16) | (cm_flip << 32) | (cnd_flip << 48))
+        epochs = self.epoch_records + [0xFF << 56]
+        tributaries = self.tributary_records + [(0x02 << 56) | (rate << 16) | code
+                                                for code, rate in sorted(self.window_rates.items())]
+        tributaries.append(0xFF << 56)
+        sections = [params, slots, table, odu2_words, nested_words, self.commands, epochs, tributaries]
+        base = 16
+        offsets = []
+        for section in sections:
+            offsets.append(base)
+            base += len(section)
+        words = [MAGIC] + offsets + [0] * (16 - 1 - len(offsets))
+        for section in sections:
+            words.extend(section)
+        if len(words) > 32768:
+            raise ValueError("%s: case file too long" % self.name)
+        lines = ["// generated by %s %s; do not edit" % (COMMAND, self.name)]
+        lines += ["%016x" % word for word in words]
+        return "\n".join(lines) + "\n"
+
+    def table_last(self):
+        return max(len(source.table[t]) for source in self.sources for t in range(odu.SLOTS)) - 1
+
+    def nested_last(self):
+        lengths = [len(o.nested[k]) for s in self.sources for o in s.odu2s for k in range(8)]
+        return max(lengths) - 1 if lengths else 0
+
+    def odu2_total(self):
+        return sum(len(s.odu2s) for s in self.sources)
+
+
+def nominal_entries(multiframes, cm=odu.ODU0_NOMINAL_CM, cnd_seed=0):
+    return [(cm, (cnd_seed * 37 + m * 11) & 0x3FF, 0, 0) for m in range(multiframes + 1)]
+
+
+def provision_all_direct(builder, slice_index):
+    fifos = list(range(odu.SLOTS))
+    builder.rng.shuffle(fifos)
+    for ts in range(odu.SLOTS):
+        builder.provision_direct(slice_index, ts, fifos[ts])
+    return fifos
+
+
+def program_calendars(builder, slice_index):
+    slots = builder.fifo_slots()
+    for fifo, slot in sorted(slots.items(), key=lambda item: item[1]):
+        builder.calendar(slice_index, slot, fifo)
+    return slots
+
+
+def program_map(builder, table, skip=()):
+    for row, fields in enumerate(table):
+        if row not in skip:
+            builder.map_row(row, fields)
+
+
+def opening(builder):
+    """The first reset, with a header already offered and the ingress running from the first cycle after it."""
+    word = header(1, TOP, 0)
+    builder.offer(word)
+    builder.reset(12)
+    error, data, mask = builder.decoder.word(word)[0]
+    builder.emit((EXPECT << 56) | READ_BOUND)
+    builder.emit((FULL_MASK << 32) | (error << 31) | data)
+    builder.reads += 1
+    builder.now = INIT_MAX + READ_BOUND
+
+
+def workload():
+    b = Builder("workload", seed=11, leads=(3200, 3217, 3241, 3273))
+    opening(b)
+    for i in range(SLICES):
+        for ts in range(odu.SLOTS):
+            b.direct_traffic(i, ts, nominal_entries(2, cnd_seed=ts + 80 * i))
+    for i in range(SLICES):
+        provision_all_direct(b, i)
+        program_calendars(b, i)
+    program_map(b, b.full_map())
+    b.commit()
+    b.guard()
+    b.start_data(2)
+
+    # table read-back
+    for i in range(SLICES):
+        for address in (0x0000, 0x004F, 0x0100, 0x0103, 0x0180, 0x01CF, 0x0700, 0x0701, 0x0702):
+            b.read(i, address)
+    for address in (0x0000, 0x0001, 0x009E, 0x009F, 0x0100, 0x0101, 0x019E, 0x019F, 0x0200):
+        b.read(SWITCH, address)
+
+    # window of sustained traffic
+    start = b.multiframe_word(0, 1)
+    b.wait_words(start + 1500)
+    for i in range(SLICES):
+        b.read(i, 0x0300 + 5)
+    b.window(True)
+    periods = 100
+    b.wait_words(start + 1600 + periods * 80)
+    b.window(False)
+    rate = odu.ODU0_NOMINAL_CM * odu.CALENDAR_SLOTS / (16 * odu.WORDS_PER_MULTIFRAME)
+    for i in range(SLICES):
+        for ts in range(odu.SLOTS):
+            b.window_rates[odu.direct_code(i, ts)] = int(round(rate * (1 << 20)))
+    b.valid_ppm = int(round(rate * 320 / 80 * 1e6))
+    b.valid_tolerance_ppm = 40_000
+
+    configuration_cases(b)
+    for i in range(SLICES):
+        b.read(i, 0x0800)
+    b.read(SWITCH, 0x0200)
+    reset_in_traffic(b)
+    b.end()
+    return b
+
+
+def configuration_cases(b):
+    """Review cases R2 to R5 and the second review's cases 2 to 4, while every connection carries data."""
+    table = b.shadow_map()
+
+    # R5: reads at the end of the map and outside it
+    for address in (0x0100 + 2 * 79, 0x0100 + 2 * 79 + 1, 0x0100 + 2 * 80, 0x0100 + 2 * 127, 0x0100 + 2 * 127 + 1):
+        b.read(SWITCH, address)
+    b.write(SWITCH, 2 * 100, 0x2A5A5)
+    b.read(SWITCH, 2 * 100)
+    b.read(SWITCH, 2 * 127 + 1)
+    for address in (0x0300 + 0x40, 0x0201, 0x0FFF):
+        b.read(SWITCH, address)
+    for address in (0x0050, 0x0900, 0x0FFF):
+        b.read(1, address)
+    b.read(TOP, 0x0002)
+    b.send(header(1, 6, 0))
+    b.send(header(1, 7, 0x0123))
+    b.hold_output(60)
+    for address in (0x0000, 0x0001, 0x0001):
+        b.read(TOP, address)
+    b.read(2, 0x0800)
+    b.read(SWITCH, 0x0200)
+
+    # malformed packets and the error counter
+    b.send(header(0, 1, 0x0005))
+    b.send(header(1, TOP, 0x0000))
+    b.send(header(3, 0, 0x0000))
+    b.send(header(0, 6, 0x0010))
+    b.send(0x00000055)
+    b.read(TOP, 0x0001)
+    b.send(0x00000066)
+    b.send(0x00000077)
+    b.read(TOP, 0x0001)
+    b.write(TOP, 0x0001, 0x1234)
+    b.write(0, 0x0300, 0x1234)
+    b.write(SWITCH, 0x0100, 0x1234)
+    b.read(TOP, 0x0001)
+    b.read(0, 0x0800)
+    b.read(SWITCH, 0x0200)
+
+    # R2: one changed entry, then a second commit with one more, and a shadow write right behind it
+    moved = list(table[17])
+    moved[2] = (moved[2] & ~(3 << 7)) | (moved[0] & (3 << 7))
+    b.map_row(17, moved)
+    b.commit()
+    second = list(table[45])
+    second[1] = 0
+    b.map_row(45, second)
+    b.commit()
+    swapped = swap_sources(table[60], 0, 1)
+    b.write(SWITCH, 2 * 60, swapped[0] | (swapped[1] << 10))
+    b.read(SWITCH, 2 * 60)
+    b.read(SWITCH, 0x0100 + 2 * 60)
+    b.wait_cycles(300)
+    b.commit()
+    b.read(SWITCH, 0x0100 + 2 * 60)
+
+    # R3: slots 0, 1 and 79 change, each a swap of two lanes' sources
+    current = b.shadow_map()
+    for slot in (0, 1, 79):
+        b.map_row(slot, swap_sources(current[slot], 0, 3))
+    b.commit()
+
+    # R4: two live tributaries trade slots of one residue with their map entries, and rejected entries
+    slice_index = 1
+    current = b.shadow_map()
+    config = b.configs[slice_index]
+    slot_from = 22
+    lane = lane_of_source(current[slot_from], slice_index)
+    slot_to = next(slot for slot in range(slot_from % 4, odu.CALENDAR_SLOTS, 4)
+                   if slot not in (slot_from, 70, 17, 45, 60) and lane_of_source(current[slot], slice_index) == lane)
+    entry_from = config.shadow[slot_from]
+    entry_to = config.shadow[slot_to]
+    b.calendar(slice_index, slot_from, entry_to & 0x7F, entry_to >> 7)
+    b.calendar(slice_index, slot_to, entry_from & 0x7F, entry_from >> 7)
+    row_from = list(current[slot_from])
+    row_to = list(current[slot_to])
+    row_from[lane], row_to[lane] = current[slot_to][lane], current[slot_from][lane]
+    b.map_row(slot_from, row_from)
+    b.map_row(slot_to, row_to)
+    b.calendar(slice_index, 30, 5)
+    b.calendar(slice_index, 31, 95)
+    b.read(slice_index, 0x0100 + 30)
+    b.read(slice_index, 0x0100 + 31)
+    b.read(slice_index, 0x0800)
+    b.read(slice_index, 0x0800)
+    b.commit()
+    b.read(slice_index, 0x0180 + slot_from)
+    b.read(slice_index, 0x0180 + slot_to)
+
+    # case 3: commits at many phases of the calendar, each trading the sources of two lanes in slot 70
+    base = b.shadow_map()
+    for number, phase in enumerate((0, 1, 2, 3, 38, 39, 40, 41, 77, 78, 79)):
+        row = swap_sources(base[70], 0, 1) if number % 2 == 0 else list(base[70])
+        b.map_row(70, row)
+        b.wait_phase(phase)
+        b.commit()
+
+    # case 4: a commit right behind another
+    b.map_row(70, swap_sources(base[70], 2, 3))
+    b.commit()
+    b.commit()
+    b.read(SWITCH, 0x0200)
+
+
+def swap_sources(row, first, second):
+    """Two lanes of a map row trade their input lanes and keep their page rows."""
+    row = list(row)
+    source_first = row[first] & (3 << 7)
+    source_second = row[second] & (3 << 7)
+    row[first] = (row[first] & ~(3 << 7)) | source_second
+    row[second] = (row[second] & ~(3 << 7)) | source_first
+    return row
+
+
+def lane_of_source(row, source):
+    return next(lane for lane in range(LANES) if (row[lane] >> 9) & 1 and (row[lane] >> 7) & 3 == source)
+
+
+def reset_in_traffic(b):
+    """Reset while every connection carries data and a write packet is half sent (case 5)."""
+    b.send(header(0, 0, 0x0100 + 3))
+    payload = header(1, TOP, 1) & 0x7FFFFFFF
+    b.offer(payload)
+    b.reset(40)
+    b.decoder.word(payload)
+    b.read(TOP, 0x0000)
+    b.read(TOP, 0x0001)
+    for address in (0x0000, 0x0010, 0x0100, 0x0105, 0x0180):
+        b.read(0, address)
+    for address in (0x0000, 0x0001, 0x0100, 0x009F):
+        b.read(SWITCH, address)
+
+    # the first commit after reset: a few connections, every other output idle
+    for slot in (0, 1, 2):
+        b.calendar(0, slot, slot)
+    b.map_row(0, [(1 << 9) | 5, 0, 0, 0])
+    b.commit()
+    b.wait_cycles(400)
+
+
+def odu2_errors():
+    b = Builder("odu2_errors", seed=23, leads=(4400, 4417, 4441, 4473), gaps=(0, 0, 0, 64))
+    opening(b)
+    multiframes = 2
+
+    # traffic: ODU2s with nested ODU0s beside direct ODU0s
+    nominal_nested = [(odu.NESTED_NOMINAL_CM, 0x155, 0, 0)] * 3
+    def nested_set(special):
+        table = [list(nominal_nested) for _ in range(8)]
+        for k, entries in special.items():
+            table[k] = entries
+        return table
+
+    plans = [
+        (0, list(range(0, 8)), 0, odu.ODU2_NOMINAL_CM, {}),
+        (0, list(range(9, 80, 10)), 1, 15200, {6: [(odu.OPU2_ROUNDS, 1, 0, 0)] * 3, 7: [(odu.OPU2_ROUNDS - 1, 2, 0, 0)] * 3}),
+        (0, list(range(40, 48)), 2, 14600, {6: [(0, 3, 0, 0)] * 3, 7: [(14000, 4, 0, 0)] * 3}),
+        (0, [8, 10, 12, 14, 32, 34, 36, 38], 3, 14700,
+         {7: [(odu.NESTED_NOMINAL_CM, 5, 0x0040, 0)] * 3, 6: [(15000, 6, 0, 0x011)] * 3}),
+        (1, list(range(72, 80)), 0, odu.ODU2_NOMINAL_CM, {}),
+        (2, list(range(1, 80, 10)), 2, 15000, {6: [(15100, 7, 0, 0)] * 3}),
+        (3, list(range(56, 64)), 1, odu.ODU2_NOMINAL_CM, {}),
+    ]
+    contexts = []
+    for slice_index, slots, context, cm, special in plans:
+        entries = [(cm, 0x2A0 + slots[-1], 0, 0)] * (multiframes + 1)
+        fas = {1: (1, 2), 3: (1,)}.get(slice_index, ())
+        number = b.odu2_traffic(slice_index, slots, entries, nested_set(special), lock_residue=6, fas_error_frames=fas)
+        b.context_odu2[slice_index][context] = number
+        contexts.append((slice_index, slots, context, number))
+    members = {(i, t) for i, slots, c, n in contexts for t in slots}
+
+    def entries_for(i, t):
+        cnd = (37 * t + 101 * i) & 0x3FF
+        if i == 1:
+            special = {
+                4: [(14528, cnd, 0x0100, 0), (14528, cnd, 0, 0), (14528, cnd, 0, 0)],
+                5: [(14528, cnd, 0, 0), (14528, cnd, 0x0001, 0), (14528, cnd, 0, 0)],
+                6: [(14528, cnd, 0, 0x004), (14528, cnd, 0, 0x200), (14528, cnd, 0, 0)],
+                7: [(14528, cnd, 0x2000, 0x001), (14528, cnd, 0, 0), (14528, cnd, 0, 0)],
+                8: [(14528, cnd, 0, 0), (14528, cnd, 0, 0), (15000, cnd, 0, 0)],
+            }
+            if t in special:
+                return special[t]
+            if 10 <= t < 14:
+                return [(0, cnd, 0, 0)] * 3
+            if 14 <= t < 18:
+                return [(15200, cnd, 0, 0)] * 3
+            if 18 <= t < 22:
+                return [(15199, cnd, 0, 0)] * 3
+            if 22 <= t < 24:
+                return [(1, cnd, 0, 0)] * 3
+            if 24 <= t < 28:
+                return [(7600, cnd, 0, 0)] * 3
+            if 28 <= t < 32:
+                return [(15190, cnd, 0, 0), (14400, cnd, 0, 0), (15100, cnd, 0, 0)]
+            return nominal_entries(2, cnd_seed=t)
+        if i == 2:
+            return [(13000 + 25 * t, cnd, 0, 0)] * 3
+        if i == 3:
+            return [(b.rng.randrange(14000, 15201), cnd, 0, 0) for _ in range(3)]
+        return nominal_entries(2, cnd_seed=t)
+
+    for i in range(SLICES):
+        for t in range(odu.SLOTS):
+            if (i, t) not in members:
+                b.direct_traffic(i, t, entries_for(i, t))
+
+    # a full map before the reset, so that a stale row after it would carry data
+    program_map(b, b.full_map())
+    b.commit()
+
+    # case 5: reset while a write packet is half sent, the ring holding its payload
+    b.provision_direct(0, 20, 3)
+    b.wait_cycles(20)
+    b.send(header(0, 0, 0x0100 + 3))
+    payload = 0x80 | 3
+    b.offer(payload)
+    b.reset(30)
+    b.decoder.word(payload)
+    b.read(TOP, 0x0001)
+    b.read(0, 0x0014)
+    b.read(0, 0x0103)
+    b.read(TOP, 0x0000)
+
+    # provisioning
+    table = b.full_map()
+    for i in range(SLICES):
+        fifos = list(range(odu.SLOTS))
+        b.rng.shuffle(fifos)
+        own = [c for c in contexts if c[0] == i]
+        for slice_index, slots, context, number in own:
+            for rank, t in enumerate(slots):
+                b.provision_member(i, t, context, rank)
+            for k in range(8):
+                b.provision_nested(i, context, k, fifos.pop())
+        for t in range(odu.SLOTS):
+            if (i, t) not in members:
+                b.provision_direct(i, t, fifos.pop())
+        slots = program_calendars(b, i)
+        if i == 2:
+            unread = b.configs[i].slot_entry(3)[3]
+            b.calendar(i, slots[unread], unread, enable=0)
+    for row in (0, 1, 2, 78, 79):
+        b.read(SWITCH, 2 * row + 1)
+    program_map(b, table, skip=(5, 6, 7, 77))
+    b.commit()
+    b.guard()
+    b.start_data(multiframes)
+
+    # multiframe 1: direct data, JC status and Cm held for the whole multiframe
+    start = b.multiframe_word(0, 1)
+    b.wait_words(start + 20 * 956 + 700)
+    for t in (4, 5, 6, 7, 8, 10, 14, 18, 22, 28, 30):
+        b.read_settled(1, 0x0300 + t)
+    for t in (4, 6, 7):
+        b.read_settled(1, 0x0400 + t)
+    for t in (4, 5, 6, 7):
+        b.read_settled(1, 0x0500 + t)
+    b.read_settled(1, 0x0500 + 4)
+    for t in (0, 40, 79):
+        b.read_settled(2, 0x0300 + t)
+
+    # after nested activation
+    b.wait_words(b.data_until(6) + 200)
+    for i, slots, context, number in contexts:
+        b.read_settled(i, 0x0600 + context)
+        b.read_settled(i, 0x0300 + slots[-1])
+        for k in (0, 5, 6, 7):
+            b.read_settled(i, 0x0640 + 8 * context + k)
+    b.read_settled(1, 0x0400 + 5)
+    b.read_settled(1, 0x0500 + 5)
+    for i in range(SLICES):
+        b.read_settled(i, 0x0800)
+    b.read(SWITCH, 0x0200)
+    b.read(TOP, 0x0001)
+    b.wait_words(b.data_until(10) + 200)
+    b.end()
+    return b
+
+
+BUILDERS = {"workload": workload, "odu2_errors": odu2_errors}
+
+
+def main(names):
+    for name in names or BUILDERS:
+        builder = BUILDERS[name]()
+        path = CASES / ("%s.hex" % name)
+        path.write_text(builder.hex_text())
+        print("%s: %d commands, %d reads, %d epochs, watchdog %d cycles" %
+              (name, len(builder.commands), builder.reads, len(builder.epoch_maps), builder.watchdog))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,72 @@
+from . import odu
+
+ROWS = 128
+LANES = 4
+
+
+class SwitchModel:
+    """Shadow and active connection maps and the time-space-time routing of the slot switch."""
+
+    def __init__(self):
+        self.shadow = [[0] * LANES for _ in range(ROWS)]
+        self.active = [[0] * LANES for _ in range(ROWS)]
+        self.unknown_rows = set()
+        self.status = 0
+
+    def reset(self):
+        self.shadow = [[0] * LANES for _ in range(ROWS)]
+        self.active = [[0] * LANES for _ in range(ROWS)]
+        self.unknown_rows = set()
+        self.status = 0
+
+    def write(self, address, data):
+        if address < 2 * ROWS:
+            row, half = divmod(address, 2)
+            self.shadow[row][2 * half] = data & 0x3FF
+            self.shadow[row][2 * half + 1] = (data >> 10) & 0x3FF
+            self.unknown_rows.discard((row, half))
+        else:
+            self.status |= 2
+
+    def commit(self):
+        self.active = [list(row) for row in self.shadow]
+        for row in range(odu.CALENDAR_SLOTS, ROWS):
+            self.unknown_rows.update(((row, 0), (row, 1)))
+        self.shadow = [list(row) for row in self.active]
+
+    def table_read(self, address):
+        """(error, data, mask): mask 0 marks a value that the design may choose."""
+        if address < 2 * ROWS:
+            row, half = divmod(address, 2)
+            value = self.shadow[row][2 * half] | (self.shadow[row][2 * half + 1] << 10)
+            return 0, value, 0 if (row, half) in self.unknown_rows else 0x7FFFFFFF
+        if 0x100 <= address < 0x100 + 2 * ROWS:
+            row, half = divmod(address - 0x100, 2)
+            if row >= odu.CALENDAR_SLOTS:
+                return 1, 0, 0x7FFFFFFF
+            value = self.active[row][2 * half] | (self.active[row][2 * half + 1] << 10)
+            return 0, value, 0x7FFFFFFF
+        if address == 0x200:
+            value = self.status
+            self.status = 0
+            return 0, value, 0x7FFFFFFF
+        return 1, 0, 0x7FFFFFFF
+
+    def routes(self, calendars, owners):
+        """(lane, row) -> tributary code for the next period, from the active map.
+
+        calendars[i][s] = (enable, fifo) of slice i; owners[i][fifo] = tributary code or None.
+        """
+        result = {}
+        for slot in range(odu.CALENDAR_SLOTS):
+            for lane in range(LANES):
+                field = self.active[slot][lane]
+                if not (field >> 9) & 1:
+                    continue
+                source = (field >> 7) & 3
+                row = field & 0x7F
+                enable, fifo = calendars[source][slot]
+                code = owners[source].get(fifo) if enable else None
+                if row < odu.CALENDAR_SLOTS:
+                    result[(lane, row)] = code
+        return result
