@@ -90,7 +90,7 @@ class Builder:
         self.commands = []
         self.epoch_records = []
         self.epoch_maps = [{}]
-        self.configs = [SliceConfig() for _ in range(SLICES)]
+        self.configs = [SliceConfig(odu.NESTED_CONTEXTS) for _ in range(SLICES)]
         self.switch = SwitchModel()
         ports = [SlicePort(self, i) for i in range(SLICES)] + [SwitchPort(self)]
         self.decoder = ConfigDecoder(ports)
@@ -791,17 +791,17 @@ def odu2_errors():
     plans = [
         (0, list(range(0, 8)), 0, odu.ODU2_NOMINAL_CM, {}),
         (0, list(range(9, 80, 10)), 1, 15200, {6: [(odu.OPU2_ROUNDS, 1, 0, 0)] * 3, 7: [(odu.OPU2_ROUNDS - 1, 2, 0, 0)] * 3}),
-        (0, list(range(40, 48)), 2, 14600, {6: [(0, 3, 0, 0)] * 3, 7: [(14000, 4, 0, 0)] * 3}),
-        (0, [8, 10, 12, 14, 32, 34, 36, 38], 3, 14700,
-         {7: [(odu.NESTED_NOMINAL_CM, 5, 0x0040, 0)] * 3, 6: [(15000, 6, 0, 0x011)] * 3}),
         (1, list(range(72, 80)), 0, odu.ODU2_NOMINAL_CM, {}),
-        (2, list(range(1, 80, 10)), 2, 15000, {6: [(15100, 7, 0, 0)] * 3}),
+        (1, list(range(40, 48)), 1, 14600, {6: [(0, 3, 0, 0)] * 3, 7: [(14000, 4, 0, 0)] * 3}),
+        (2, [8, 10, 12, 14, 32, 34, 36, 38], 0, 14700,
+         {7: [(odu.NESTED_NOMINAL_CM, 5, 0x0040, 0)] * 3, 6: [(15000, 6, 0, 0x011)] * 3}),
+        (2, list(range(1, 80, 10)), 1, 15000, {6: [(15100, 7, 0, 0)] * 3}),
         (3, list(range(56, 64)), 1, odu.ODU2_NOMINAL_CM, {}),
     ]
     contexts = []
     for slice_index, slots, context, cm, special in plans:
         entries = [(cm, 0x2A0 + slots[-1], 0, 0)] * (multiframes + 1)
-        fas = {1: (1, 2), 3: (1,)}.get(slice_index, ())
+        fas = {(1, 0): (1, 2), (3, 1): (1,)}.get((slice_index, context), ())
         number = b.odu2_traffic(slice_index, slots, entries, nested_set(special), lock_residue=6, fas_error_frames=fas)
         b.context_odu2[slice_index][context] = number
         contexts.append((slice_index, slots, context, number))

@@ -25,6 +25,9 @@ FAS = (0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28)
 
 CALENDAR_SLOTS = 80
 
+# demux_slice default, the number of ODU2s a slice demultiplexes again
+NESTED_CONTEXTS = 2
+
 
 # tributary codes used by the pattern function
 def direct_code(slice_index, ts):

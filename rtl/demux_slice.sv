@@ -1,5 +1,5 @@
 module demux_slice #(
-  parameter  int NESTED_CONTEXTS = 4,
+  parameter  int NESTED_CONTEXTS = 2,
   localparam int NESTED = 8 * NESTED_CONTEXTS,
   localparam int LANES = 16 + 2 * NESTED_CONTEXTS
 ) (
