@@ -57,6 +57,7 @@ module bank_writer #(
   logic [15:0]             pending_piece [FIFOS][PENDING];
   logic [GROUPS*BANKS-1:0] bank_taken;
   logic [FIFOS-1:0]        drop_event;
+  logic [SLOTS-1:0]        slot_dropped;
   logic [FIFOS-1:0]        overflow_event;
 
   // lane decode
@@ -173,7 +174,8 @@ module bank_writer #(
     end
 
     assign pending_valid_next = pending_load | (pending_valid & ~pending_written);
-    assign overflow_event[n] = &pending_valid_next;
+    // a full set of pending slots is taken from the state, a cycle after it forms
+    assign overflow_event[n] = &pending_valid;
 
     // commit once no piece of the oldest finished word is pending; pieces 4
     // to 7 of that word sit in pending slots 0 to 3
@@ -296,12 +298,16 @@ module bank_writer #(
   end
 
   // status pulses
+  // drops are ORed over the four fifos of a slot index first, so the wide reduction starts from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_dropped <= '0;
       fifo_overflow <= 1'b0;
       pending_overflow <= 1'b0;
     end else begin
-      fifo_overflow <= |drop_event;
+      for (int m = 0; m < SLOTS; m++)
+        slot_dropped[m] <= |drop_event[GROUPS*m +: GROUPS];
+      fifo_overflow <= |slot_dropped;
       pending_overflow <= |overflow_event;
     end
   end

@@ -46,6 +46,7 @@ module gmp_engine (
   logic [2:0]  touched_rank [16];
   logic [6:0]  touched_fifo [16];
   logic [15:0] touched_valid;
+  logic [13:0] following_cm [16];
   logic [13:0] upcoming_cm [16];
   logic [15:0] ring_wrap;
   logic [15:0] ring_data;
@@ -83,18 +84,30 @@ module gmp_engine (
       touched_rank[ring] = '0;
       touched_fifo[ring] = '0;
       touched_valid[ring] = 1'b0;
-      upcoming_cm[ring] = '0;
       for (int phase = 0; phase < 5; phase++) begin
         touched_kind[ring] |= {2{ring_phase[5*ring+phase]}} & slot_kind[2*(16*phase+ring) +: 2];
         touched_context[ring] |= {4{ring_phase[5*ring+phase]}} & slot_context[4*(16*phase+ring) +: 4];
         touched_rank[ring] |= {3{ring_phase[5*ring+phase]}} & slot_rank[3*(16*phase+ring) +: 3];
         touched_fifo[ring] |= {7{ring_phase[5*ring+phase]}} & slot_fifo[7*(16*phase+ring) +: 7];
         touched_valid[ring] |= ring_phase[5*ring+phase] & ts_cm_valid[16*phase+ring];
-        upcoming_cm[ring] |= {14{upcoming_ring_phase[5*ring+phase]}} & ts_cm[14*(16*phase+ring) +: 14];
       end
       ring_data[ring] = ring_touch[ring] && ring_wrap[ring] && touched_valid[ring];
     end
   end
+
+  // cm of the ts each ring touches next, registered so that the sum starts
+  // from flops. the word after a multiframe start is round 1 of row 0, whose
+  // ts on ring r is ts r, and takes the next cm that becomes active with it
+  always_comb begin
+    for (int ring = 0; ring < 16; ring++) begin
+      following_cm[ring] = {14{multiframe_load}} & next_cm[ring];
+      for (int phase = 0; phase < 5; phase++)
+        following_cm[ring] |= {14{upcoming_ring_phase[5*ring+phase] && !multiframe_load}} & ts_cm[14*(16*phase+ring) +: 14];
+    end
+  end
+
+  always_ff @(posedge clk)
+    upcoming_cm <= following_cm;
 
   // accumulator rings
   for (genvar ring = 0; ring < 16; ring++) begin : rings

@@ -24,6 +24,7 @@ module position_generator (
   logic [1:0] touch;
   logic [4:0] phase [2];
   logic [4:0] upcoming_phase [2];
+  logic [4:0] following_phase [2];
   logic       first_round;
 
   // ring r takes the ts with index r, r+16, r+32, r+48 and r+64. odd rows start
@@ -59,19 +60,24 @@ module position_generator (
       phase[group] <= phase_of_group(group, accept_odd, accept_phase);
   end
 
+  // the upcoming phase is given a cycle ahead of the word, so that the engine
+  // can register the cm it selects
+  always_comb begin
+    for (int group = 0; group < 2; group++)
+      following_phase[group] = accept ? phase_of_group(group, successor_odd, successor_phase) : upcoming_phase[group];
+  end
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int group = 0; group < 2; group++)
-        upcoming_phase[group] <= phase_of_group(group, successor_odd, successor_phase);
+    upcoming_phase <= following_phase;
+    if (accept)
       first_round <= successor_first_round;
-    end
   end
 
   always_comb begin
     for (int ring = 0; ring < 16; ring++) begin
       ring_touch[ring] = touch[ring/8];
       ring_phase[5*ring +: 5] = phase[ring/8];
-      upcoming_ring_phase[5*ring +: 5] = upcoming_phase[ring/8];
+      upcoming_ring_phase[5*ring +: 5] = following_phase[ring/8];
       upcoming_first_round[ring] = first_round;
     end
   end

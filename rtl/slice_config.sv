@@ -73,6 +73,14 @@ module slice_config #(
   localparam int SLICE_STATUS = 9;
   localparam int BLOCKS = 10;
 
+  // read parts, one for each group of sixteen table entries and one shared
+  // by the context and slice status
+  localparam int GROUP = 16;
+  localparam int TS_GROUPS = (SLOTS + GROUP - 1) / GROUP;
+  localparam int NESTED_GROUPS = (NESTED + GROUP - 1) / GROUP;
+  localparam int STATUS_PART = TS_GROUPS + NESTED_GROUPS;
+  localparam int PARTS = STATUS_PART + 1;
+
   logic              write;
   logic [6:0]        index;
   logic              index_in_range;
@@ -102,6 +110,7 @@ module slice_config #(
   logic                jc_pending;
   logic [6:0]          jc_pending_ts;
   logic [11:0]         jc_pending_fields;
+  logic                jc_counted;
   logic                jc_apply;
   logic [12*SLOTS-1:0] last_jc;
   logic [8*SLOTS-1:0]  error_count;
@@ -116,12 +125,12 @@ module slice_config #(
   logic              status_clear;
   logic [4:0]        status;
 
-  logic [SLOTS-1:0]  ts_select;
-  logic [NESTED-1:0] nested_select;
-  logic [66:0]       ts_record;
-  logic [22:0]       nested_record;
-  logic [16:0]       context_record;
-  logic [30:0]       read_data;
+  logic [15:0]       entry_select;
+  logic [16:0]       part [PARTS];
+  logic [16:0]       read_part [PARTS];
+  logic              part_valid;
+  logic              part_error;
+  logic [16:0]       read_data;
 
   // request decode
   assign write = request_valid && request_write;
@@ -309,9 +318,10 @@ module slice_config #(
       nested_clear[i] = clear_nested && clear_index == 7'(i);
   end
 
-  // justification status; an error count cleared by a read takes the
-  // pending event one cycle later, so one counter is written per cycle
-  assign jc_apply = jc_pending && !count_clear;
+  // justification status
+  // the count of the pending ts is fetched a cycle before it is written. a clearing read
+  // defers both steps, so one counter is written per cycle and no count fetched before its clear is used
+  assign jc_apply = jc_counted && !count_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -323,13 +333,22 @@ module slice_config #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      jc_counted <= 1'b0;
+    else
+      jc_counted <= jc_pending && !jc_apply && !count_clear;
+  end
+
+  always_ff @(posedge clk)
+    pending_count <= error_count[8*jc_pending_ts +: 8];
+
+  always_ff @(posedge clk) begin
     if (jc_valid) begin
       jc_pending_ts <= jc_ts;
       jc_pending_fields <= {jc_crc8_error, jc_cnd, jc_crc5_error};
     end
   end
 
-  assign pending_count = error_count[8*jc_pending_ts +: 8];
   assign count_bus = (!rst_n || count_clear) ? 8'd0 :
                      (pending_count == 8'hFF) ? 8'hFF : pending_count + 8'd1;
 
@@ -404,69 +423,97 @@ module slice_config #(
   assign count_clear = read_pending && read_block[ERROR_COUNT];
   assign status_clear = read_pending && read_block[SLICE_STATUS];
 
-  // read stage two: multiplex and respond
+  // read stage two
+  // each group of sixteen entries selects its entry and keeps only the field of the block read
   always_comb begin
-    ts_record = '0;
-    for (int t = 0; t < SLOTS; t++) begin
-      ts_select[t] = read_index == 7'(t);
-      ts_record = ts_record | ({67{ts_select[t]}} &
-                  {slot_entry[16*t +: 16], shadow[8*t +: 8], active[8*t +: 8],
-                   ts_cm_valid[t], ts_cm[14*t +: 14], last_jc[12*t +: 12], error_count[8*t +: 8]});
+    for (int k = 0; k < GROUP; k++)
+      entry_select[k] = read_index[3:0] == 4'(k);
+  end
+
+  for (genvar g = 0; g < TS_GROUPS; g++) begin : g_ts_part
+    logic        here;
+    logic [66:0] record;
+
+    assign here = read_pending && read_index[6:4] == 3'(g);
+
+    always_comb begin
+      record = '0;
+      for (int k = 0; k < GROUP; k++) begin
+        if (GROUP * g + k < SLOTS) begin
+          record = record | ({67{entry_select[k]}} &
+                   {slot_entry[16*(GROUP*g+k) +: 16], shadow[8*(GROUP*g+k) +: 8], active[8*(GROUP*g+k) +: 8],
+                    ts_cm_valid[GROUP*g+k], ts_cm[14*(GROUP*g+k) +: 14], last_jc[12*(GROUP*g+k) +: 12],
+                    error_count[8*(GROUP*g+k) +: 8]});
+        end
+      end
     end
+
+    assign part[g] = 17'({16{here && read_block[SLOT_TABLE]}} & record[66:51]) |
+                     17'({8{here && read_block[SHADOW]}} & record[50:43]) |
+                     17'({8{here && read_block[ACTIVE]}} & record[42:35]) |
+                     17'({15{here && read_block[TS_STATUS]}} & record[34:20]) |
+                     {{12{here && read_block[LAST_JC]}} & record[19:8], 5'd0} |
+                     17'({8{here && read_block[ERROR_COUNT]}} & record[7:0]);
+  end
+
+  for (genvar g = 0; g < NESTED_GROUPS; g++) begin : g_nested_part
+    logic        here;
+    logic [22:0] record;
+
+    assign here = read_pending && read_index[6:4] == 3'(g);
+
+    always_comb begin
+      record = '0;
+      for (int k = 0; k < GROUP; k++) begin
+        if (GROUP * g + k < NESTED) begin
+          record = record | ({23{entry_select[k]}} &
+                   {nested[8*(GROUP*g+k) +: 8], nested_cm_valid[GROUP*g+k], nested_cm[14*(GROUP*g+k) +: 14]});
+        end
+      end
+    end
+
+    assign part[TS_GROUPS+g] = 17'({8{here && read_block[NESTED_TABLE]}} & record[22:15]) |
+                               17'({15{here && read_block[NESTED_STATUS]}} & record[14:0]);
   end
 
   always_comb begin
-    nested_record = '0;
-    for (int i = 0; i < NESTED; i++) begin
-      nested_select[i] = read_index == 7'(i);
-      nested_record = nested_record | ({23{nested_select[i]}} &
-                      {nested[8*i +: 8], nested_cm_valid[i], nested_cm[14*i +: 14]});
-    end
-  end
-
-  always_comb begin
-    context_record = '0;
+    part[STATUS_PART] = 17'({5{read_pending && read_block[SLICE_STATUS]}} & status);
     for (int c = 0; c < NESTED_CONTEXTS; c++) begin
-      if (read_index[3:0] == 4'(c))
-        context_record = {context_in_frame[c], context_mfas[8*c +: 8], context_loss_count[8*c +: 8]};
+      if (read_pending && read_block[CONTEXT_STATUS] && entry_select[c])
+        part[STATUS_PART] = {context_in_frame[c], context_mfas[8*c +: 8], context_loss_count[8*c +: 8]};
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      part_valid <= 1'b0;
+    else
+      part_valid <= read_pending;
+  end
+
+  // parts are zero outside a read, so the response port stays at zero between responses
+  always_ff @(posedge clk) begin
+    part_error <= read_pending && read_error;
+    read_part <= part;
+  end
+
+  // read stage three
   always_comb begin
     read_data = '0;
-    if (read_block[SLOT_TABLE])
-      read_data[15:0] = ts_record[66:51];
-    if (read_block[SHADOW])
-      read_data[7:0] = ts_record[50:43];
-    if (read_block[ACTIVE])
-      read_data[7:0] = ts_record[42:35];
-    if (read_block[TS_STATUS])
-      read_data[14:0] = ts_record[34:20];
-    if (read_block[LAST_JC])
-      read_data[16:5] = ts_record[19:8];
-    if (read_block[ERROR_COUNT])
-      read_data[7:0] = ts_record[7:0];
-    if (read_block[NESTED_TABLE])
-      read_data[7:0] = nested_record[22:15];
-    if (read_block[NESTED_STATUS])
-      read_data[14:0] = nested_record[14:0];
-    if (read_block[CONTEXT_STATUS])
-      read_data[16:0] = context_record;
-    if (read_block[SLICE_STATUS])
-      read_data[4:0] = status;
+    for (int p = 0; p < PARTS; p++)
+      read_data = read_data | read_part[p];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       response_valid <= 1'b0;
     else
-      response_valid <= read_pending;
+      response_valid <= part_valid;
   end
 
-  // the response port stays at zero between responses
   always_ff @(posedge clk) begin
-    response_error <= read_pending && read_error;
-    response_data <= read_pending ? read_data : '0;
+    response_error <= part_error;
+    response_data <= 31'(read_data);
   end
 
 endmodule
