@@ -108,8 +108,11 @@ before the first ``calendar_sync`` reaches it.
 
 A reset of the subsystem alone, with the rest of the chip running, behaves as follows. While the
 reset is asserted no port accepts a transfer. ``config_in_ready`` is 0, so the management ring holds
-its words. Ingress words are dropped, since the framers cannot stall. Every egress ``valid`` and
-``config_out_valid`` is 0, and a partition ignores ``config_request_valid`` and sends no response.
+its words. Ingress words are dropped, since the framers cannot stall. ``config_out_valid`` is 0 at
+once, and every egress ``valid`` is 0 from the first rising edge of ``clk`` after the pin falls. The
+egress valid leaves the east stations straight from a flop, because gating it with the synchronized
+reset would run that net across the die into the pins. A partition ignores ``config_request_valid``
+and sends no response.
 Reset clears control state, FIFO pointers and partial pieces, and the kind, enable and valid fields
 of every table, so every slot-table kind becomes 0 and every calendar and nested enable becomes 0.
 It also clears ``cm_valid``, the contexts' in-frame state, every counter and every status bit. It

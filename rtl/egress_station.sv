@@ -11,8 +11,9 @@ module egress_station (
 
   logic valid_register;
 
-  // the reset asserts asynchronously, so the valid is gated with it and falls at once
-  assign egress_valid = valid_register && rst_n;
+  // valid leaves straight from the flop and falls at the first edge in reset, since gating it
+  // with the reset would run the synchronizer's output across the die into the east pins
+  assign egress_valid = valid_register;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
