@@ -1,0 +1,51 @@
+# core clock
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# test controls
+# shift mode holds scan shift on, so every flop loads its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the bank macros have a typical view only, so they carry twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x21]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
+
+# port drivers and loads
+# timing views for the top are written without drivers, which the top times itself
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# ingress from the top's stations on the west
+set_input_delay {*}$outside -max 5500 [get_ports ingress_*]
+set_input_delay {*}$outside -min 0 [get_ports ingress_*]
+
+# egress into the switch input register
+set_output_delay {*}$outside -max 5500 [get_ports egress_*]
+set_output_delay {*}$outside -min 0 [get_ports egress_*]
+
+# configuration request and response
+set_input_delay {*}$outside -max 5500 [get_ports config_request_*]
+set_input_delay {*}$outside -min 0 [get_ports config_request_*]
+set_output_delay {*}$outside -max 5500 [get_ports config_response_*]
+set_output_delay {*}$outside -min 0 [get_ports config_response_*]
+
+# calendar and reset from the top's stations
+set_input_delay {*}$outside -max 5500 [get_ports {calendar_sync calendar_commit rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {calendar_sync calendar_commit rst_n}]
+
+# scan chains
+set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

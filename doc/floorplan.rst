@@ -1,0 +1,175 @@
+Floorplan
+=========
+
+Data flows from west to east at both levels, and the floorplan follows it. The four slices stand in
+one column on the west of the top, all in orientation R0, with slice 0 at the north. The switch is a
+tall rectangle east of the column and spans its full height. The top's own logic lives in strips
+along the die edges and in the channels between the partitions.
+
+Outlines
+--------
+
+Each partition's outline comes from its first synthesis. The cell area with scan flops, plus 15% for
+the clock tree and timing repair, plus five hold buffers (BUFx2, 0.0729 um2) at every SRAM input, plus
+taps and macros, is divided by the target utilization. Scan replaces each DFFHQNx1 (0.2916 um2) by an
+SDFHx1 (0.3645 um2). Widths are rounded up to steps of 0.432 um and heights to steps of 2.16 um, so
+that sites, rows and the M4 and M5 tracks line up across the levels. Each core stands 1.08 um inside
+its outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``demux_slice``
+     - ``slot_switch``
+   * - Synthesized cells
+     - 95,056
+     - 12,928
+   * - Flops
+     - 18,745
+     - 3,206
+   * - Cell area at synthesis (um2)
+     - 13,407.1
+     - 1,782.0
+   * - Scan flops (um2)
+     - +1,366.5
+     - +233.7
+   * - Tree and repair, 15% (um2)
+     - +2,216.0
+     - +302.4
+   * - Hold buffers at SRAM inputs (um2)
+     - +338.3 (928 inputs)
+     - +479.0 (1,314 inputs)
+   * - Taps and end caps (um2)
+     - +95
+     - +108
+   * - Macros (um2)
+     - +1,974.8 (32)
+     - +6,500.7 (18)
+   * - Sum (um2)
+     - 19,398
+     - 9,406
+   * - Target utilization
+     - 52%
+     - 50%
+   * - Core area needed (um2)
+     - 37,304
+     - 18,812
+   * - Outline (um)
+     - 274.32 x 140.40
+     - 34.992 x 581.04
+   * - Core area (um2)
+     - 37,623
+     - 19,006
+   * - Utilization at the outline
+     - 51.6%
+     - 49.5%
+
+The slice is about twice as wide as tall (1.95). The switch height is fixed by the column of four
+slices and three 6.48 um channels, so its width follows from its area, and one column of its macros,
+16.72 um wide, fits in that width. The first synthesis gave the slice four times the planned 24,000
+cells, and the bank writer alone has 49,580 of them, so the slice is 2.8 times the first estimate of
+165 x 82 um.
+
+The top's die is 335.232 x 600.48 um. It has an 8.64 um strip on the west for the ingress stations,
+an 8.64 um channel between the column and the switch, an 8.64 um strip on the east for the egress
+stations, a 17.28 um strip on the north for the configuration decoder, the calendar generator, the
+reset synchronizer and the test pins, and a 2.16 um strip on the south.
+
+Pins
+----
+
+Pins on the west and east edges are on M4, and pins on the north edge are on M5. Within a group the
+pins follow the listed order from north to south, or from west to east, with buses from their most
+significant bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Level
+     - Edge
+     - Pins
+   * - slice
+     - west
+     - ``ingress_valid``, ``ingress_frame_start``, ``ingress_multiframe_start``, ``ingress_data``
+   * - slice
+     - east
+     - ``egress_valid``, ``egress_calendar_start``, ``egress_data``
+   * - slice, switch
+     - north
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``calendar_sync``,
+       ``calendar_commit``, ``config_request_*``, ``config_response_*``
+   * - switch
+     - west
+     - ``switch_in0_*`` to ``switch_in3_*``, input k in band k
+   * - switch
+     - east
+     - ``switch_out0_*`` to ``switch_out3_*``, output k in band k
+   * - top
+     - west
+     - ``ingress0_*`` to ``ingress3_*``, group k beside slice k
+   * - top
+     - east
+     - ``egress0_*`` to ``egress3_*``, group k beside band k of the switch
+   * - top
+     - north
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``config_in_*``,
+       ``config_out_*``
+
+Band k of the switch has the height of slice k and lies at the same height in the top, so the inputs
+of band k face the egress pins of slice k across the 8.64 um channel.
+
+Macros
+------
+
+Every macro keeps orientation R0, so its pins, all on its west edge on M4, face the logic west of it.
+Macro rows follow the M4 tracks (steps of 0.048 um), so every macro pin lies on a track, and columns
+follow the site grid.
+
+In the slice the 32 banks form a block of four columns of eight in the east, 56.6 um wide, centred on
+the core's height. Bank k of group g sits in column g and row k, so a column holds one bank group and
+a row holds the banks of one piece of the 128-bit word from all four groups. Each column has an
+8.64 um channel on its west for pin access, hold buffers and the bank input registers. The bank writer
+is placed west of the block, and the egress reader in a 12.96 um strip between the block and the east
+pins.
+
+The switch has one macro column on its east side, with a 4.32 um strip east of it for the output
+registers. Band k holds the four page macros of lane k. The pages of bands 1 and 2 are pushed away
+from the boundary between those bands, and the two map macros sit stacked at that boundary, where
+their outputs are nearest to all four bands. The input registers and the crossbar fill the 11.8 um
+west of the column.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Keep-out
+     - Rule
+   * - Macro halo
+     - No standard cell within 1.0 um of a macro.
+   * - Late-change room
+     - A 10.8 um strip west of the bank block, over its full height, is held to 50% density during
+       global placement, so the ODU-AIS change on the bank-write path can be placed beside the bank
+       writer.
+   * - Top routing on M6
+     - Over each partition, 28 of every 84 M6 tracks (one third) are blocked, in bands 1.792 um high
+       every 5.376 um, and left to the top.
+   * - Channels
+     - Channels between macros are at most 12 um wide.
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) and M6 straps
+(0.288 um, 5.376 um pitch) over the whole block, and its supply pins on the M6 straps. The M6 pitch is
+84 tracks, so the straps stay clear of the bands kept for the top. Over every SRAM, M5 straps at a
+2.4 um pitch cross the macro's M4 supply stripes and connect to them. The top has M1 and M2 rails in
+its strips and channels, M7 straps that land on the partitions' M6 pins, and M8 and M9 straps under
+the flip-chip bumps, which the IR analysis takes every 40 um for each rail as its sources.

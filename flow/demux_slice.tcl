@@ -1,0 +1,37 @@
+# synthesis
+set clock_period_ps 941
+set hardened_blocks {}
+set block_views {}
+set wrappers {clock_gate sram_64x21 sram_128x64 reset_synchronizer}
+
+# floorplan
+set outline [dict create width $slice_width height $slice_height]
+set edge_low $core_margin
+set edge_high [expr {$slice_height - $core_margin}]
+set pin_groups [list \
+  [list west $edge_low $edge_high {ingress_valid ingress_frame_start ingress_multiframe_start ingress_data*}] \
+  [list east $edge_low $edge_high {egress_valid egress_calendar_start egress_data*}] \
+  [list north $core_margin [expr {$slice_width - $core_margin}] \
+    {clk rst_n test_mode scan_en scan_in* scan_out* calendar_sync calendar_commit config_request_valid \
+     config_request_write config_request_address* config_request_data* config_response_valid \
+     config_response_error config_response_data*}]]
+set target_utilization 0.52
+set macro_halo 1.0
+set macro_channel_limit 12.0
+set reserve_m6 1
+
+# bank block
+# bank k of group g sits in column g and row k, so a column holds one bank group and a row one piece of the word
+set bank_master fakeram7_64x21
+set bank_pattern {g_group\[(\d+)\].*g_bank\[(\d+)\]}
+set bank_rows 8
+set bank_channel 8.640
+set egress_room 12.960
+set late_change_room 10.800
+
+# placement
+# scan port bits of this level's own chains
+set scan_bits {0 1 2 3 4 5 6 7}
+set top_routing_layer M6
+set free_test_controls {scan_en}
+set place_density 0.65

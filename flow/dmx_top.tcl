@@ -1,0 +1,52 @@
+# synthesis
+set clock_period_ps 941
+set hardened_blocks {demux_slice slot_switch}
+set wrappers {clock_gate sram_64x21 sram_128x64 reset_synchronizer}
+set block_views {}
+foreach block $hardened_blocks {
+  dict set block_views $block lef build/flow/$block/$block.lef
+  foreach corner {SS TT FF} {
+    dict set block_views $block $corner build/flow/$block/${block}_$corner.lib
+  }
+}
+
+# floorplan
+# ingress k faces slice k and egress k faces band k of the switch, so every station sits beside its partition
+set outline [dict create width $top_width height $top_height]
+set pin_groups {}
+for {set k 0} {$k < 4} {incr k} {
+  set span_low [expr {$slice_y($k) + $core_margin}]
+  set span_high [expr {$slice_y($k) + $slice_height - $core_margin}]
+  lappend pin_groups \
+    [list west $span_low $span_high [list ingress${k}_valid ingress${k}_frame_start ingress${k}_multiframe_start ingress${k}_data*]] \
+    [list east $span_low $span_high [list egress${k}_valid egress${k}_calendar_start egress${k}_data*]]
+}
+lappend pin_groups [list north $core_margin [expr {$top_width - $core_margin}] \
+  {clk rst_n test_mode scan_en scan_in* scan_out* config_in_valid config_in_ready config_in_data* \
+   config_out_valid config_out_ready config_out_data*}]
+set target_utilization 0.60
+set macro_halo 1.0
+set macro_channel_limit 12.0
+set reserve_m6 0
+
+# partitions
+# all four slices keep orientation R0, so their pins and budgets are the same in every placement
+set slice_pattern {u_slice(\d)}
+set switch_name u_switch
+
+# placement
+# scan port bits of this level's own chains
+set scan_bits {40 41 42 43}
+set top_routing_layer M7
+set free_test_controls {scan_en test_mode}
+set place_density 0.65
+
+# power grid
+# m9 straps come in pairs every 20 um, and the bumps of each rail sit on every other pair, 40 um apart
+set m7_pitch 10.0
+set m8_pitch 20.0
+set m9_pitch 20.0
+set m9_offset 5.0
+set m9_width 1.6
+set m9_spacing 0.4
+set bump_pitch 40.0

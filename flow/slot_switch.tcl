@@ -1,0 +1,41 @@
+# synthesis
+set clock_period_ps 941
+set hardened_blocks {}
+set block_views {}
+set wrappers {clock_gate sram_64x21 sram_128x64 reset_synchronizer}
+
+# floorplan
+# band k is the height of slice k, so its inputs face that slice's egress pins across the channel
+set outline [dict create width $switch_width height $switch_height]
+set band_pitch [expr {$slice_height + $slice_channel}]
+set pin_groups {}
+for {set k 0} {$k < 4} {incr k} {
+  set band_low [expr {(3 - $k) * $band_pitch + $core_margin}]
+  set band_high [expr {(3 - $k) * $band_pitch + $slice_height - $core_margin}]
+  lappend pin_groups \
+    [list west $band_low $band_high [list switch_in${k}_valid switch_in${k}_calendar_start switch_in${k}_data*]] \
+    [list east $band_low $band_high [list switch_out${k}_valid switch_out${k}_calendar_start switch_out${k}_data*]]
+}
+lappend pin_groups [list north $core_margin [expr {$switch_width - $core_margin}] \
+  {clk rst_n test_mode scan_en scan_in* scan_out* calendar_sync calendar_commit config_request_valid \
+   config_request_write config_request_address* config_request_data* config_response_valid \
+   config_response_error config_response_data*}]
+set target_utilization 0.50
+set macro_halo 1.0
+set macro_channel_limit 12.0
+set reserve_m6 1
+
+# page and map macros
+# one column in the east, each band holding its lane's four page macros, and the two maps stacked
+# where bands 1 and 2 meet
+set macro_master fakeram7_128x64
+set page_pattern {g_lane\[(\d+)\].*g_page\[(\d+)\].*g_half\[(\d+)\]}
+set map_pattern {g_map\[(\d+)\]}
+set egress_room 4.320
+
+# placement
+# scan port bits of this level's own chains
+set scan_bits {0 1 2 3 4 5 6 7}
+set top_routing_layer M6
+set free_test_controls {scan_en}
+set place_density 0.65

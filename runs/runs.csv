@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+r01,demux_slice,synthesis,,,,,,13407.1,95056 cells and 18745 flops before scan
+r01,demux_slice,global placement,,,,1.167,,20804.1,overflow is the placer's weighted routing congestion
+r01,demux_slice,detailed placement,,,,,,,check_placement failed on 167 taps in the late-change room
+r01,demux_slice,detailed placement (room released),-3314.6,,,,,,flow view with scan_en free and its buffers chained
+r01,demux_slice,detailed placement (room released),-243.9,-25597.9,,,,,functional view with scan_en held low before setup repair
+r01,slot_switch,synthesis,,,,,,1790.0,12973 cells and 3206 flops before scan
+r01,dmx_top,synthesis,,,,,,599.7,3709 cells and 1647 flops of its own before scan
+r02,slot_switch,global placement,,,,1.774,,,placer's weighted congestion at 34.992 um
+r02,slot_switch,placement,0.1,0.0,10.4,0,,9097,functional view before the clock tree; overflow from the global router
+r02,slot_switch,global placement (43.2 um trial),,,,1.600,,,
+r02,slot_switch,global placement (51.84 um trial),,,,1.378,,,global router overflow 0
+r03,demux_slice,synthesis,,,,,,13203.0,89212 cells and 20152 flops
+r03,demux_slice,global placement,,,,1.139,,20306.7,placer's weighted congestion
+r03,demux_slice,detailed placement,-85.9,-3172.2,,,,,functional view before setup repair
+r03,demux_slice,placement,0.7,0.0,10.4,0,,17505,functional view after setup repair; overflow from the global router
+r04,dmx_top,global placement,,,,1.032,,869.5,placer's weighted congestion; stopped first on 67 unconstrained endpoints
+r04,dmx_top,placement,-236.8,-504.0,10.9,427,,,functional view; overflow from the global router on M2
