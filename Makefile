@@ -28,6 +28,7 @@ all: place-dmx_top
 # the function checks and the flow run side by side; every step runs, each leaves a pass or fail
 # mark, and the last line gives the count
 ci_out := build/signoff/ci
+function_checks := lock,design,bench,mutants
 ci_step = name=$(1); echo "ci: $$name"; \
 	if $(2) > $(ci_out)/$$name.log 2>&1; then touch $(ci_out)/status/$$name.pass; \
 	else touch $(ci_out)/status/$$name.fail; echo "ci: FAILED $$name"; fi; tail -n 3 $(ci_out)/$$name.log
@@ -40,7 +41,7 @@ ci:
 
 ci-function:
 	@for level in $(LEVELS); do \
-		$(call ci_step,$$level.function,signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/$$level); \
+		$(call ci_step,$$level.function,signoff run signoff/$$level.toml --only $(function_checks) -j $(SIGNOFF_JOBS) --out $(ci_out)/$$level); \
 	done
 
 ci-flow:
