@@ -42,6 +42,7 @@
       "rtl/calendar_generator.sv",
       "rtl/config_decoder.sv",
       "rtl/dmx_top.sv",
+      "tb/models/fakeram7_128x64.sv",
       "tb/dmx_top_tb.sv"
     ],
     "inc": [],
