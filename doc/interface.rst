@@ -93,7 +93,8 @@ Ports of dmx_top
      - out
      - 128
      - east
-     - word of lane K, 0 when idle
+     - word of lane K, 0 in an idle slot; not cleared by reset, so it may hold a word with valid 0
+       in the cycles around a reset
      - output delay 470 ps
    * - ``egressK_valid``
      - out
@@ -143,6 +144,11 @@ Ports of dmx_top
      - north
      - the ring takes the response
      - input delay 380 ps
+
+While ``rst_n`` is asserted no port of the top accepts a transfer, and ingress words are dropped.
+``config_in_ready`` and ``config_out_valid`` fall at once when ``rst_n`` is asserted, because both
+are gated with the reset. ``egressK_valid`` and ``egressK_calendar_start`` fall at the first rising
+edge of ``clk`` after it, because they leave the east stations straight from a flop.
 
 Ports of demux_slice
 --------------------
@@ -240,7 +246,7 @@ Ports of demux_slice
      - 1
      - north
      - one pulse for each read
-     - at most 8 cycles after the request
+     - 4 cycles after the request
    * - ``config_response_error``
      - out
      - 1
@@ -331,7 +337,7 @@ Ports of slot_switch
      - 1
      - east
      - output slot 0
-     - cycle 91, 85 after the input's
+     - with row 0, 5 cycles after the input's
    * - ``config_request_*``, ``config_response_*``
      - as the slice
      - as the slice
@@ -362,28 +368,42 @@ it otherwise.
    * - 0
      - ``calendar_sync`` at every partition, with ``calendar_commit`` if a commit is sent. A commit
        applies to the period that starts here.
+   * - 4 + s
+     - The switch's map address register holds map row s (inside the switch).
    * - 6 + s
      - The slice egress port and ``switch_inK`` carry calendar slot s (s = 0 to 79), with
        ``calendar_start`` in cycle 6.
+   * - 6 + r
+     - After a commit, the switch writes active map row r into the new shadow at the end of the
+       cycle (inside the switch).
    * - 9 + s
-     - The switch writes the word of slot s into its page (inside the switch).
-   * - 5 to 86
-     - After a commit, the switch copies each active map row into the new shadow (inside the
+     - The switch writes the word of slot s into its page at the end of the cycle (inside the
        switch).
+   * - 11
+     - ``switch_outK_calendar_start``, 5 cycles after that of ``switch_inK``, with row 0 of the page
+       written in the previous period.
    * - 80
      - The next ``calendar_sync``.
    * - 91 + r
-     - ``switch_outK`` carries row r of the page written in the period that started at cycle 0, with
-       ``calendar_start`` in cycle 91.
+     - ``switch_outK`` carries row r of the page written in the period that started at cycle 0, so a
+       word written to the row of its own slot leaves the switch 85 cycles after it entered.
    * - 92 + r
      - ``egressK`` at the top carries the same word after the egress station.
+
+``calendar_sync`` reaches the partitions two cycles after the generator's count 0, so
+``egressK_calendar_start`` is 1 at the generator's count 14.
 
 A commit packet taken at the top waits for the generator's next count 0 and leaves with that
 ``calendar_sync``, and ``config_in_ready`` is 1 again 160 cycles after that count 0. The slices then
 read every slot of the period with the new calendar, and the switch routes the same words with the
 new map, so every word from cycle 6 on runs under the new connections. After a commit the slice's
 shadow calendar equals its new active calendar, and the switch's shadow map equals its new active
-map from cycle 87 on.
+map from cycle 86 on.
+
+A connection moved to another calendar slot of its residue, with its map entry moved in the same
+commit, keeps its FIFO and output row and loses no byte. This holds for a move to an earlier slot,
+and for a move to a later slot within the limit given in the document Specification (section
+Calendar and connections). A move to another residue needs another FIFO and is not hitless.
 
 Configuration stream
 --------------------
@@ -565,6 +585,10 @@ is written, and the TS's bytes are dropped.
 A write of an enabled shadow calendar entry whose FIFO n has n mod 4 different from s mod 4, or
 whose n is 80 or more, is rejected. The entry keeps its value and ``calendar_reject`` is set.
 
+The ``fifo_overflow`` bit is set two cycles after the edge at which a byte is dropped, and
+``pending_overflow`` two cycles after the edge at which a FIFO's fourth pending slot fills, because
+both flags are collected over the 80 FIFOs through registers.
+
 Switch registers (target 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -652,8 +676,8 @@ order is free, either outcome may occur and a test must accept both.
    * - Request at a partition in reset
      - Ignored, with no response.
    * - Two tributaries on one FIFO
-     - Bytes of both go into the FIFO, which corrupts both tributaries but causes no hang. Of two
-       bytes in the same cycle the lower-numbered byte lane wins and the other is dropped.
+     - Bytes of both go into the FIFO, which corrupts both tributaries but causes no hang. Two
+       bytes that reach the FIFO in the same cycle enter it as one byte, the OR of both.
        Configuration does not check this.
    * - Two enabled calendar slots naming one FIFO
      - Each slot reads the oldest committed word, and a slot that finds none is idle, so the

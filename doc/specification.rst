@@ -40,10 +40,10 @@ instantiates them with no parameter override.
 
 As placed, the subsystem holds 128 macros of 64x21 and 18 of 128x64. The sizing parameter is
 ``NESTED_CONTEXTS`` of ``demux_slice``, the number of ODU2s that one slice can demultiplex again. It
-is 4 (accepted range 2 to 10) and is set in the module's default. Direct ODU0 capacity is 80 per
-slice in every setting. Memories are reached only through the wrappers ``sram_64x21`` and
-``sram_128x64``, clock gates only through ``clock_gate``, and the reset synchronizer through
-``reset_synchronizer``.
+is 2 and is set in the module's default. The accepted range is 2 to 10, and 2 is the setting nearest
+the planned size (see Sizes and margins). Direct ODU0 capacity is 80 per slice in every setting.
+Memories are reached only through the wrappers ``sram_64x21`` and ``sram_128x64``, clock gates only
+through ``clock_gate``, and the reset synchronizer through ``reset_synchronizer``.
 
 Clocking, reset and modes
 -------------------------
@@ -327,21 +327,24 @@ piece as read, and every nonzero syndrome sets ``parity_corrected``.
 Bank write schedule
 ~~~~~~~~~~~~~~~~~~~
 
-Each FIFO keeps its partial piece (one byte) and up to three completed pieces waiting to be written.
-The banks are shared by time division, with no queue shared between FIFOs. Group g is read by the
-egress reader in the cycles whose calendar slot s has s mod 4 = g, and its other cycles are write
-cycles, 60 a period. A counter w_g (0 to 19) advances on every write cycle of group g, so it wraps
-three times a period and the schedule repeats every period. In write cycle w, bank k of group g may
-be written only by the FIFO with slot index m = (w + 3k) mod 20, which then writes its waiting piece
-for bank k if it has one. The values 3k mod 20 for k = 0 to 7 are 0, 3, 6, 9, 12, 15, 18 and 1, all
-different, so one write cycle serves eight different FIFOs and offers a FIFO at most one bank.
+Each FIFO keeps its partial piece (one byte) and four pending slots for completed pieces waiting to
+be written. Piece k waits in slot k mod 4, so each bank takes its pieces from one fixed slot position
+of every FIFO. The banks are shared by time division, with no queue shared between FIFOs. Group g is
+read by the egress reader in the cycles whose calendar slot s has s mod 4 = g, and its other cycles
+are write cycles, 60 a period. A counter w_g (0 to 19) advances on every write cycle of group g, so
+it wraps three times a period and the schedule repeats every period. In write cycle w, bank k of
+group g may be written only by the FIFO with slot index m = (w + 3k) mod 20, which then writes its
+pending piece for bank k if it has one. The values 3k mod 20 for k = 0 to 7 are 0, 3, 6, 9, 12, 15,
+18 and 1, all different, so one write cycle serves eight different FIFOs and offers a FIFO at most
+one bank.
 
 Every (FIFO, bank) pair is offered once in 20 write cycles. The next offer to a pair comes 20 write
 cycles later, with at most seven read cycles among them, so a piece waits at most 27 cycles. Bytes
 of one FIFO come at least five cycles apart, so its pieces complete at least ten cycles apart, and a
 fourth piece completes at least 30 cycles after the first, which has been written by then. At most
-three pieces of a FIFO wait at once. The three waiting slots are asserted in the RTL never to
-overflow, and an overflow would set the sticky ``pending_overflow`` status.
+three pieces of a FIFO wait at once, so at most three of its four slots are full. A fourth full slot
+would set the sticky ``pending_overflow`` status, and an assertion in the RTL checks that it never
+fills.
 
 The schedule replaces a static rotation of pieces across banks with per-bank write queues.
 Tributaries with equal Cm mark the same rounds as data, and the nominal Cm (14,528 = 16 x 908) adds
@@ -349,11 +352,46 @@ a whole number of words a multiframe, so the FIFOs keep their relative piece pha
 Cm changes left. With the rotation (piece k of FIFO n in bank (k + n div 4) mod 8), FIFO n at piece
 -(n div 4) mod 8 lands in bank 0 for all 20 FIFOs of a group, so 20 pieces reach one bank in one
 round of five cycles in which it can write at most four. Queues for that case (32 queues of 16
-entries of 22 bits) need about 11,000 flops, more than the rest of the slice's planned state, and a
-random search of start phases misses the alignment. The schedule needs 3,840 flops of waiting pieces
-(80 FIFOs x 3 x 16 bits) and has a bound that does not depend on phases.
+entries of 22 bits) need about 11,000 flops, more than the first estimate of the slice's whole
+state, and a random search of start phases misses the alignment. The schedule needs 5,120 flops of
+pending slots (80 FIFOs x 4 x 16 bits) and has a bound that does not depend on phases.
 
-Table: to be filled from the bank-schedule analysis of the reference model.
+The bank-schedule analysis of the reference model follows every FIFO through one multiframe with the
+ingress valid every cycle. A piece counts as pending from the cycle its second byte arrives until its
+bank write. Lockstep and aligned starts are tried at every calendar offset from 0 to 79, staggered
+and random starts at offsets 0 and 41. The aligned pieces are the phases that defeat the rotation.
+The table is generated by ``python3 -m model.banks``.
+
+==========  ==================  ========  ==================
+Cm          Start phases        Pending   Wait (cycles)
+==========  ==================  ========  ==================
+14528       lockstep            3         27
+14528       staggered 1..40     3         27
+14528       random starts x10   3         27
+14528       aligned pieces      3         27
+15200       lockstep            3         27
+15200       staggered 1..40     3         27
+15200       random starts x10   3         27
+15200       aligned pieces      3         27
+15199       lockstep            3         27
+15199       staggered 1..40     3         27
+15199       random starts x10   3         27
+15199       aligned pieces      3         27
+14000       lockstep            3         27
+14000       staggered 1..40     3         27
+14000       random starts x10   3         27
+14000       aligned pieces      3         27
+7600        lockstep            2         27
+7600        staggered 1..40     2         27
+7600        random starts x10   2         27
+7600        aligned pieces      2         27
+3000        lockstep            1         27
+3000        staggered 1..40     1         27
+3000        random starts x10   1         27
+3000        aligned pieces      1         27
+==========  ==================  ========  ==================
+
+Every case stays within both bounds.
 
 FIFO depth
 ~~~~~~~~~~
@@ -437,13 +475,13 @@ afterwards the shadow still equals the active calendar and a later change can st
 the entries written since are different at the next commit.
 
 The switch maps are two macros that change roles. Its map address counter runs from
-``calendar_sync``, delayed inside the switch, two cycles ahead of the data, because the map row of
-slot s must be read one edge before the word of slot s enters the switch input register and be
-registered before the crossbar. The map swap happens at that counter's wrap. After each swap the
-switch copies every active row into the new shadow as the calendar reads it, two edges after the
-read, so the copy takes the 80 rows of one period. The page swap and the alignment check use the
-``calendar_start`` that travels with the data. Words written under one map are read out in the next
-period, so a swap corrupts no slot.
+``calendar_sync``, delayed inside the switch, two cycles ahead of the data, because map row s must be
+read and registered before the word of slot s enters the switch input register, so that the lane
+selects are registered together with the word. The map swap happens at that counter's wrap. After
+each swap the switch copies every active row into the new shadow as the calendar reads it, two edges
+after the read, so the copy takes the 80 rows of one period. The page swap and the alignment check
+use the ``calendar_start`` that travels with the data. Words written under one map are read out in
+the next period, so a swap corrupts no slot.
 
 The top holds the configuration stream from the commit header until the sync that carries the commit
 and two further periods (160 cycles) have passed, so no commit, shadow write or read overlaps a
@@ -469,14 +507,37 @@ maps are the other two ``fakeram7_128x64``. A map word holds the four lane field
 39 to 0 (lane 0 lowest), and bits 63 to 40 are 0.
 
 A word takes 4 cycles from the slice egress register to the page write, through the switch input
-register, the crossbar output register, the page write register and the macro. With the word of slot
-0 on ``switch_in`` in cycle 6, it is written at the edge that ends cycle 9. In that cycle the read
-of row 0 of the other page, written in the previous period, begins, and the output register drives
-it in cycle 11. The word of slot 0 therefore leaves in cycle 91, one period later, and the
-``calendar_start`` of ``switch_out`` follows that of ``switch_in`` by SWITCH_LATENCY = 85 cycles in
-every case. The page swap and the read row counter follow ``switch_in0_calendar_start``. The switch
-compares the four ``calendar_start`` inputs every cycle and sets the sticky ``misalignment`` status
-when they differ.
+register, the crossbar register, the page write register and the macro. The table gives the cycle of
+each stage for calendar slot s and page row r, counted from ``calendar_sync`` at the switch port in
+cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 4 + s
+     - The map address register holds row s, and the active map macro reads it at the end of the
+       cycle.
+   * - 6 + s
+     - The word of slot s is on ``switch_in``, and map row s is registered.
+   * - 7 + s
+     - The input register holds the word, and the lane selects of row s are registered.
+   * - 8 + s
+     - The crossbar register holds the selected word.
+   * - 9 + s
+     - The page write register holds the word, and the page macro writes it at the end of the cycle.
+   * - 9 + r
+     - The read of row r of the other page, written in the previous period, begins.
+   * - 11 + r
+     - The output register drives that row on ``switch_out``, with ``calendar_start`` for row 0.
+
+The ``calendar_start`` of ``switch_out`` therefore comes 5 cycles after that of ``switch_in`` in the
+same period and marks row 0 of the page written in the previous period. A word of slot s written to
+page row r leaves in cycle 91 + r, so a word written to the row of its own slot leaves 85 cycles
+after it entered. The page swap and the read row counter follow ``switch_in0_calendar_start``. The
+switch compares the four ``calendar_start`` inputs every cycle and sets the sticky ``misalignment``
+status when they differ.
 
 An active-map read of rows 0 to 79 waits until the calendar reads that row, so the calendar never
 loses a read cycle, and is answered within 96 cycles. Rows 80 to 127 are never visited, so a read of
@@ -527,10 +588,8 @@ bounds are given in the document Interface.
 Sizes and margins
 -----------------
 
-The state below is planned from the tables of this specification for ``NESTED_CONTEXTS`` = 4, in
-scan flops. The measured cell counts come from synthesis and are given in a later section of this
-specification once the first synthesis has run. Each further context adds about 1,000 flops, so the
-accepted range of 2 to 10 gives about 17,900 to 25,900 flops in a slice.
+The state below is planned from the tables of this specification for ``NESTED_CONTEXTS`` = 2, in
+scan flops. Each further context adds about 1,000 flops.
 
 .. list-table::
    :header-rows: 1
@@ -550,24 +609,24 @@ accepted range of 2 to 10 gives about 17,900 to 25,900 flops in a slice.
    * - ``gmp_engine``
      - per TS next Cm, active Cm, accumulator and two valid bits (80 x 44), output lanes, entities
      - 4,040
-   * - ``odu2_context`` x 4
+   * - ``odu2_context`` x 2
      - entity and FAS window, frame position, MFAS, JC, per nested TS Cm and accumulator (8 x 44),
        elastic buffer, two lanes
-     - 3,320
+     - 1,660
    * - ``bank_writer``
-     - per FIFO partial byte, three waiting pieces, indices and row pointers (80 x 68), lane registers
-       (24 x 16), bank input registers (32 x 29), write-cycle counters
-     - 6,770
+     - per FIFO partial byte, four pending pieces, indices and row pointers (80 x 84), lane registers
+       (20 x 16), bank input registers (32 x 29), write-cycle counters
+     - 7,990
    * - ``egress_reader``
      - request pipeline, bank read register (168), corrected word, egress register
      - 470
    * - ``slice_config``
-     - slot table (1,280), calendars (1,280), nested table (256), last JC (960), CRC-8 counts (640),
+     - slot table (1,280), calendars (1,280), nested table (128), last JC (960), CRC-8 counts (640),
        request, response and status
-     - 4,510
+     - 4,380
    * - Slice total
      -
-     - 19,870
+     - 19,300
 
 .. list-table::
    :header-rows: 1
@@ -602,10 +661,45 @@ accepted range of 2 to 10 gives about 17,900 to 25,900 flops in a slice.
      - 1,500
 
 The planned slice state is about twice the first estimate of 9,900 flops, mainly because of the
-waiting pieces (3,840 flops) and the per-TS Cm registers and accumulators (3,360 flops). At 0.3645
-um2 for an ``SDFHx1`` its flops alone take about 7,240 um2, more than the first outline estimate of
-165 x 82 um leaves for standard cells outside the banks at 52% utilization (about 6,000 um2). The
-slice outline is therefore derived from the first synthesis in the document Floorplan.
+pending pieces and the per-TS Cm registers and accumulators (3,360 flops). At 0.3645 um2 for an
+``SDFHx1`` its flops alone take about 7,000 um2, more than the first outline estimate of 165 x 82 um
+leaves for standard cells outside the banks at 52% utilization (about 6,000 um2). The slice outline
+is therefore derived from the first synthesis in the document Floorplan.
+
+The first estimates were 24,000 cells for the slice, 18,000 for the switch and 10,000 for the top's
+own logic. Synthesis before scan insertion gives the counts below, taken from the run table. The
+first synthesis of the slice, with four contexts, gave 95,056 cells (run r01), and its second, still
+with four contexts, 89,212 cells (run r03). The slice row below is the RTL with two contexts and the
+pipeline stages added after the second placement (run r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized cells
+     - Flops
+   * - ``demux_slice`` (``NESTED_CONTEXTS`` = 2)
+     - 24,000
+     - 80,127
+     - 19,146
+   * - ``slot_switch``
+     - 18,000
+     - 12,973
+     - 3,206
+   * - ``dmx_top``, own cells
+     - 10,000
+     - 3,709
+     - 1,647
+
+The switch and the top are within their estimates. The slice is far above its estimate even at the
+smallest accepted setting, because most of it does not depend on the contexts. It holds about
+20,000 flops of state that the design requires, mainly the pending pieces, the per-TS Cm registers
+and accumulators, and the tables. Its largest logic is the byte steering from 20 lanes into 80 FIFOs
+and the bank write multiplexers, which make the bank writer alone 41,113 cells.
+
+The sign-off limits plan the slice at 48,000 cells, and sign-off's size check allows synthesized
+cells up to 1.5 times that (72,000). The slice is over this limit, which is an open item.
 
 Each ``fakeram7_64x21`` is 5.51 x 11.2 um and each ``fakeram7_128x64`` 16.72 x 21.6 um, so the banks
 take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins are derived above.
@@ -628,9 +722,9 @@ take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins
    * - Write chances per (FIFO, bank) pair
      - at most 1 piece a period
      - 3 a period
-   * - Waiting pieces per FIFO
+   * - Pending pieces per FIFO
      - at most 3
-     - 3
+     - 4 slots
    * - FIFO rows
      - 3 per FIFO, 60 per bank
      - 64 per bank, 58 cycles of read slack
@@ -678,72 +772,76 @@ read 0 in the frozen design. ODU2 members and nested ODU0s are not covered, and 
 
 The change needs 80 flops of failure history, 80 of alarm state, 80 alarm bits and about 40 in the
 generator (frame position, MFAS and accumulator), with multiplexers on the 16 direct lanes, about
-700 cells against a limit of 5% of the slice (about 1,200 cells at the first estimate of 24,000).
+700 cells against a limit of 5% of the slice's cells (about 1,200 at the first estimate of 24,000 and
+about 4,000 at the synthesized count).
 
 Test plan
 ---------
 
 The self-checking top-level testbench is written from this specification and checks every egress
-word against a Python reference model. Its runs are listed below. The table is completed from the
-testbench once its runs exist.
+word and every read response against the Python reference model, which also generates its test
+cases (``python3 -m model.cases``). It has two runs, listed below with the identifiers of the
+document Design review. Both begin with a reset while a read header is offered, with the ingress
+running from the first cycle after the reset, and both read the slice status to check that no
+``pending_overflow`` or ``fifo_overflow`` occurred.
 
 .. list-table::
    :header-rows: 1
+   :widths: 15 85
 
    * - Run
      - What it checks
    * - ``workload``
      - Sustained traffic with every slice fed every cycle, 80 direct ODU0s per slice at nominal Cm
-       started in lockstep, and every output slot mapped. It prints ``FIGURE ingress_words_per_cycle``
-       (at least 1.0), ``FIGURE switch_words_per_cycle`` (at least 4.0) and ``FIGURE
-       valid_words_per_cycle`` (3.80 at nominal Cm, checked against the model) and writes the
-       activity for power.
-   * - ``nested``
-     - ODU2s in eight TS with nominal and varied Cm, frame search and loss, and their nested ODU0s.
-   * - ``jc_errors``
-     - CRC-8 and CRC-5 errors, one and two in a row, the error counts and the kept Cm.
-   * - ``cm_range``
-     - Cm of 0, 1, P - 1, P and 16,383 at both levels, and Cm changes between multiframes.
-   * - ``reset``
-     - Reset in mid-traffic and in mid-packet, an ingress word and a configuration word in the first
-       cycle after reset, and the first commit after reset.
-   * - ``staggered``
-     - Tributaries started at staggered and random phases, with the pending and overflow status.
-   * - ``commit``
-     - Incremental commits, moves within a residue, and commits requested at every phase of the
-       calendar.
-   * - ``config``
-     - Every register, rejected and unmapped accesses, map rows 79, 80 and 127, malformed packets
-       and the read bounds.
+       started in lockstep (R1), and every output slot mapped, with the three figures below (R6).
+       Sign-off takes the activity for power from this run. While every connection carries data it
+       then runs two commits in a row with one changed entry, a shadow write right after a commit
+       (R2, S2), a commit that changes the rows of slots 0, 1 and 79 (R3), and two live tributaries
+       that trade slots within their residue together with their map entries, checked hitless (R4).
+       It writes calendar entries that are rejected for a wrong residue and for n of 80 or more
+       (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
+       sends malformed packets and holds ``config_out_ready`` low. Eleven commits are requested at
+       calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3), and one right behind another (S4). The
+       run ends with a reset in mid-traffic while a write packet is half sent (S5), followed by the
+       first commit after reset (R2).
+   * - ``odu2_errors``
+     - ODU2s with nested ODU0s in every slice (two contexts in slices 0, 1 and 2, one in slice 3)
+       beside direct ODU0s, with different Cm per TS and offset frame phases in each slice (R1).
+       CRC-8 and CRC-5 errors at both levels, checked in the error counts, the last JC and the kept
+       Cm. Cm of 0, 1, 7,600, 15,190, 15,199 and 15,200 at level 1 and of 0, 14,000, 15,000,
+       15,100, 15,168, 15,231 and 15,232 at level 2, with changes between multiframes. Frame loss
+       of a context, and a reset in the middle of configuration with recovery (S5).
 
-The runs cover the following cases, with the identifiers of the document Design review.
+.. list-table::
+   :header-rows: 1
 
-* R1 and S1. Twenty FIFOs of a group aligned on one bank at nominal Cm (lockstep start), and
-  staggered and random starts, with no ``pending_overflow`` or ``fifo_overflow`` (``workload``,
-  ``staggered``).
-* R2 and S2. Two commits in a row that change one entry of slice 0, with every other connection in
-  every slice and the switch checked hitless, and the first commit after reset (``commit``,
-  ``reset``).
-* R3. A commit that changes the map rows of slots 0, 1 and 79, checked word by word (``commit``).
-* R4. A live tributary moved within its residue to an earlier slot and 56 slots later, checked
-  hitless, and a calendar entry with the wrong residue rejected (``commit``, ``config``).
-* R5. Reads of active and shadow map rows 79, 80 and 127 and of an unmapped address, each within its
-  bound (``config``).
-* R6. ``switch_words_per_cycle`` counting page slot writes, valid or idle, with the valid words
-  printed beside it (``workload``).
-* R7 and R8. The first synthesis and placement of every level, and the hold buffer count and SRAM
-  clock arrivals after clock tree synthesis (runs of the flow).
-* S3. Commit headers taken at every phase of the calendar, with the slices and the switch swapping
-  for the same period (``commit``).
-* S4. A commit packet and a write packet offered directly after a commit, held by
-  ``config_in_ready`` until the copy is done (``commit``).
-* S5. A reset in the middle of a write packet while the driver goes on with the old packet, and a
-  stray payload word discarded and counted (``reset``, ``config``).
-* S6. A direct ODU0 whose JCs fail CRC-8 in two consecutive multiframes receives AIS frames with FAS
-  and MFAS from the next multiframe, and its alarm bit is set and cleared as specified. This case
-  belongs to the late change and is not built yet.
-* CRC-8 and CRC-5 errors in single and consecutive multiframes (``jc_errors``).
-* Cm of 0, P and near P at both levels (``cm_range``).
-* Reset in mid-traffic, and an ingress word and a configuration access in the first cycle after
-  reset (``reset``).
-* The sustained workload with its three figures (``workload``).
+   * - Figure of ``workload``
+     - Goal
+     - Result
+   * - ``FIGURE ingress_words_per_cycle``
+     - at least 1.0
+     - 1.0000
+   * - ``FIGURE switch_words_per_cycle``
+     - at least 4.0
+     - 4.0000
+   * - ``FIGURE valid_words_per_cycle``
+     - the model's 3.7992, within 0.04
+     - 3.7996
+
+The second review's case of 20 FIFOs aligned on one bank (S1) is covered by the bank-schedule
+analysis above (aligned pieces) and by the lockstep traffic of ``workload``, and the RTL asserts that
+no fourth pending slot fills. R7 and R8 are covered by runs of the flow. The late change's case (S6)
+is not built yet. It needs a direct ODU0 whose JCs fail CRC-8 in two consecutive multiframes, which
+must receive AIS frames with FAS and MFAS from the next multiframe while its alarm bit is set and
+cleared as specified.
+
+The testbench does not cover the following.
+
+* Nested ODU0 data is checked only for OPU2 TS 7 and 8.
+* Data is not checked after a bad CRC-8 in multiframe 1.
+* The exact egress latency is not checked, only the calendar period and the alignment of the lanes.
+* Single-bit correction in the banks cannot be reached from the ports.
+* Ingress gaps occur only on slice 3, in one cycle of 64.
+* ``config_out_ready`` is held low only in ``workload``.
+* No Cm above P is sent.
+* The two runs take about 90 s of simulation together, against an aim of 40 s.
