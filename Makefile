@@ -107,3 +107,10 @@ build/flow/%/views.stamp: build/flow/%/views.digest
 	touch $@
 
 build/flow/dmx_top/floorplan.digest: $(foreach block,$(PARTITIONS),build/flow/$(block)/views.stamp)
+
+# layout pictures of a placed level, coloured by unit, for the documents; they read the placed
+# database as it stands and never start the flow
+picture-%:
+	openroad -python -no_splash -exit scripts/layout_boxes.py build/flow/$*/4_place.odb build/flow/$*/layout.boxes
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py build/flow/$*/layout.boxes doc/images/$*_placed.png \
+		$(if $(filter slot_switch,$*),120 1200,800 420)
