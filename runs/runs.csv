@@ -16,3 +16,7 @@ r03,demux_slice,detailed placement,-85.9,-3172.2,,,,,functional view before setu
 r03,demux_slice,placement,0.7,0.0,10.4,0,,17505,functional view after setup repair; overflow from the global router
 r04,dmx_top,global placement,,,,1.032,,869.5,placer's weighted congestion; stopped first on 67 unconstrained endpoints
 r04,dmx_top,placement,-236.8,-504.0,10.9,427,,,functional view; overflow from the global router on M2
+r05,demux_slice,synthesis,,,,,,12029.3,80127 cells and 19146 flops with two contexts and the pipelined slice paths
+r05,demux_slice,global placement,,,,1.167,,17574.5,placer's weighted congestion
+r05,demux_slice,placement,2.7,0.0,10.4,0,,15938,functional view after setup repair; overflow from the global router
+r06,dmx_top,placement,11.7,0.0,10.8,671,,,functional view with the egress valid from its station flop; overflow from the global router on M2

@@ -35,10 +35,10 @@ are estimates until the clock tree and routing exist.
 |---|---|---|---|---|
 | placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +2.7 ps | r05 | 709b978 |
 | placed setup slack, `slot_switch` | no worse than -47 ps | +0.1 ps | r02 | d015fe5 |
-| placed setup slack, `dmx_top` | no worse than -47 ps | -236.8 ps, missed (rst_n to egress valid; RTL fixed in 8cea900, not placed again) | r04 | d015fe5 |
+| placed setup slack, `dmx_top` | no worse than -47 ps | +11.7 ps (-236.8 ps in r04 before the egress valid change) | r06 | 8cea900 |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 80,127, over both | r05 | 709b978 |
-| cells, `slot_switch` | plan 18,000 | 12,982 | r05 | 709b978 |
-| cells, `dmx_top` own | plan 10,000 | 3,705 | r05 | 709b978 |
+| cells, `slot_switch` | plan 18,000 | 12,982 | r02 | d015fe5 |
+| cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | 10.6% of the slice at synthesis, not measured after repair | r05 | 709b978 |
 | utilization at the outline | slice 52%, switch 50% | 51.6%, 49.5% (outlines 274.32 x 140.40 um and 34.992 x 581.04 um) | r03, r02 | see doc/floorplan.rst |
 | ingress words per cycle | at least 1.0 | 1.0 | f01 | dd9e11b |
