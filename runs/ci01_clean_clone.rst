@@ -30,5 +30,5 @@ checks inside a call, so signoff ran only the lock check (fixed in 3ad85b1), and
 could not find a model of the switch's 128x64 macro (fixed in 59a84a1).
 
 The survivors of the two partitions still need better tests. One of them, the write enable of a
-bank stuck at 1, writes over a row in the cycle that reads it; the row has just been popped, so no
-port can show it.
+bank stuck at 1, writes over a row in the cycle that reads it, and the row has just been popped, so no
+port can show it (from reading the RTL, not from a proof).
