@@ -20,3 +20,10 @@ r05,demux_slice,synthesis,,,,,,12029.3,80127 cells and 19146 flops with two cont
 r05,demux_slice,global placement,,,,1.167,,17574.5,placer's weighted congestion
 r05,demux_slice,placement,2.7,0.0,10.4,0,,15938,functional view after setup repair; overflow from the global router
 r06,dmx_top,placement,11.7,0.0,10.8,671,,,functional view with the egress valid from its station flop; overflow from the global router on M2
+r05,demux_slice,detailed placement,-71.9,-2510.3,,,,,functional view before setup repair
+r07,slot_switch,synthesis,,,,,,1790.2,12982 cells and 3206 flops
+r07,slot_switch,detailed placement,-122.4,-40563.8,,,,,functional view before setup repair
+r07,slot_switch,placement,0.1,0.0,10.4,0,,9097,functional view after setup repair
+r07,dmx_top,synthesis,,,,,,599.4,3705 cells of its own
+r07,dmx_top,detailed placement,-144.8,-340.0,,,,,flow view before setup repair
+r07,dmx_top,placement,23.9,0.0,10.9,0,,,functional view; abstracts leave the m6 bands open and the m2 overflow is gone

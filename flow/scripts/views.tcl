@@ -17,6 +17,43 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+# abstract, once
+# the m6 bands that the partition keeps for the top are cut out of the abstract's m6 obstruction,
+# so the top can cross the partition there
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($unit)}]
+  set open_rects {}
+  set bottom 0
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band band_bottom band_top
+    if {$band_bottom > $bottom} {
+      lappend open_rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$bottom / double($unit)}] $width [expr {$band_bottom / double($unit)}]]
+    }
+    set bottom $band_top
+  }
+  if {$bottom < [$die yMax]} {
+    lappend open_rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$bottom / double($unit)}] $width [expr {[$die yMax] / double($unit)}]]
+  }
+  set handle [open $out/$level.lef]
+  set abstract [read $handle]
+  close $handle
+  if {![regsub {(\n    LAYER M6 ;\n)     RECT [^\n]*\n} $abstract "\\1[join $open_rects \n]\n" abstract]} {
+    utl::error FLW 50 "the abstract of $level has no m6 obstruction to cut"
+  }
+  set handle [open $out/$level.lef w]
+  puts -nonewline $handle $abstract
+  close $handle
 }

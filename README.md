@@ -35,7 +35,7 @@ are estimates until the clock tree and routing exist.
 |---|---|---|---|---|
 | placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +2.7 ps | r05 | 709b978 |
 | placed setup slack, `slot_switch` | no worse than -47 ps | +0.1 ps | r02 | d015fe5 |
-| placed setup slack, `dmx_top` | no worse than -47 ps | +11.7 ps (-236.8 ps in r04 before the egress valid change) | r06 | 8cea900 |
+| placed setup slack, `dmx_top` | no worse than -47 ps | +23.9 ps with no global-route overflow (-236.8 ps in r04 before the egress valid change) | r07 | 8cea900 |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 80,127, over both | r05 | 709b978 |
 | cells, `slot_switch` | plan 18,000 | 12,982 | r02 | d015fe5 |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
