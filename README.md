@@ -39,8 +39,8 @@ are estimates until the clock tree and routing exist.
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 80,127, over both | r05 | 709b978 |
 | cells, `slot_switch` | plan 18,000 | 12,982 | r02 | d015fe5 |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
-| SLVT share of cells | at most 28% | 10.6% of the slice at synthesis, not measured after repair | r05 | 709b978 |
-| utilization at the outline | slice 52%, switch 50% | 51.6%, 49.5% (outlines 274.32 x 140.40 um and 34.992 x 581.04 um) | r03, r02 | see doc/floorplan.rst |
+| SLVT share of cells | at most 28% | at synthesis 10.6% slice, 16.4% switch, 2% top own; not measured after repair | r05, r07 | 709b978, 8cea900 |
+| utilization at the outline | slice 52%, switch 50% | derived at 51.6% and 49.5% (outlines 274.32 x 140.40 um and 34.992 x 581.04 um); the two-context slice places at 42.4% in that outline | r01, r02, r05 | see doc/floorplan.rst |
 | ingress words per cycle | at least 1.0 | 1.0 | f01 | dd9e11b |
 | switch words per cycle | at least 4.0 | 4.0 | f01 | dd9e11b |
 | valid words per cycle | model 3.7992 | 3.7996 | f01 | dd9e11b |
