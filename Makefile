@@ -17,7 +17,7 @@ common := flow/scripts/kit.tcl flow/scripts/common.tcl flow/outlines.tcl
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
-.PHONY: all ci ci-function ci-flow FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level)) \
+.PHONY: all ci ci-function ci-flow signoff xprop FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) cts-$(level) route-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -53,6 +53,34 @@ ci-flow:
 		$(call ci_step,$$level.early,signoff run signoff/$$level.toml --early build/flow/$$level/1_synth.v -j $(SIGNOFF_JOBS) --out $(ci_out)/$$level.early); \
 	done
 
+# sign-off
+# every level to its layout stream, the partitions first, then a whole sign-off run of each level and the
+# project's own checks; every step runs and leaves a mark, and the last line gives the count
+signoff_out := build/signoff
+signoff_step = name=$(1); echo "signoff: $$name"; \
+	if $(2) > $(signoff_out)/logs/$$name.log 2>&1; then touch $(signoff_out)/status/$$name.pass; \
+	else touch $(signoff_out)/status/$$name.fail; echo "signoff: FAILED $$name"; fi; tail -n 2 $(signoff_out)/logs/$$name.log
+
+signoff:
+	@rm -rf $(signoff_out)/status; mkdir -p $(signoff_out)/status $(signoff_out)/logs
+	@for level in $(PARTITIONS); do \
+		$(call signoff_step,$$level.layout,$(MAKE) --no-print-directory final-$$level views-$$level); \
+	done
+	@$(call signoff_step,dmx_top.layout,$(MAKE) --no-print-directory final-dmx_top)
+	@for level in $(LEVELS); do \
+		$(call signoff_step,$$level.signoff,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS)); \
+	done
+	@for session in func_SS func_FF shift_SS shift_FF; do \
+		$(call signoff_step,flat_timing.$$session,$(MAKE) --no-print-directory flat-timing-$$session); \
+	done
+	@for level in $(LEVELS); do \
+		$(call signoff_step,$$level.targets,$(MAKE) --no-print-directory targets-$$level); \
+		$(call signoff_step,$$level.scan_shift,$(MAKE) --no-print-directory scan-shift-$$level); \
+	done
+	@$(call signoff_step,xprop,$(MAKE) --no-print-directory xprop)
+	@passed=$$(ls $(signoff_out)/status | grep -c '\.pass$$' || true); failed=$$(ls $(signoff_out)/status | grep '\.fail$$' || true); \
+	echo "$$passed passed, $$(echo "$$failed" | grep -c . || true) failed $$failed"; test -z "$$failed"
+
 # stages
 define level_targets
 synth-$(1): build/flow/$(1)/1_synth.v
@@ -61,7 +89,12 @@ floorplan-$(1): build/flow/$(1)/2_floorplan.odb
 pdn-$(1): build/flow/$(1)/3_pdn.odb
 global-$(1): build/flow/$(1)/4_1_global.odb
 place-$(1): build/flow/$(1)/4_place.odb
+cts-$(1): build/flow/$(1)/5_cts.odb
+route-$(1): build/flow/$(1)/5_route.odb
+final-$(1): build/flow/$(1)/6_final.gds
 views-$(1): build/flow/$(1)/views.stamp
+scan-shift-$(1):
+	python3 scripts/scan_shift/scan_shift.py $(1) build/flow/$(1)/$(or $(SCAN_STAGE),6_final.odb)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
@@ -96,9 +129,46 @@ build/flow/%/place.digest: build/flow/%/4_1_global.odb FORCE
 build/flow/%/4_place.odb: build/flow/%/place.digest
 	$(openroad) -log $(@D)/place.log flow/scripts/place.tcl
 
+build/flow/%/cts.digest: build/flow/%/4_place.odb FORCE
+	@$(digest) $@ flow/scripts/cts.tcl flow/scripts/corners.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/4_place.odb
+
+build/flow/%/5_cts.odb: build/flow/%/cts.digest
+	$(openroad) -log $(@D)/cts.log flow/scripts/cts.tcl
+
+build/flow/%/route.digest: build/flow/%/5_cts.odb FORCE
+	@$(digest) $@ flow/scripts/route.tcl flow/scripts/corners.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/5_cts.odb
+
+build/flow/%/5_route.odb: build/flow/%/route.digest
+	$(openroad) -log $(@D)/route.log flow/scripts/route.tcl
+
+build/flow/%/finish.digest: build/flow/%/5_route.odb FORCE
+	@$(digest) $@ flow/scripts/finish.tcl $(common) flow/$*.tcl $(@D)/5_route.odb
+
+build/flow/%/6_final.odb: build/flow/%/finish.digest
+	$(openroad) -log $(@D)/finish.log flow/scripts/finish.tcl
+
+# layout stream
+# the lyt names its LEFs relative to the DEF's folder, so it is written there
+kit := $(FLOW_HOME)/platforms/asap7
+kit_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(kit)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(kit)/lef/fakeram7_64x21.lef $(kit)/lef/fakeram7_128x64.lef
+kit_gds := $(foreach tag,L R SL,$(kit)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+block_lefs_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef)
+block_gds_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/6_final.gds)
+
+build/flow/%/6_final.gds: build/flow/%/6_final.odb
+	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --lef-files $(kit_lefs) $(block_lefs_$*) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
+		-rd in_files="$(kit_gds) $(block_gds_$*)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+		|| { tail -n 20 $(@D)/gds.log; exit 1; }
+
+build/flow/dmx_top/6_final.gds: $(block_gds_dmx_top)
+
 # partition views for the top
-build/flow/%/views.digest: build/flow/%/4_place.odb FORCE
-	@$(digest) $@ flow/scripts/views.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/4_place.odb
+build/flow/%/views.digest: build/flow/%/6_final.odb FORCE
+	@$(digest) $@ flow/scripts/views.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/6_final.odb
 
 build/flow/%/views.stamp: build/flow/%/views.digest
 	for corner in $(CORNERS); do \
@@ -107,6 +177,19 @@ build/flow/%/views.stamp: build/flow/%/views.digest
 	touch $@
 
 build/flow/dmx_top/floorplan.digest: $(foreach block,$(PARTITIONS),build/flow/$(block)/views.stamp)
+
+# own checks
+scan-shift-dmx_top: scan-shift-demux_slice scan-shift-slot_switch
+
+# flat timing reads each level's final netlist and the parasitics of its sign-off run, one corner a session
+flat-timing-%:
+	CORNER=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+
+targets-%:
+	openroad -python -no_splash -exit scripts/check_targets.py $* $(if $(TARGETS_DB),$(TARGETS_DB))
+
+xprop:
+	python3 scripts/xprop/xprop.py
 
 # layout pictures of a placed level, coloured by unit, for the documents; they read the placed
 # database as it stands and never start the flow

@@ -9,12 +9,11 @@ set corner $::env(CORNER)
 
 # one corner a session, so each view keeps its own clock-to-output
 read_views $corner
-read_db $out/4_place.odb
+read_db $out/6_final.odb
 set timing_view 1
+set ::clock_tree_built 1
 read_constraints constraints/${level}_func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
@@ -35,10 +34,16 @@ if {$corner eq "SS"} {
   }
   set die [$block getDieArea]
   set width [expr {[$die xMax] / double($unit)}]
+
+  # each band opens one wire spacing wider on both sides, which the partition's own wires keep clear,
+  # so the top can use all of its tracks and not only those a spacing away from the obstruction
+  set spacing [expr {round(0.032 * $unit)}]
   set open_rects {}
   set bottom 0
   foreach band [lsort -integer -index 0 $bands] {
     lassign $band band_bottom band_top
+    set band_bottom [expr {$band_bottom - $spacing}]
+    set band_top [expr {$band_top + $spacing}]
     if {$band_bottom > $bottom} {
       lappend open_rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$bottom / double($unit)}] $width [expr {$band_bottom / double($unit)}]]
     }

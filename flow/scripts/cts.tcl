@@ -1,0 +1,139 @@
+set level $::env(LEVEL)
+set out $::env(FLOW_OUT)
+source flow/scripts/kit.tcl
+source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
+source flow/outlines.tcl
+source flow/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_corner_views {SS FF}
+read_db $out/4_place.odb
+read_flow_constraints $level
+set block [ord::get_db_block]
+
+# sram clock pins
+# the tree builder would put the srams on a tree of their own, clocked far from the registers that feed
+# them, so their clock pins leave the net here and join the register tree once it is built; hardened
+# partitions stay on the net, and the tree builder balances them by their views' insertion delay
+set macro_clock_pin clk
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_names} continue
+  set clock_pin [$inst findITerm $macro_clock_pin]
+  lappend macro_clocks [list $inst [$clock_pin getNet]]
+  $clock_pin disconnect
+}
+
+# register tree
+# small clusters, buffers at least every 40 um and balanced levels, with the wires estimated on m5, the
+# layer the tree is routed on; the tall switch came out at 228 ps of skew this way against 373 with the
+# tool's clusters of 20 within 50 um
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+  -distance_between_buffers 40 -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# srams on the register tree
+# each sram takes the nearest net that feeds leaf buffers, one buffer stage ahead of the registers around
+# it, which buys its inputs hold margin and its read path setup; aiming at a latency instead, by tap and
+# measured miss, swung the srams between 88 and 370 ps on the switch
+read_tree_constraints $level
+estimate_parasitics -placement
+set register_latency [mean_clock_arrival core_clk SS]
+set unit [$block getDbUnitsPerMicron]
+
+# nets below a clock net, through buffers only, so a sram never changes branch
+proc leaf_feeds {root_net} {
+  set feeds {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set feeds_leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match clkbuf_leaf* [$inst getName]]} {
+        set feeds_leaf 1
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$feeds_leaf && $driver ne "NULL"} {
+      set box [[$driver getInst] getBBox]
+      lappend feeds [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {![llength $feeds]} {
+    utl::error FLW 60 "no leaf buffer below [$root_net getName]"
+  }
+  return $feeds
+}
+
+set feeds_by_root {}
+foreach entry $macro_clocks {
+  lassign $entry inst root_net
+  if {![dict exists $feeds_by_root [$root_net getName]]} {
+    dict set feeds_by_root [$root_net getName] [leaf_feeds $root_net]
+  }
+  set pin_box [[$inst findITerm $macro_clock_pin] getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach feed [dict get $feeds_by_root [$root_net getName]] {
+    lassign $feed net x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm $macro_clock_pin] connect $best
+}
+estimate_parasitics -placement
+
+# tree report
+file mkdir $out/reports
+set handle [open $out/reports/cts_macros.txt w]
+puts $handle [format "register mean latency %.1f ps at SS" $register_latency]
+foreach entry $macro_clocks {
+  set inst [lindex $entry 0]
+  puts $handle [format "%-60s %.1f ps" [$inst getName] [clock_pin_latency [get_pins [$inst getName]/$macro_clock_pin]]]
+}
+close $handle
+report_clock_skew -digits 1 > $out/reports/cts_skew.txt
+report_clock_latency -digits 1 >> $out/reports/cts_skew.txt
+
+write_db $out/5_1_tree.odb
+
+# hold repair with the tree
+# hold at both corners; the hold buffers are freed here, since the platform's usual exclusion bars them.
+# setup waits for global routing, because what the tree leaves is skew and clock gate checks that
+# sizing cannot mend, and the slice's repair had not finished its first pass after 30 minutes
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_design
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+fail_on_unconnected_supply
+
+# reports in the functional view
+set_case_analysis 0 [get_ports $free_test_controls]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 30 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $out/reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 30 -corner FF -digits 1 > $out/reports/cts_hold.txt
+report_design_area
+report_worst_slack -max -digits 1 > $out/reports/cts_summary.txt
+report_tns -digits 1 >> $out/reports/cts_summary.txt
+report_worst_slack -min -digits 1 >> $out/reports/cts_summary.txt
+write_db $out/5_cts.odb

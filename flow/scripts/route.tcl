@@ -1,0 +1,68 @@
+set level $::env(LEVEL)
+set out $::env(FLOW_OUT)
+source flow/scripts/kit.tcl
+source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
+source flow/outlines.tcl
+source flow/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_corner_views {SS FF}
+read_db $out/5_cts.odb
+read_tree_constraints $level
+set block [ord::get_db_block]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+file mkdir $out/reports
+
+# global route
+# overflow that the router's extra rounds leave is passed on to detailed routing, which clears small
+# amounts; the switch still had some after 100 rounds at an adjustment of 0.2
+set route_adjustment 0.15
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $out/reports/route_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+# setup for the worst path of each endpoint, in a bounded number of passes
+repair_timing -setup -repair_tns 0 -max_passes 500
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/route_congestion_timing.rpt
+check_placement -verbose
+
+# fill before detailed routing, so the router sees the fill's own shapes
+set fill_cells {}
+foreach tag $flavour_tags {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
+    DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+fail_on_unconnected_supply
+
+set_case_analysis 0 [get_ports $free_test_controls]
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 30 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $out/reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 30 -digits 1 > $out/reports/groute_hold.txt
+report_worst_slack -max -digits 1 > $out/reports/groute_summary.txt
+report_tns -digits 1 >> $out/reports/groute_summary.txt
+report_worst_slack -min -digits 1 >> $out/reports/groute_summary.txt
+unset_case_analysis [get_ports $free_test_controls]
+write_db $out/5_1_groute.odb
+
+# detailed route
+# the kit has no antenna rules, so no diodes are inserted and check_antennas only confirms that
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $out/reports/route_antennas.txt
+if {![design_is_routed]} {
+  utl::error FLW 70 "$level has unrouted nets"
+}
+write_db $out/5_route.odb
