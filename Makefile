@@ -28,7 +28,7 @@ all: place-dmx_top
 # the function checks and the flow run side by side; every step runs, each leaves a pass or fail
 # mark, and the last line gives the count
 ci_out := build/signoff/ci
-function_checks := lock,design,bench,mutants
+function_checks := lock,design,bench,coverage,mutants
 ci_step = name=$(1); echo "ci: $$name"; \
 	if $(2) > $(ci_out)/$$name.log 2>&1; then touch $(ci_out)/status/$$name.pass; \
 	else touch $(ci_out)/status/$$name.fail; echo "ci: FAILED $$name"; fi; tail -n 3 $(ci_out)/$$name.log

@@ -173,3 +173,45 @@ Each partition has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitc
 2.4 um pitch cross the macro's M4 supply stripes and connect to them. The top has M1 and M2 rails in
 its strips and channels, M7 straps that land on the partitions' M6 pins, and M8 and M9 straps under
 the flip-chip bumps, which the IR analysis takes every 40 um for each rail as its sources.
+
+Clock tree
+----------
+
+Each level has one clock, core_clk, from its clk pin. The register tree is built from the placed
+database with clusters of at most 12 sinks within 25 um, a buffer at least every 40 um and balanced
+levels, using BUFx12f and BUFx8 in LVT, with wires estimated on M5, where the tree is routed (M4 to
+the top layer). Clock gates are nodes of the tree, and their gated branches are balanced against
+the free ones.
+
+The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
+would otherwise put the SRAMs on a separate macro tree, clocked far from the registers that feed
+them. Once the register tree exists, each SRAM clock pin joins the nearest tree net that feeds leaf
+buffers, one buffer stage ahead of the registers around it. The SRAM is then clocked earlier than the
+registers that drive its inputs, which adds hold margin at its inputs (the SRAM views ask for about
+50 ps of hold) and setup margin on its read path. Hardened partitions stay on the top's clock net,
+and the tree builder balances them by the insertion delay given in their timing views.
+
+After the tree, the constraints are read again, so the port budgets count from the mean clock
+arrival of the registers at each corner. Hold is repaired at SS and FF with a margin of 10 ps, with
+the HB delay cells allowed. The test controls stay free in the flow so that shift paths are timed,
+but no hold check starts from them, because every sign-off mode holds them constant.
+
+Routing
+-------
+
+Global routing uses a capacity adjustment of 0.15 on every routing layer. Setup is repaired on
+global-route parasitics for the worst path of each endpoint, hold again at both corners, and the
+changed nets are routed again incrementally. Fill and decap cells go in before detailed routing, so
+the router sees their shapes. The kit has no antenna rules, so no diodes are inserted; the antenna
+check runs and reports nothing to repair. The final stage writes the database, DEF and a netlist
+without fill, decap and taps, and the GDS is streamed with KLayout from the DEF and the kit's cell
+GDS, the partitions' GDS at the top. The kit's SRAM abstracts have no GDS, so they are left empty in
+the stream.
+
+Partition views
+---------------
+
+Each partition's timing views are written from its final database with extracted parasitics and
+propagated clocks, one corner per session, and from constraints without a driving cell, which the
+top times itself. The abstract blocks every layer the partition uses, except the M6 bands kept for
+the top, which it opens one wire spacing wider on each side.

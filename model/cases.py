@@ -112,6 +112,7 @@ class Builder:
         self.valid_tolerance_ppm = 0
         self.reads = 0
         self.cycle_base = 0
+        self.data_end = None
 
     # timing of the ingress streams
     def valid_cycle(self, slice_index, cycle):
@@ -379,10 +380,13 @@ class Builder:
     def direct_traffic(self, slice_index, ts, entries):
         self.sources[slice_index].direct(ts, entries)
 
-    def odu2_traffic(self, slice_index, slots, entries, nested, lock_residue, lead_bytes=900, fas_error_frames=()):
+    def odu2_traffic(self, slice_index, slots, entries, nested, lock_residue, lead_bytes=900, fas_error_frames=(),
+                     fas_error_column=3):
         """An ODU2 whose first whole frame after level-1 activation has MFAS = lock_residue (mod 8).
 
-        fas_error_frames counts frames from that first whole frame.
+        lead_bytes mod 8 is the byte of the 8-byte entity on which every ODU2 frame starts, so an odd
+        value gives an odd pair alignment. fas_error_frames counts frames from that first whole frame,
+        and fas_error_column is the FAS column that they clear.
         """
         number = self.odu2_count
         self.odu2_count += 1
@@ -392,9 +396,27 @@ class Builder:
         preroll = lock_byte - frames * odu.ODU2_FRAME_BYTES
         first_mfas = (lock_residue - frames) % 8 + 8 * self.rng.randrange(24)
         errors = [frames + offset for offset in fas_error_frames]
-        source = Odu2Source(slice_index, number, slots, preroll, first_mfas, nested, errors)
+        source = Odu2Source(slice_index, number, slots, preroll, first_mfas, nested, errors, fas_error_column)
         self.sources[slice_index].odu2(source, entries)
         return number
+
+    def sweep(self, addresses):
+        """Reads in the given order, each one put back to the end while its register is about to change."""
+        waiting = list(addresses)
+        for _ in range(8):
+            deferred = []
+            for target, address in waiting:
+                saved = (dict(self.crc8_read), self.now)
+                try:
+                    self.read(target, address)
+                except ValueError:
+                    self.crc8_read, self.now = saved
+                    deferred.append((target, address))
+            if not deferred:
+                return
+            waiting = deferred
+            self.wait_words(self.now + 400)
+        raise ValueError("no settled time for %d status reads" % len(waiting))
 
     def read_settled(self, target, address, step=400, tries=40):
         """A status read placed where the register is not about to change."""
@@ -466,8 +488,8 @@ class Builder:
         """Records the first byte and the least word count of every tributary seen at the end."""
         if self.receivers is None:
             return
-        end_cycle = self.cycle_of_word(0, self.sure_now)
-        final = self.epoch_maps[-1]
+        end_word, final = (self.sure_now, self.epoch_maps[-1]) if self.data_end is None else self.data_end
+        end_cycle = self.cycle_of_word(0, end_word)
         seen = set(code for code in final.values() if code is not None)
         for code, (i, fifo, first, words) in sorted(self.fifo_info.items()):
             if first is None:
@@ -477,6 +499,10 @@ class Builder:
             least = max(0, complete - 2) if code in seen else 0
             record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
             self.tributary_records.append(record)
+
+    def close_data(self):
+        """Ends the part of the era that the progress checks count, before connections are removed."""
+        self.data_end = (self.now, self.epoch_maps[-1])
 
     def end(self, margin=300):
         self.emit(END << 56)
@@ -516,7 +542,8 @@ class Builder:
         for source in odu2s:
             error_frame = min(source.fas_errors) if source.fas_errors else 0xFF
             odu2_words.append(source.slice_index | (source.preroll << 16) | (source.first_mfas << 32)
-                              | (error_frame << 40) | (len(source.fas_errors) << 48))
+                              | (error_frame << 40) | (len(source.fas_errors) << 48)
+                              | (source.fas_error_column << 56))
             for k in range(8):
                 for index in range(nested_last + 1):
                     cm, cnd, cm_flip, cnd_flip = source.entry(k, index)
@@ -589,18 +616,21 @@ def opening(builder):
 
 
 def workload():
-    b = Builder("workload", seed=11, leads=(3200, 3217, 3241, 3273))
+    b = Builder("workload", seed=11, leads=(1100, 1117, 1141, 1173))
     opening(b)
     for i in range(SLICES):
         for ts in range(odu.SLOTS):
             b.direct_traffic(i, ts, nominal_entries(2, cnd_seed=ts + 80 * i))
+
+    # only the slot tables must be written before the first JC, the rest follows in multiframe 0
     for i in range(SLICES):
         provision_all_direct(b, i)
+    b.guard()
+    b.start_data(2)
+    for i in range(SLICES):
         program_calendars(b, i)
     program_map(b, b.full_map())
     b.commit()
-    b.guard()
-    b.start_data(2)
 
     # table read-back
     for i in range(SLICES):
@@ -611,12 +641,12 @@ def workload():
 
     # window of sustained traffic
     start = b.multiframe_word(0, 1)
-    b.wait_words(start + 1500)
+    b.wait_words(start + 800)
     for i in range(SLICES):
         b.read(i, 0x0300 + 5)
     b.window(True)
-    periods = 100
-    b.wait_words(start + 1600 + periods * 80)
+    periods = 60
+    b.wait_words(start + 900 + periods * 80)
     b.window(False)
     rate = odu.ODU0_NOMINAL_CM * odu.CALENDAR_SLOTS / (16 * odu.WORDS_PER_MULTIFRAME)
     for i in range(SLICES):
@@ -674,11 +704,15 @@ def configuration_cases(b):
     b.read(0, 0x0800)
     b.read(SWITCH, 0x0200)
 
+    # rows that the calendar never visits, filled in both maps so that the reset must clear them
+    write_unvisited_rows(b, 0)
+
     # R2: one changed entry, then a second commit with one more, and a shadow write right behind it
     moved = list(table[17])
     moved[2] = (moved[2] & ~(3 << 7)) | (moved[0] & (3 << 7))
     b.map_row(17, moved)
     b.commit()
+    write_unvisited_rows(b, 1)
     second = list(table[45])
     second[1] = 0
     b.map_row(45, second)
@@ -739,6 +773,21 @@ def configuration_cases(b):
     b.read(SWITCH, 0x0200)
 
 
+# rows that an initialization walk with one wrong counter bit leaves out
+UNVISITED_CHECKS = (80, 81, 97, 113, 121, 125, 126, 127)
+
+
+def write_unvisited_rows(b, variant):
+    for number, row in enumerate(UNVISITED_CHECKS):
+        for half in range(2):
+            b.write(SWITCH, 2 * row + half, 0xFFFFF ^ (0x1111 * (number + 1)) ^ (0x5A5A5 * variant) ^ half)
+
+
+def read_unvisited_rows(b, half):
+    for number, row in enumerate(UNVISITED_CHECKS):
+        b.read(SWITCH, 2 * row + (number + half) % 2)
+
+
 def swap_sources(row, first, second):
     """Two lanes of a map row trade their input lanes and keep their page rows."""
     row = list(row)
@@ -766,17 +815,19 @@ def reset_in_traffic(b):
         b.read(0, address)
     for address in (0x0000, 0x0001, 0x0100, 0x009F):
         b.read(SWITCH, address)
+    read_unvisited_rows(b, 0)
 
     # the first commit after reset: a few connections, every other output idle
     for slot in (0, 1, 2):
         b.calendar(0, slot, slot)
     b.map_row(0, [(1 << 9) | 5, 0, 0, 0])
     b.commit()
-    b.wait_cycles(400)
+    read_unvisited_rows(b, 1)
+    b.wait_cycles(200)
 
 
 def odu2_errors():
-    b = Builder("odu2_errors", seed=23, leads=(4400, 4417, 4441, 4473), gaps=(0, 0, 0, 64))
+    b = Builder("odu2_errors", seed=23, leads=(2000, 2017, 2041, 2073), gaps=(61, 71, 79, 64))
     opening(b)
     multiframes = 2
 
@@ -788,21 +839,27 @@ def odu2_errors():
             table[k] = entries
         return table
 
+    # the lead byte places each ODU2 frame within the 8-byte entities, so that the first pair after
+    # an entity gap carries OPU2 TS 7 and 8 in some contexts, and both context numbers meet an odd alignment
     plans = [
-        (0, list(range(0, 8)), 0, odu.ODU2_NOMINAL_CM, {}),
-        (0, list(range(9, 80, 10)), 1, 15200, {6: [(odu.OPU2_ROUNDS, 1, 0, 0)] * 3, 7: [(odu.OPU2_ROUNDS - 1, 2, 0, 0)] * 3}),
-        (1, list(range(72, 80)), 0, odu.ODU2_NOMINAL_CM, {}),
-        (1, list(range(40, 48)), 1, 14600, {6: [(0, 3, 0, 0)] * 3, 7: [(14000, 4, 0, 0)] * 3}),
-        (2, [8, 10, 12, 14, 32, 34, 36, 38], 0, 14700,
+        (0, list(range(0, 8)), 0, odu.ODU2_NOMINAL_CM, 898, {6: [(15050, 8, 0, 0)] * 3}),
+        (0, list(range(9, 80, 10)), 1, 15200, 901,
+         {6: [(odu.OPU2_ROUNDS, 1, 0, 0)] * 3, 7: [(odu.OPU2_ROUNDS - 1, 2, 0, 0)] * 3}),
+        (1, list(range(72, 80)), 0, odu.ODU2_NOMINAL_CM, 900, {7: [(14900, 9, 0, 0)] * 3}),
+        (1, list(range(40, 48)), 1, 14600, 903, {6: [(0, 3, 0, 0)] * 3, 7: [(14000, 4, 0, 0)] * 3}),
+        (2, [8, 10, 12, 14, 32, 34, 35, 38], 0, 14700, 906,
          {7: [(odu.NESTED_NOMINAL_CM, 5, 0x0040, 0)] * 3, 6: [(15000, 6, 0, 0x011)] * 3}),
-        (2, list(range(1, 80, 10)), 1, 15000, {6: [(15100, 7, 0, 0)] * 3}),
-        (3, list(range(56, 64)), 1, odu.ODU2_NOMINAL_CM, {}),
+        (2, list(range(1, 80, 10)), 1, 15000, 900, {6: [(15100, 7, 0, 0)] * 3}),
+        (3, list(range(16, 24)), 0, odu.ODU2_NOMINAL_CM, 900, {}),
+        (3, list(range(56, 64)), 1, odu.ODU2_NOMINAL_CM, 899, {}),
     ]
+    fas_errors = {(3, 0): ((1, 2), 5), (3, 1): ((1,), 3)}
     contexts = []
-    for slice_index, slots, context, cm, special in plans:
+    for slice_index, slots, context, cm, lead_bytes, special in plans:
         entries = [(cm, 0x2A0 + slots[-1], 0, 0)] * (multiframes + 1)
-        fas = {(1, 0): (1, 2), (3, 1): (1,)}.get((slice_index, context), ())
-        number = b.odu2_traffic(slice_index, slots, entries, nested_set(special), lock_residue=6, fas_error_frames=fas)
+        frames, column = fas_errors.get((slice_index, context), ((), 3))
+        number = b.odu2_traffic(slice_index, slots, entries, nested_set(special), lock_residue=6,
+                                lead_bytes=lead_bytes, fas_error_frames=frames, fas_error_column=column)
         b.context_odu2[slice_index][context] = number
         contexts.append((slice_index, slots, context, number))
     members = {(i, t) for i, slots, c, n in contexts for t in slots}
@@ -827,8 +884,12 @@ def odu2_errors():
                 return [(15199, cnd, 0, 0)] * 3
             if 22 <= t < 24:
                 return [(1, cnd, 0, 0)] * 3
-            if 24 <= t < 28:
+            if 24 <= t < 26:
                 return [(7600, cnd, 0, 0)] * 3
+            if t == 26:
+                return [(16383, cnd, 0, 0)] * 3
+            if t == 27:
+                return [(15201, cnd, 0, 0)] * 3
             if 28 <= t < 32:
                 return [(15190, cnd, 0, 0), (14400, cnd, 0, 0), (15100, cnd, 0, 0)]
             return nominal_entries(2, cnd_seed=t)
@@ -860,10 +921,11 @@ def odu2_errors():
     b.read(0, 0x0103)
     b.read(TOP, 0x0000)
 
-    # provisioning
-    table = b.full_map()
+    # provisioning: slot and nested tables before multiframe 0, one unread FIFO in slices 1 and 2
+    unread_ts = {1: 50, 2: 3}
+    unread_fifo = {1: 76}
     for i in range(SLICES):
-        fifos = list(range(odu.SLOTS))
+        fifos = [n for n in range(odu.SLOTS) if n != unread_fifo.get(i)]
         b.rng.shuffle(fifos)
         own = [c for c in contexts if c[0] == i]
         for slice_index, slots, context, number in own:
@@ -873,20 +935,42 @@ def odu2_errors():
                 b.provision_nested(i, context, k, fifos.pop())
         for t in range(odu.SLOTS):
             if (i, t) not in members:
-                b.provision_direct(i, t, fifos.pop())
-        slots = program_calendars(b, i)
-        if i == 2:
-            unread = b.configs[i].slot_entry(3)[3]
-            b.calendar(i, slots[unread], unread, enable=0)
-    for row in (0, 1, 2, 78, 79):
-        b.read(SWITCH, 2 * row + 1)
-    program_map(b, table, skip=(5, 6, 7, 77))
-    b.commit()
+                fifo = unread_fifo[i] if i in unread_fifo and t == unread_ts[i] else fifos.pop()
+                b.provision_direct(i, t, fifo)
     b.guard()
     b.start_data(multiframes)
 
-    # multiframe 1: direct data, JC status and Cm held for the whole multiframe
+    nested_fifos = set()
+    for slice_index, slots, context, number in contexts:
+        for k in (6, 7):
+            nested_fifos.add((slice_index, b.configs[slice_index].nested_entry(context, k)[1]))
+    calendar_slots = []
+    for i in range(SLICES):
+        slots = program_calendars(b, i)
+        calendar_slots.append(slots)
+        if i in unread_ts:
+            unread = b.configs[i].slot_entry(unread_ts[i])[3]
+            b.calendar(i, slots[unread], unread, enable=0)
+    for row in (0, 1, 2, 78, 79):
+        b.read(SWITCH, 2 * row + 1)
+
+    # four unmapped rows, none of them carrying checked nested data
+    table = b.full_map()
+    carries_nested = {slot for i in range(SLICES) for fifo, slot in calendar_slots[i].items()
+                      if (i, fifo) in nested_fifos}
+    skipped = [row for row in (5, 6, 7, 9, 11, 13, 70, 77, 78) if row not in carries_nested][:4]
+    program_map(b, table, skip=skipped)
+    b.commit()
+
+    # last JC and CRC-8 count of every TS, while the ODU2s find their frames
     start = b.multiframe_word(0, 1)
+    b.wait_words(start + 500)
+    b.sweep([(i, base + t) for base in (0x0400, 0x0500) for i in range(SLICES) for t in range(odu.SLOTS)])
+
+    # a TS without data written again in mid-traffic, so only its own FIFO is cleared
+    b.provision_direct(1, 11, b.configs[1].slot_entry(11)[3])
+
+    # multiframe 1: direct data, JC status and Cm held for the whole multiframe
     b.wait_words(start + 20 * 956 + 700)
     for t in (4, 5, 6, 7, 8, 10, 14, 18, 22, 28, 30):
         b.read_settled(1, 0x0300 + t)
@@ -912,6 +996,12 @@ def odu2_errors():
     b.read(SWITCH, 0x0200)
     b.read(TOP, 0x0001)
     b.wait_words(b.data_until(10) + 200)
+
+    # every connection removed at once, after which no row of the pages may still be read out
+    b.close_data()
+    program_map(b, [[0] * LANES for _ in range(odu.CALENDAR_SLOTS)])
+    b.commit()
+    b.wait_cycles(240)
     b.end()
     return b
 

@@ -10,7 +10,7 @@ MEMBER = 2
 class Odu2Source:
     """An ODU2 with eight nested ODU0s, as the testbench sends it."""
 
-    def __init__(self, slice_index, number, slots, preroll, first_mfas, nested, fas_errors=()):
+    def __init__(self, slice_index, number, slots, preroll, first_mfas, nested, fas_errors=(), fas_error_column=3):
         self.slice_index = slice_index
         self.number = number
         self.slots = sorted(slots)
@@ -19,6 +19,7 @@ class Odu2Source:
         # nested[k][i] = (cm, cnd, cm_flip, cnd_flip) for OPU2 multiframe i
         self.nested = nested
         self.fas_errors = set(fas_errors)
+        self.fas_error_column = fas_error_column
         self.frames = []
         self.nested_count = [0] * odu.OPU2_SLOTS
 
@@ -41,10 +42,9 @@ class Odu2Source:
         mfas = (self.first_mfas + number) % 256
         index = self.multiframe_of(number)
         data = np.zeros(odu.ODU2_FRAME_BYTES, dtype=np.uint8)
-        if number not in self.fas_errors:
-            data[0:6] = odu.FAS
-        else:
-            data[0:6] = (0xF6, 0xF6, 0x00, 0x28, 0x28, 0x28)
+        data[0:6] = odu.FAS
+        if number in self.fas_errors:
+            data[self.fas_error_column - 1] = 0x00
         data[6] = mfas
         k = mfas % 8
         cm, cnd, cm_flip, cnd_flip = self.entry(k, index)
@@ -153,7 +153,7 @@ class SliceSource:
                     continue
                 cm = self.entry(ts, multiframe)[0]
                 is_data = odu.gmp_data(rounds, cm, odu.ROUNDS)
-                start = sum(self.entry(ts, m)[0] for m in range(multiframe))
+                start = sum(min(self.entry(ts, m)[0], odu.ROUNDS) for m in range(multiframe))
                 positions = odu.LEVEL1_POSITION[is_data, ts] + base * odu.WORD_BYTES
                 flat[positions] = odu.pattern_array(odu.direct_code(self.slice_index, ts),
                                                     np.arange(positions.size) + start)
@@ -161,7 +161,7 @@ class SliceSource:
                 highest = source.slots[-1]
                 cm = self.entry(highest, multiframe)[0]
                 is_data = odu.gmp_data(rounds, cm, odu.ROUNDS)
-                start = 8 * sum(self.entry(highest, m)[0] for m in range(multiframe))
+                start = 8 * sum(min(self.entry(highest, m)[0], odu.ROUNDS) for m in range(multiframe))
                 entities = int(np.count_nonzero(is_data))
                 stream = source.stream(start, 8 * entities).reshape(entities, 8)
                 for rank, ts in enumerate(source.slots):

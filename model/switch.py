@@ -8,15 +8,14 @@ class SwitchModel:
     """Shadow and active connection maps and the time-space-time routing of the slot switch."""
 
     def __init__(self):
-        self.shadow = [[0] * LANES for _ in range(ROWS)]
-        self.active = [[0] * LANES for _ in range(ROWS)]
-        self.unknown_rows = set()
-        self.status = 0
+        self.reset()
 
     def reset(self):
+        # rows the calendar never visits stay in their own macro, and the macros trade roles at a commit
         self.shadow = [[0] * LANES for _ in range(ROWS)]
         self.active = [[0] * LANES for _ in range(ROWS)]
-        self.unknown_rows = set()
+        self.unvisited = [[[0] * LANES for _ in range(ROWS - odu.CALENDAR_SLOTS)] for _ in range(2)]
+        self.shadow_macro = 1
         self.status = 0
 
     def write(self, address, data):
@@ -24,22 +23,23 @@ class SwitchModel:
             row, half = divmod(address, 2)
             self.shadow[row][2 * half] = data & 0x3FF
             self.shadow[row][2 * half + 1] = (data >> 10) & 0x3FF
-            self.unknown_rows.discard((row, half))
+            if row >= odu.CALENDAR_SLOTS:
+                self.unvisited[self.shadow_macro][row - odu.CALENDAR_SLOTS] = list(self.shadow[row])
         else:
             self.status |= 2
 
     def commit(self):
         self.active = [list(row) for row in self.shadow]
-        for row in range(odu.CALENDAR_SLOTS, ROWS):
-            self.unknown_rows.update(((row, 0), (row, 1)))
-        self.shadow = [list(row) for row in self.active]
+        self.shadow_macro ^= 1
+        self.shadow = [list(row) for row in self.active[:odu.CALENDAR_SLOTS]]
+        self.shadow += [list(row) for row in self.unvisited[self.shadow_macro]]
 
     def table_read(self, address):
         """(error, data, mask): mask 0 marks a value that the design may choose."""
         if address < 2 * ROWS:
             row, half = divmod(address, 2)
             value = self.shadow[row][2 * half] | (self.shadow[row][2 * half + 1] << 10)
-            return 0, value, 0 if (row, half) in self.unknown_rows else 0x7FFFFFFF
+            return 0, value, 0x7FFFFFFF
         if 0x100 <= address < 0x100 + 2 * ROWS:
             row, half = divmod(address - 0x100, 2)
             if row >= odu.CALENDAR_SLOTS:

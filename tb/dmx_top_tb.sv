@@ -21,6 +21,7 @@ module dmx_top_tb;
   localparam int ERAS = 4;
   localparam int ERROR_STOP = 40;
   localparam int STUCK_CYCLES = 4000;
+  localparam int CALENDAR_PHASE = 14;
 
   localparam logic [63:0] CASE_MAGIC = 64'h0000_0000_0D4D_CA5E;
 
@@ -280,6 +281,11 @@ module dmx_top_tb;
   int unsigned nested_cm [ODU2_MAX][8];
   int unsigned nested_count [ODU2_MAX][8];
 
+  // a cm above p marks every round as data, exactly as p does
+  function automatic int unsigned rate(input int unsigned cm, input int unsigned rounds);
+    return (cm > rounds) ? rounds : cm;
+  endfunction
+
   function automatic logic [63:0] slot_entry(input int slice_index, input int slot, input int index);
     return slot_table[slice_index][slot][(index > table_last) ? table_last : index];
   endfunction
@@ -378,7 +384,7 @@ module dmx_top_tb;
       odu2_mfas[g] = int'(odu2_info[g][39:32]);
       odu2_multiframe[g] = 0;
       for (int k = 0; k < 8; k++) begin
-        nested_cm[g][k] = int'(nested_entry(g, k, 0)[13:0]);
+        nested_cm[g][k] = rate(int'(nested_entry(g, k, 0)[13:0]), LEVEL2_ROUNDS);
         nested_accumulator[g][k] = ((odu2_mfas[g] % 8) * LEVEL2_ROUNDS_PER_FRAME * nested_cm[g][k]) % LEVEL2_ROUNDS;
         nested_count[g][k] = 0;
       end
@@ -406,7 +412,7 @@ module dmx_top_tb;
       if (odu2_frame[g] > 0 && odu2_mfas[g] % 8 == 0) begin
         odu2_multiframe[g]++;
         for (int n = 0; n < 8; n++) begin
-          nested_cm[g][n] = int'(nested_entry(g, n, odu2_multiframe[g])[13:0]);
+          nested_cm[g][n] = rate(int'(nested_entry(g, n, odu2_multiframe[g])[13:0]), LEVEL2_ROUNDS);
           nested_accumulator[g][n] = 0;
         end
       end
@@ -416,12 +422,13 @@ module dmx_top_tb;
       odu2_jc[g] = jc_bytes(next_entry[13:0], entry[25:16], entry[45:32], entry[57:48]);
     end
     fas_error = odu2_info[g][47:40] != 8'hFF && odu2_frame[g] >= int'(odu2_info[g][47:40])
-                && odu2_frame[g] < int'(odu2_info[g][47:40]) + int'(odu2_info[g][55:48]);
+                && odu2_frame[g] < int'(odu2_info[g][47:40]) + int'(odu2_info[g][55:48])
+                && column == int'(odu2_info[g][58:56]);
     value = 8'h00;
     if (r == 0 && column <= 3) begin
-      value = (fas_error && column == 3) ? 8'h00 : 8'hF6;
+      value = fas_error ? 8'h00 : 8'hF6;
     end else if (r == 0 && column <= 6) begin
-      value = 8'h28;
+      value = fas_error ? 8'h00 : 8'h28;
     end else if (r == 0 && column == 7) begin
       value = odu2_mfas[g][7:0];
     end else if (r < 3 && column == 15) begin
@@ -536,7 +543,7 @@ module dmx_top_tb;
           next_slot[s] = 0;
           for (int t = 0; t < SLOTS; t++) begin
             accumulator[s][t] = 0;
-            cm_now[s][t] = int'(slot_entry(s, t, multiframe[s])[13:0]);
+            cm_now[s][t] = rate(int'(slot_entry(s, t, multiframe[s])[13:0]), LEVEL1_ROUNDS);
           end
         end
       end
@@ -683,6 +690,24 @@ module dmx_top_tb;
   longint egress_words_checked = 0;
   longint nested_words_checked = 0;
 
+  // config_in_ready first rises at calendar count 0 after a reset, and every calendar_start leaves
+  // the east stations at count 14 of the same calendar
+  longint ready_rise = -1;
+  longint early_start = -1;
+
+  task automatic check_calendar_phase(input longint start);
+    longint phase;
+    checks[GROUP_CALENDAR]++;
+    phase = (start - ready_rise) % longint'(SLOTS);
+    if (phase < 0) begin
+      phase += longint'(SLOTS);
+    end
+    if (phase != longint'(CALENDAR_PHASE)) begin
+      fail(GROUP_CALENDAR, $sformatf("calendar_start at count %0d of the calendar, expected %0d", phase,
+                                     CALENDAR_PHASE));
+    end
+  endtask
+
   function automatic string stream_name(input int lane, input int slot_number);
     return $sformatf("lane %0d slot %0d", lane, slot_number);
   endfunction
@@ -764,6 +789,11 @@ module dmx_top_tb;
         fail(GROUP_CALENDAR, "calendar_start differs between egress lanes");
       end
       if (egress_calendar_start[0] === 1'b1) begin
+        if (ready_seen_after_reset && ready_rise > reset_rise) begin
+          check_calendar_phase(cycle);
+        end else begin
+          early_start = cycle;
+        end
         if (slot_of_lane >= 0) begin
           checks[GROUP_CALENDAR]++;
           if (slot_of_lane != SLOTS - 1) begin
@@ -834,6 +864,7 @@ module dmx_top_tb;
   longint last_offer = -1;
   int reads_checked = 0;
   longint reset_fall = 0;
+  logic reset_edge = 1'b0;
   longint reset_rise = 0;
   logic ready_seen_after_reset = 1'b1;
   logic output_hold = 1'b0;
@@ -841,10 +872,12 @@ module dmx_top_tb;
 
   always @(posedge clk) begin
     logic transfer;
+    logic judged;
     transfer = config_in_valid && config_in_ready === 1'b1;
 
-    // reset rules
-    if (!rst_n && cycle >= reset_fall + longint'(reset_settle)) begin
+    // reset rules; a reset held from power-up is judged once it has acted
+    judged = !rst_n && (reset_edge || cycle >= reset_fall + longint'(reset_settle));
+    if (judged) begin
       checks[GROUP_RESET]++;
       if (config_in_ready !== 1'b0) begin
         fail(GROUP_RESET, "config_in_ready is not low during reset");
@@ -852,9 +885,11 @@ module dmx_top_tb;
       if (config_out_valid !== 1'b0) begin
         fail(GROUP_RESET, "config_out_valid is not low during reset");
       end
+    end
+    if (judged && cycle > reset_fall) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (egress_valid[lane] !== 1'b0) begin
-          fail(GROUP_RESET, $sformatf("egress%0d_valid is not low during reset", lane));
+        if (egress_valid[lane] !== 1'b0 || egress_calendar_start[lane] !== 1'b0) begin
+          fail(GROUP_RESET, $sformatf("egress%0d valid or calendar_start is not low during reset", lane));
         end
       end
     end
@@ -867,6 +902,10 @@ module dmx_top_tb;
       end
       if (config_in_ready === 1'b1) begin
         ready_seen_after_reset = 1'b1;
+        ready_rise = cycle;
+        if (early_start > reset_rise) begin
+          check_calendar_phase(early_start);
+        end
         checks[GROUP_RESET]++;
         if (cycle - reset_rise < init_min || cycle - reset_rise > init_max) begin
           fail(GROUP_RESET, $sformatf("config_in_ready rose %0d cycles after reset, expected %0d to %0d",
@@ -877,7 +916,7 @@ module dmx_top_tb;
         ready_seen_after_reset = 1'b1;
       end
     end
-    if (!rst_n && transfer && cycle >= reset_fall + longint'(reset_settle)) begin
+    if (judged && transfer) begin
       fail(GROUP_RESET, "configuration word accepted during reset");
     end
 
@@ -1010,6 +1049,7 @@ module dmx_top_tb;
   endfunction
 
   task automatic apply_reset(input int duration);
+    reset_edge = rst_n;
     rst_n = 1'b0;
     reset_fall = cycle;
     egress_checking = 1'b0;
