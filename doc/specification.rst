@@ -803,14 +803,21 @@ running from the first cycle after the reset, and both read the slice status to 
        sends malformed packets and holds ``config_out_ready`` low. Eleven commits are requested at
        calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3), and one right behind another (S4). The
        run ends with a reset in mid-traffic while a write packet is half sent (S5), followed by the
-       first commit after reset (R2).
+       first commit after reset (R2). Map rows 80, 81, 97, 113, 121, 125, 126 and 127 are written in
+       both maps before that reset and read back as 0 after it and after the next commit.
    * - ``odu2_errors``
      - ODU2s with nested ODU0s in every slice (two contexts in slices 0, 1 and 2, one in slice 3)
        beside direct ODU0s, with different Cm per TS and offset frame phases in each slice (R1).
        CRC-8 and CRC-5 errors at both levels, checked in the error counts, the last JC and the kept
        Cm. Cm of 0, 1, 7,600, 15,190, 15,199 and 15,200 at level 1 and of 0, 14,000, 15,000,
-       15,100, 15,168, 15,231 and 15,232 at level 2, with changes between multiframes. Frame loss
-       of a context, and a reset in the middle of configuration with recovery (S5).
+       15,100, 15,168, 15,231 and 15,232 at level 2, with changes between multiframes, and level-1
+       Cm of 15,201 and 16,383, above P. Both contexts of every slice carry nested data, with ODU2
+       frames starting at different bytes of the 8-byte entities and odd pair alignments, and ingress
+       gaps occur on every slice (one cycle in 61, 71, 79 and 64). FAS errors in every FAS column,
+       frame loss of a context by its fifth FAS byte, a FIFO left unread until it overflows, a
+       slot-table entry written again in mid-traffic, a read of the last JC and CRC-8 count of every
+       tributary slot, and a reset in the middle of configuration with recovery (S5). The run ends
+       with a commit that removes every connection.
 
 .. list-table::
    :header-rows: 1
@@ -826,7 +833,7 @@ running from the first cycle after the reset, and both read the slice status to 
      - 4.0000
    * - ``FIGURE valid_words_per_cycle``
      - the model's 3.7992, within 0.04
-     - 3.7996
+     - 3.7992
 
 The second review's case of 20 FIFOs aligned on one bank (S1) is covered by the bank-schedule
 analysis above (aligned pieces) and by the lockstep traffic of ``workload``, and the RTL asserts that
@@ -835,13 +842,14 @@ is not built yet. It needs a direct ODU0 whose JCs fail CRC-8 in two consecutive
 must receive AIS frames with FAS and MFAS from the next multiframe while its alarm bit is set and
 cleared as specified.
 
-The testbench does not cover the following.
+In both runs every egress calendar start after a reset is checked at calendar count 14, which
+fixes the egress latency. The testbench does not cover the following.
 
 * Nested ODU0 data is checked only for OPU2 TS 7 and 8.
-* Data is not checked after a bad CRC-8 in multiframe 1.
-* The exact egress latency is not checked, only the calendar period and the alignment of the lanes.
+* Data is not checked after a bad CRC-8 in multiframe 1, which would need a third multiframe.
 * Single-bit correction in the banks cannot be reached from the ports.
-* Ingress gaps occur only on slice 3, in one cycle of 64.
 * ``config_out_ready`` is held low only in ``workload``.
-* No Cm above P is sent.
-* The two runs take about 90 s of simulation together, against an aim of 40 s.
+* The status of a tributary slot whose Cm is above P is not read.
+* The two runs take about 100 to 115 s of simulation together, against an aim of 40 s. Each run
+  spends one OPU4 multiframe (76,480 cycles) before any Cm is active, and the design simulates at
+  about 1,650 cycles per second.
