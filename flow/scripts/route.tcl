@@ -14,6 +14,15 @@ set block [ord::get_db_block]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 file mkdir $out/reports
 
+# clock wiring rules
+# the tree builder gives the clock nets double spacing, and on the switch the router then spent
+# rounds of 30 iterations dropping that rule from one net at a time, so the nets keep the default rule
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route
 # overflow that the router's extra rounds leave is passed on to detailed routing, which clears small
 # amounts; the switch still had some after 100 rounds at an adjustment of 0.2
