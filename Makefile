@@ -167,12 +167,15 @@ build/flow/%/6_final.gds: build/flow/%/6_final.odb
 build/flow/dmx_top/6_final.gds: $(block_gds_dmx_top)
 
 # partition views for the top
-build/flow/%/views.digest: build/flow/%/6_final.odb FORCE
-	@$(digest) $@ flow/scripts/views.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/6_final.odb
+# VIEW_STAGE=5_cts writes them from the clock tree stage, so the top can start before the partitions
+# are routed; such views are estimates
+VIEW_STAGE ?= 6_final
+build/flow/%/views.digest: build/flow/%/$(VIEW_STAGE).odb FORCE
+	@$(digest) $@ flow/scripts/views.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/$(VIEW_STAGE).odb
 
 build/flow/%/views.stamp: build/flow/%/views.digest
 	for corner in $(CORNERS); do \
-		CORNER=$$corner $(openroad) -log $(@D)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+		VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner $(openroad) -log $(@D)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
 	done
 	touch $@
 

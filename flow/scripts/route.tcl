@@ -11,7 +11,6 @@ read_corner_views {SS FF}
 read_db $out/5_cts.odb
 read_tree_constraints $level
 set block [ord::get_db_block]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 file mkdir $out/reports
 
 # clock wiring rules
@@ -24,27 +23,18 @@ foreach net [$block getNets] {
 }
 
 # global route
-# overflow that the router's extra rounds leave is passed on to detailed routing, which clears small
-# amounts; the switch still had some after 100 rounds at an adjustment of 0.2
+# overflow that 15 extra rounds leave is passed on to detailed routing, which clears small amounts;
+# the switch still had some after 100 rounds at an adjustment of 0.2, and each round of the slice
+# took about 100 s
 set route_adjustment 0.15
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 pin_access
-global_route -congestion_report_file $out/reports/route_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+global_route -congestion_report_file $out/reports/route_congestion.rpt -congestion_iterations 15 -allow_congestion -verbose
 
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-# setup for the worst path of each endpoint, in a bounded number of passes
-repair_timing -setup -repair_tns 0 -max_passes 500
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/route_congestion_timing.rpt
+# no repair on global-route parasitics
+# the resizer routes its changed nets again after every buffer it inserts there, and hold repair on the
+# switch spent over an hour on its first endpoint, so hold is repaired on placement parasitics after
+# the tree and this stage only reports
 check_placement -verbose
 
 # fill before detailed routing, so the router sees the fill's own shapes

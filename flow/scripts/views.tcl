@@ -8,12 +8,23 @@ set_thread_count $::env(FLOW_THREADS)
 set corner $::env(CORNER)
 
 # one corner a session, so each view keeps its own clock-to-output
+set stage $::env(VIEW_STAGE)
+
 read_views $corner
-read_db $out/6_final.odb
+read_db $out/$stage.odb
 set timing_view 1
 set ::clock_tree_built 1
 read_constraints constraints/${level}_func.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# parasitics extracted from the final database, or estimated from placement when an earlier stage
+# gives the top a start before the partition is routed
+if {$stage eq "6_final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
