@@ -77,6 +77,40 @@ an 8.64 um channel between the column and the switch, an 8.64 um strip on the ea
 stations, a 17.28 um strip on the north for the configuration decoder, the calendar generator, the
 reset synchronizer and the test pins, and a 2.16 um strip on the south.
 
+Outline for RTL freeze
+----------------------
+
+The outlines above come from the four-context synthesis. With two nested contexts the slice
+synthesizes to 80,127 cells and 12,029.3 um2 (19,146 flops), and the same derivation gives a smaller
+slice. The switch is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - ``demux_slice``, two contexts
+   * - Cell area at synthesis (um2)
+     - 12,029.3
+   * - Scan flops (um2)
+     - +1,395.7
+   * - Tree and repair, 15% (um2)
+     - +2,013.8
+   * - Hold buffers at SRAM inputs, taps and macros (um2)
+     - +2,408.1
+   * - Sum (um2)
+     - 17,846.9
+   * - Core area needed at 52% (um2)
+     - 34,321
+   * - Outline, keeping the height of the bank block (um)
+     - 250.56 x 140.40
+   * - Utilization at that outline
+     - 52.0%
+
+The die would then be 311.472 x 600.48 um. This outline is not applied yet, because the first
+routed pass put 13,897 hold buffers into the slice, far more than the 928 x 5 that the derivation
+allows, and the RTL is not frozen.
+
 Pins
 ----
 

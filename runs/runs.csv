@@ -27,3 +27,9 @@ r07,slot_switch,placement,0.1,0.0,10.4,0,,9097,functional view after setup repai
 r07,dmx_top,synthesis,,,,,,599.4,3705 cells of its own
 r07,dmx_top,detailed placement,-144.8,-340.0,,,,,flow view before setup repair
 r07,dmx_top,placement,23.9,0.0,10.9,0,,,functional view; abstracts leave the m6 bands open and the m2 overflow is gone
+ci02,all,ci,,,,,,,10 of 10 steps passed in 69 min on a clean clone of 8088982
+r08,slot_switch,clock tree,-107.0,-22598.0,-3.2,,,9532,setup not repaired in the stage; 2768 hold buffers; register latency p10 405 p90 439 ps at SS
+r08,demux_slice,clock tree,-198.0,-21228.2,-69.3,,,18093,setup not repaired in the stage; 13897 hold buffers
+r11,slot_switch,global route,-298.1,-53341.0,,270,,,setup after repair on global-route parasitics; overflow on M3 and M5
+r11,demux_slice,global route,,,,483,,,15 extra rounds; overflow mostly on M4
+r12,dmx_top,clock tree,,,-126.3,,,,views from the tree stage; register latency 474 to 1078 ps; hold repair stopped at its buffer limit

@@ -19,10 +19,12 @@ its four bands with the two map macros at mid-height.
 
 ## Status
 
-The design is not signed off. This tree holds the specification, the reference model, the RTL of
-all three levels, the top-level testbench, the constraints of both modes and the flow through
-placement. Clock trees, routing, GDS and a whole `signoff run` are not built yet, so no level has a
-sign-off verdict. RTL is not frozen.
+The design is not signed off, and no level has a whole `signoff run` yet. The first full pass took
+both partitions through the clock tree and global routing and into detailed routing (runs r08 and
+r11); the top ran through placement on partition views from the clock tree stage, and its clock
+tree failed (r12). Timing after the tree is far from met, and the switch does not route cleanly in
+its outline, so the RTL is not frozen. What is open is listed under "Open items" below and in
+signoff/pending.
 
 ## Targets and results
 
@@ -58,14 +60,22 @@ scripts/check_floorplan.py holds the placed slice to these settings in CI.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only
-lock,design,bench,mutants` for each level, takes `demux_slice` through synthesis, floorplan, power
-grid and placement, runs `signoff run --early` on every level, and holds the placed slice to the
-floorplan and scan targets with `scripts/check_floorplan.py`. Single stages are `make synth-LEVEL`,
-`floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL` and `place-LEVEL`; results go to `build/flow/LEVEL/`.
+lock,design,bench,coverage,mutants` for each level, takes `demux_slice` through synthesis,
+floorplan, power grid and placement, runs `signoff run --early` on every level, and holds the placed
+slice to the floorplan and scan targets with `scripts/check_floorplan.py`.
+
+Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`,
+`cts-LEVEL`, `route-LEVEL` and `final-LEVEL` (database, DEF, netlist and GDS), and `views-LEVEL`
+for a partition's abstract and timing views; results go to `build/flow/LEVEL/`. A stage is redone
+when the content of its inputs changes. `make signoff` builds every level to its GDS, partitions
+first, runs `signoff run` on each level, and then the project's own checks: flat timing in four
+sessions (`make flat-timing-MODE_CORNER`), the target checks (`make targets-LEVEL`), the scan shift
+through every chain (`make scan-shift-LEVEL`) and the four-state simulation (`make xprop`).
 
 Tools used where they are installed: the `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, Verilator, KLayout (layout pictures), Python 3.11 with NumPy (reference model),
-and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog (four-state simulation), KLayout (GDS
+and layout pictures), Python 3.11 with NumPy (reference model), and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | folder | contents |
 |---|---|
