@@ -22,3 +22,14 @@ The next attempt should treat the partitions as the SRAMs are treated: take thei
 net, build the top's register tree alone, and hang each partition on the tree net whose latency plus
 the partition's own mean register latency (from its view) equals the top's register mean, adding a
 delay chain ahead of the top's registers where the partition's own latency exceeds the top's tree.
+
+A second trial, in a scratch script on the same placed top, took the partitions' clock pins off the
+net, built the top's register tree alone, and put the partitions straight on the clock port's net.
+The top's own registers then had a mean latency of 610 ps at SS, since its stations lie along all
+four edges of a 600 um die, while the partitions' clock pins, on one unbuffered net, came out at 336
+to 1,010 ps (u_slice0 336, u_switch 640, u_slice1 709, u_slice2 928, u_slice3 1,010). Seven
+delay buffers at the register tree's root brought the top's mean to 1,131 ps, the partitions'
+average pin latency plus their own mean latency (slice 395 ps, switch 421 ps), but hold into slice 3
+still missed by 368 ps. The partitions need a balanced trunk of their own, with a latency of about
+the top's register mean less their own mean latency (about 200 ps here), and the top's register tree
+then needs no delay.

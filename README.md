@@ -28,34 +28,57 @@ signoff/pending.
 
 ## Targets and results
 
-Runs are recorded in runs/ (runs.csv and one record per run); "commit" is the RTL the run used.
-Timing figures are at the SS corner with 5% OCV, 28 ps setup uncertainty and ideal clocks, after
-placement, with scan flops in place and the SRAM views' typical-only timing derated by 10%, so they
-are estimates until the clock tree and routing exist.
+Runs are recorded in runs/ (runs.csv and one record per run); "commit" is the RTL, or for bench
+figures the testbench, that the run used. Timing figures are at the SS corner (hold at FF) with 5%
+OCV, 28 ps setup and 8 ps hold uncertainty, with scan flops in place and the SRAM views'
+typical-only timing derated by 10%. Before the clock tree they use ideal clocks, and every figure
+here rests on placement or global-route estimates, since no level is routed yet.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +2.7 ps | r05 | 709b978 |
 | placed setup slack, `slot_switch` | no worse than -47 ps | +0.1 ps | r02 | d015fe5 |
-| placed setup slack, `dmx_top` | no worse than -47 ps | +23.9 ps with no global-route overflow (-236.8 ps in r04 before the egress valid change) | r07 | 8cea900 |
+| placed setup slack, `dmx_top` | no worse than -47 ps | +23.9 ps with no global-route overflow | r07 | 8cea900 |
+| setup and hold after the clock tree, `demux_slice` | met | -198.0 ps setup, -69.3 ps hold, missed | r08 | 8cea900 |
+| setup and hold after the clock tree, `slot_switch` | met | -107.0 ps setup, -3.2 ps hold, missed; -298.1 ps setup on global-route parasitics | r08, r11 | 8cea900 |
+| clock tree, `dmx_top` | balanced with the partitions | failed: registers at 474 to 1,078 ps, hold repair stopped at -126 ps | r12 | 8cea900 |
+| register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
+| global-route overflow | none | slice 483 edges, switch 270 edges | r11 | 8cea900 |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 80,127, over both | r05 | 709b978 |
 | cells, `slot_switch` | plan 18,000 | 12,982 | r02 | d015fe5 |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
-| SLVT share of cells | at most 28% | at synthesis 10.6% slice, 16.4% switch, 2% top own; not measured after repair | r05, r07 | 709b978, 8cea900 |
-| utilization at the outline | slice 52%, switch 50% | derived at 51.6% and 49.5% (outlines 274.32 x 140.40 um and 34.992 x 581.04 um); the two-context slice places at 42.4% in that outline | r01, r02, r05 | see doc/floorplan.rst |
-| ingress words per cycle | at least 1.0 | 1.0 | f01 | dd9e11b |
-| switch words per cycle | at least 4.0 | 4.0 | f01 | dd9e11b |
-| valid words per cycle | model 3.7992 | 3.7996 | f01 | dd9e11b |
-| line and branch coverage | 90% each | 98.7%, 97.7% | f01 | dd9e11b |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (7 survivors unanswered) | f01 | dd9e11b |
-| testbench time, both runs | aim 40 s | 85 s, missed | f01 | dd9e11b |
+| SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own | r10 | 8cea900 |
+| utilization at the outline | slice 52%, switch 50% | placed 42.4% and 47.9%, after the tree 48% and 50%; the two-context outline at 52% is derived in doc/floorplan.rst | r10, r08 | 8cea900 |
+| channels between partitions | at most 12 um | 8.64 um | r10 | 8cea900 |
+| free M6 over the partitions | at least a third | 31% through the abstracts, missed; the bands now open one spacing wider, not yet measured | r10 | 8cea900 |
+| flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
+| scan chains | 8, 8 and 4 chains, shift through every chain | 44 chains pass on the placed databases (slice 7 x 2,382 and 2,378 flops) | r09 | 8cea900 |
+| control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r09 | 8cea900 |
+| ingress words per cycle | at least 1.0 | 1.0 | ci02 | 82779bb |
+| switch words per cycle | at least 4.0 | 4.0 | ci02 | 82779bb |
+| valid words per cycle | model 3.7992 | 3.7992 | ci02 | 82779bb |
+| line and branch coverage | 90% each | top 99.1%, 97.8%; slice 100%, 99.2%; switch 97.3%, 95.9% | ci02 | 82779bb |
+| mutants caught | 85% of 30, 70% of 20 in control | top and switch 100%, 100%; slice 93.3%, 100% (two equivalent survivors) | f02, ci02 | 82779bb |
+| testbench time, both runs | aim 40 s | 102 to 113 s, missed | f02 | 82779bb |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 
-Not measured yet: hold, clock insertion and skew, routing, DRC and LVS, static IR drop (2.0% top,
-0.5% per partition), channel widths as built and the free share of M6 over the partitions. The
-floorplan scripts set the channels to 8.64 um and keep a third of the M6 tracks over the partitions
-free by routing blockages, and
-scripts/check_floorplan.py holds the placed slice to these settings in CI.
+Not measured yet: routed timing, DRC and LVS, static IR drop (2.0% top, 0.5% per partition),
+power, and every check of a whole `signoff run`, since no level has a final database. The floorplan
+scripts keep a third of the M6 tracks over the partitions free by routing blockages, and
+scripts/check_floorplan.py holds the placed slice to the floorplan settings in CI.
+
+## Open items
+
+- No level is routed and signed off. Detailed routing of both partitions had not converged at the
+  end of the first pass, and the top's clock tree needs a balanced trunk for the partitions' clock
+  pins (r12).
+- Setup after the tree is not repaired: repair on global-route parasitics reroutes after every
+  buffer and took hours (r11). The slice's pending-slot clock gate enables miss by about 200 ps, and
+  most of the slice's 13,897 hold buffers sit on scan links between flops on different clock leaves.
+- The switch overflows on M3 and M5 in its 35 um width (r11).
+- The slice is 80,127 cells against the sign-off size bar of 72,000.
+- The testbench takes about twice its 40 s aim.
+- The RTL is not frozen; the outline that the utilization targets give is derived but not applied.
 
 ## Building and testing
 
