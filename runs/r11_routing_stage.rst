@@ -55,3 +55,19 @@ the resizer routes the changed nets again::
 The stage now repairs nothing after global routing. Hold is repaired on placement parasitics after
 the tree (r08), and setup is left as the tree stage leaves it, so the routed timing of this pass is
 not closed.
+
+Detailed routing
+----------------
+
+With no repair after global routing, both partitions went on to detailed routing side by side, the
+slice on 8 threads and the switch on 4. The switch fell from 5,774 violations in its second round to
+16 in its seventh, and then held 13 metal spacing violations on M4 through 16 rounds on stubborn
+tiles (431 mm of wire, 195 mm of it on M3), still running when this record was written. The slice reported 20,928 violations at 30% of its first round and was then
+killed by the kernel for memory at 40%, 21 minutes in::
+
+    Completing 40% with 20928 violations.
+    elapsed time = 00:21:13, memory = 32570.70 (MB).
+    Killed
+
+The switch's router held 14 to 16 GB at the same time, on a machine of 47 GB. The slice must route
+alone, or on fewer threads, and with less congestion.
