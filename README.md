@@ -69,9 +69,10 @@ scripts/check_floorplan.py holds the placed slice to the floorplan settings in C
 
 ## Open items
 
-- No level is routed and signed off. Detailed routing of both partitions had not converged at the
-  end of the first pass, and the top's clock tree needs a balanced trunk for the partitions' clock
-  pins (r12).
+- No level is routed and signed off. Detailed routing of the switch came down to 13 spacing
+  violations on M4 and had not finished at the end of the first pass; the slice's router was killed
+  for memory at 32.6 GB in its first round while the switch routed beside it (r11). The top's clock
+  tree needs a balanced trunk for the partitions' clock pins (r12).
 - Setup after the tree is not repaired: repair on global-route parasitics reroutes after every
   buffer and took hours (r11). The slice's pending-slot clock gate enables miss by about 200 ps, and
   most of the slice's 13,897 hold buffers sit on scan links between flops on different clock leaves.
