@@ -115,8 +115,8 @@ write_db $out/5_1_tree.odb
 
 # hold repair with the tree
 # hold at both corners; the hold buffers are freed here, since the platform's usual exclusion bars them.
-# setup waits for global routing, because what the tree leaves is skew and clock gate checks that
-# sizing cannot mend, and the slice's repair had not finished its first pass after 30 minutes
+# setup is not repaired after the tree yet, because what the tree leaves is skew and clock gate checks
+# that sizing cannot mend, and the slice's repair had not finished its first pass after 30 minutes
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_design
 set hold_margin 10
