@@ -62,7 +62,8 @@ Detailed routing
 With no repair after global routing, both partitions went on to detailed routing side by side, the
 slice on 8 threads and the switch on 4. The switch fell from 5,774 violations in its second round to
 16 in its seventh, and then held 13 metal spacing violations on M4 through 16 rounds on stubborn
-tiles (431 mm of wire, 195 mm of it on M3), still running when this record was written. The slice reported 20,928 violations at 30% of its first round and was then
+tiles (431 mm of wire, 195 mm of it on M3). It was stopped in its 19th round on stubborn tiles, still
+at 13, before writing a database. The slice reported 20,928 violations at 30% of its first round and was then
 killed by the kernel for memory at 40%, 21 minutes in::
 
     Completing 40% with 20928 violations.

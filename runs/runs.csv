@@ -33,5 +33,5 @@ r08,demux_slice,clock tree,-198.0,-21228.2,-69.3,,,18093,setup not repaired in t
 r11,slot_switch,global route,-298.1,-53341.0,,270,,,setup after repair on global-route parasitics; overflow on M3 and M5
 r11,demux_slice,global route,,,,483,,,15 extra rounds; overflow mostly on M4
 r12,dmx_top,clock tree,,,-126.3,,,,views from the tree stage; register latency 474 to 1078 ps; hold repair stopped at its buffer limit
-r11,slot_switch,detailed route,,,,,13,,13 metal spacing violations on M4 after 16 rounds on stubborn tiles; 431 mm of wire
+r11,slot_switch,detailed route,,,,,13,,13 metal spacing violations on M4 after 19 rounds on stubborn tiles when stopped; 431 mm of wire
 r11,demux_slice,detailed route,,,,,20928,,killed for memory at 32.6 GB at 40% of the first round
