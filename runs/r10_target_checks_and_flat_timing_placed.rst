@@ -57,3 +57,14 @@ Not checked
 -----------
 
 Nothing here ran on routed databases, extracted parasitics or real sign-off reports.
+
+After the change
+----------------
+
+With the wider bands, in abstracts written from the partitions' clock tree databases
+(``VIEW_STAGE=5_cts``, r12), the top placed again and the check gave::
+
+    pass  free m6 u_slice0: 738 of 2194 top M6 tracks (33.6%) open across the abstract of the partition
+    pass  free m6 u_switch: 3031 of 9079 top M6 tracks (33.4%) open across the abstract of the partition
+    pass  channels: between partitions at most 8.64 um, limit 12 um; widest edge strip 16.20 um
+          (u_switch north to the core edge), not judged

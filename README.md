@@ -50,7 +50,7 @@ here rests on placement or global-route estimates, since no level is routed yet.
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own | r10 | 8cea900 |
 | utilization at the outline | slice 52%, switch 50% | placed 42.4% and 47.9%, after the tree 48% and 50%; the two-context outline at 52% is derived in doc/floorplan.rst | r10, r08 | 8cea900 |
 | channels between partitions | at most 12 um | 8.64 um | r10 | 8cea900 |
-| free M6 over the partitions | at least a third | 31% through the abstracts, missed; the bands now open one spacing wider, not yet measured | r10 | 8cea900 |
+| free M6 over the partitions | at least a third | 33.6% a slice, 33.4% the switch through the abstracts (31% before the bands opened one spacing wider) | r10 | 8cea900 |
 | flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
 | scan chains | 8, 8 and 4 chains, shift through every chain | 44 chains pass on the placed databases (slice 7 x 2,382 and 2,378 flops) | r09 | 8cea900 |
 | control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r09 | 8cea900 |
