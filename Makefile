@@ -11,7 +11,7 @@ design_json = $(or $(DESIGN_JSON),designs/$(1).json)
 flow_env = LEVEL=$* FLOW_OUT=$(@D) FLOW_THREADS=$(FLOW_THREADS) DESIGN_JSON=$(call design_json,$*)
 openroad = $(flow_env) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 digest = python3 flow/scripts/digest.py
-common := flow/scripts/kit.tcl flow/scripts/common.tcl flow/outlines.tcl
+common := flow/scripts/stage.tcl flow/scripts/kit.tcl flow/scripts/common.tcl flow/outlines.tcl
 
 # the top reads each partition's placed abstract and its timing views
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \

@@ -1,11 +1,5 @@
-set level $::env(LEVEL)
-set out $::env(FLOW_OUT)
-source flow/scripts/kit.tcl
-source flow/scripts/common.tcl
+source flow/scripts/stage.tcl
 source flow/scripts/corners.tcl
-source flow/outlines.tcl
-source flow/$level.tcl
-set_thread_count $::env(FLOW_THREADS)
 
 read_corner_views {SS FF}
 read_db $out/4_place.odb
@@ -44,7 +38,6 @@ estimate_parasitics -placement
 read_tree_constraints $level
 estimate_parasitics -placement
 set register_latency [mean_clock_arrival core_clk SS]
-set unit [$block getDbUnitsPerMicron]
 
 # nets below a clock net, through buffers only, so a sram never changes branch
 proc leaf_feeds {root_net} {

@@ -1,10 +1,4 @@
-set level $::env(LEVEL)
-set out $::env(FLOW_OUT)
-source flow/scripts/kit.tcl
-source flow/scripts/common.tcl
-source flow/outlines.tcl
-source flow/$level.tcl
-set_thread_count $::env(FLOW_THREADS)
+source flow/scripts/stage.tcl
 
 read_views SS
 read_db $out/3_pdn.odb

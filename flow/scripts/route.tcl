@@ -1,11 +1,5 @@
-set level $::env(LEVEL)
-set out $::env(FLOW_OUT)
-source flow/scripts/kit.tcl
-source flow/scripts/common.tcl
+source flow/scripts/stage.tcl
 source flow/scripts/corners.tcl
-source flow/outlines.tcl
-source flow/$level.tcl
-set_thread_count $::env(FLOW_THREADS)
 
 read_corner_views {SS FF}
 read_db $out/5_cts.odb

@@ -1,15 +1,8 @@
-set level $::env(LEVEL)
-set out $::env(FLOW_OUT)
-source flow/scripts/kit.tcl
-source flow/scripts/common.tcl
-source flow/outlines.tcl
-source flow/$level.tcl
-set_thread_count $::env(FLOW_THREADS)
+source flow/scripts/stage.tcl
 set corner $::env(CORNER)
-
-# one corner a session, so each view keeps its own clock-to-output
 set stage $::env(VIEW_STAGE)
 
+# one corner a session, so each view keeps its own clock-to-output
 read_views $corner
 read_db $out/$stage.odb
 set timing_view 1
