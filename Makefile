@@ -181,14 +181,16 @@ build/flow/dmx_top/6_final.gds: $(block_gds_dmx_top)
 
 # partition views for the top
 # VIEW_STAGE=5_cts writes them from the clock tree stage, so the top can start before the partitions
-# are routed; such views are estimates
+# are routed, and VIEW_STAGE_LEVEL sets it for one partition; such views are estimates
 VIEW_STAGE ?= 6_final
-build/flow/%/views.digest: build/flow/%/$(VIEW_STAGE).odb FORCE
-	@$(digest) $@ flow/scripts/views.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/$(VIEW_STAGE).odb
+view_stage = $(or $(VIEW_STAGE_$(1)),$(VIEW_STAGE))
+.SECONDEXPANSION:
+build/flow/%/views.digest: build/flow/%/$$(call view_stage,$$*).odb FORCE
+	@$(digest) $@ flow/scripts/views.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/$(call view_stage,$*).odb
 
 build/flow/%/views.stamp: build/flow/%/views.digest
 	for corner in $(CORNERS); do \
-		VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner $(openroad) -log $(@D)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+		VIEW_STAGE=$(call view_stage,$*) CORNER=$$corner $(openroad) -log $(@D)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
 	done
 	touch $@
 
