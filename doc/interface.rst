@@ -284,12 +284,19 @@ Ports of slot_switch
      - Edge
      - Meaning
      - Timing
-   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - ``clk``, ``scan_en``, ``test_mode``
      - in
      - 1 each
      - north
      - as the slice
      - as the slice
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - reset from the top's station, active low
+     - synchronous, registered once inside, so the switch enters and leaves reset one cycle after
+       the pin
    * - ``scan_in[7:0]``
      - in
      - 8

@@ -110,6 +110,35 @@ scan flop has an asynchronous reset. All five partitions leave reset in the same
 stations to a slice have the same depth as its ingress station, and every partition leaves reset
 before the first ``calendar_sync`` reaches it.
 
+Every reset flop is two pipeline flops after the synchronizer. A slice gets its reset through a
+stage shared by the four slices and then through the reset flop of its partition station. The
+switch's station takes the synchronized reset directly, and inside the switch the ``rst_n`` pin
+drives only one flop for each region that holds reset flops. Each region's reset flops use that
+region's copy, so the logic of the switch follows its ``rst_n`` pin one cycle late. The pin then
+drives six flops instead of every reset flop of the 581 um tall block, and each copy has a whole
+cycle to reach its region. The pipeline flops and the copies have no reset of their own, and the
+copies are kept as separate flops through synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy in ``slot_switch``
+     - Region
+     - Reset flops at synthesis
+   * - ``band_rst_n[k]`` (k = 0 to 3)
+     - lane k, and the ``valid`` and ``calendar_start`` input registers of input k
+     - 188 each
+   * - ``config_rst_n``
+     - ``switch_config``
+     - 30
+   * - ``map_rst_n``
+     - ``map_store``
+     - 78
+
+Lane k and the input register of input k share a copy, because lane k's page macros and the pins
+of input k are both placed in band k of the switch. The configuration block and the map store,
+which serve all four lanes, have a copy each.
+
 A reset of the subsystem alone, with the rest of the chip running, behaves as follows. While the
 reset is asserted no port accepts a transfer. ``config_in_ready`` is 0, so the management ring holds
 its words. Ingress words are dropped, since the framers cannot stall. ``config_out_valid`` is 0 at
@@ -661,9 +690,12 @@ scan flops. Each further context adds about 1,000 flops.
    * - Switch configuration and status
      - request, response, status
      - 90
+   * - Switch reset copies
+     - four bands, configuration, map store
+     - 6
    * - Switch total
      -
-     - 3,140
+     - 3,146
    * - Top
      - ingress stations (524), egress stations (520), decoder, request and response stations (about
        420), generator and reset stations (about 40)
@@ -679,7 +711,8 @@ The first estimates were 24,000 cells for the slice, 18,000 for the switch and 1
 own logic. Synthesis before scan insertion gives the counts below, taken from the run table. The
 first synthesis of the slice, with four contexts, gave 95,056 cells (run r01), and its second, still
 with four contexts, 89,212 cells (run r03). The slice row below is the RTL with two contexts and the
-pipeline stages added after the second placement (run r05).
+pipeline stages added after the second placement (run r05), and the switch row the switch with
+its reset copies (run r22).
 
 .. list-table::
    :header-rows: 1
@@ -694,8 +727,8 @@ pipeline stages added after the second placement (run r05).
      - 19,146
    * - ``slot_switch``
      - 18,000
-     - 12,973
-     - 3,206
+     - 12,994
+     - 3,212
    * - ``dmx_top``, own cells
      - 10,000
      - 3,709

@@ -173,12 +173,13 @@ module dmx_top (
   );
 
   // one station per partition beside its north pins
+  // the switch registers its reset once more inside, so its station skips the shared stage
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_partition
     partition_station u_station (
       .clk                    (clk),
       .rst_n                  (rst_sync_n),
       .scan_en                (scan_en),
-      .reset_in_n             (partition_reset_n),
+      .reset_in_n             (k == SWITCH ? rst_sync_n : partition_reset_n),
       .partition_rst_n        (partition_rst_n[k]),
       .calendar_sync_in       (calendar_sync),
       .calendar_commit_in     (calendar_commit),

@@ -69,16 +69,48 @@ module slot_switch (
   logic [LANES-1:0]                lane_valid;
   logic [LANES-1:0]                lane_start;
 
+  logic [LANES-1:0] switch_in_valid;
+  logic [LANES-1:0] switch_in_start;
+
+  logic [LANES-1:0] band_rst_n;
+  logic             config_rst_n;
+  logic             map_rst_n;
+
+  // reset copies, no reset of their own
+  // the pin drives only these flops, so no path runs from it through a tree across the block. keep
+  // stops synthesis from merging them into one flop.
+  for (genvar k = 0; k < LANES; k++) begin : g_band_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      band_rst_n[k] <= rst_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    config_rst_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    map_rst_n <= rst_n;
+  end
+
   assign scan_out = '0;
 
-  // input registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= '0;
-      input_start <= '0;
-    end else begin
-      input_valid <= {switch_in3_valid, switch_in2_valid, switch_in1_valid, switch_in0_valid};
-      input_start <= {switch_in3_calendar_start, switch_in2_calendar_start, switch_in1_calendar_start, switch_in0_calendar_start};
+  // input registers, each in the band of its input
+  assign switch_in_valid = {switch_in3_valid, switch_in2_valid, switch_in1_valid, switch_in0_valid};
+  assign switch_in_start = {switch_in3_calendar_start, switch_in2_calendar_start, switch_in1_calendar_start, switch_in0_calendar_start};
+
+  for (genvar k = 0; k < LANES; k++) begin : g_input
+    always_ff @(posedge clk) begin
+      if (!band_rst_n[k]) begin
+        input_valid[k] <= 1'b0;
+        input_start[k] <= 1'b0;
+      end else begin
+        input_valid[k] <= switch_in_valid[k];
+        input_start[k] <= switch_in_start[k];
+      end
     end
   end
 
@@ -91,7 +123,7 @@ module slot_switch (
 
   switch_config u_config (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (config_rst_n),
     .config_request_valid   (config_request_valid),
     .config_request_write   (config_request_write),
     .config_request_address (config_request_address),
@@ -116,7 +148,7 @@ module slot_switch (
 
   map_store u_map (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (map_rst_n),
     .scan_en          (scan_en),
     .calendar_sync    (calendar_sync),
     .calendar_commit  (calendar_commit),
@@ -138,7 +170,7 @@ module slot_switch (
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     switch_lane u_lane (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (band_rst_n[lane]),
       .input_data      (input_data),
       .input_valid     (input_valid),
       .input_start     (input_start[0]),
