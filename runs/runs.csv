@@ -64,3 +64,6 @@ r20,slot_switch,global route,-141.5,-43393.2,-64.6,438,,,overflow M3 160 M5 276
 ci04,all,ci,,,,,,,10 of 10 steps passed in 60 min on a clean clone of 4478823
 r20,demux_slice,clock tree,-4.0,-7.6,1.5,,,17213,decoded lane codes and denser grid; 3139 hold buffers; 2647 links between leaves
 r20,demux_slice,global route,-294.2,-91646.2,-119.7,286,,,overflow M4 200 M5 36 M6 33; detailed routing not started
+r22,slot_switch,synthesis,,,,,,1792.3,12994 cells and 3212 flops with the six reset copies
+r22,slot_switch,placement,20.5,0.0,10.4,,,,reset copies; side build at 3 threads
+r22,slot_switch,clock tree,-24.2,-35.4,0.0,,,9423,reset copies; 4054 hold buffers; reset paths no longer lead
