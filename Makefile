@@ -221,4 +221,4 @@ picture-%:
 
 picture-routed-%:
 	$(or $(PYTHON_EXE),python3) scripts/gds_picture.py build/flow/$*/6_final.gds $(kit)/KLayout/asap7.lyp \
-		doc/images/$*_routed.png $(if $(filter slot_switch,$*),120 1200,1000 560)
+		doc/images/$*_routed.png $(if $(filter slot_switch,$*),120 1200,$(if $(filter dmx_top,$*),560 1080,1000 560))
