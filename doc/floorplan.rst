@@ -107,9 +107,11 @@ slice. The switch is unchanged.
    * - Utilization at that outline
      - 52.0%
 
-The die would then be 311.472 x 600.48 um. This outline is not applied yet, because the first
-routed pass put 13,897 hold buffers into the slice, far more than the 928 x 5 that the derivation
-allows, and the RTL is not frozen.
+The die would then be 311.472 x 600.48 um, and the RTL is frozen with these outlines as its targets
+(specification, section RTL freeze). The slice's outline is not applied yet. Its hold buffers now
+fit the derivation (3,139 after the tree in run r20, against 928 x 5), but at its present outline of
+274.32 x 140.40 um the slice did not route clean (run r21), so the smaller outline waits for a
+placement of the slice that routes.
 
 Pins
 ----

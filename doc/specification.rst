@@ -780,6 +780,35 @@ take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins
      - 928 a slice, 1,314 in the switch, 5,026 as placed
      - SRAM clock pins about 40 ps ahead of their drivers
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e65ebef. It is the RTL that went through the whole flow and a whole
+sign-off run at every level in run r21 (commit 4478823), with the switch's reset copies of run r22,
+which that run's switch report asked for (its worst setup path, -131.4 ps, ran from ``rst_n``
+through the reset tree). From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit and added below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Open at the freeze
+     - Reason and what it needs
+   * - Slice size
+     - The size check counts 72,674 cells against its bar of 72,000 (run r20). The bank writer's byte
+       steering from 20 lanes into 80 FIFOs is most of it, and fewer cells need a decision on that
+       architecture.
+   * - Shared code in the slice
+     - A review of the RTL found the one-hot FIFO decode and the GMP accumulators written in both
+       ``gmp_engine`` and ``odu2_context``. One shared function or module should serve both, with no
+       change at any port.
+
+The outlines that the utilization targets give are derived in the document Floorplan, section
+Outline for RTL freeze (run r05): the slice 250.56 x 140.40 um with a core of 248.40 x 138.24 um at
+52%, the switch 34.992 x 581.04 um with a core of 32.832 x 578.88 um at 50%, and the die 311.472 x
+600.48 um.
+
 Late change
 -----------
 
