@@ -11,27 +11,26 @@ ports and registers in the interface document (doc/interface.rst).
 
 ![demux_slice after routing](doc/images/demux_slice_routed.png)
 
-The slice after two rounds of detailed routing (run r14, made by `make picture-routed-demux_slice`
+The slice after two rounds of detailed routing (run r21, made by `make picture-routed-demux_slice`
 from scripts/gds_picture.py), with its routing metals M2 to M6 in colours of their own: blue M2,
 green M3, orange M4, red M5, purple M6, whose power straps and kept bands run east to west. The 32
-banks are the gaps in the east; their kit abstracts have no layout. The picture carries the 28,849
-routing violations that the router left. doc/images/demux_slice_placed.png shows the same slice
-after placement coloured by unit, and doc/images/slot_switch_routed.png and slot_switch_placed.png
-the switch.
+banks are the gaps in the east; their kit abstracts have no layout. The picture carries the 61,113
+routing violations that the router left. doc/images/demux_slice_placed.png shows the slice of r14
+after placement coloured by unit, and doc/images/slot_switch_routed.png (r21) and
+slot_switch_placed.png the switch.
 
 ## Status
 
-The design is not signed off. Both partitions have been through detailed routing and a whole
-`signoff run`. The switch's second run (r19) passes 22 checks, gate-level simulation among them, and
-keeps routing (13 spacing violations), setup (-172.6 ps), hold (-47.9 ps), IR drop, clock skew and
-slew open. The slice's first run (r15) failed on routing (28,849 violations), timing, IR and size.
-Since then the scan chains are stitched by clock leaf after the tree, with a bounded setup repair
-there, which cut the slice's hold buffers from 14,181 to 2,293 and left -3.6 ps of setup after the
-tree (r18), but its global route then overflowed 2,615 edges, so it was not routed again. With the
-decoded lane codes and the denser grid the placement's estimate shows no overflow (r20). The top ran
-on the partitions' final views through its first detailed routing round (r17) and has no routed
-database. The partitions' denser power grid (commit 35c2b95) has not been routed yet. The RTL is
-not frozen. What is open is listed under "Open items" below and in signoff/pending.
+The design is not signed off. In run r21 every level went through the whole flow at the RTL of
+commit 4478823: both partitions were routed, streamed and through a whole `signoff run`, and the top
+was placed, given its tree and routed on them. The switch's run passes 23 checks and keeps routing
+(13 M4 spacing violations between stacked SRAMs), setup (-131.4 ps), hold (-74.9 ps), IR drop
+(0.68% on VSS with the denser grid), clock skew and slew open. The slice's router left 61,113
+violations after two rounds, spread over its whole logic area, so its stream, LVS, timing and
+electrical checks carry them. The RTL is frozen at commit e65ebef (specification, section RTL
+freeze), which adds the switch's reset copies that r21's switch report asked for (r22); the switch
+and the top of r21 are the RTL before it. What is open is listed under "Open items" below and in
+signoff/pending.
 
 ## Targets and results
 
@@ -50,19 +49,19 @@ placement or global-route estimates.
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -500.6 ps (3,528 endpoints), hold -175.2 ps at FF (1,374 endpoints), missed | r15 | 8cea900 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
-| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | func SS setup -172.6 ps (586 endpoints), hold -47.9 ps at FF (138 endpoints), missed | r19 | 1e83ec1 |
+| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | func SS setup -131.4 ps (472 endpoints), output setup -57.7 ps, hold -74.9 ps at FF (416 endpoints), missed; -172.6 ps and -47.9 ps in r19 | r21, r19 | 4478823, 1e83ec1 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at both partitions | r15, r19 | 8cea900, 1e83ec1 |
 | gate-level simulation (sign-off gatesim) | every run passes | switch passes on both netlists; the slice failed (r15), and its synthesized netlist of a6b2e3e passes every start, the final one not run | r15, r19, r18 | 8cea900, 1e83ec1, a6b2e3e |
-| whole sign-off run, partitions | SIGNOFF PASS | FAIL at both: slice 18 checks passed (r15), switch 22 (r19, failed only on a pending row it asked to remove); mutants pass in the whole runs | r15, r19 | 8cea900, 1e83ec1 |
-| power at the workload | recorded | slice 157.2 mW (r15), switch 119.5 mW (r19) (runs/signoff.csv) | r15, r19 | 8cea900, 1e83ec1 |
-| static IR drop, partitions | at most 0.5% | slice 1.80% (r15), switch 1.44% (r19), missed, both on the grid before commit 35c2b95 | r15, r19 | 8cea900, 1e83ec1 |
-| clock tree, `dmx_top` | balanced with the partitions | partitions 652 to 674 ps against a register mean of 649 ps at SS, on views from the partitions' final databases; hold -45.4 ps after 9,367 hold buffers | r17 | 8cea900 |
+| whole sign-off run, partitions | SIGNOFF PASS | FAIL at the switch, 23 checks passed and failed only on its record, with routing, IR, slack, clocks and electrical open (r21); the slice's run of r21 is listed in runs/r21_first_full_pass.rst | r21 | 4478823 |
+| power at the workload | recorded | slice 157.2 mW (r15), switch 119.05 mW (r21) | r15, r21 | 8cea900, 4478823 |
+| static IR drop, partitions | at most 0.5% | switch 0.677% on VSS with VDD passing on the denser grid (r21; 1.44% in r19), slice 1.80% on the grid before commit 35c2b95 (r15), missed | r21, r15 | 4478823, 8cea900 |
+| clock tree, `dmx_top` | balanced with the partitions | register latencies at SS from 382.7 to 922.2 ps; 8,923 hold buffers, hold -29.0 ps and setup -21.9 ps after the tree, -22.3 ps and -14.0 ps on global-route parasitics, on the switch's final views and the slice's tree-stage views | r21 | 4478823 |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
-| global-route overflow | none | slice 286 edges at 4478823 (r20; 2,615 in r18), switch 438 with the denser grid (r20; 368 in r18), top none with the M8 guard layer (r17; 18,050 in r13) | r20, r18, r17 | 4478823, f7581fe, 1e83ec1, 8cea900 |
-| detailed routing violations | none | slice 28,849 after two rounds (r14), switch 13 after eight (r19), top 1,806 after its first round (r17) | r14, r19, r17 | 8cea900, 1e83ec1 |
+| global-route overflow | none | slice 305 edges (r21; 2,615 in r18), switch 404 (r21), top none with the M8 guard layer (r21) | r21, r18 | 4478823, f7581fe |
+| detailed routing violations | none | slice 61,113 after two rounds (r21; 28,849 in r14), switch 13 after eight (r21) | r21, r14 | 4478823, 8cea900 |
 | shorts in the stream (sign-off lvs) | none | slice 1,473 (r15); switch none (r19) | r15, r19 | 8cea900, 1e83ec1 |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,918 in the synthesis report; 72,674 by the sign-off size check (72,862 in r15), over both | r20, r15 | 581b5b9, 8cea900 |
-| cells, `slot_switch` | plan 18,000 | 12,982 | r02 | d015fe5 |
+| cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own; final 4.9% slice, 6.4% switch | r10, r16 | 8cea900 |
 | utilization at the outline | slice 52%, switch 50% | placed 42.4% and 47.9%, final 48.1% and 50.2%; the two-context outline at 52% is derived in doc/floorplan.rst | r10, r16 | 8cea900 |
@@ -78,6 +77,7 @@ placement or global-route estimates.
 | mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice and top 96.7%, 100% (one survivor each, argued equivalent) | ci04 | 4478823 |
 | testbench time, both runs | aim 40 s | 100 to 101 s, missed; 55 to 75% of it in the RTL's clock gates (f03) | ci04, f03 | 4478823 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
+| RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
 Not measured yet: the top's routed database and whole sign-off run, and flat timing across the
 hierarchy on final netlists. The floorplan scripts keep a third of the M6 tracks over the partitions
@@ -86,39 +86,32 @@ settings in CI.
 
 ## Open items
 
-- Routing. The slice's global route on the placement of r18 overflows 2,615 edges, mostly on M4,
-  M2 and M6 beside the banks, against 483 on the placement of r11. With the decoded lane codes and
-  the denser grid, the placement's own estimate shows no overflow and 11% less wire, and the global
-  route after the tree overflows 286 edges, 200 of them on M4 (r20). Its last detailed
-  route kept 28,849 violations and its stream 1,473 shorts (r14, r15), and its router needs up to
-  42 GB, so it cannot run beside another. The switch keeps 13 spacing violations on M4 between its
-  page SRAMs' read pins and overflows 368 global-route edges on M3 and M5 in its 35 um width (r18,
-  r19). The top's first detailed round left 1,806 violations, and its run was cut off (r17).
-- Timing. After the tree the slice misses setup by 4.0 ps and meets hold (r20); the pending-slot
-  clock gate enables, which led in r18, no longer lead since the decoded lane codes. Routed, the slice missed setup by 500.6 ps and hold by 175.2 ps (r15). The
-  switch misses setup by 172.6 ps, from its reset pin through the reset tree to the page rows, and
-  hold by 47.9 ps at the map rows' scan inputs (r19). The top's reset path to `config_out_valid`
-  (-86.5 ps on global-route parasitics, r17) now has its own synchronizer (commit cd80ba6, not yet
-  placed), and its stations and the switch's outputs need about 9,000 hold buffers, since the trunks
-  and the register tree scale differently between corners and the switch's output budget allows a
-  minimum delay of 0.
-- Clocks, slew and IR. Port registers lie up to 207.5 ps (slice, r15) and 149.6 ps (switch, r19)
-  from the mean arrival against 47 ps, and both partitions break the slew limit on routed nets. The
-  static drop is 1.80% (slice, r15) and 1.44% (switch, r19) against 0.5%. The denser grid of commit
-  35c2b95 brings both near 0.5% in an analysis of the tree databases, not yet in a sign-off run.
-- Gate-level simulation passes at the switch (r19). The slice's synthesized netlist passes since
-  commit a6b2e3e, and its final netlist has not been simulated.
+- Routing. The slice's router left 61,113 violations after two rounds (132,095 after the first),
+  spread over the whole logic area and mostly on M2 to M4, although global routing overflowed only
+  305 edges (r21; 28,849 in r14 on the grid before commit 35c2b95). It needs 44 GB, so it cannot run
+  beside another router. Its next placement is to be judged at global route with an adjustment
+  nearer the real track use than 0.15, a placement density below 0.65 and the via stacks of the
+  denser grid counted (r21). The switch keeps 13 M4 spacing violations, each between an SRAM's
+  `read_data[0]` pin and the SRAM stacked just below it with no gap, which a gap in the macro script
+  mends, and overflows 404 global-route edges on M3 and M5 (r21).
+- Timing. Routed, the switch misses setup by 131.4 ps from its reset pin through the reset tree
+  (the reset copies of commit e65ebef take those paths off the lead at the tree stage, r22, not yet
+  routed), output setup by 57.7 ps and hold by 74.9 ps into scan inputs (r21). The slice's routed
+  timing carries its routing violations (r21). The top's tree needed 8,923 hold buffers and left
+  -21.9 ps of setup and -29.0 ps of hold, with register latencies from 382.7 to 922.2 ps (r21).
+- Clocks, slew and IR. The switch's port registers lie up to 121.9 ps from the mean arrival against
+  47 ps, 118 pins break the slew limit at SS, and its static drop is 0.68% on VSS against 0.5% on
+  the denser grid, VDD passing (r21).
 - Size and speed of the RTL. The slice is 72,674 cells by the size check against its bar of
   72,000 (r20; 72,862 in r15). Its fine-grained clock gates set the bench time
-  (100 to 101 s against 40 s, ci04, f03), and the gmp accumulators are written in both gmp_engine and
-  odu2_context.
-- The RTL is not frozen, since the runs above still call for RTL changes (size, the switch's reset
-  fanout); the outline that the utilization targets give is derived in doc/floorplan.rst but not
-  applied.
-- Not yet run: the top's whole sign-off run, flat timing and the top's own checks on final
-  databases. The global-route reports of r18 took the reference register of the port budgets from
-  latencies without wire delay, which commit f93fea9 mends but no run has used yet.
-  scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
+  (100 to 101 s against 40 s, ci04, f03), and the one-hot FIFO decode and the gmp accumulators are
+  written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
+- The RTL is frozen at commit e65ebef. The outline that the utilization targets give is derived in
+  doc/floorplan.rst and not applied, since the slice does not yet route at its present, larger
+  outline.
+- Two mutants survive in CI, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
+  stuck at 1, and the first stage of the top's second reset synchronizer never reset (ci04).
+- scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
 ## Building and testing
