@@ -70,12 +70,12 @@ placement or global-route estimates.
 | flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
 | scan chains | 8, 8 and 4 chains, shift through every chain | 44 chains pass on the placed databases (slice 7 x 2,382 and 2,378 flops); the partitions' 16 pass on their final databases (r16); both partitions' 16 pass after the re-stitch by clock leaf | r09, r16, r18, r20 | 8cea900, 1e83ec1, 4478823 |
 | control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r09 | 8cea900 |
-| ingress words per cycle | at least 1.0 | 1.0 | ci04 | 4478823 |
-| switch words per cycle | at least 4.0 | 4.0 | ci04 | 4478823 |
-| valid words per cycle | model 3.7992 | 3.7992 | ci04 | 4478823 |
-| line and branch coverage | 90% each | top 99.1%, 97.9%; slice 100%, 99.2%; switch 97.3%, 95.9% | ci04 | 4478823 |
-| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice and top 96.7%, 100% (one survivor each, argued equivalent) | ci04 | 4478823 |
-| testbench time, both runs | aim 40 s | 100 to 101 s, missed; 55 to 75% of it in the RTL's clock gates (f03) | ci04, f03 | 4478823 |
+| ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
+| switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
+| valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
+| line and branch coverage | 90% each | top 99.1%, 97.9%; slice 100%, 99.2%; switch 97.4%, 95.9% | ci05 | e238bc3 |
+| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice and top 96.7%, 100% (one survivor each, argued equivalent) | ci05 | e238bc3 |
+| testbench time, both runs | aim 40 s | 98 to 101 s, missed; 55 to 75% of it in the RTL's clock gates (f03) | ci05, f03 | e238bc3 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
@@ -104,13 +104,13 @@ settings in CI.
   the denser grid, VDD passing (r21).
 - Size and speed of the RTL. The slice is 72,674 cells by the size check against its bar of
   72,000 (r20; 72,862 in r15). Its fine-grained clock gates set the bench time
-  (100 to 101 s against 40 s, ci04, f03), and the one-hot FIFO decode and the gmp accumulators are
+  (98 to 101 s against 40 s, ci05, f03), and the one-hot FIFO decode and the gmp accumulators are
   written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
 - The RTL is frozen at commit e65ebef. The outline that the utilization targets give is derived in
   doc/floorplan.rst and not applied, since the slice does not yet route at its present, larger
   outline.
 - Two mutants survive in CI, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
-  stuck at 1, and the first stage of the top's second reset synchronizer never reset (ci04).
+  stuck at 1, and the first stage of the top's second reset synchronizer never reset (ci04, ci05).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
