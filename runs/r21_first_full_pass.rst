@@ -109,3 +109,41 @@ density of the logic area for the lowest layers, not the bank pins alone. What t
 of the slice can change, judged at global route before detailed routing: a global-route adjustment
 nearer the real track use than 0.15, a placement density below 0.65 on a core that is 42% used,
 and the via stacks from the M2 rails to the M5 straps every 2.7 um, which the denser grid added.
+
+Slice sign-off
+--------------
+
+The slice's whole run (``signoff run signoff/demux_slice.toml -j 4 --record``, from a checkout of
+commit c5c2a81, whose RTL is that of 4478823) had not ended when this record was written; the
+checks that had ended by then, after 40 minutes:
+
+==================  ======  ================================================================
+Check               Result  Figure
+==================  ======  ================================================================
+lock, design        pass
+size                open    72,674 cells against 72,000
+structure           pass
+placement, grid     pass
+crossings, macros   pass
+equiv               pass    the final netlist equals the synthesized one
+lvs                 open    1,597 shorts, VDD to VSS among them (1,473 in r15)
+bench, coverage     pass
+electrical          open    2,632 pins over the slew limit at SS, worst 1.207 ns; 1 over the
+                            capacitance limit at FF
+parasitics          pass
+corners             pass
+slack               open    func SS setup -360.0 ps (2,232 of 40,440 endpoints, a FIFO fill row
+                            register to a bank's address register; -500.6 ps in r15), output
+                            setup -12.2 ps, hold -78.9 ps at FF (193 endpoints, a bank's write
+                            data register into its SRAM; -175.2 ps in r15)
+==================  ======  ================================================================
+
+Routing, clocks, IR, DRC, gate-level simulation, power and the rest were still running.
+
+Top routing
+-----------
+
+The top's detailed routing (``make route-dmx_top`` as above, 6 threads, at a lower priority beside
+the slice's sign-off run and the CI trial ci05) left 1,483 violations after its first round, in 69
+minutes, at 7.8 GB, and was still in its later rounds when this record was written. No routed
+database, stream, sign-off run, flat timing or picture of the top exists from this run yet.
