@@ -144,6 +144,6 @@ Top routing
 -----------
 
 The top's detailed routing (``make route-dmx_top`` as above, 6 threads, at a lower priority beside
-the slice's sign-off run and the CI trial ci05) left 1,483 violations after its first round, in 69
-minutes, at 7.8 GB, and was still in its later rounds when this record was written. No routed
+the slice's sign-off run and the CI trial ci05) left 1,483 violations after its first round, in 63
+minutes, at a peak of 8.4 GB, and was still in its later rounds when this record was written. No routed
 database, stream, sign-off run, flat timing or picture of the top exists from this run yet.
