@@ -22,8 +22,9 @@ slot_switch_placed.png the switch.
 ## Status
 
 The design is not signed off. In run r21 every level went through the whole flow at the RTL of
-commit 4478823: both partitions were routed, streamed and through a whole `signoff run`, and the top
-was placed, given its tree and routed on them. The switch's run passes 23 checks and keeps routing
+commit 4478823: both partitions were routed, streamed and put through a whole `signoff run`, and the
+top was placed, given its tree and globally routed on them; its detailed routing was still running
+when this was written, so the top has no stream or sign-off run yet. The switch's run passes 23 checks and keeps routing
 (13 M4 spacing violations between stacked SRAMs), setup (-131.4 ps), hold (-74.9 ps), IR drop
 (0.68% on VSS with the denser grid), clock skew and slew open. The slice's router left 61,113
 violations after two rounds, spread over its whole logic area, so its stream, LVS, timing and
