@@ -37,8 +37,15 @@ A gap between stacked macros is the fix; it needs the switch placed again.
     SIGNOFF FAIL slot_switch (not signed off): 23 passed; failed: record; open: routing, ir, slack,
     clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run failed on ``record`` only, since its figures differ from those of r19 in runs/signoff.csv;
-the run with ``--record`` is below.
+The run failed on ``record`` only, since its figures differ from those of r19 in runs/signoff.csv.
+A second whole run with ``--record`` (``signoff run signoff/slot_switch.toml -j 4 --record``, from a
+checkout of commit c5c2a81, whose RTL is that of 4478823, with the pending rows of r21) wrote the
+figures to runs/signoff.csv and ended::
+
+    SIGNOFF OPEN slot_switch (not signed off): 23 passed; open: routing, ir, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that failed is on the pending list; its figures equal those of the first run.
 
 ==============================  ============================  ============================
 Figure                          r19                           r21
