@@ -151,6 +151,19 @@ Top routing
 -----------
 
 The top's detailed routing (``make route-dmx_top`` as above, 6 threads, at a lower priority beside
-the slice's sign-off run and the CI trial ci05) left 1,483 violations after its first round, in 63
-minutes, at a peak of 8.4 GB, and was still in its later rounds when this record was written. No routed
-database, stream, sign-off run, flat timing or picture of the top exists from this run yet.
+the slice's sign-off run and the CI trial ci05) took 2 hours 6 minutes at a peak of 8.9 GB and ended
+clean:
+
+========  =====  ===  ===  ===  ===  ===  ===  ===
+Round     0      1    2    3    4    5    6    7
+========  =====  ===  ===  ===  ===  ===  ===  ===
+Left      1,483  456  311  4    2    1    1    0
+========  =====  ===  ===  ===  ===  ===  ===  ===
+
+The route has 159,873 um of wire and 89,990 vias. ``make final-dmx_top`` with the same settings
+wrote the top's database, netlist and stream, which holds the partitions' streams of this run. The
+slice's views from its final database (the same views.tcl, one corner a session, written to a
+scratch folder while the top routed) were then put in the slice's build folder with their stage
+digest, so that the top's sign-off reads the final views; the top itself was built on the slice's
+tree-stage views. doc/images/dmx_top_routed.png is drawn from this stream (scripts/gds_picture.py,
+560 x 1080).

@@ -75,3 +75,4 @@ r21,demux_slice,detailed route,,,,,61113,,two rounds (132095 after the first); 1
 r21,dmx_top,clock tree,-21.9,-368.6,-29.0,,,,slice views from its tree stage; 8923 hold buffers
 r21,dmx_top,global route,-22.3,-344.6,-14.0,0,,,178538 um of wire
 ci05,all,ci,,,,,,,10 of 10 steps passed in 54 min on a clean clone of e238bc3
+r21,dmx_top,detailed route,,,,,0,,eight rounds (1483 after the first); 159873 um of wire; 8.9 GB
