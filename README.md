@@ -17,14 +17,15 @@ green M3, orange M4, red M5, purple M6, whose power straps and kept bands run ea
 banks are the gaps in the east; their kit abstracts have no layout. The picture carries the 61,113
 routing violations that the router left. doc/images/demux_slice_placed.png shows the slice of r14
 after placement coloured by unit, and doc/images/slot_switch_routed.png (r21) and
-slot_switch_placed.png the switch.
+slot_switch_placed.png the switch, and doc/images/dmx_top_routed.png the top with the partitions'
+streams in place (r21).
 
 ## Status
 
 The design is not signed off. In run r21 every level went through the whole flow at the RTL of
 commit 4478823: both partitions were routed, streamed and put through a whole `signoff run`, and the
-top was placed, given its tree and globally routed on them; its detailed routing was still running
-when this was written, so the top has no stream or sign-off run yet. The switch's run ends OPEN: it passes 23 checks and keeps routing
+top was placed, given its tree and routed clean on them, and streamed with them
+(doc/images/dmx_top_routed.png); its whole sign-off run was started last. The switch's run ends OPEN: it passes 23 checks and keeps routing
 (13 M4 spacing violations between stacked SRAMs), setup (-131.4 ps), hold (-74.9 ps), IR drop
 (0.68% on VSS with the denser grid), clock skew and slew open. The slice's router left 61,113
 violations after two rounds, spread over its whole logic area, so its stream, LVS, timing and
@@ -59,7 +60,7 @@ placement or global-route estimates.
 | clock tree, `dmx_top` | balanced with the partitions | register latencies at SS from 382.7 to 922.2 ps; 8,923 hold buffers, hold -29.0 ps and setup -21.9 ps after the tree, -22.3 ps and -14.0 ps on global-route parasitics, on the switch's final views and the slice's tree-stage views | r21 | 4478823 |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | global-route overflow | none | slice 305 edges (r21; 2,615 in r18), switch 404 (r21), top none with the M8 guard layer (r21) | r21, r18 | 4478823, f7581fe |
-| detailed routing violations | none | slice 61,113 after two rounds (r21; 28,849 in r14), switch 13 after eight (r21) | r21, r14 | 4478823, 8cea900 |
+| detailed routing violations | none | slice 61,113 after two rounds (r21; 28,849 in r14), switch 13 after eight (r21), top none after eight (r21) | r21, r14 | 4478823, 8cea900 |
 | shorts in the stream (sign-off lvs) | none | slice 1,473 (r15); switch none (r19) | r15, r19 | 8cea900, 1e83ec1 |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,918 in the synthesis report; 72,674 by the sign-off size check (72,862 in r15), over both | r20, r15 | 581b5b9, 8cea900 |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
