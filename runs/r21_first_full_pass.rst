@@ -121,31 +121,41 @@ Slice sign-off
 --------------
 
 The slice's whole run (``signoff run signoff/demux_slice.toml -j 4 --record``, from a checkout of
-commit c5c2a81, whose RTL is that of 4478823) had not ended when this record was written; the
-checks that had ended by then, after 40 minutes:
+commit c5c2a81, whose RTL is that of 4478823) took 2 hours 21 minutes beside the top's routing and
+ended::
+
+    SIGNOFF FAIL demux_slice (not signed off): 19 passed; failed: gatesim; open: size, routing, ir,
+    drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+``gatesim`` failed only because its pending row was still listed: every gate-level run passed, so
+the row is removed. The figures went to runs/signoff.csv.
 
 ==================  ======  ================================================================
 Check               Result  Figure
 ==================  ======  ================================================================
-lock, design        pass
 size                open    72,674 cells against 72,000
-structure           pass
-placement, grid     pass
-crossings, macros   pass
 equiv               pass    the final netlist equals the synthesized one
+gatesim             pass    every run on both netlists (failed on the stale pending row only)
 lvs                 open    1,597 shorts, VDD to VSS among them (1,473 in r15)
-bench, coverage     pass
+routing             open    4 of 35 rules clean; 12,190 end-of-line keep-out markers on M2, 8,091
+                            on M4, 5,391 on M3, 2,008 cut spacing on V3, 313 cut shorts on V2
+drc                 open    3 of 17 items pass; M4 bends 1,107, M4 spacing 1,075 and 832, M5
+                            spacing 196, beyond the rules that stock blocks break
 electrical          open    2,632 pins over the slew limit at SS, worst 1.207 ns; 1 over the
                             capacitance limit at FF
-parasitics          pass
-corners             pass
 slack               open    func SS setup -360.0 ps (2,232 of 40,440 endpoints, a FIFO fill row
                             register to a bank's address register; -500.6 ps in r15), output
                             setup -12.2 ps, hold -78.9 ps at FF (193 endpoints, a bank's write
                             data register into its SRAM; -175.2 ps in r15)
+clocks              open    port registers up to 50.1 ps from the mean against 47 ps (23 of 332;
+                            207.5 ps in r15), clock slew 153 ps at TT at 140 pins
+ir                  open    VDD passes, VSS 0.522% against 0.5% (1.80% in r15)
+power               pass    157.19 mW at the workload
+mutants             pass    the survivor is that of ci04 and ci05
+others              pass    lock, design, structure, placement, grid, crossings, macros, bench,
+                            coverage, parasitics, corners, exceptions, constrained, sdc, rtl, goals
 ==================  ======  ================================================================
-
-Routing, clocks, IR, DRC, gate-level simulation, power and the rest were still running.
 
 Top routing
 -----------

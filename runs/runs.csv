@@ -72,6 +72,7 @@ r21,slot_switch,detailed route,,,,,13,,eight rounds; 13 M4 spacing violations be
 r21,slot_switch,sign-off,-131.4,-37060.0,-74.9,,13,2653.8,23 passed; OPEN with the recorded run; lvs clean; ir 0.677% on VSS
 r21,demux_slice,global route,-353.2,-105253.9,-84.6,305,,,overflow M4 199 M5 41 M6 34 M2 28
 r21,demux_slice,detailed route,,,,,61113,,two rounds (132095 after the first); 1350205 um of wire; 44.4 GB
+r21,demux_slice,sign-off,-360.0,-205100.0,-78.9,,61113,15064,19 passed; failed on a stale pending row; lvs 1597 shorts; ir 0.522% on VSS
 r21,dmx_top,clock tree,-21.9,-368.6,-29.0,,,,slice views from its tree stage; 8923 hold buffers
 r21,dmx_top,global route,-22.3,-344.6,-14.0,0,,,178538 um of wire
 ci05,all,ci,,,,,,,10 of 10 steps passed in 54 min on a clean clone of e238bc3
