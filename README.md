@@ -49,19 +49,19 @@ placement or global-route estimates.
 | placed setup slack, `slot_switch` | no worse than -47 ps | +0.8 ps | r20 | 4478823 |
 | placed setup slack, `dmx_top` | no worse than -47 ps | +23.9 ps with no global-route overflow | r07 | 8cea900 |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -500.6 ps (3,528 endpoints), hold -175.2 ps at FF (1,374 endpoints), missed | r15 | 8cea900 |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.0 ps (2,232 endpoints), hold -78.9 ps at FF (193 endpoints), missed; -500.6 ps and -175.2 ps in r15 | r21, r15 | 4478823, 8cea900 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | func SS setup -131.4 ps (472 endpoints), output setup -57.7 ps, hold -74.9 ps at FF (416 endpoints), missed; -172.6 ps and -47.9 ps in r19 | r21, r19 | 4478823, 1e83ec1 |
-| final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at both partitions | r15, r19 | 8cea900, 1e83ec1 |
-| gate-level simulation (sign-off gatesim) | every run passes | switch passes on both netlists; the slice failed (r15), and its synthesized netlist of a6b2e3e passes every start, the final one not run | r15, r19, r18 | 8cea900, 1e83ec1, a6b2e3e |
-| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 23 checks passed, with routing, IR, slack, clocks and electrical open and on the pending list (r21); the slice's run of r21 is listed in runs/r21_first_full_pass.rst | r21 | 4478823 |
-| power at the workload | recorded | slice 157.2 mW (r15), switch 119.05 mW (r21) | r15, r21 | 8cea900, 4478823 |
-| static IR drop, partitions | at most 0.5% | switch 0.677% on VSS with VDD passing on the denser grid (r21; 1.44% in r19), slice 1.80% on the grid before commit 35c2b95 (r15), missed | r21, r15 | 4478823, 8cea900 |
+| final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels | r21 | 4478823 |
+| gate-level simulation (sign-off gatesim) | every run passes | every run passes on both netlists at both partitions (the slice's check failed only on its stale pending row, now removed) | r21 | 4478823 |
+| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 23 checks passed, with routing, IR, slack, clocks and electrical open and on the pending list; FAIL at the slice, 19 passed, failed on its stale gatesim row, with size, routing, IR, DRC, LVS, slack, clocks and electrical open | r21 | 4478823 |
+| power at the workload | recorded | slice 157.19 mW, switch 119.05 mW (runs/signoff.csv) | r21 | 4478823 |
+| static IR drop, partitions | at most 0.5% | VDD passes at both; VSS 0.522% at the slice and 0.677% at the switch on the denser grid, missed (1.80% and 1.44% before it, r15, r19) | r21 | 4478823 |
 | clock tree, `dmx_top` | balanced with the partitions | register latencies at SS from 382.7 to 922.2 ps; 8,923 hold buffers, hold -29.0 ps and setup -21.9 ps after the tree, -22.3 ps and -14.0 ps on global-route parasitics, on the switch's final views and the slice's tree-stage views | r21 | 4478823 |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | global-route overflow | none | slice 305 edges (r21; 2,615 in r18), switch 404 (r21), top none with the M8 guard layer (r21) | r21, r18 | 4478823, f7581fe |
 | detailed routing violations | none | slice 61,113 after two rounds (r21; 28,849 in r14), switch 13 after eight (r21), top none after eight (r21) | r21, r14 | 4478823, 8cea900 |
-| shorts in the stream (sign-off lvs) | none | slice 1,473 (r15); switch none (r19) | r15, r19 | 8cea900, 1e83ec1 |
+| shorts in the stream (sign-off lvs) | none | slice 1,597 (r21; 1,473 in r15); switch none (r21) | r21 | 4478823 |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,918 in the synthesis report; 72,674 by the sign-off size check (72,862 in r15), over both | r20, r15 | 581b5b9, 8cea900 |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
