@@ -177,3 +177,60 @@ scratch folder while the top routed) were then put in the slice's build folder w
 digest, so that the top's sign-off reads the final views; the top itself was built on the slice's
 tree-stage views. doc/images/dmx_top_routed.png is drawn from this stream (scripts/gds_picture.py,
 560 x 1080).
+
+Top sign-off
+------------
+
+``signoff run signoff/dmx_top.toml -j 8 --record`` from the checkout of commit c5c2a81, with the
+partitions' final views and streams of this run. The checks that had ended when this record was
+written (about 25 minutes in; LVS, DRC and the mutants were still running):
+
+==================  ======  ================================================================
+Check               Result  Figure
+==================  ======  ================================================================
+size                pass
+equiv, rtl          pass
+gatesim             pass    every run on both netlists
+routing             pass    6 of 6
+macros              pass    11 of 11, the five hardened partitions among them
+electrical          fail    40 pins over the slew limit at SS, worst 0.679 ns at a partition
+                            station's response data register, on the long response wires
+slack               open    func SS setup -113.9 ps (4 of 4,510 endpoints, ``scan_in[25]`` into
+                            slice 3's scan input on its 50 ps functional budget), hold -116.5 ps
+                            at SS and -86.8 ps at FF (266 endpoints at FF, slice 1's response
+                            data into its station), removal -84.0 ps in shift (``rst_n`` into
+                            the second synchronizer's first stage)
+clocks              fail    port registers up to 88.4 ps from the mean against 47 ps (251 of
+                            1,117 at SS), clock slew 122 ps at TT at 10 pins
+ir                  fail    VDD 3.10%, VSS 3.75% against 2.0%, at the switch (309.1, 293.5) um:
+                            the switch, 35 um wide and drawing 119 mW, lands about three pairs
+                            of the top's M7 straps at their 10 um pitch
+others              pass    lock, parasitics, structure, corners, design, placement, grid,
+                            crossings, constrained, exceptions, sdc, bench, power, coverage
+==================  ======  ================================================================
+
+``electrical``, ``clocks`` and ``ir`` fail rather than stand open because the top has no pending
+rows for them yet; they are added with this record.
+
+Flat timing
+-----------
+
+``make flat-timing-func_SS``, ``-func_FF``, ``-shift_SS`` and ``-shift_FF`` (scripts/flat_timing.tcl,
+each level's final netlist and the SPEF of its sign-off run, each slice instance's SPEF read by its
+path), two at a time at 2 threads, about 4 GB each. All four fail:
+
+========  ==================  ==================  =============================================
+Session   Setup WNS           Hold WNS            Worst hold path
+========  ==================  ==================  =============================================
+func SS   -360.0 ps           -200.9 ps           ``scan_in[33]`` into the switch's first scan flop
+func FF                       -204.5 ps           the same
+shift SS  +3,566.3 ps         -200.9 ps           the same
+shift FF                      -204.5 ps           the same
+========  ==================  ==================  =============================================
+
+Setup is the slice's own worst path (as in its sign-off run). Hold at the top's scan inputs into the
+switch misses by about 200 ps flat. The top's own run, which reads the switch through its timing
+view, reports its worst hold (-116.5 ps) on another path; the flat run prints a clock skew of up to
+444.6 ps between the top's station registers and the switch's lane registers they feed. Which part
+of the difference the switch's view leaves out was not traced. The script reports 2,008 nets partly annotated, all across a partition
+boundary, and no unannotated net.
