@@ -24,8 +24,11 @@ streams in place (r21).
 
 The design is not signed off. In run r21 every level went through the whole flow at the RTL of
 commit 4478823: both partitions were routed, streamed and put through a whole `signoff run`, and the
-top was placed, given its tree and routed clean on them, and streamed with them
-(doc/images/dmx_top_routed.png); its whole sign-off run was started last. The switch's run ends OPEN: it passes 23 checks and keeps routing
+top was placed, given its tree, routed clean on them and streamed with them
+(doc/images/dmx_top_routed.png). The top's sign-off run misses setup (-113.9 ps), hold (-116.5 ps),
+IR (3.1% and 3.7% at the switch against 2.0%), clock skew and slew, and flat timing across the
+hierarchy fails in all four sessions (setup -360.0 ps inside the slice, hold -204.5 ps at the scan
+inputs into the switch). The switch's run ends OPEN: it passes 23 checks and keeps routing
 (13 M4 spacing violations between stacked SRAMs), setup (-131.4 ps), hold (-74.9 ps), IR drop
 (0.68% on VSS with the denser grid), clock skew and slew open. The slice's router left 61,113
 violations after two rounds, spread over its whole logic area, so its stream, LVS, timing and
@@ -48,6 +51,7 @@ placement or global-route estimates.
 | placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +4.7 ps with no overflow in the placement's global-route estimate | r20 | 4478823 |
 | placed setup slack, `slot_switch` | no worse than -47 ps | +0.8 ps | r20 | 4478823 |
 | placed setup slack, `dmx_top` | no worse than -47 ps | +23.9 ps with no global-route overflow | r07 | 8cea900 |
+| routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -113.9 ps (4 endpoints), hold -116.5 ps at SS, -86.8 ps at FF (266 endpoints), missed; static drop 3.10% VDD, 3.75% VSS against 2.0% | r21 | 4478823 |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.0 ps (2,232 endpoints), hold -78.9 ps at FF (193 endpoints), missed; -500.6 ps and -175.2 ps in r15 | r21, r15 | 4478823, 8cea900 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
@@ -70,6 +74,7 @@ placement or global-route estimates.
 | channels between partitions | at most 12 um | 8.64 um | r10 | 8cea900 |
 | free M6 over the partitions | at least a third | 33.6% a slice, 33.4% the switch through the abstracts (31% before the bands opened one spacing wider) | r10 | 8cea900 |
 | flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
+| flat timing, final netlists | met | func SS setup -360.0 ps (inside the slice), hold -200.9 ps at SS and -204.5 ps at FF (top scan inputs into the switch); shift the same hold; all four sessions fail | r21 | 4478823 |
 | scan chains | 8, 8 and 4 chains, shift through every chain | 44 chains pass on the placed databases (slice 7 x 2,382 and 2,378 flops); the partitions' 16 pass on their final databases (r16); both partitions' 16 pass after the re-stitch by clock leaf | r09, r16, r18, r20 | 8cea900, 1e83ec1, 4478823 |
 | control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r09 | 8cea900 |
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
@@ -81,10 +86,10 @@ placement or global-route estimates.
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
-Not measured yet: the top's routed database and whole sign-off run, and flat timing across the
-hierarchy on final netlists. The floorplan scripts keep a third of the M6 tracks over the partitions
-free by routing blockages, and scripts/check_floorplan.py holds the placed slice to the floorplan
-settings in CI.
+The top's whole sign-off run of r21 had not ended when this table was written (LVS, DRC and mutants
+still running); its figures above are from the checks that had. The floorplan scripts keep a third
+of the M6 tracks over the partitions free by routing blockages, and scripts/check_floorplan.py holds
+the placed slice to the floorplan settings in CI.
 
 ## Open items
 
