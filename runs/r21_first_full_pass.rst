@@ -234,3 +234,30 @@ view, reports its worst hold (-116.5 ps) on another path; the flat run prints a 
 444.6 ps between the top's station registers and the switch's lane registers they feed. Which part
 of the difference the switch's view leaves out was not traced. The script reports 2,008 nets partly annotated, all across a partition
 boundary, and no unannotated net.
+
+Own target checks
+-----------------
+
+``make targets-demux_slice``, ``targets-slot_switch`` and ``targets-dmx_top`` on the final databases.
+The first pass of the partitions' checks failed the IR target with "sign-off's ir check did not
+run", since scripts/check_targets.py took only a passed or failed ir check and the sign-off runs
+list it as open under its pending row; the script now reads an open check's figures as well, and the
+partitions' checks were run again:
+
+=================  ==================================  ==================================
+Target             slice                               switch
+=================  ==================================  ==================================
+SLVT share         5.3% of 90,161 cells, pass          7.9% of 19,597 cells, pass
+utilization        45.8% against 52%, pass             49.3% against 50%, pass
+free M6            38.7%, pass                         69.0%, pass
+pins, macros       pass                                pass
+clock              insertion 411 ps, skew 214 ps, fail insertion 503 ps, skew 210 ps, fail
+IR drop            VDD 0.319% pass, VSS 0.522% fail    VDD 0.415% pass, VSS 0.677% fail
+=================  ==================================  ==================================
+
+At the top the channel, free M6 (33.6% over each slice, 33.4% over the switch), pin and macro
+targets pass. The clock target fails: register insertion runs from 603 to 1,135 ps over 82,055
+registers of all levels (the switch's 3,224 at 915 to 1,135 ps, mean 1,008 ps, against the top's
+own at a mean of 705 ps), and port register skew between levels reaches 459 ps at the switch's
+outputs against 60 ps. Its IR target was not measured, since the top's sign-off report did not
+exist yet.

@@ -277,7 +277,8 @@ def clock(target):
 # static ir drop
 def ir_by_net(report):
     check = report["checks"].get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    # open is a failed check under a pending row, so it carries its figures as a failed one does
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"sign-off's ir check did not run on {report['name']}")
     drops = {}
     for item in check["items"]:
