@@ -106,6 +106,11 @@ the placed slice to the floorplan settings in CI.
   routed), output setup by 57.7 ps and hold by 74.9 ps into scan inputs (r21). The slice's routed
   timing carries its routing violations (r21). The top's tree needed 8,923 hold buffers and left
   -21.9 ps of setup and -29.0 ps of hold, with register latencies from 382.7 to 922.2 ps (r21).
+- Top. Its static drop is 3.10% on VDD and 3.75% on VSS against 2.0% at the switch, on whose 35 um
+  width only about three pairs of the 10 um M7 straps land; flat timing misses hold by about 200 ps
+  at the scan inputs into the switch, whose registers are clocked up to 459 ps from the top's at
+  the interface; its tree needs 8,923 hold buffers; and the top of r21 was built on the slice's
+  tree-stage views (r21).
 - Clocks, slew and IR. The switch's port registers lie up to 121.9 ps from the mean arrival against
   47 ps, 118 pins break the slew limit at SS, and its static drop is 0.68% on VSS against 0.5% on
   the denser grid, VDD passing (r21).
