@@ -261,3 +261,11 @@ registers of all levels (the switch's 3,224 at 915 to 1,135 ps, mean 1,008 ps, a
 own at a mean of 705 ps), and port register skew between levels reaches 459 ps at the switch's
 outputs against 60 ps. Its IR target was not measured, since the top's sign-off report did not
 exist yet.
+
+Scan shift
+----------
+
+``make scan-shift-dmx_top`` (scripts/scan_shift/scan_shift.py on each level's final database, the
+partitions first) passed at every level: the slice's 8 chains of 19,264 scan flops in all, the
+switch's 8 chains of 3,206, and the top's 44 chains, which run through its own 1,645 scan flops and
+the partitions' chains.

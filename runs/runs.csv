@@ -78,3 +78,4 @@ r21,dmx_top,global route,-22.3,-344.6,-14.0,0,,,178538 um of wire
 ci05,all,ci,,,,,,,10 of 10 steps passed in 54 min on a clean clone of e238bc3
 r21,dmx_top,detailed route,,,,,0,,eight rounds (1483 after the first); 159873 um of wire; 8.9 GB
 r21,dmx_top,flat timing,-360.0,-822705.4,-204.5,,,,four sessions fail; hold at scan_in into the switch's first scan flop
+r21,all,scan shift,,,,,,,every chain of every level shifts on the final databases

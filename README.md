@@ -75,7 +75,7 @@ placement or global-route estimates.
 | free M6 over the partitions | at least a third | 33.6% a slice, 33.4% the switch through the abstracts (31% before the bands opened one spacing wider) | r10 | 8cea900 |
 | flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
 | flat timing, final netlists | met | func SS setup -360.0 ps (inside the slice), hold -200.9 ps at SS and -204.5 ps at FF (top scan inputs into the switch); shift the same hold; all four sessions fail | r21 | 4478823 |
-| scan chains | 8, 8 and 4 chains, shift through every chain | 44 chains pass on the placed databases (slice 7 x 2,382 and 2,378 flops); the partitions' 16 pass on their final databases (r16); both partitions' 16 pass after the re-stitch by clock leaf | r09, r16, r18, r20 | 8cea900, 1e83ec1, 4478823 |
+| scan chains | 8, 8 and 4 chains, shift through every chain | all 44 chains of the top shift on the final databases, through the slices' 8 x 2,408 and the switch's 8 chains (r21); 44 on the placed databases (r09) | r21, r09 | 4478823, 8cea900 |
 | control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r09 | 8cea900 |
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
