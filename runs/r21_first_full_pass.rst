@@ -183,7 +183,7 @@ Top sign-off
 
 ``signoff run signoff/dmx_top.toml -j 8 --record`` from the checkout of commit c5c2a81, with the
 partitions' final views and streams of this run. The checks that had ended when this record was
-written (about 25 minutes in; LVS, DRC and the mutants were still running):
+written (the mutants passed after 50 minutes, 2,979 s; LVS and DRC were still running 55 minutes in):
 
 ==================  ======  ================================================================
 Check               Result  Figure
