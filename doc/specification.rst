@@ -42,8 +42,9 @@ As placed, the subsystem holds 128 macros of 64x21 and 18 of 128x64. The sizing 
 ``NESTED_CONTEXTS`` of ``demux_slice``, the number of ODU2s that one slice can demultiplex again. It
 is 2 and is set in the module's default. The accepted range is 2 to 10, and 2 is the setting nearest
 the planned size (see Sizes and margins). Direct ODU0 capacity is 80 per slice in every setting.
-Memories are reached only through the wrappers ``sram_64x21`` and ``sram_128x64``, clock gates only
-through ``clock_gate``, and the reset synchronizer through ``reset_synchronizer``.
+Memories are reached only through the wrappers ``sram_64x21`` and ``sram_128x64``, clock gates
+written in the RTL only through ``clock_gate``, and the reset synchronizer through
+``reset_synchronizer``.
 
 Clocking, reset and modes
 -------------------------
@@ -91,8 +92,12 @@ them.
      - bits 43 to 40
 
 The 44 chains each have their own pins. No chain ends on the first stage of the reset synchronizer.
-Register groups that load together may be gated through ``clock_gate``, which instantiates
-``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``, so every flop shifts in ``shift`` mode.
+The switch and the top gate their few register groups through ``clock_gate``, which instantiates
+``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. The slice's registers are written with
+their load enables, and synthesis gates every enable shared by two or more flops with the same cell,
+its test enable also on ``scan_en``. A reset that loads a register joins its enable. Every flop
+therefore shifts in ``shift`` mode. Written as enables, the slice's 1,064 gates no longer set the
+simulation speed, since Verilator treats each gated clock as a clock of its own.
 
 Reset
 ~~~~~
@@ -788,6 +793,17 @@ sign-off run at every level in run r21 (commit 4478823), with the switch's reset
 which that run's switch report asked for (its worst setup path, -131.4 ps, ran from ``rst_n``
 through the reset tree). From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit and added below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change after the freeze
+     - Reason
+   * - The slice's clock gates are inferred by synthesis from register load enables (run r26)
+     - Sign-off's bench check noted 47 s for the two runs against its 40 s, with 55 to 75% of the
+       time in the slice's 1,064 gate instances (run f03). Written as enables, the runs take 15 s.
+       Synthesis gives 976 gates, as before, and 370 fewer logic cells.
 
 .. list-table::
    :header-rows: 1

@@ -3,6 +3,8 @@ set clock_period_ps 941
 set hardened_blocks {}
 set block_views {}
 set wrappers {clock_gate sram_64x21 sram_128x64 reset_synchronizer}
+# registers that share a load enable are gated from two flops up
+set gate_min_flops 2
 
 # floorplan
 set outline [dict create width $slice_width height $slice_height]

@@ -4,7 +4,6 @@ module bank_writer #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   input  logic [LANES*4-1:0] lane_group,
   input  logic [LANES*9-1:0] lane_slot,
@@ -109,7 +108,6 @@ module bank_writer #(
     logic [1:0]         read_row;
 
     logic [7:0] partial;
-    logic       partial_clock;
 
     logic               first_byte;
     logic               second_byte;
@@ -141,19 +139,12 @@ module bank_writer #(
     assign drop_event[n] = first_byte && next_piece == 3'd0 && rows_full;
     assign word_done = second_byte && next_piece == 3'd7;
 
-    clock_gate partial_gate (
-      .clk       (clk),
-      .enable    (arrive),
-      .scan_en   (scan_en),
-      .gated_clk (partial_clock)
-    );
-
-    always_ff @(posedge partial_clock)
-      partial <= arriving_byte;
+    always_ff @(posedge clk)
+      if (arrive)
+        partial <= arriving_byte;
 
     // piece k waits in pending slot k mod 4 until bank k or k+4 takes it
     for (genvar j = 0; j < PENDING; j++) begin : g_pending
-      logic        pending_clock;
       logic [15:0] piece;
 
       assign pending_load[j] = second_byte && next_piece[1:0] == 2'(j);
@@ -161,15 +152,9 @@ module bank_writer #(
         (ring[GROUP][(SLOT - 3 * j + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j]) ||
         (ring[GROUP][(SLOT - 3 * (j + PENDING) + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j+PENDING]);
 
-      clock_gate pending_gate (
-        .clk       (clk),
-        .enable    (pending_load[j]),
-        .scan_en   (scan_en),
-        .gated_clk (pending_clock)
-      );
-
-      always_ff @(posedge pending_clock)
-        piece <= {partial, arriving_byte};
+      always_ff @(posedge clk)
+        if (pending_load[j])
+          piece <= {partial, arriving_byte};
 
       assign pending_piece[n][j] = piece;
     end

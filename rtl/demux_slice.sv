@@ -112,7 +112,6 @@ module demux_slice #(
   ) front (
     .clk                      (clk),
     .rst_n                    (slice_rst_n),
-    .scan_en                  (scan_en),
     .ingress_data             (ingress_data),
     .ingress_valid            (ingress_valid),
     .ingress_frame_start      (ingress_frame_start),
@@ -147,7 +146,6 @@ module demux_slice #(
   ) writer (
     .clk              (clk),
     .rst_n            (slice_rst_n),
-    .scan_en          (scan_en),
     .lane_group       (lane_group),
     .lane_slot        (lane_slot),
     .lane_byte        (lane_byte),
@@ -190,7 +188,6 @@ module demux_slice #(
   ) configuration (
     .clk                 (clk),
     .rst_n               (slice_rst_n),
-    .scan_en             (scan_en),
     .request_valid       (request_valid),
     .request_write       (request_write),
     .request_address     (request_address),

@@ -1,7 +1,6 @@
 module gmp_engine (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_en,
 
   input  logic          word_valid,
   input  logic          word_odd,
@@ -112,8 +111,6 @@ module gmp_engine (
 
   // accumulator rings
   for (genvar ring = 0; ring < 16; ring++) begin : rings
-    logic        shift_clk;
-    logic        active_clk;
     logic [69:0] accumulator;
     logic [14:0] sum;
     logic [13:0] difference;
@@ -124,28 +121,14 @@ module gmp_engine (
     logic [13:0] remainder;
     logic [13:0] active [5];
 
-    clock_gate shift_gate (
-      .clk       (clk),
-      .enable    (ring_touch[ring]),
-      .scan_en   (scan_en),
-      .gated_clk (shift_clk)
-    );
-
-    clock_gate active_gate (
-      .clk       (clk),
-      .enable    (multiframe_load),
-      .scan_en   (scan_en),
-      .gated_clk (active_clk)
-    );
-
     // the sum is formed one cycle ahead, so the touch only subtracts p
     assign {borrow, difference} = sum - ROUNDS;
     assign remainder = borrow ? sum[13:0] : difference[13:0];
     assign ring_wrap[ring] = !borrow;
 
-    always_ff @(posedge shift_clk) begin
-      accumulator <= {remainder, accumulator[69:14]};
-    end
+    always_ff @(posedge clk)
+      if (ring_touch[ring])
+        accumulator <= {remainder, accumulator[69:14]};
 
     // round 1 starts from zero
     assign take_next = ring_touch[ring] && !upcoming_first_round[ring];
@@ -156,10 +139,10 @@ module gmp_engine (
       sum <= {1'b0, head} + {1'b0, upcoming_cm[ring]};
     end
 
-    always_ff @(posedge active_clk) begin
-      for (int phase = 0; phase < 5; phase++)
-        active[phase] <= next_cm[16*phase+ring];
-    end
+    always_ff @(posedge clk)
+      if (multiframe_load)
+        for (int phase = 0; phase < 5; phase++)
+          active[phase] <= next_cm[16*phase+ring];
 
     for (genvar phase = 0; phase < 5; phase++) begin : phases
       assign ts_cm[14*(16*phase+ring) +: 14] = active[phase];
@@ -168,21 +151,13 @@ module gmp_engine (
 
   // next and active cm per ts
   for (genvar ts = 0; ts < 80; ts++) begin : slots
-    logic        next_clk;
     logic [13:0] next;
     logic        next_flag;
     logic        active_flag;
 
-    clock_gate next_gate (
-      .clk       (clk),
-      .enable    (next_write[ts]),
-      .scan_en   (scan_en),
-      .gated_clk (next_clk)
-    );
-
-    always_ff @(posedge next_clk) begin
-      next <= pending_cm;
-    end
+    always_ff @(posedge clk)
+      if (next_write[ts])
+        next <= pending_cm;
 
     always_ff @(posedge clk) begin
       if (!rst_n || ts_clear[ts])

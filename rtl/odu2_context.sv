@@ -3,7 +3,6 @@ module odu2_context #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          scan_en,
 
   input  logic [15:0]   member_valid,
   input  logic [111:0]  member_tag,
@@ -39,7 +38,6 @@ module odu2_context #(
   logic [63:0]  entity;
   logic [63:0]  serial;
   logic         serial_load;
-  logic         serial_clk;
   logic         serial_active;
   logic [1:0]   serial_pair;
 
@@ -95,8 +93,6 @@ module odu2_context #(
 
   logic         touch;
   logic         upcoming_first_round;
-  logic         shift_clk;
-  logic         active_clk;
   logic [7:0]   next_write;
 
   // entity of the round, bytes placed by rank
@@ -113,19 +109,11 @@ module odu2_context #(
   end
 
   for (genvar rank = 0; rank < 8; rank++) begin : ranks
-    logic       write_clk;
     logic [7:0] stored;
 
-    clock_gate write_gate (
-      .clk       (clk),
-      .enable    (entity_write[rank]),
-      .scan_en   (scan_en),
-      .gated_clk (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      stored <= entity_in[8*rank +: 8];
-    end
+    always_ff @(posedge clk)
+      if (entity_write[rank])
+        stored <= entity_in[8*rank +: 8];
 
     assign entity[8*rank +: 8] = stored;
   end
@@ -139,16 +127,9 @@ module odu2_context #(
       serial_load <= entity_write[7];
   end
 
-  clock_gate serial_gate (
-    .clk       (clk),
-    .enable    (serial_load),
-    .scan_en   (scan_en),
-    .gated_clk (serial_clk)
-  );
-
-  always_ff @(posedge serial_clk) begin
-    serial <= entity;
-  end
+  always_ff @(posedge clk)
+    if (serial_load)
+      serial <= entity;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -359,13 +340,6 @@ module odu2_context #(
   assign touch = current && locked && aligned_payload;
   assign upcoming_first_round = frame_first && next_row == 2'd0 && next_pair[10:2] == FIRST_ROUND_QUAD;
 
-  clock_gate shift_gate (
-    .clk       (clk),
-    .enable    (touch),
-    .scan_en   (scan_en),
-    .gated_clk (shift_clk)
-  );
-
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
     logic [55:0] accumulator;
     logic [14:0] total;
@@ -390,9 +364,9 @@ module odu2_context #(
     assign data = !borrow;
     assign remainder = borrow ? total[13:0] : difference[13:0];
 
-    always_ff @(posedge shift_clk) begin
-      accumulator <= {remainder, accumulator[55:14]};
-    end
+    always_ff @(posedge clk)
+      if (touch)
+        accumulator <= {remainder, accumulator[55:14]};
 
     assign take_next = touch && !upcoming_first_round;
     assign take_head = !touch && !upcoming_first_round;
@@ -429,15 +403,7 @@ module odu2_context #(
   end
 
   // next and active cm per nested ts
-  clock_gate active_gate (
-    .clk       (clk),
-    .enable    (multiframe_start),
-    .scan_en   (scan_en),
-    .gated_clk (active_clk)
-  );
-
   for (genvar ts = 0; ts < 8; ts++) begin : slots
-    logic        next_clk;
     logic [13:0] next;
     logic [13:0] active;
     logic        next_flag;
@@ -445,20 +411,13 @@ module odu2_context #(
 
     assign next_write[ts] = decoded_valid && !decoded_crc8_error && decoded_slot == 3'(ts);
 
-    clock_gate next_gate (
-      .clk       (clk),
-      .enable    (next_write[ts]),
-      .scan_en   (scan_en),
-      .gated_clk (next_clk)
-    );
+    always_ff @(posedge clk)
+      if (next_write[ts])
+        next <= decoded_cm;
 
-    always_ff @(posedge next_clk) begin
-      next <= decoded_cm;
-    end
-
-    always_ff @(posedge active_clk) begin
-      active <= next;
-    end
+    always_ff @(posedge clk)
+      if (multiframe_start)
+        active <= next;
 
     always_ff @(posedge clk) begin
       if (!rst_n || nested_clear[ts])

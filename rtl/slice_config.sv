@@ -4,7 +4,6 @@ module slice_config #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         scan_en,
 
   input  logic                         request_valid,
   input  logic                         request_write,
@@ -98,8 +97,6 @@ module slice_config #(
   logic [8*SLOTS-1:0]  active;
   logic [8*NESTED-1:0] nested;
   logic                commit;
-  logic                active_enable_clock;
-  logic                active_fifo_clock;
   logic [16*SLOTS-1:0] slot_entry;
 
   logic       clear_ts;
@@ -161,15 +158,12 @@ module slice_config #(
   assign enable_bus = rst_n && request_data[7];
   assign fifo_bus = rst_n ? request_data[6:0] : 7'd0;
 
-  // each entry has a gated kind or enable field that reset also loads, and a
-  // gated payload that only a write loads. the shadow calendar fifo is loaded
-  // by reset too, so a read of an unwritten shadow slot returns 0
+  // each entry has a kind or enable field that reset also loads, and a payload
+  // that only a write loads. the shadow calendar fifo is loaded by reset too,
+  // so a read of an unwritten shadow slot returns 0
   for (genvar t = 0; t < SLOTS; t++) begin : g_slot
     logic        slot_write;
     logic        shadow_write;
-    logic        kind_clock;
-    logic        payload_clock;
-    logic        shadow_clock;
     logic [1:0]  kind;
     logic [13:0] payload;
     logic        shadow_enable;
@@ -180,25 +174,13 @@ module slice_config #(
     assign slot_write = write && hit[SLOT_TABLE] && index == 7'(t);
     assign shadow_write = write && hit[SHADOW] && index == 7'(t) && !reject;
 
-    clock_gate kind_gate (
-      .clk       (clk),
-      .enable    (!rst_n || slot_write),
-      .scan_en   (scan_en),
-      .gated_clk (kind_clock)
-    );
+    always_ff @(posedge clk)
+      if (!rst_n || slot_write)
+        kind <= kind_bus;
 
-    clock_gate payload_gate (
-      .clk       (clk),
-      .enable    (slot_write),
-      .scan_en   (scan_en),
-      .gated_clk (payload_clock)
-    );
-
-    always_ff @(posedge kind_clock)
-      kind <= kind_bus;
-
-    always_ff @(posedge payload_clock)
-      payload <= request_data[15:2];
+    always_ff @(posedge clk)
+      if (slot_write)
+        payload <= request_data[15:2];
 
     assign slot_kind[2*t +: 2] = kind;
     assign slot_context[4*t +: 4] = payload[3:0];
@@ -206,23 +188,19 @@ module slice_config #(
     assign slot_fifo[7*t +: 7] = payload[13:7];
     assign slot_entry[16*t +: 16] = {payload, kind};
 
-    clock_gate shadow_gate (
-      .clk       (clk),
-      .enable    (!rst_n || shadow_write),
-      .scan_en   (scan_en),
-      .gated_clk (shadow_clock)
-    );
+    always_ff @(posedge clk)
+      if (!rst_n || shadow_write) begin
+        shadow_enable <= enable_bus;
+        shadow_fifo <= fifo_bus;
+      end
 
-    always_ff @(posedge shadow_clock) begin
-      shadow_enable <= enable_bus;
-      shadow_fifo <= fifo_bus;
-    end
+    always_ff @(posedge clk)
+      if (!rst_n || commit)
+        active_enable <= rst_n && shadow_enable;
 
-    always_ff @(posedge active_enable_clock)
-      active_enable <= rst_n && shadow_enable;
-
-    always_ff @(posedge active_fifo_clock)
-      active_fifo <= shadow_fifo;
+    always_ff @(posedge clk)
+      if (commit)
+        active_fifo <= shadow_fifo;
 
     assign shadow[8*t +: 8] = {shadow_enable, shadow_fifo};
     assign active[8*t +: 8] = {active_enable, active_fifo};
@@ -236,49 +214,21 @@ module slice_config #(
   // commit copies the whole shadow calendar in one cycle
   assign commit = calendar_sync && calendar_commit;
 
-  clock_gate active_enable_gate (
-    .clk       (clk),
-    .enable    (!rst_n || commit),
-    .scan_en   (scan_en),
-    .gated_clk (active_enable_clock)
-  );
-
-  clock_gate active_fifo_gate (
-    .clk       (clk),
-    .enable    (commit),
-    .scan_en   (scan_en),
-    .gated_clk (active_fifo_clock)
-  );
-
   // nested table
   for (genvar i = 0; i < NESTED; i++) begin : g_nested
     logic       nested_write;
-    logic       enable_clock;
-    logic       fifo_clock;
     logic       entry_enable;
     logic [6:0] entry_fifo;
 
     assign nested_write = write && hit[NESTED_TABLE] && nested_offset[6:0] == 7'(i);
 
-    clock_gate enable_gate (
-      .clk       (clk),
-      .enable    (!rst_n || nested_write),
-      .scan_en   (scan_en),
-      .gated_clk (enable_clock)
-    );
+    always_ff @(posedge clk)
+      if (!rst_n || nested_write)
+        entry_enable <= enable_bus;
 
-    clock_gate fifo_gate (
-      .clk       (clk),
-      .enable    (nested_write),
-      .scan_en   (scan_en),
-      .gated_clk (fifo_clock)
-    );
-
-    always_ff @(posedge enable_clock)
-      entry_enable <= enable_bus;
-
-    always_ff @(posedge fifo_clock)
-      entry_fifo <= request_data[6:0];
+    always_ff @(posedge clk)
+      if (nested_write)
+        entry_fifo <= request_data[6:0];
 
     assign nested[8*i +: 8] = {entry_enable, entry_fifo};
     assign nested_enable[i] = entry_enable;
@@ -348,35 +298,21 @@ module slice_config #(
                      (pending_count == 8'hFF) ? 8'hFF : pending_count + 8'd1;
 
   for (genvar t = 0; t < SLOTS; t++) begin : g_status
-    logic        jc_clock;
-    logic        count_clock;
     logic        jc_here;
     logic [11:0] jc_entry;
     logic [7:0]  count;
 
     assign jc_here = jc_apply && jc_pending_ts == 7'(t);
 
-    clock_gate jc_gate (
-      .clk       (clk),
-      .enable    (jc_here),
-      .scan_en   (scan_en),
-      .gated_clk (jc_clock)
-    );
-
-    always_ff @(posedge jc_clock)
-      jc_entry <= jc_pending_fields;
+    always_ff @(posedge clk)
+      if (jc_here)
+        jc_entry <= jc_pending_fields;
 
     assign last_jc[12*t +: 12] = jc_entry;
 
-    clock_gate count_gate (
-      .clk       (clk),
-      .enable    (!rst_n || (count_clear && read_index == 7'(t)) || (jc_here && jc_pending_fields[11])),
-      .scan_en   (scan_en),
-      .gated_clk (count_clock)
-    );
-
-    always_ff @(posedge count_clock)
-      count <= count_bus;
+    always_ff @(posedge clk)
+      if (!rst_n || (count_clear && read_index == 7'(t)) || (jc_here && jc_pending_fields[11]))
+        count <= count_bus;
 
     assign error_count[8*t +: 8] = count;
   end

@@ -4,7 +4,6 @@ module slice_front #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
 
   input  logic [127:0]                  ingress_data,
   input  logic                          ingress_valid,
@@ -129,7 +128,6 @@ module slice_front #(
   gmp_engine engine (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .scan_en               (scan_en),
     .word_valid            (word_valid),
     .word_odd              (word_odd),
     .ring_touch            (ring_touch),
@@ -163,7 +161,6 @@ module slice_front #(
     ) nested (
       .clk             (clk),
       .rst_n           (rst_n),
-      .scan_en         (scan_en),
       .member_valid    (member_valid),
       .member_tag      (member_tag),
       .member_byte     (member_byte),

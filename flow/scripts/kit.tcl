@@ -39,9 +39,11 @@ foreach tag $flavour_tags {
 set site asap7sc7p5t
 
 # cells kept out of mapping and repair
-# DFFHQx4 has no scan twin, and scan flops and clock gates come only from scan insertion and the rtl
+# DFFHQx4 has no scan twin. scan flops come only from scan insertion, and clock gates from the
+# rtl wrapper and the gating step of synthesis
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
+set clock_gate_cell ICGx1_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx2_ASAP7_75t_L

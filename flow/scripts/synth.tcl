@@ -41,6 +41,15 @@ opt -purge
 # flops named after their registers
 yosys rename -wire {t:$_*DFF*}
 
+# load enables shared by enough flops become clock gates
+# sync resets are unmapped into logic first, so a reset that overrides the enable joins the gate's enable
+if {[info exists gate_min_flops]} {
+  dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -mince $gate_min_flops
+  clockgate -pos $clock_gate_cell ENA:CLK:GCLK -min_net_size $gate_min_flops
+  yosys rename -enumerate -pattern load_gate_% t:$clock_gate_cell n:*clockgate* %i
+  opt_clean
+}
+
 # flops
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -63,6 +72,23 @@ abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $clock_period_ps
 setundef -zero
 splitnets
 opt_clean -purge
+
+# a gate whose enable mapping found constant 1 passes no edge in timing analysis, so its flops
+# take the clock itself
+if {[info exists gate_min_flops]} {
+  foreach gate [split [string trim [tee -q -s result.string select -list t:$clock_gate_cell n:*load_gate_* %i]] "\n"] {
+    lassign [split $gate /] module cell
+    set text [tee -q -s result.string dump $gate]
+    if {![regexp {connect \\ENA 1'1} $text]} continue
+    regexp {connect \\GCLK (\S+)} $text -> gated_clock
+    yosys cd $module
+    yosys delete $cell
+    yosys connect -set $gated_clock clk
+    yosys cd ..
+    yosys log "clock gate $gate removed: constant enable"
+  }
+  opt_clean -purge
+}
 
 # constants and feedthroughs
 hilomap -hicell {*}$tie_high -locell {*}$tie_low
@@ -130,6 +156,15 @@ close $report
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
+
+# the inferred gates pass every edge in scan shift, as the wrapper's gates do
+if {[info exists gate_min_flops]} {
+  yosys cd $top
+  foreach gate [split [string trim [tee -q -s result.string select -list t:$clock_gate_cell n:*load_gate_* %i]] "\n"] {
+    yosys connect -port "\\[lindex [split $gate /] end]" SE scan_en
+  }
+  yosys cd ..
+}
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
 
 # hardened blocks are instantiated without parameters
