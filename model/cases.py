@@ -668,6 +668,16 @@ def configuration_cases(b):
     """Review cases R2 to R5 and the second review's cases 2 to 4, while every connection carries data."""
     table = b.shadow_map()
 
+    # every shadow entry of slice 2 disabled and moved to another fifo of its residue, the active
+    # calendar read, and the shadow put back, so that an active entry that loads without a commit shows
+    saved = list(b.configs[2].shadow)
+    for slot, entry in enumerate(saved):
+        b.calendar(2, slot, ((entry & 0x7F) + 4) % odu.SLOTS, enable=0)
+    for slot in range(odu.CALENDAR_SLOTS):
+        b.read(2, 0x0180 + slot)
+    for slot, entry in enumerate(saved):
+        b.calendar(2, slot, entry & 0x7F, entry >> 7)
+
     # R5: reads at the end of the map and outside it
     for address in (0x0100 + 2 * 79, 0x0100 + 2 * 79 + 1, 0x0100 + 2 * 80, 0x0100 + 2 * 127, 0x0100 + 2 * 127 + 1):
         b.read(SWITCH, address)
@@ -816,6 +826,15 @@ def reset_in_traffic(b):
     for address in (0x0000, 0x0001, 0x0100, 0x009F):
         b.read(SWITCH, address)
     read_unvisited_rows(b, 0)
+
+    # every table entry that reset loads, read back in slice 0
+    for t in range(odu.SLOTS):
+        b.read(0, t)
+    for slot in range(odu.CALENDAR_SLOTS):
+        b.read(0, 0x0100 + slot)
+        b.read(0, 0x0180 + slot)
+    for entry in range(8 * odu.NESTED_CONTEXTS):
+        b.read(0, 0x0200 + entry)
 
     # the first commit after reset: a few connections, every other output idle
     for slot in (0, 1, 2):
