@@ -827,14 +827,15 @@ def reset_in_traffic(b):
         b.read(SWITCH, address)
     read_unvisited_rows(b, 0)
 
-    # every table entry that reset loads, read back in slice 0
+    # every table entry that reset loads, read back in slice 0. this case never writes the nested
+    # table, whose fifo fields reset keeps, so only the error and enable bits of its entries are judged
     for t in range(odu.SLOTS):
         b.read(0, t)
     for slot in range(odu.CALENDAR_SLOTS):
         b.read(0, 0x0100 + slot)
         b.read(0, 0x0180 + slot)
     for entry in range(8 * odu.NESTED_CONTEXTS):
-        b.read(0, 0x0200 + entry)
+        b.read(0, 0x0200 + entry, mask=(1 << 31) | 0x80)
 
     # the first commit after reset: a few connections, every other output idle
     for slot in (0, 1, 2):
