@@ -800,10 +800,12 @@ failing test, named in its commit and added below.
 
    * - Change after the freeze
      - Reason
-   * - The slice's clock gates are inferred by synthesis from register load enables (run r26)
+   * - The slice's clock gates are inferred by synthesis from register load enables (commit
+       98fd0fb, run r26), which is the freeze RTL from then on
      - Sign-off's bench check noted 47 s for the two runs against its 40 s, with 55 to 75% of the
        time in the slice's 1,064 gate instances (run f03). Written as enables, the runs take 15 s.
-       Synthesis gives 976 gates, as before, and 370 fewer logic cells.
+       Synthesis gives 975 gates (984 before) and 72,303 logic cells by the size check's count
+       (72,674 before).
 
 .. list-table::
    :header-rows: 1
@@ -887,11 +889,15 @@ running from the first cycle after the reset, and both read the slice status to 
        that trade slots within their residue together with their map entries, checked hitless (R4).
        It writes calendar entries that are rejected for a wrong residue and for n of 80 or more
        (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
-       sends malformed packets and holds ``config_out_ready`` low. Eleven commits are requested at
+       sends malformed packets and holds ``config_out_ready`` low. Every shadow calendar entry of
+       slice 2 is disabled and moved to another FIFO of its residue, the active calendar is read
+       while they differ, and the shadow is put back. Eleven commits are requested at
        calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3), and one right behind another (S4). The
        run ends with a reset in mid-traffic while a write packet is half sent (S5), followed by the
        first commit after reset (R2). Map rows 80, 81, 97, 113, 121, 125, 126 and 127 are written in
-       both maps before that reset and read back as 0 after it and after the next commit.
+       both maps before that reset and read back as 0 after it and after the next commit. After that
+       reset every slot table, shadow and active calendar and nested table entry of slice 0 is read,
+       and of the nested entries, which this run never writes, only the enable bit is judged.
    * - ``odu2_errors``
      - ODU2s with nested ODU0s in both contexts of every slice
        beside direct ODU0s, with different Cm per TS and offset frame phases in each slice (R1).
@@ -940,6 +946,3 @@ fixes the egress latency. The testbench does not cover the following.
 * Single-bit correction in the banks cannot be reached from the ports.
 * ``config_out_ready`` is held low only in ``workload``.
 * The status of a tributary slot whose Cm is above P is not read.
-* The two runs take about 100 to 115 s of simulation together, against an aim of 40 s. Each run
-  spends one OPU4 multiframe (76,480 cycles) before any Cm is active, and the design simulates at
-  about 1,650 cycles per second.

@@ -36,7 +36,7 @@ dmx_top,setup_slack_ns,-0.171771
 dmx_top,synth_cells,3708
 dmx_top,timed_endpoints,10219
 dmx_top,wire_length_um,157465
-slot_switch,bench_cycles,89555
+slot_switch,bench_cycles,93235
 slot_switch,bench_ingress_words_per_cycle,1
 slot_switch,bench_switch_words_per_cycle,4
 slot_switch,bench_valid_words_per_cycle,3.7992
@@ -49,7 +49,7 @@ slot_switch,excepted_endpoints,0
 slot_switch,exceptions,2
 slot_switch,hold_slack_ns,-0.047717
 slot_switch,period_ns,0.941
-slot_switch,power_mw,119.026
+slot_switch,power_mw,119.094
 slot_switch,setup_slack_ns,-0.094858
 slot_switch,synth_cells,12994
 slot_switch,timed_endpoints,16484

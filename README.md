@@ -69,7 +69,7 @@ placement or global-route estimates.
 | global-route overflow | none | slice 313 edges (r25; 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r25, r18 | e65ebef, f7581fe |
 | detailed routing violations | none | slice 62,511 after two rounds (r25; 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r25, r14 | e65ebef, 8cea900 |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
-| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,918 in the synthesis report; 72,674 by the sign-off size check (72,862 in r15), over both | r20, r15 | 581b5b9, 8cea900 |
+| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,415 in the synthesis report; 72,303 by the sign-off size check (72,674 in r20 and r25), over both | r26, r20 | 98fd0fb, 581b5b9 |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own; final 5.3% slice, 6.8% switch | r10, r25 | 8cea900, e65ebef |
@@ -83,9 +83,9 @@ placement or global-route estimates.
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
-| line and branch coverage | 90% each | top 99.1%, 97.9%; slice 100%, 99.2%; switch 97.4%, 95.9% | ci05 | e238bc3 |
-| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice and top 96.7%, 100% (one survivor each, argued equivalent) | ci05 | e238bc3 |
-| testbench time, both runs | aim 40 s | 98 to 101 s, missed; 55 to 75% of it in the RTL's clock gates (f03) | ci05, f03 | e238bc3 |
+| line and branch coverage | 90% each | top 99.1%, 98.0%; slice 100%, 99.3%; switch 97.4%, 95.9% | r26 | 98fd0fb, 58ab190 |
+| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice 96.7%, 100%; top 93.3%, 100% (one survivor in the slice and two in the top, argued equivalent) | r26 | 58ab190 |
+| testbench time, both runs | under 40 s together | 15.2 to 25.0 s by sign-off's bench figure (the runs side by side, more with the machine loaded); 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r26 | 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
@@ -117,15 +117,18 @@ floorplan settings in CI.
   (top) from the mean arrival against 47 ps; 244 (switch), 2,690 (slice) and 42 (top) pins break
   the slew limit at SS; the switch's drop is 0.970% on VSS at clock buffers near its east and west
   edges, and the slice's 0.523% on VSS, against 0.5% (r25).
-- Size and speed of the RTL. The slice is 72,674 cells by the size check against its bar of
-  72,000 (r20; 72,862 in r15). Its fine-grained clock gates set the bench time
-  (98 to 101 s against 40 s, ci05, f03), and the one-hot FIFO decode and the gmp accumulators are
-  written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
-- The RTL is frozen at commit e65ebef. The outline that the utilization targets give is derived in
-  doc/floorplan.rst and not applied, since the slice does not yet route at its present, larger
-  outline.
-- Two mutants survive in CI, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
-  stuck at 1, and the first stage of the top's second reset synchronizer never reset (ci04, ci05).
+- Size of the RTL. The slice is 72,303 cells by the size check against its bar of 72,000 (r26;
+  72,674 before its clock gates were inferred), and the one-hot FIFO decode and the gmp
+  accumulators are written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
+- The RTL was frozen at commit e65ebef and changed once since, at commit 98fd0fb, where the slice's
+  clock gates became register load enables that synthesis gates (specification, section RTL
+  freeze). The outline that the utilization targets give is derived in doc/floorplan.rst and not
+  applied, since the slice does not yet route at its present, larger outline.
+- Three mutants survive, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
+  stuck at 1 (slice), the first stage of the top's second reset synchronizer never reset (top,
+  ci04, ci05), and the test enable of a partition station's request gate stuck at 1 (top, r26),
+  which only lets the request registers load the decoder's request bus in cycles when that bus
+  does not change.
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
