@@ -100,3 +100,11 @@ r25,dmx_top,flat timing,-360.2,-811797.1,-163.5,,,,four sessions fail; hold at t
 r25,all,scan shift,,,,,,,every chain of every level shifts on the final databases
 r25,dmx_top,sign-off,-171.8,,-97.9,,0,,23 passed; FAIL on drc and lvs; ir 1.388%; recorded
 ci06,all,ci,,,,,,,10 of 10 steps passed in 37 min on a clean clone of 771d59c
+r26,demux_slice,synthesis,,,,,,11971.4,79415 cells (72303 by the size check) 19358 flops 975 clock gates inferred from load enables
+r26,all,bench,,,,,,,runs 15.2 to 25.0 s by the bench check (47 s before); mutants slice 29/30 20/20 top 28/30 20/20 switch 30/30 20/20
+r26,slot_switch,sign-off,-94.9,,-47.7,,0,,FAIL on gatesim (nested reads of the new workload; mended in 51ae578 and gatesim then passed); recorded
+r26,demux_slice,placement,0.7,0.0,10.4,0,,,route estimate 1324452 um without overflow
+r26,demux_slice,clock tree,-3.0,-9.8,1.7,,,,2818 hold buffers
+r26,demux_slice,global route,-410.6,-70567.9,-74.0,2290,,,overflow M4 1295 M2 798 M5 102 M6 73 M3 22; 1652450 um
+ci07,all,ci,,,,,,,10 of 10 steps passed in 63.5 min on a clean clone of 58ab190 beside the slice's flow
+r26,demux_slice,detailed route,,,,,74298,,two rounds (149828 after the first); 1413230 um of wire; 67 min at 8 threads; 45.2 GB

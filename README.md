@@ -22,7 +22,16 @@ streams in place (r25).
 
 ## Status
 
-The design is not signed off. In run r25 every level was built again from an empty build folder at
+The design is not signed off. Run r26 changed the slice's RTL once after the freeze (commit
+98fd0fb): its registers carry their load enables and synthesis gates them, which took the bench's
+two runs from 47 s to 15 to 25 s and the size check's count from 72,674 to 72,303 cells. The slice
+was built again with it and placed at +0.7 ps, but its global route overflowed 2,290 edges (313 in
+r25) and its router left 74,298 violations after two rounds (62,511 in r25). Its final netlist is
+proved equal to the synthesized one; only the logic checks ran on it, and the top was not rebuilt on
+its views, so the figures below for the slice's layout, timing and stream, and all of the top's,
+are those of r25.
+
+In run r25 every level was built again from an empty build folder at
 the freeze RTL (commit e65ebef) and put through a whole `signoff run`. The switch routes clean and
 ends OPEN with 24 checks passed: its IR drop (0.970% on VSS, 0.514% on VDD against 0.5%), slack
 (setup -94.9 ps, hold -47.7 ps at FF), clock port skew and slew stay open. The slice's router leaves
@@ -50,9 +59,9 @@ placement or global-route estimates.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +4.7 ps with no overflow in the placement's global-route estimate | r20 | 4478823 |
-| placed setup slack, `slot_switch` | no worse than -47 ps | +0.8 ps | r20 | 4478823 |
-| placed setup slack, `dmx_top` | no worse than -47 ps | +23.9 ps with no global-route overflow | r07 | 8cea900 |
+| placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +0.7 ps with no overflow in the placement's global-route estimate (+4.7 ps in r25) | r26 | 98fd0fb |
+| placed setup slack, `slot_switch` | no worse than -47 ps | -0.1 ps | r25 | e65ebef |
+| placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop passes against 2.0% (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
@@ -66,8 +75,8 @@ placement or global-route estimates.
 | static IR drop, partitions | at most 0.5% | slice VDD 0.320%, VSS 0.523%; switch VDD 0.514%, VSS 0.970%, missed (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r25 | e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
-| global-route overflow | none | slice 313 edges (r25; 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r25, r18 | e65ebef, f7581fe |
-| detailed routing violations | none | slice 62,511 after two rounds (r25; 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r25, r14 | e65ebef, 8cea900 |
+| global-route overflow | none | slice 2,290 edges (r26; 313 in r25, 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r26, r25 | 98fd0fb, e65ebef |
+| detailed routing violations | none | slice 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r26, r25 | 98fd0fb, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,415 in the synthesis report; 72,303 by the sign-off size check (72,674 in r20 and r25), over both | r26, r20 | 98fd0fb, 581b5b9 |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
@@ -96,8 +105,11 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The slice's router leaves 62,511 violations after two rounds (133,663 after the first,
-  r25), although global routing overflows only 313 edges. A third of its reported markers lie in
+- Routing. The slice's router leaves 74,298 violations after two rounds at commit 98fd0fb, with
+  2,290 overflowed edges at global route (r26), where synthesis now hangs the 16 accumulator rings'
+  active registers on one gate of 1,120 flops; whether that grouping or the spread between
+  placements causes the rise is not yet separated. At the previous RTL it left 62,511 (133,663
+  after the first round, r25), although global routing overflowed only 313 edges. A third of its reported markers lie in
   the 15% of the width under the M5 strap pairs, mostly M3 spacing at the via stacks from the M2
   rails, whose M2-M3 via has three cuts and takes four M3 tracks at every rail; the rest are M2
   end-of-line and short markers over the logic area (r25). Single-cut stacks gave M3 5.4% more
