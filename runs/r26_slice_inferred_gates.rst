@@ -119,8 +119,8 @@ Sign-off of the rebuilt slice
 -----------------------------
 
 Only the logic checks ran on the rebuilt slice (``signoff run signoff/demux_slice.toml --only
-size,equiv,rtl,structure,crossings,gatesim -j 14``), so that the inferred gates are proved against
-the RTL and the synthesized netlist:
+size,equiv,rtl,structure,crossings,gatesim -j 14``), to prove the inferred gates against the RTL
+and the synthesized netlist:
 
 ==========  ======  ==========================================================
 Check       Result  Figures
@@ -129,9 +129,24 @@ size        open    72,303 cells against 72,000 (pending row)
 structure   pass    7 of 7 items
 crossings   pass    2 of 2 items
 equiv       pass    6 of 6 items in 79 s, compared with ``scan_en`` = 0
-rtl         -       not finished when this record was written
-gatesim     -       not finished when this record was written
+rtl         fail    5 of 6 items in 296 s; 38 of 19,395 registers
+gatesim     pass    4 of 4 items in 316 s, both netlists, every start
 ==========  ======  ==========================================================
+
+The rtl check failed::
+
+    FAIL  rtl          5 of 6 items passed, 296 s
+            fail registers: 38 of 19395 registers' next states differ from the RTL: reader.code[1][0],
+            reader.code[1][10], reader.code[1][11], reader.code[1][12], reader.code[1][13] and 33 more
+            note: 21 registers of the final netlist have no partner: reader.code[0][21], ...
+
+Its points list gives 21 registers that differ (``reader.code[1][0]`` to ``[20]``), 16 unmatched
+``reader.egress_data`` bits and ``reader.parity_corrected``, and two undecided bank registers. The
+21 are the flops behind the one gate that synthesis removed for its constant enable. The same
+register names stood in r25's netlist, whose rtl check passed, and in r26 the final netlist is proved
+equal to the synthesized one and every bench run passes on both netlists, so no behaviour at the
+ports is known to differ. The cause was not traced before the landing; the check is listed as a
+miss (pending row ``demux_slice:rtl``).
 
 The layout, timing and electrical checks were not run on r26. The slice's pending rows other than
 size and routing keep their r25 figures, and the top was not rebuilt on the slice's new views, so

@@ -27,9 +27,10 @@ The design is not signed off. Run r26 changed the slice's RTL once after the fre
 two runs from 47 s to 15 to 25 s and the size check's count from 72,674 to 72,303 cells. The slice
 was built again with it and placed at +0.7 ps, but its global route overflowed 2,290 edges (313 in
 r25) and its router left 74,298 violations after two rounds (62,511 in r25). Its final netlist is
-proved equal to the synthesized one; only the logic checks ran on it, and the top was not rebuilt on
-its views, so the figures below for the slice's layout, timing and stream, and all of the top's,
-are those of r25.
+proved equal to the synthesized one and passes the gate-level runs, but sign-off's rtl check fails
+on 38 registers of the egress reader, not yet traced (signoff/pending). Only the logic checks ran on
+it, and the top was not rebuilt on its views, so the figures below for the slice's layout, timing
+and stream, and all of the top's, are those of r25.
 
 In run r25 every level was built again from an empty build folder at
 the freeze RTL (commit e65ebef) and put through a whole `signoff run`. The switch routes clean and
@@ -67,7 +68,7 @@ placement or global-route estimates.
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | func SS setup -94.9 ps (22 endpoints), output setup -46.1 ps, hold -47.7 ps at FF (643 endpoints), missed; -131.4 ps and -74.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
-| final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels | r25 | e65ebef |
+| final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader | r26, r25 | 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
 | whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 24 checks passed, with IR, slack, clocks and electrical open; OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r25 | e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
