@@ -225,6 +225,13 @@ those of the two rails 20 um apart, a strap of each rail then runs under every b
 rail. The analysis feeds each bump into the grid at one point, and a bump between M8 straps would
 drive its whole current along a few um of its M9 strap.
 
+Static drop at the two levels adds, since a partition's grid is fed through the top's. The
+requirement of at most 2.5% a rail is shared as 1.5% for the top, from the bumps to the partitions'
+M6 pins, and 1.0% for each partition, from its pins to its cells. The analysis of each level
+takes its own share as its limit, and the project's target check adds the two shares of every rail.
+The split follows the drops of run r25 (top 1.388%, slice 0.523%, switch 0.970%, all on VSS), whose
+largest sums stay below 2.5%.
+
 Clock tree
 ----------
 

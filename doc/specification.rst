@@ -46,6 +46,11 @@ Memories are reached only through the wrappers ``sram_64x21`` and ``sram_128x64`
 written in the RTL only through ``clock_gate``, and the reset synchronizer through
 ``reset_synchronizer``.
 
+The static drop of at most 2.5% a rail is shared between the levels as 1.5% for the top and 1.0% for
+each partition (document Floorplan, section Power grid). The outlines of section RTL freeze are the
+ceilings of each level's area: 35,179 um2 for the slice, 20,332 um2 for the switch and 187,033 um2
+for the die.
+
 Clocking, reset and modes
 -------------------------
 

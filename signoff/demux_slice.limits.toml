@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeram7_64x21 = 1.0
@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_ingress_words_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 35179

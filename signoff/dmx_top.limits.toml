@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -58,3 +58,7 @@ min = 1.0
 [[goal]]
 figure = "bench_switch_words_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 187033

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 36000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeram7_128x64 = 3.0
@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_switch_words_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20332

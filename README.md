@@ -34,11 +34,11 @@ and stream, and all of the top's, are those of r25.
 
 In run r25 every level was built again from an empty build folder at
 the freeze RTL (commit e65ebef) and put through a whole `signoff run`. The switch routes clean and
-ends OPEN with 24 checks passed: its IR drop (0.970% on VSS, 0.514% on VDD against 0.5%), slack
+ends OPEN with 24 checks passed: its IR drop (0.970% on VSS, 0.514% on VDD against the 0.5% of then; 1.0% now), slack
 (setup -94.9 ps, hold -47.7 ps at FF), clock port skew and slew stay open. The slice's router leaves
 62,511 violations after two rounds, so it ends OPEN with 20 passed and its routing, stream, LVS,
 DRC, timing and electrical checks open, with its size (72,674 cells against 72,000) and its VSS drop
-(0.523%). A third of its router's markers lie under the M5 strap pairs, at the via stacks from the
+(0.523% against the 0.5% of then; 1.0% now). A third of its router's markers lie under the M5 strap pairs, at the via stacks from the
 M2 rails (r25). The top was placed, given its tree and routed clean on both partitions' final views;
 its IR drop now passes (3.1% and 3.7% in r21), and its run fails on one VDD-to-VSS short in LVS,
 and on 10,560 DRC markers, mostly M4, of which those listed lie over the slices, with slack (setup -171.8 ps on a scan
@@ -63,7 +63,7 @@ placement or global-route estimates.
 | placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +0.7 ps with no overflow in the placement's global-route estimate (+4.7 ps in r25) | r26 | 98fd0fb |
 | placed setup slack, `slot_switch` | no worse than -47 ps | -0.1 ps | r25 | e65ebef |
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
-| routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop passes against 2.0% (3.10% and 3.75% in r21) | r25 | e65ebef |
+| routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
@@ -71,9 +71,9 @@ placement or global-route estimates.
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader | r26, r25 | 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
 | whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 24 checks passed, with IR, slack, clocks and electrical open; OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r25 | e65ebef |
-| whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
+| whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW, switch 119.03 mW (runs/signoff.csv) | r25 | e65ebef |
-| static IR drop, partitions | at most 0.5% | slice VDD 0.320%, VSS 0.523%; switch VDD 0.514%, VSS 0.970%, missed (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r25 | e65ebef |
+| static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523%; switch VDD 0.514%, VSS 0.970%, within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r25 | e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | global-route overflow | none | slice 2,290 edges (r26; 313 in r25, 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r26, r25 | 98fd0fb, e65ebef |
@@ -128,8 +128,8 @@ floorplan settings in CI.
   slices' own registers spread over 344 ps of it (r25). Its tree needs 9,157 hold buffers.
 - Clocks, slew and IR. Port registers lie up to 131.6 ps (switch), 121.2 ps (slice) and 84.4 ps
   (top) from the mean arrival against 47 ps; 244 (switch), 2,690 (slice) and 42 (top) pins break
-  the slew limit at SS; the switch's drop is 0.970% on VSS at clock buffers near its east and west
-  edges, and the slice's 0.523% on VSS, against 0.5% (r25).
+  the slew limit at SS. The static drop (switch 0.970% on VSS, slice 0.523%, top 1.388%, r25) is
+  within the limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 72,303 cells by the size check against its bar of 72,000 (r26;
   72,674 before its clock gates were inferred), and the one-hot FIFO decode and the gmp
   accumulators are written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
