@@ -6,6 +6,8 @@
     "rtl/slice_ingress.sv",
     "rtl/jc_decoder.sv",
     "rtl/position_generator.sv",
+    "rtl/gmp_accumulator.sv",
+    "rtl/fifo_decoder.sv",
     "rtl/gmp_engine.sv",
     "rtl/odu2_context.sv",
     "rtl/slice_front.sv",

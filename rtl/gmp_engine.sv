@@ -34,7 +34,6 @@ module gmp_engine (
   output logic [1119:0] ts_cm
 );
 
-  localparam logic [14:0] ROUNDS = 15'd15200;
   localparam logic [1:0]  KIND_DIRECT = 2'd1;
   localparam logic [1:0]  KIND_MEMBER = 2'd2;
   localparam logic [2:0]  HIGHEST_RANK = 3'd7;
@@ -54,6 +53,8 @@ module gmp_engine (
   logic [79:0] next_write;
 
   logic [3:0]   lane_ring [16];
+  logic [15:0]  lane_direct;
+  logic [6:0]   lane_fifo [16];
   logic [15:0]  lane_member;
   logic [111:0] lane_tag;
   logic         lane_odd;
@@ -111,33 +112,18 @@ module gmp_engine (
 
   // accumulator rings
   for (genvar ring = 0; ring < 16; ring++) begin : rings
-    logic [69:0] accumulator;
-    logic [14:0] sum;
-    logic [13:0] difference;
-    logic        borrow;
-    logic        take_next;
-    logic        take_head;
-    logic [13:0] head;
-    logic [13:0] remainder;
     logic [13:0] active [5];
 
-    // the sum is formed one cycle ahead, so the touch only subtracts p
-    assign {borrow, difference} = sum - ROUNDS;
-    assign remainder = borrow ? sum[13:0] : difference[13:0];
-    assign ring_wrap[ring] = !borrow;
-
-    always_ff @(posedge clk)
-      if (ring_touch[ring])
-        accumulator <= {remainder, accumulator[69:14]};
-
-    // round 1 starts from zero
-    assign take_next = ring_touch[ring] && !upcoming_first_round[ring];
-    assign take_head = !ring_touch[ring] && !upcoming_first_round[ring];
-    assign head = ({14{take_next}} & accumulator[27:14]) | ({14{take_head}} & accumulator[13:0]);
-
-    always_ff @(posedge clk) begin
-      sum <= {1'b0, head} + {1'b0, upcoming_cm[ring]};
-    end
+    gmp_accumulator #(
+      .ROUNDS   (15200),
+      .TS_COUNT (5)
+    ) gmp (
+      .clk                  (clk),
+      .touch                (ring_touch[ring]),
+      .upcoming_first_round (upcoming_first_round[ring]),
+      .upcoming_cm          (upcoming_cm[ring]),
+      .data                 (ring_wrap[ring])
+    );
 
     always_ff @(posedge clk)
       if (multiframe_load)
@@ -230,32 +216,37 @@ module gmp_engine (
 
   // lane register, in the lane order of the ingress word
   always_comb begin
-    for (int lane = 0; lane < 16; lane++)
+    for (int lane = 0; lane < 16; lane++) begin
       lane_ring[lane] = word_odd ? 4'(lane ^ 8) : 4'(lane);
-  end
-
-  // fifo index decoded into one-hot fields
-  // the bank writer's steering then starts from flops, and an idle lane has no group bit set
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_group <= '0;
-      lane_member <= '0;
-    end else begin
-      for (int lane = 0; lane < 16; lane++) begin
-        for (int group = 0; group < 4; group++)
-          lane_group[4*lane+group] <= ring_data[lane_ring[lane]] && touched_kind[lane_ring[lane]] == KIND_DIRECT && touched_fifo[lane_ring[lane]][1:0] == 2'(group);
-        lane_member[lane] <= ring_data[lane_ring[lane]] && touched_kind[lane_ring[lane]] == KIND_MEMBER;
-      end
+      lane_direct[lane] = ring_data[lane_ring[lane]] && touched_kind[lane_ring[lane]] == KIND_DIRECT;
+      lane_fifo[lane] = touched_fifo[lane_ring[lane]];
     end
   end
 
-  // slot fields, member tag and byte
+  // fifo index decoded into one-hot fields, so the bank writer's steering starts from flops
+  for (genvar lane = 0; lane < 16; lane++) begin : lanes
+    fifo_decoder decode (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .valid (lane_direct[lane]),
+      .fifo  (lane_fifo[lane]),
+      .group (lane_group[4*lane +: 4]),
+      .slot  (lane_slot[9*lane +: 9])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_member <= '0;
+    end else begin
+      for (int lane = 0; lane < 16; lane++)
+        lane_member[lane] <= ring_data[lane_ring[lane]] && touched_kind[lane_ring[lane]] == KIND_MEMBER;
+    end
+  end
+
+  // member tag and byte
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 16; lane++) begin
-      for (int low = 0; low < 4; low++)
-        lane_slot[9*lane+low] <= touched_fifo[lane_ring[lane]][3:2] == 2'(low);
-      for (int high = 0; high < 5; high++)
-        lane_slot[9*lane+4+high] <= touched_fifo[lane_ring[lane]][6:4] == 3'(high);
       lane_tag[7*lane +: 7] <= {touched_context[lane_ring[lane]], touched_rank[lane_ring[lane]]};
       lane_byte[8*lane +: 8] <= word_data[127-8*lane -: 8];
     end

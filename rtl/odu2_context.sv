@@ -23,7 +23,6 @@ module odu2_context #(
   output logic [111:0]  nested_cm
 );
 
-  localparam logic [14:0] ROUNDS = 15'd15232;
   localparam logic [10:0] LAST_PAIR = 11'd1911;
   localparam logic [10:0] MFAS_PAIR = 11'd3;
   localparam logic [10:0] JC_PAIR = 11'd7;
@@ -341,64 +340,41 @@ module odu2_context #(
   assign upcoming_first_round = frame_first && next_row == 2'd0 && next_pair[10:2] == FIRST_ROUND_QUAD;
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
-    logic [55:0] accumulator;
-    logic [14:0] total;
-    logic [13:0] difference;
-    logic        borrow;
-    logic        take_next;
-    logic        take_head;
-    logic [13:0] head;
-    logic [13:0] remainder;
     logic        data;
     logic [2:0]  ts;
     logic [2:0]  upcoming_ts;
     logic        valid;
-    logic [6:0]  fifo;
-    logic [3:0]  output_group;
-    logic [8:0]  output_slot;
     logic [7:0]  output_byte;
 
     assign ts = {aligned_quarter, 1'(lane)};
     assign upcoming_ts = {next_pair[1:0], 1'(lane)};
-    assign {borrow, difference} = total - ROUNDS;
-    assign data = !borrow;
-    assign remainder = borrow ? total[13:0] : difference[13:0];
 
-    always_ff @(posedge clk)
-      if (touch)
-        accumulator <= {remainder, accumulator[55:14]};
-
-    assign take_next = touch && !upcoming_first_round;
-    assign take_head = !touch && !upcoming_first_round;
-    assign head = ({14{take_next}} & accumulator[27:14]) | ({14{take_head}} & accumulator[13:0]);
-
-    always_ff @(posedge clk) begin
-      total <= {1'b0, head} + {1'b0, nested_cm[14*upcoming_ts +: 14]};
-    end
+    gmp_accumulator #(
+      .ROUNDS   (15232),
+      .TS_COUNT (4)
+    ) gmp (
+      .clk                  (clk),
+      .touch                (touch),
+      .upcoming_first_round (upcoming_first_round),
+      .upcoming_cm          (nested_cm[14*upcoming_ts +: 14]),
+      .data                 (data)
+    );
 
     // fifo index decoded as on the direct lanes
     assign valid = touch && data && nested_cm_valid[ts] && nested_enable[ts];
-    assign fifo = nested_fifo[7*ts +: 7];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        output_group <= '0;
-      end else begin
-        for (int group = 0; group < 4; group++)
-          output_group[group] <= valid && fifo[1:0] == 2'(group);
-      end
-    end
+    fifo_decoder decode (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .valid (valid),
+      .fifo  (nested_fifo[7*ts +: 7]),
+      .group (lane_group[4*lane +: 4]),
+      .slot  (lane_slot[9*lane +: 9])
+    );
 
-    always_ff @(posedge clk) begin
-      for (int low = 0; low < 4; low++)
-        output_slot[low] <= fifo[3:2] == 2'(low);
-      for (int high = 0; high < 5; high++)
-        output_slot[4+high] <= fifo[6:4] == 3'(high);
+    always_ff @(posedge clk)
       output_byte <= aligned_byte[lane];
-    end
 
-    assign lane_group[4*lane +: 4] = output_group;
-    assign lane_slot[9*lane +: 9] = output_slot;
     assign lane_byte[8*lane +: 8] = output_byte;
   end
 
