@@ -17,7 +17,7 @@ common := flow/scripts/stage.tcl flow/scripts/kit.tcl flow/scripts/common.tcl fl
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
-.PHONY: all ci ci-function ci-flow signoff xprop FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
+.PHONY: all ci ci-flow-demux_slice signoff xprop FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -38,25 +38,28 @@ function_checks := lock,design,bench,coverage,mutants
 ci_step = $(call step,$(ci_out),$(1),$(2))
 
 # continuous integration
-# the function checks and the flow run side by side
+# three steps run at a time, longest first: the slice's flow, the function checks of each level, and the
+# synthesis and early check of the two levels that CI does not place
+ci_steps := ci-flow-demux_slice ci-function-dmx_top ci-function-demux_slice ci-function-slot_switch \
+	ci-synth-slot_switch ci-synth-dmx_top
+
 ci:
 	@rm -rf $(ci_out)/status; mkdir -p $(ci_out)/status $(ci_out)/logs
-	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(ci_steps)
 	@$(call step_count,$(ci_out))
 
-ci-function:
-	@for level in $(LEVELS); do \
-		$(call ci_step,$$level.function,signoff run signoff/$$level.toml --only $(function_checks) -j $(SIGNOFF_JOBS) --out $(ci_out)/$$level); \
-	done
+ci-function-%:
+	@$(call ci_step,$*.function,signoff run signoff/$*.toml --only $(function_checks) -j $(SIGNOFF_JOBS) --out $(ci_out)/$*)
 
-ci-flow:
+# the slice's flow stops at the legal placement, before the route estimate
+ci-flow-demux_slice:
 	@$(call ci_step,demux_slice.place,$(MAKE) --no-print-directory place-demux_slice)
 	@$(call ci_step,demux_slice.early,signoff run signoff/demux_slice.toml --early build/flow/demux_slice/4_place.odb -j $(SIGNOFF_JOBS) --out $(ci_out)/demux_slice.early)
 	@$(call ci_step,demux_slice.floorplan,openroad -python -no_splash -exit scripts/check_floorplan.py demux_slice)
-	@for level in slot_switch dmx_top; do \
-		$(call ci_step,$$level.synth,$(MAKE) --no-print-directory synth-$$level); \
-		$(call ci_step,$$level.early,signoff run signoff/$$level.toml --early build/flow/$$level/1_synth.v -j $(SIGNOFF_JOBS) --out $(ci_out)/$$level.early); \
-	done
+
+ci-synth-%:
+	@$(call ci_step,$*.synth,$(MAKE) --no-print-directory synth-$*)
+	@$(call ci_step,$*.early,signoff run signoff/$*.toml --early build/flow/$*/1_synth.v -j $(SIGNOFF_JOBS) --out $(ci_out)/$*.early)
 
 # sign-off
 # every level to its layout stream, the partitions first, then a whole sign-off run of each level and the
@@ -91,6 +94,7 @@ floorplan-$(1): build/flow/$(1)/2_floorplan.odb
 pdn-$(1): build/flow/$(1)/3_pdn.odb
 global-$(1): build/flow/$(1)/4_1_global.odb
 place-$(1): build/flow/$(1)/4_place.odb
+estimate-$(1): build/flow/$(1)/estimate.stamp
 cts-$(1): build/flow/$(1)/5_cts.odb
 groute-$(1): build/flow/$(1)/5_1_groute.odb
 route-$(1): build/flow/$(1)/5_route.odb
@@ -133,7 +137,16 @@ build/flow/%/place.digest: build/flow/%/4_1_global.odb FORCE
 build/flow/%/4_place.odb: build/flow/%/place.digest
 	$(openroad) -log $(@D)/place.log flow/scripts/place.tcl
 
-build/flow/%/cts.digest: build/flow/%/4_place.odb FORCE
+# the placement's route estimate writes only reports, so it is a stage of its own that CI leaves out,
+# and the clock tree waits for it
+build/flow/%/estimate.digest: build/flow/%/4_place.odb FORCE
+	@$(digest) $@ flow/scripts/route_estimate.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/4_place.odb
+
+build/flow/%/estimate.stamp: build/flow/%/estimate.digest
+	$(openroad) -log $(@D)/estimate.log flow/scripts/route_estimate.tcl
+	touch $@
+
+build/flow/%/cts.digest: build/flow/%/4_place.odb build/flow/%/estimate.stamp FORCE
 	@$(digest) $@ flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/4_place.odb \
 		$(cts_$*)
 

@@ -40,9 +40,3 @@ report_tns -digits 1 >> $out/reports/place_summary.txt
 report_worst_slack -min -digits 1 >> $out/reports/place_summary.txt
 write_db $out/4_place.odb
 
-# routing estimate
-# the placer's own congestion figure runs high on these blocks, so the global router's overflow is reported
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.1
-file delete -force $out/reports/place_congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $out/reports/place_congestion.rpt
-
