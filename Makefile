@@ -137,8 +137,9 @@ build/flow/%/place.digest: build/flow/%/4_1_global.odb FORCE
 build/flow/%/4_place.odb: build/flow/%/place.digest
 	$(openroad) -log $(@D)/place.log flow/scripts/place.tcl
 
-# the placement's route estimate writes only reports, so it is a stage of its own that CI leaves out,
-# and the clock tree waits for it
+# the placement's route estimate writes only reports, so it is a target of its own that no stage waits for
+# (global routing before the tree meets the unbuffered clock nets, and at the slice's freeze outline it
+# stopped with GRT-0229)
 build/flow/%/estimate.digest: build/flow/%/4_place.odb FORCE
 	@$(digest) $@ flow/scripts/route_estimate.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/4_place.odb
 
@@ -146,7 +147,7 @@ build/flow/%/estimate.stamp: build/flow/%/estimate.digest
 	$(openroad) -log $(@D)/estimate.log flow/scripts/route_estimate.tcl
 	touch $@
 
-build/flow/%/cts.digest: build/flow/%/4_place.odb build/flow/%/estimate.stamp FORCE
+build/flow/%/cts.digest: build/flow/%/4_place.odb FORCE
 	@$(digest) $@ flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl $(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/4_place.odb \
 		$(cts_$*)
 

@@ -151,10 +151,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --onl
 lock,design,bench,coverage,mutants` for each level, takes `demux_slice` through synthesis,
 floorplan, power grid and placement, runs `signoff run --early` on every level, and holds the placed
 slice to the floorplan and scan targets with `scripts/check_floorplan.py`. Make runs three of these steps
-at a time. The placement's route estimate is left to the full flow.
+at a time. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
 
 Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`,
-`estimate-LEVEL` (the placement's route estimate, which the clock tree waits for), `cts-LEVEL`, `groute-LEVEL` (global routing), `route-LEVEL` (detailed routing), `repair-LEVEL` (repair on the routed database, routed again) and `final-LEVEL`
+`estimate-LEVEL` (the placement's route estimate, a report that no stage waits for), `cts-LEVEL`, `groute-LEVEL` (global routing), `route-LEVEL` (detailed routing), `repair-LEVEL` (repair on the routed database, routed again) and `final-LEVEL`
 (database, DEF, netlist and GDS), and `views-LEVEL` for a partition's abstract and timing views;
 results go to `build/flow/LEVEL/`. A stage is redone when the content of its inputs changes.
 `DROUTE_END_ITER_LEVEL=N` sets the number of the last detailed routing round for one run (r14 used
