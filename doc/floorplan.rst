@@ -165,8 +165,10 @@ Macro rows follow the M4 tracks (steps of 0.048 um), so every macro pin lies on 
 follow the site grid.
 
 In the slice the 32 banks form a block of four columns of eight in the east, 56.6 um wide, centred on
-the core's height. Bank k of group g sits in column g and row k, so a column holds one bank group and
-a row holds the banks of one piece of the 128-bit word from all four groups. Each column has an
+the core's height. Bank k of group g sits in column k mod 4 and row 2g + k div 4, so the eight banks
+of a group form a band of two rows, and the group's FIFOs and write schedule are placed in the same
+band west of them. In the first arrangement (column g, row k) each group spanned the block's full
+height, and its writer logic interleaved with the other groups' across the block (runs r25 and r26). Each column has an
 8.64 um channel on its west for pin access, hold buffers and the bank input registers. The bank writer
 is placed west of the block, and the egress reader in a 12.96 um strip between the block and the east
 pins.

@@ -23,7 +23,8 @@ set macro_channel_limit 12.0
 set reserve_m6 1
 
 # bank block
-# bank k of group g sits in column g and row k, so a column holds one bank group and a row one piece of the word
+# bank k of group g sits in column k mod 4 and row 2g + k div 4, so each group's eight banks form a band
+# of two rows and its fifos and write schedule can be placed beside them
 set bank_master fakeram7_64x21
 set bank_pattern {g_group\[(\d+)\].*g_bank\[(\d+)\]}
 set bank_rows 8

@@ -1,6 +1,6 @@
 # partition outlines
 # x in steps of 0.432 um and y in steps of 2.16 um, so that rows, sites and the m4 and m5 tracks line up across levels
-set slice_width 274.320
+set slice_width 250.560
 set slice_height 140.400
 set switch_width 34.992
 

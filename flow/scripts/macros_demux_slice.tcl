@@ -18,8 +18,10 @@ set block_left [expr {$core_left + floor(($core_right - $egress_room - $bank_col
 set block_top [expr {round(($core_top + $core_bottom + $bank_rows * $row_pitch) / 2 / 0.048) * 0.048}]
 foreach entry [lsort -integer -index 0 $banks] {
   lassign $entry index inst
-  set column [expr {$index / $bank_rows}]
-  set row [expr {$index % $bank_rows}]
+  set group [expr {$index / 8}]
+  set piece [expr {$index % 8}]
+  set column [expr {$piece % 4}]
+  set row [expr {2 * $group + $piece / 4}]
   set x [expr {$block_left + $column * $column_pitch + ($column_pitch - $bank_width)}]
   set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
   set y [expr {$block_top - ($row + 1) * $row_pitch}]
