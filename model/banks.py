@@ -7,6 +7,12 @@ BANKS = 8
 SLOT_INDICES = 20
 PIECE_BOUND = 3
 WAIT_BOUND = 27
+BYTE_SPACING = 5
+
+# the first byte of piece k + 4 comes at least seven byte intervals after the second byte of
+# piece k, which is written within WAIT_BOUND cycles
+SLOT_FREE_BOUND = 7 * BYTE_SPACING - WAIT_BOUND
+SLOT_NEVER_REUSED = 10 ** 9
 
 
 def write_opportunities():
@@ -44,13 +50,14 @@ def byte_cycles(ts, cm, multiframes):
 
 
 def fifo_figures(fifo, arrivals, start, first_piece, calendar_offsets):
-    """Largest pending count and longest wait of one FIFO over the calendar offsets."""
+    """Largest pending count, longest wait and least slot-free margin of one FIFO over the calendar offsets."""
     taken = arrivals[arrivals >= start]
     count = np.arange(taken.size) + 2 * first_piece
+    first = taken[count % 2 == 0]
     complete = taken[count % 2 == 1]
     bank = (count[count % 2 == 1] // 2) % BANKS
     if complete.size == 0:
-        return 0, 0
+        return 0, 0, SLOT_NEVER_REUSED
     group = fifo % GROUPS
     index = fifo // GROUPS
     offsets = np.asarray(calendar_offsets, dtype=np.int64)[:, None]
@@ -59,21 +66,31 @@ def fifo_figures(fifo, arrivals, start, first_piece, calendar_offsets):
     pending = np.ones(wait.shape, dtype=np.int64)
     for back in range(1, 4):
         pending[:, back:] += written[:, :-back] > complete[None, back:]
-    return int(pending.max()), int(wait.max())
+
+    # cycles from the write that frees a pending slot to the first byte of the piece that reuses it
+    reused = min(complete.size, first.size - 4)
+    if reused > 0:
+        slot_free = int((first[None, 4:4 + reused] - written[:, :reused]).min())
+    else:
+        slot_free = SLOT_NEVER_REUSED
+    return int(pending.max()), int(wait.max()), slot_free
 
 
 def scenario(cm, starts, first_pieces, calendar_offsets, feeds, multiframes=1):
     arrivals = {}
     worst_pending = 0
     worst_wait = 0
+    least_slot_free = SLOT_NEVER_REUSED
     for fifo in range(odu.SLOTS):
         ts = feeds[fifo]
         if ts not in arrivals:
             arrivals[ts] = byte_cycles(ts, cm, multiframes)
-        pending, wait = fifo_figures(fifo, arrivals[ts], starts[fifo], first_pieces[fifo], calendar_offsets)
+        pending, wait, slot_free = fifo_figures(fifo, arrivals[ts], starts[fifo], first_pieces[fifo],
+                                                calendar_offsets)
         worst_pending = max(worst_pending, pending)
         worst_wait = max(worst_wait, wait)
-    return worst_pending, worst_wait
+        least_slot_free = min(least_slot_free, slot_free)
+    return worst_pending, worst_wait, least_slot_free
 
 
 def analysis(cm_values=(odu.ODU0_NOMINAL_CM, 15200, 15199, 14000, 7600, 3000), seed=1):
@@ -90,30 +107,38 @@ def analysis(cm_values=(odu.ODU0_NOMINAL_CM, 15200, 15199, 14000, 7600, 3000), s
         figures["lockstep"] = scenario(cm, zeros, zeros, all_offsets, identity)
         stagger = [scenario(cm, [fifo * spacing for fifo in range(odu.SLOTS)], zeros, few_offsets, identity)
                    for spacing in range(1, 41)]
-        figures["staggered 1..40"] = (max(s[0] for s in stagger), max(s[1] for s in stagger))
+        figures["staggered 1..40"] = (max(s[0] for s in stagger), max(s[1] for s in stagger),
+                                      min(s[2] for s in stagger))
         random_runs = [scenario(cm, list(rng.integers(0, odu.WORDS_PER_MULTIFRAME, odu.SLOTS)),
                                 list(rng.integers(0, BANKS, odu.SLOTS)), few_offsets, shuffled)
                        for _ in range(10)]
-        figures["random starts x10"] = (max(r[0] for r in random_runs), max(r[1] for r in random_runs))
+        figures["random starts x10"] = (max(r[0] for r in random_runs), max(r[1] for r in random_runs),
+                                        min(r[2] for r in random_runs))
         figures["aligned pieces"] = scenario(cm, zeros, aligned, all_offsets, identity)
-        for name, (pending, wait) in figures.items():
-            rows.append((cm, name, pending, wait))
+        for name, (pending, wait, slot_free) in figures.items():
+            rows.append((cm, name, pending, wait, slot_free))
     return rows
 
 
 def main():
     rows = analysis()
-    print("%-7s %-22s %8s %12s" % ("Cm", "start phases", "pending", "wait cycles"))
-    for cm, name, pending, wait in rows:
-        print("%-7d %-22s %8d %12d" % (cm, name, pending, wait))
+    print("%-7s %-22s %8s %12s %10s" % ("Cm", "start phases", "pending", "wait cycles", "slot free"))
+    for cm, name, pending, wait, slot_free in rows:
+        shown = "never" if slot_free == SLOT_NEVER_REUSED else str(slot_free)
+        print("%-7d %-22s %8d %12d %10s" % (cm, name, pending, wait, shown))
     pending = max(row[2] for row in rows)
     wait = max(row[3] for row in rows)
-    verdict = "within" if pending <= PIECE_BOUND and wait <= WAIT_BOUND else "beyond"
-    print("largest pending %d pieces (bound %d), longest wait %d cycles (bound %d): %s the bound"
-          % (pending, PIECE_BOUND, wait, WAIT_BOUND, verdict))
+    slot_free = min(row[4] for row in rows)
+    within = pending <= PIECE_BOUND and wait <= WAIT_BOUND and slot_free >= SLOT_FREE_BOUND
+    print("largest pending %d pieces (bound %d), longest wait %d cycles (bound %d), least slot free %d cycles"
+          " (bound %d): %s the bounds"
+          % (pending, PIECE_BOUND, wait, WAIT_BOUND, slot_free, SLOT_FREE_BOUND, "within" if within else "beyond"))
     print("a piece is counted pending from the cycle its second byte arrives until its bank write;"
-          " the ingress is valid every cycle for one multiframe; lockstep and aligned starts are tried at every"
-          " calendar offset 0..79, staggered and random starts at offsets 0 and 41")
+          " slot free is the least number of cycles from that write to the first byte of the piece that"
+          " reuses the slot; the ingress is valid every cycle for one multiframe; lockstep and aligned starts"
+          " are tried at every calendar offset 0..79, staggered and random starts at offsets 0 and 41")
+    if not within:
+        raise SystemExit(1)
 
 
 if __name__ == "__main__":
