@@ -58,6 +58,7 @@ module bank_writer #(
   logic [FIFOS-1:0]        drop_event;
   logic [SLOTS-1:0]        slot_dropped;
   logic [FIFOS-1:0]        overflow_event;
+  logic [FIFOS-1:0]        slot_busy_event;
 
   // lanes arrive decoded from their source registers, slot index m as
   // one-hot m mod 4 in bits 3:0 and one-hot m div 4 in bits 8:4
@@ -107,12 +108,11 @@ module bank_writer #(
     logic [1:0]         finished;
     logic [1:0]         read_row;
 
-    logic [7:0] partial;
-
     logic               first_byte;
     logic               second_byte;
     logic               rows_full;
     logic               word_done;
+    logic [PENDING-1:0] high_load;
     logic [PENDING-1:0] pending_load;
     logic [PENDING-1:0] pending_written;
     logic [PENDING-1:0] pending_valid_next;
@@ -139,22 +139,25 @@ module bank_writer #(
     assign drop_event[n] = first_byte && next_piece == 3'd0 && rows_full;
     assign word_done = second_byte && next_piece == 3'd7;
 
-    always_ff @(posedge clk)
-      if (arrive)
-        partial <= arriving_byte;
-
-    // piece k waits in pending slot k mod 4 until bank k or k+4 takes it
+    // piece k is assembled in pending slot k mod 4 and waits there until bank k or k+4 takes it
+    // the first byte overwrites the high half at once, since on a legal stream piece k-4 has left
+    // the slot at least eight cycles earlier (specification, Bank write schedule)
     for (genvar j = 0; j < PENDING; j++) begin : g_pending
       logic [15:0] piece;
 
+      assign high_load[j] = first_byte && next_piece[1:0] == 2'(j);
       assign pending_load[j] = second_byte && next_piece[1:0] == 2'(j);
       assign pending_written[j] =
         (ring[GROUP][(SLOT - 3 * j + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j]) ||
         (ring[GROUP][(SLOT - 3 * (j + PENDING) + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j+PENDING]);
 
       always_ff @(posedge clk)
+        if (high_load[j])
+          piece[15:8] <= arriving_byte;
+
+      always_ff @(posedge clk)
         if (pending_load[j])
-          piece <= {partial, arriving_byte};
+          piece[7:0] <= arriving_byte;
 
       assign pending_piece[n][j] = piece;
     end
@@ -162,6 +165,7 @@ module bank_writer #(
     assign pending_valid_next = pending_load | (pending_valid & ~pending_written);
     // a full set of pending slots is taken from the state, a cycle after it forms
     assign overflow_event[n] = &pending_valid;
+    assign slot_busy_event[n] = |(high_load & pending_valid & ~pending_written);
 
     // commit once no piece of the oldest finished word is pending; pieces 4
     // to 7 of that word sit in pending slots 0 to 3
@@ -229,7 +233,7 @@ module bank_writer #(
       logic        bank_enable;
       logic        bank_write;
       logic [5:0]  bank_address;
-      logic [20:0] bank_write_data;
+      logic [15:0] bank_write_piece;
 
       // fifo slot m writes bank k in write cycle (m - 3k) mod 20
       for (genvar m = 0; m < SLOTS; m++) begin : g_source
@@ -269,15 +273,17 @@ module bank_writer #(
       always_ff @(posedge clk) begin
         bank_write <= write_now[g];
         bank_address <= write_now[g] ? write_base + 6'(write_row) : read_address;
-        bank_write_data <= {check_bits(write_piece), write_piece};
+        bank_write_piece <= write_piece;
       end
 
+      // the check bits are formed behind the input register, so the macro's write data path
+      // carries their xor tree
       sram_64x21 bank (
         .clk        (clk),
         .enable     (bank_enable),
         .write      (bank_write),
         .address    (bank_address),
-        .write_data (bank_write_data),
+        .write_data ({check_bits(bank_write_piece), bank_write_piece}),
         .read_data  (bank_read_data[21*BANK +: 21])
       );
     end
@@ -298,7 +304,8 @@ module bank_writer #(
     end
   end
 
-  // no more than three pieces of a legal stream are ever pending
+  // no more than three pieces of a legal stream are ever pending, and no first byte
+  // meets its slot still holding a piece that is not being written
   // the check starts with the first reset, since the pending slots hold any value before it;
   // synthesis ignores assertions, so the flag has no load there and is removed
   logic reset_seen;
@@ -312,8 +319,10 @@ module bank_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen)
+    if (rst_n && reset_seen) begin
       assert (overflow_event == '0);
+      assert (slot_busy_event == '0);
+    end
   end
 
 endmodule
