@@ -763,7 +763,9 @@ and accumulators, and the tables. Its largest logic is the byte steering from 20
 and the bank write multiplexers, which make the bank writer alone 41,113 cells.
 
 The sign-off limits plan the slice at 48,000 cells, and sign-off's size check allows synthesized
-cells up to 1.5 times that (72,000). The slice is over this limit, which is an open item.
+cells up to 1.5 times that (72,000). The slice was over this bar until its pending slots took over
+the partial bytes (run r27), and its 70,895 cells are still well above the plan, which is an open
+item.
 
 Each ``fakeram7_64x21`` is 5.51 x 11.2 um and each ``fakeram7_128x64`` 16.72 x 21.6 um, so the banks
 take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins are derived above.
@@ -826,6 +828,12 @@ failing test, named in its commit and added below.
        time in the slice's 1,064 gate instances (run f03). Written as enables, the runs take 15 s.
        Synthesis gives 975 gates (984 before) and 72,303 logic cells by the size check's count
        (72,674 before).
+   * - The bank writer assembles each piece in its pending slot, without a partial byte, and forms
+       the check bits between the bank input register and the macro (run r27)
+     - The slice was 72,303 cells by the size check against its bar of 72,000 (run r26), and its
+       router left 62,511 and 74,298 violations after two rounds (runs r25 and r26). The change
+       removes 800 flops (80 partial bytes and 32 x 5 check bits), and synthesis gives 70,895 logic
+       cells by the size check's count with 18,558 flops (19,358 before).
 
 .. list-table::
    :header-rows: 1
@@ -834,9 +842,10 @@ failing test, named in its commit and added below.
    * - Open at the freeze
      - Reason and what it needs
    * - Slice size
-     - The size check counts 72,674 cells against its bar of 72,000 (run r20). The bank writer's byte
-       steering from 20 lanes into 80 FIFOs is most of it, and fewer cells need a decision on that
-       architecture.
+     - The size check counted 72,674 cells against its bar of 72,000 (run r20), and counts 70,895
+       since the pending slots assemble the pieces (run r27), which is still 1.48 times the plan. The
+       bank writer's byte steering from 20 lanes into 80 FIFOs is most of it, and reaching the plan
+       needs a decision on that architecture.
    * - Shared code in the slice
      - A review of the RTL found the one-hot FIFO decode and the GMP accumulators written in both
        ``gmp_engine`` and ``odu2_context``. One shared function or module should serve both, with no
