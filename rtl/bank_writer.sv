@@ -8,7 +8,8 @@ module bank_writer #(
   input  logic [LANES*4-1:0] lane_group,
   input  logic [LANES*9-1:0] lane_slot,
   input  logic [LANES*8-1:0] lane_byte,
-  input  logic [79:0]        fifo_clear,
+  input  logic               fifo_clear,
+  input  logic [6:0]         fifo_clear_index,
 
   input  logic [1:0]         read_group,
   input  logic               read_request,
@@ -44,10 +45,14 @@ module bank_writer #(
 
   logic [LANES-1:0]  lane_in_group [GROUPS];
   logic [LANES-1:0]  lane_in_slot [SLOTS];
+  logic              clear_valid;
+  logic [6:0]        clear_index;
+  logic [GROUPS-1:0] clear_in_group;
+  logic [SLOTS-1:0]  clear_in_slot;
   logic [GROUPS-1:0] read_in_group;
   logic [SLOTS-1:0]  read_in_slot;
 
-  logic [SLOTS-1:0]  ring [GROUPS];
+  logic [SLOTS-1:0]  pair_source [GROUPS][PENDING];
   logic [GROUPS-1:0] write_now;
 
   logic [PENDING-1:0]      fifo_pending_valid [FIFOS];
@@ -71,6 +76,24 @@ module bank_writer #(
     end
   end
 
+  // fifo clear, registered like the bytes so that it keeps its order against them
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clear_valid <= 1'b0;
+    else
+      clear_valid <= fifo_clear;
+  end
+
+  always_ff @(posedge clk)
+    clear_index <= fifo_clear_index;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      clear_in_group[g] = clear_valid && clear_index[1:0] == 2'(g);
+    for (int m = 0; m < SLOTS; m++)
+      clear_in_slot[m] = clear_index[6:2] == 5'(m);
+  end
+
   // egress pop decode
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
@@ -80,13 +103,19 @@ module bank_writer #(
   end
 
   // write cycle counters, one-hot in the write cycle
+  // bank k of group g is offered to slot index m in write cycle (m - 3k) mod 20. banks j and j + 4
+  // take their pieces from pending slot j, and each such pair keeps its own copy of the counter,
+  // set up for bank j, so that no counter drives the multiplexers of the whole group
   for (genvar g = 0; g < GROUPS; g++) begin : g_ring
     assign write_now[g] = read_group != 2'(g);
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        ring[g] <= SLOTS'(1);
-      else if (write_now[g])
-        ring[g] <= {ring[g][SLOTS-2:0], ring[g][SLOTS-1]};
+
+    for (genvar j = 0; j < PENDING; j++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          pair_source[g][j] <= SLOTS'(1) << (3 * j);
+        else if (write_now[g])
+          pair_source[g][j] <= {pair_source[g][j][SLOTS-2:0], pair_source[g][j][SLOTS-1]};
+      end
     end
   end
 
@@ -95,7 +124,9 @@ module bank_writer #(
     localparam int SLOT = n / GROUPS;
 
     logic [LANES-1:0] hit;
+    logic [7:0]       steered_byte;
     logic             arrive;
+    logic [7:0]       inverted_byte;
     logic [7:0]       arriving_byte;
     logic             clear;
     logic             pop;
@@ -120,16 +151,31 @@ module bank_writer #(
     logic               commit;
 
     // byte steering
+    // the steered byte is registered at the fifo, so the lanes' long wires end in a flop and the
+    // fifo's load enables start from one
     assign hit = lane_in_group[GROUP] & lane_in_slot[SLOT];
-    assign arrive = |hit;
 
     always_comb begin
-      arriving_byte = '0;
+      steered_byte = '0;
       for (int i = 0; i < LANES; i++)
-        arriving_byte = arriving_byte | ({8{hit[i]}} & lane_byte[8*i +: 8]);
+        steered_byte = steered_byte | ({8{hit[i]}} & lane_byte[8*i +: 8]);
     end
 
-    assign clear = fifo_clear[n];
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        arrive <= 1'b0;
+      else
+        arrive <= |hit;
+    end
+
+    // held inverted, since the kit's flops have only an inverted output and the byte goes
+    // straight into the pending slots, where a true copy would need an inverter for each bit
+    always_ff @(posedge clk)
+      inverted_byte <= ~steered_byte;
+
+    assign arriving_byte = ~inverted_byte;
+
+    assign clear = clear_in_group[GROUP] && clear_in_slot[SLOT];
     assign pop = read_in_group[GROUP] && read_in_slot[SLOT];
 
     // piece assembly
@@ -148,8 +194,8 @@ module bank_writer #(
       assign high_load[j] = first_byte && next_piece[1:0] == 2'(j);
       assign pending_load[j] = second_byte && next_piece[1:0] == 2'(j);
       assign pending_written[j] =
-        (ring[GROUP][(SLOT - 3 * j + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j]) ||
-        (ring[GROUP][(SLOT - 3 * (j + PENDING) + 3 * SLOTS) % SLOTS] && bank_taken[BANKS*GROUP+j+PENDING]);
+        (pair_source[GROUP][j][SLOT] && bank_taken[BANKS*GROUP+j]) ||
+        (pair_source[GROUP][j][(SLOT + SLOTS - 3 * PENDING) % SLOTS] && bank_taken[BANKS*GROUP+j+PENDING]);
 
       always_ff @(posedge clk)
         if (high_load[j])
@@ -232,12 +278,14 @@ module bank_writer #(
 
       logic        bank_enable;
       logic        bank_write;
+      logic [5:0]  inverted_address;
+      logic [15:0] inverted_piece;
       logic [5:0]  bank_address;
       logic [15:0] bank_write_piece;
 
-      // fifo slot m writes bank k in write cycle (m - 3k) mod 20
+      // bank j + 4 is offered to the slot index twelve places on from bank j
       for (genvar m = 0; m < SLOTS; m++) begin : g_source
-        assign source[m] = ring[g][(m - 3 * k + 3 * SLOTS) % SLOTS];
+        assign source[m] = pair_source[g][PENDING_SLOT][(m + SLOTS - 3 * (k - PENDING_SLOT)) % SLOTS];
       end
 
       always_comb begin
@@ -270,11 +318,16 @@ module bank_writer #(
           bank_enable <= write_now[g] ? ready_piece : read_request;
       end
 
+      // address and piece are held inverted, so the flops' inverted outputs drive the macro pins
+      // with no inverter between them
       always_ff @(posedge clk) begin
         bank_write <= write_now[g];
-        bank_address <= write_now[g] ? write_base + 6'(write_row) : read_address;
-        bank_write_piece <= write_piece;
+        inverted_address <= ~(write_now[g] ? write_base + 6'(write_row) : read_address);
+        inverted_piece <= ~write_piece;
       end
+
+      assign bank_address = ~inverted_address;
+      assign bank_write_piece = ~inverted_piece;
 
       // the check bits are formed behind the input register, so the macro's write data path
       // carries their xor tree

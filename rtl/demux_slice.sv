@@ -47,7 +47,8 @@ module demux_slice #(
   logic [NESTED*7-1:0] nested_fifo;
   logic [79:0]         ts_clear;
   logic [NESTED-1:0]   nested_clear;
-  logic [79:0]         fifo_clear;
+  logic                fifo_clear;
+  logic [6:0]          fifo_clear_index;
 
   logic [LANES*4-1:0] lane_group;
   logic [LANES*9-1:0] lane_slot;
@@ -150,6 +151,7 @@ module demux_slice #(
     .lane_slot        (lane_slot),
     .lane_byte        (lane_byte),
     .fifo_clear       (fifo_clear),
+    .fifo_clear_index (fifo_clear_index),
     .read_group       (read_group),
     .read_request     (read_request),
     .read_fifo        (read_fifo),
@@ -206,6 +208,7 @@ module demux_slice #(
     .ts_clear            (ts_clear),
     .nested_clear        (nested_clear),
     .fifo_clear          (fifo_clear),
+    .fifo_clear_index    (fifo_clear_index),
     .calendar_enable     (calendar_enable),
     .calendar_fifo       (calendar_fifo),
     .shadow_first_enable (shadow_first_enable),

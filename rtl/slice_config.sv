@@ -24,7 +24,8 @@ module slice_config #(
   output logic [NESTED*7-1:0]          nested_fifo,
   output logic [79:0]                  ts_clear,
   output logic [NESTED-1:0]            nested_clear,
-  output logic [79:0]                  fifo_clear,
+  output logic                         fifo_clear,
+  output logic [6:0]                   fifo_clear_index,
 
   output logic [79:0]                  calendar_enable,
   output logic [559:0]                 calendar_fifo,
@@ -101,9 +102,7 @@ module slice_config #(
 
   logic       clear_ts;
   logic       clear_nested;
-  logic       clear_fifo;
   logic [6:0] clear_index;
-  logic [6:0] clear_fifo_index;
 
   logic                jc_pending;
   logic [6:0]          jc_pending_ts;
@@ -240,25 +239,23 @@ module slice_config #(
     if (!rst_n) begin
       clear_ts <= 1'b0;
       clear_nested <= 1'b0;
-      clear_fifo <= 1'b0;
+      fifo_clear <= 1'b0;
     end else begin
       clear_ts <= write && hit[SLOT_TABLE];
       clear_nested <= write && hit[NESTED_TABLE];
-      clear_fifo <= write && ((hit[SLOT_TABLE] && request_data[1:0] == KIND_DIRECT) ||
+      fifo_clear <= write && ((hit[SLOT_TABLE] && request_data[1:0] == KIND_DIRECT) ||
                               (hit[NESTED_TABLE] && request_data[7]));
     end
   end
 
   always_ff @(posedge clk) begin
     clear_index <= hit[SLOT_TABLE] ? index : nested_offset[6:0];
-    clear_fifo_index <= hit[SLOT_TABLE] ? request_data[15:9] : request_data[6:0];
+    fifo_clear_index <= hit[SLOT_TABLE] ? request_data[15:9] : request_data[6:0];
   end
 
   always_comb begin
-    for (int t = 0; t < SLOTS; t++) begin
+    for (int t = 0; t < SLOTS; t++)
       ts_clear[t] = clear_ts && clear_index == 7'(t);
-      fifo_clear[t] = clear_fifo && clear_fifo_index == 7'(t);
-    end
     for (int i = 0; i < NESTED; i++)
       nested_clear[i] = clear_nested && clear_index == 7'(i);
   end
