@@ -686,9 +686,9 @@ scan flops. Each further context adds about 1,000 flops.
        elastic buffer, two lanes
      - 1,660
    * - ``bank_writer``
-     - per FIFO four pending pieces, indices and row pointers (80 x 76), lane registers (20 x 16),
-       bank input registers (32 x 24), write-cycle counters
-     - 7,190
+     - per FIFO four pending pieces, steered byte and arrive bit, indices and row pointers (80 x 85),
+       lane registers (20 x 16), bank input registers (32 x 24), write-cycle counters (16 x 20)
+     - 8,160
    * - ``egress_reader``
      - request pipeline, bank read register (168), corrected word, egress register
      - 470
@@ -698,7 +698,7 @@ scan flops. Each further context adds about 1,000 flops.
      - 4,380
    * - Slice total
      -
-     - 18,500
+     - 19,470
 
 .. list-table::
    :header-rows: 1
@@ -776,8 +776,8 @@ and the bank write multiplexers, which make the bank writer alone 41,113 cells.
 
 The sign-off limits plan the slice at 48,000 cells, and sign-off's size check allows synthesized
 cells up to 1.5 times that (72,000). The slice was over this bar until its pending slots took over
-the partial bytes (run r27), and its 70,895 cells are still well above the plan, which is an open
-item.
+the partial bytes (run r27). With the registers added since to shorten its wires it has 71,690
+cells, within the bar but well above the plan, which is an open item.
 
 Each ``fakeram7_64x21`` is 5.51 x 11.2 um and each ``fakeram7_128x64`` 16.72 x 21.6 um, so the banks
 take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins are derived above.
@@ -846,6 +846,15 @@ failing test, named in its commit and added below.
        router left 62,511 and 74,298 violations after two rounds (runs r25 and r26). The change
        removes 800 flops (80 partial bytes and 32 x 5 check bits), and synthesis gives 70,895 logic
        cells by the size check's count with 18,558 flops (19,358 before).
+   * - Each FIFO registers its steered byte and arrive bit, the FIFO clear is registered with them,
+       each pair of banks that shares a pending slot position keeps its own write-cycle counter, and
+       the bank input registers hold address and piece inverted (run r27)
+     - The slice's global route overflowed 313 and 2,290 edges and its parasitics gave -313.5 ps and
+       -410.6 ps of setup (runs r25 and r26). The lane bytes fanned out unregistered into the byte
+       steering and load enables of all 80 FIFOs, and one counter per group drove the write
+       multiplexers of eight banks. The stage adds one cycle before the FIFOs and leaves the bounds
+       of the bank write schedule unchanged. Synthesis gives 71,690 logic cells by the size check's
+       count with 19,526 flops.
 
 .. list-table::
    :header-rows: 1
@@ -854,8 +863,8 @@ failing test, named in its commit and added below.
    * - Open at the freeze
      - Reason and what it needs
    * - Slice size
-     - The size check counted 72,674 cells against its bar of 72,000 (run r20), and counts 70,895
-       since the pending slots assemble the pieces (run r27), which is still 1.48 times the plan. The
+     - The size check counted 72,674 cells against its bar of 72,000 (run r20), and counts 71,690
+       since the bank writer was restructured (run r27), which is still 1.49 times the plan. The
        bank writer's byte steering from 20 lanes into 80 FIFOs is most of it, and reaching the plan
        needs a decision on that architecture.
    * - Shared code in the slice

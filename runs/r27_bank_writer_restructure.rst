@@ -66,3 +66,51 @@ bank writer, synthesis report   40,287 cells                  38,297 cells, 7,24
 
 ``signoff run signoff/demux_slice.toml --only size`` then passes on its count, and its pending row
 was removed.
+
+Registered steering and pair counters
+-------------------------------------
+
+The lane bytes reached the byte steering and the load enables of all 80 FIFOs without a register,
+and one write-cycle counter per group drove the write multiplexers of its eight banks. Each variant
+below was built in a scratch checkout of commit 3e624ac with ``make synth-demux_slice`` and
+counted with ``signoff run signoff/demux_slice.toml --only size``:
+
+=====================================================  ===========  =========
+Variant                                                Logic cells  Registers
+=====================================================  ===========  =========
+pieces in the pending slots (above)                    70,895       18,464
+a registered copy of the lanes for each group          72,787       19,904
+pair counters and the clear registered                 71,642       18,712
+per-group copies, pair counters, clear registered      73,417       20,152
+per-FIFO steered byte and arrive, clear registered     72,183       19,192
+per-FIFO registers and pair counters                   72,713       19,432
+the same, byte and bank registers held inverted        71,690       19,432
+=====================================================  ===========  =========
+
+The second row left the FIFO clear unregistered and was built for its size only. A first build of
+the per-group copies marked them ``keep``, and synthesis still merged the four into one. The copies
+in the table load a lane only when it carries a byte for their group, which keeps them apart.
+
+A registered copy for each group and a register behind each FIFO's multiplexer give the same wires:
+in both, each lane bit runs to every group and branches there to that group's 20 FIFOs. The
+per-group copy cuts the long wire from the multiplexers, and the per-FIFO register cuts it after
+them, at 1,440 flops against 720. The per-FIFO register was kept. The pair counters give the two
+banks that share a pending slot position a copy of their own, so each counter bit drives about 46
+loads instead of about 184, for 240 more flops.
+
+The kit's flops have only an inverted output, and synthesis puts an inverter behind every flop
+whose output drives another flop or a macro pin directly. The per-FIFO byte feeds the pending slots
+straight, and the bank registers feed the macros. Held inverted, they leave the inverted output to
+drive those pins, and the synthesis report counts 10,892 inverters against 11,966.
+
+``signoff run ... --only lock,design,bench -j 3`` passed at both levels with the same figures as
+above. Synthesis of commit e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank
+writer 39,191 cells and 8,210 flops, and the size check 71,690 logic cells against 72,000.
+
+Not run
+-------
+
+No variant was placed or routed, so none of them has a wire length, an overflow count or a slack,
+and the wire comparison above is argued from the netlists' structure. The layout, timing and
+electrical checks did not run on either change. The egress reader's read path is not part of this
+change.

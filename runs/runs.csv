@@ -110,3 +110,4 @@ ci07,all,ci,,,,,,,10 of 10 steps passed in 63.5 min on a clean clone of 58ab190 
 r26,demux_slice,detailed route,,,,,74298,,two rounds (149828 after the first); 1413230 um of wire; 67 min at 8 threads; 45.2 GB
 r26,demux_slice,sign-off logic,,,,,,,size open 72303; equiv structure crossings gatesim pass; rtl fails on 38 registers of the egress reader (pending row)
 r27,demux_slice,synthesis,,,,,,11712.9,pieces assembled in the pending slots: 77801 cells and 18558 flops; 70895 by the size check
+r27,demux_slice,synthesis,,,,,,12024.2,registered steering and pair counters: 78846 cells and 19526 flops; 71690 by the size check

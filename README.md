@@ -79,7 +79,7 @@ placement or global-route estimates.
 | global-route overflow | none | slice 2,290 edges (r26; 313 in r25, 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r26, r25 | 98fd0fb, e65ebef |
 | detailed routing violations | none | slice 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r26, r25 | 98fd0fb, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
-| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,415 in the synthesis report; 72,303 by the sign-off size check (72,674 in r20 and r25), over both | r26, r20 | 98fd0fb, 581b5b9 |
+| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 78,846 in the synthesis report; 71,690 by the sign-off size check with the bank writer restructured (72,303 in r26, 72,674 in r20 and r25), within the bar and over the plan | r27, r26 | e7bf1aa, 98fd0fb |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own; final 5.3% slice, 6.8% switch | r10, r25 | 8cea900, e65ebef |
@@ -130,13 +130,15 @@ floorplan settings in CI.
   (top) from the mean arrival against 47 ps; 244 (switch), 2,690 (slice) and 42 (top) pins break
   the slew limit at SS. The static drop (switch 0.970% on VSS, slice 0.523%, top 1.388%, r25) is
   within the limits' present split of 1.0% for each partition and 1.5% for the top.
-- Size of the RTL. The slice is 72,303 cells by the size check against its bar of 72,000 (r26;
-  72,674 before its clock gates were inferred), and the one-hot FIFO decode and the gmp
-  accumulators are written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
-- The RTL was frozen at commit e65ebef and changed once since, at commit 98fd0fb, where the slice's
-  clock gates became register load enables that synthesis gates (specification, section RTL
-  freeze). The outline that the utilization targets give is derived in doc/floorplan.rst and not
-  applied, since the slice does not yet route at its present, larger outline.
+- Size of the RTL. The slice is 71,690 cells by the size check against its bar of 72,000 since its
+  bank writer was restructured (r27; 72,303 in r26), still 1.49 times the plan, and the one-hot
+  FIFO decode and the gmp accumulators are written in both gmp_engine and odu2_context. Both are
+  listed at the RTL freeze.
+- The RTL was frozen at commit e65ebef and changed since at commit 98fd0fb, where the slice's clock
+  gates became register load enables that synthesis gates, and at commits 2eb7b41 and e7bf1aa,
+  where the slice's bank writer was restructured (specification, section RTL freeze). The outline
+  that the utilization targets give is derived in doc/floorplan.rst and not applied, since the
+  slice does not yet route at its present, larger outline.
 - Three mutants survive, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
   stuck at 1 (slice), the first stage of the top's second reset synchronizer never reset (top,
   ci04, ci05), and the test enable of a partition station's request gate stuck at 1 (top, r26),
