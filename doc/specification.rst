@@ -331,6 +331,13 @@ that the bank writer's byte steering and clock gate enables start from flops. A 
 group n mod 4 one-hot with the valid bit folded in, and the slot index m = n div 4 as one-hot
 m mod 4 and one-hot m div 4.
 
+Each FIFO selects its byte from the lanes and registers it with an arrive bit, so the lanes end in a
+flop at every FIFO and the FIFO's load enables start from that flop. A byte therefore reaches its
+FIFO one cycle after it is on the lanes. The FIFO clear of a slot-table write is registered with
+the bytes, so a byte on the lanes in the cycle of the clear is discarded, as without the stage. The
+bank-write bounds and the FIFO depth count from a byte's arrival at its FIFO, and the calendar has
+no fixed phase to the bytes, so the stage changes neither.
+
 FIFOs and banks
 ~~~~~~~~~~~~~~~
 
@@ -339,7 +346,10 @@ and keeps it. The 80 FIFOs live in the 32 banks of 64 words of 21 bits. FIFO n i
 n mod 4 (banks 8g to 8g + 7) with slot index m = n div 4 (0 to 19), and uses rows 3m to 3m + 2, one
 128-bit word a row across the eight banks of its group. Rows 60 to 63 are unused. Piece k of a word
 (bytes 2k and 2k + 1, with byte 2k in bits 15 to 8) goes to bank 8g + k. A bank word is the piece in
-bits 15 to 0 with five Hamming check bits in bits 20 to 16.
+bits 15 to 0 with five Hamming check bits in bits 20 to 16. The input register of a bank holds the
+enable, the write flag, the address and the 16-bit piece, and the check bits are formed from that
+register on the way to the macro. The macro's write data path therefore carries an XOR of up to ten
+piece bits after the register, which sits beside its bank.
 
 The code is a Hamming(21,16) single-error-correcting code. Code positions 1 to 21 hold check bit c_i
 at position 2^i and data bits d0 to d15 (piece bits 0 to 15) at positions 3, 5, 6, 7, 9 to 15 and 17
@@ -375,16 +385,19 @@ piece as read, and every nonzero syndrome sets ``parity_corrected``.
 Bank write schedule
 ~~~~~~~~~~~~~~~~~~~
 
-Each FIFO keeps its partial piece (one byte) and four pending slots for completed pieces waiting to
-be written. Piece k waits in slot k mod 4, so each bank takes its pieces from one fixed slot position
-of every FIFO. The banks are shared by time division, with no queue shared between FIFOs. Group g is
-read by the egress reader in the cycles whose calendar slot s has s mod 4 = g, and its other cycles
-are write cycles, 60 a period. A counter w_g (0 to 19) advances on every write cycle of group g, so
-it wraps three times a period and the schedule repeats every period. In write cycle w, bank k of
-group g may be written only by the FIFO with slot index m = (w + 3k) mod 20, which then writes its
-pending piece for bank k if it has one. The values 3k mod 20 for k = 0 to 7 are 0, 3, 6, 9, 12, 15,
-18 and 1, all different, so one write cycle serves eight different FIFOs and offers a FIFO at most
-one bank.
+Each FIFO keeps four pending slots of 16 bits, in which its pieces are assembled and wait to be
+written. Piece k is assembled in slot k mod 4. Its first byte is loaded into bits 15 to 8 of the
+slot when it arrives, its second byte into bits 7 to 0, and the slot is pending from the second byte
+on. Each bank therefore takes its pieces from one fixed slot position of every FIFO. The banks are
+shared by time division, with no queue shared between FIFOs. Group g is read by the egress reader in
+the cycles whose calendar slot s has s mod 4 = g, and its other cycles are write cycles, 60 a
+period. A counter w_g (0 to 19) advances on every write cycle of group g, so it wraps three times a
+period and the schedule repeats every period. In write cycle w, bank k of group g may be written
+only by the FIFO with slot index m = (w + 3k) mod 20, which then writes its pending piece for bank k
+if it has one. The values 3k mod 20 for k = 0 to 7 are 0, 3, 6, 9, 12, 15, 18 and 1, all different,
+so one write cycle serves eight different FIFOs and offers a FIFO at most one bank. Banks k and k + 4
+take their pieces from the same slot position, and each such pair keeps its own copy of w_g, so
+that no counter drives the multiplexers of all eight banks of its group.
 
 Every (FIFO, bank) pair is offered once in 20 write cycles. The next offer to a pair comes 20 write
 cycles later, with at most seven read cycles among them, so a piece waits at most 27 cycles. Bytes
@@ -393,6 +406,12 @@ fourth piece completes at least 30 cycles after the first, which has been writte
 three pieces of a FIFO wait at once, so at most three of its four slots are full. A fourth full slot
 would set the sticky ``pending_overflow`` status, and an assertion in the RTL checks that it never
 fills.
+
+The first byte of piece k overwrites half of slot k mod 4 at once, so piece k - 4 must have left the
+slot by then. Its second byte came seven byte intervals, at least 35 cycles, before the first byte of
+piece k, and it was written at most 27 cycles after that byte, so the slot has been free for at least
+8 cycles. A second assertion in the RTL checks that no first byte meets its slot still pending and
+not written in the same cycle.
 
 The schedule replaces a static rotation of pieces across banks with per-bank write queues.
 Tributaries with equal Cm mark the same rounds as data, and the nominal Cm (14,528 = 16 x 908) adds
@@ -405,41 +424,45 @@ state, and a random search of start phases misses the alignment. The schedule ne
 pending slots (80 FIFOs x 4 x 16 bits) and has a bound that does not depend on phases.
 
 The bank-schedule analysis of the reference model follows every FIFO through one multiframe with the
-ingress valid every cycle. A piece counts as pending from the cycle its second byte arrives until its
-bank write. Lockstep and aligned starts are tried at every calendar offset from 0 to 79, staggered
-and random starts at offsets 0 and 41. The aligned pieces are the phases that defeat the rotation.
-The table is generated by ``python3 -m model.banks``.
+ingress valid every cycle. A piece counts as pending from the cycle its second byte arrives until
+its bank write. The slot-free margin is the least number of cycles from that write to the first byte
+of the piece that next uses the slot. The row spare is the least number of cycles from the last bank
+write of a word to the first byte of the word three words later, less one calendar period for the
+read (see FIFO depth). Lockstep and aligned starts are tried at every calendar offset from 0 to 79,
+staggered and random starts at offsets 0 and 41. The aligned pieces are the phases that defeat the
+rotation. The table is generated by ``python3 -m model.banks``.
 
-==========  ==================  ========  ==================
-Cm          Start phases        Pending   Wait (cycles)
-==========  ==================  ========  ==================
-14528       lockstep            3         27
-14528       staggered 1..40     3         27
-14528       random starts x10   3         27
-14528       aligned pieces      3         27
-15200       lockstep            3         27
-15200       staggered 1..40     3         27
-15200       random starts x10   3         27
-15200       aligned pieces      3         27
-15199       lockstep            3         27
-15199       staggered 1..40     3         27
-15199       random starts x10   3         27
-15199       aligned pieces      3         27
-14000       lockstep            3         27
-14000       staggered 1..40     3         27
-14000       random starts x10   3         27
-14000       aligned pieces      3         27
-7600        lockstep            2         27
-7600        staggered 1..40     2         27
-7600        random starts x10   2         27
-7600        aligned pieces      2         27
-3000        lockstep            1         27
-3000        staggered 1..40     1         27
-3000        random starts x10   1         27
-3000        aligned pieces      1         27
-==========  ==================  ========  ==================
+==========  ==================  ========  ==============  ===================  ===================
+Cm          Start phases        Pending   Wait (cycles)   Slot free (cycles)   Row spare (cycles)
+==========  ==================  ========  ==============  ===================  ===================
+14528       lockstep            3         27              8                    63
+14528       staggered 1..40     3         27              8                    63
+14528       random starts x10   3         27              8                    63
+14528       aligned pieces      3         27              8                    63
+15200       lockstep            3         27              8                    58
+15200       staggered 1..40     3         27              8                    58
+15200       random starts x10   3         27              8                    58
+15200       aligned pieces      3         27              8                    58
+15199       lockstep            3         27              8                    58
+15199       staggered 1..40     3         27              8                    58
+15199       random starts x10   3         27              8                    58
+15199       aligned pieces      3         27              8                    58
+14000       lockstep            3         27              8                    68
+14000       staggered 1..40     3         27              8                    68
+14000       random starts x10   3         27              8                    68
+14000       aligned pieces      3         27              8                    68
+7600        lockstep            2         27              43                   224
+7600        staggered 1..40     2         27              43                   224
+7600        random starts x10   2         27              43                   224
+7600        aligned pieces      2         27              43                   224
+3000        lockstep            1         27              148                  732
+3000        staggered 1..40     1         27              148                  732
+3000        random starts x10   1         27              148                  732
+3000        aligned pieces      1         27              148                  732
+==========  ==================  ========  ==============  ===================  ===================
 
-Every case stays within both bounds.
+Every case stays within the four bounds: at most 3 pieces pending, a wait of at most 27 cycles, a
+slot free for at least 8 cycles and a row spare of at least 58 cycles.
 
 FIFO depth
 ~~~~~~~~~~
@@ -454,10 +477,11 @@ Three rows suffice while the FIFO's calendar slot stays put. A word's last piece
 least 80 cycles apart, words commit at least 80 cycles apart, so each is read within 80 cycles of
 its commit. The first byte of the word three words later comes at least 33 byte intervals (165
 cycles) after the last byte of this one. A fourth row would be needed only if a word waited 138
-cycles or more between commit and read, so the depth has 58 cycles to spare. A move of the FIFO to a
-later slot of its residue (see the calendar below) lengthens one interval between reads by the
-distance moved, which the 58 cycles cover for moves of up to 56 slots. The 20 FIFOs of a group take
-60 of the 64 rows of their banks, so the depth cannot grow.
+cycles or more between commit and read, so the depth has 58 cycles to spare. The bank-schedule
+analysis finds exactly this spare at Cm 15,200 and 15,199, and 63 cycles at the nominal Cm. A move
+of the FIFO to a later slot of its residue (see the calendar below) lengthens one interval between
+reads by the distance moved, which the 58 cycles cover for moves of up to 56 slots. The 20 FIFOs of
+a group take 60 of the 64 rows of their banks, so the depth cannot grow.
 
 Egress reader
 ~~~~~~~~~~~~~
@@ -662,9 +686,9 @@ scan flops. Each further context adds about 1,000 flops.
        elastic buffer, two lanes
      - 1,660
    * - ``bank_writer``
-     - per FIFO partial byte, four pending pieces, indices and row pointers (80 x 84), lane registers
-       (20 x 16), bank input registers (32 x 29), write-cycle counters
-     - 7,990
+     - per FIFO four pending pieces, steered byte and arrive bit, indices and row pointers (80 x 85),
+       lane registers (20 x 16), bank input registers (32 x 24), write-cycle counters (16 x 20)
+     - 8,160
    * - ``egress_reader``
      - request pipeline, bank read register (168), corrected word, egress register
      - 470
@@ -674,7 +698,7 @@ scan flops. Each further context adds about 1,000 flops.
      - 4,380
    * - Slice total
      -
-     - 19,300
+     - 19,470
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +775,9 @@ and accumulators, and the tables. Its largest logic is the byte steering from 20
 and the bank write multiplexers, which make the bank writer alone 41,113 cells.
 
 The sign-off limits plan the slice at 48,000 cells, and sign-off's size check allows synthesized
-cells up to 1.5 times that (72,000). The slice is over this limit, which is an open item.
+cells up to 1.5 times that (72,000). The slice was over this bar until its pending slots took over
+the partial bytes (run r27). With the registers added since to shorten its wires it has 71,690
+cells, within the bar but well above the plan, which is an open item.
 
 Each ``fakeram7_64x21`` is 5.51 x 11.2 um and each ``fakeram7_128x64`` 16.72 x 21.6 um, so the banks
 take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins are derived above.
@@ -777,6 +803,9 @@ take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins
    * - Pending pieces per FIFO
      - at most 3
      - 4 slots
+   * - Free pending slot at a piece's first byte
+     - written in that cycle at the latest
+     - free for at least 8 cycles
    * - FIFO rows
      - 3 per FIFO, 60 per bank
      - 64 per bank, 58 cycles of read slack
@@ -811,6 +840,21 @@ failing test, named in its commit and added below.
        time in the slice's 1,064 gate instances (run f03). Written as enables, the runs take 15 s.
        Synthesis gives 975 gates (984 before) and 72,303 logic cells by the size check's count
        (72,674 before).
+   * - The bank writer assembles each piece in its pending slot, without a partial byte, and forms
+       the check bits between the bank input register and the macro (run r27)
+     - The slice was 72,303 cells by the size check against its bar of 72,000 (run r26), and its
+       router left 62,511 and 74,298 violations after two rounds (runs r25 and r26). The change
+       removes 800 flops (80 partial bytes and 32 x 5 check bits), and synthesis gives 70,895 logic
+       cells by the size check's count with 18,558 flops (19,358 before).
+   * - Each FIFO registers its steered byte and arrive bit, the FIFO clear is registered with them,
+       each pair of banks that shares a pending slot position keeps its own write-cycle counter, and
+       the bank input registers hold address and piece inverted (run r27)
+     - The slice's global route overflowed 313 and 2,290 edges and its parasitics gave -313.5 ps and
+       -410.6 ps of setup (runs r25 and r26). The lane bytes fanned out unregistered into the byte
+       steering and load enables of all 80 FIFOs, and one counter per group drove the write
+       multiplexers of eight banks. The stage adds one cycle before the FIFOs and leaves the bounds
+       of the bank write schedule unchanged. Synthesis gives 71,690 logic cells by the size check's
+       count with 19,526 flops.
 
 .. list-table::
    :header-rows: 1
@@ -819,9 +863,10 @@ failing test, named in its commit and added below.
    * - Open at the freeze
      - Reason and what it needs
    * - Slice size
-     - The size check counts 72,674 cells against its bar of 72,000 (run r20). The bank writer's byte
-       steering from 20 lanes into 80 FIFOs is most of it, and fewer cells need a decision on that
-       architecture.
+     - The size check counted 72,674 cells against its bar of 72,000 (run r20), and counts 71,690
+       since the bank writer was restructured (run r27), which is still 1.49 times the plan. The
+       bank writer's byte steering from 20 lanes into 80 FIFOs is most of it, and reaching the plan
+       needs a decision on that architecture.
    * - Shared code in the slice
      - A review of the RTL found the one-hot FIFO decode and the GMP accumulators written in both
        ``gmp_engine`` and ``odu2_context``. One shared function or module should serve both, with no
