@@ -17,7 +17,10 @@ file mkdir $out/reports
 read_liberty -lib -overwrite {*}$kit_libs(SS) {*}$sram_libs
 
 # elaboration
-set slang_args [list --top $top --keep-hierarchy --ignore-assertions]
+# register arrays are elaborated as flops, since every memory is a macro behind its wrapper. an array
+# taken as a memory was widened and mapped with write enables, which gave its flops the names of other
+# elements and an always-true load enable that the gating step then gated
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions --no-implicit-memories]
 foreach block $hardened_blocks {
   lappend slang_args --blackboxed-module $block
 }
