@@ -45,7 +45,10 @@ set_input_delay {*}$outside -max 450 [get_ports {calendar_sync calendar_commit r
 set_input_delay {*}$outside -min 0 [get_ports {calendar_sync calendar_commit rst_n}]
 
 # scan chains
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 450 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+# scan_en is held low in this mode, so a scan input reaches only flop scan inputs that the scan muxes
+# do not select, and no scan output is read before shift, whose constraints time both. their setup paths
+# are therefore false here, and their hold paths, the same as in shift, stay checked
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -59,8 +59,10 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan pins
-# the scan pins carry nothing in functional mode and are given a short budget only so that their paths are timed
-set_input_delay {*}$outside -max 50 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 50 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+# scan_en is held low in this mode, so a scan input reaches only flop scan inputs that the scan muxes
+# do not select, and no scan output is read before shift, whose constraints time both. their setup paths
+# are therefore false here, and their hold paths, the same as in shift, stay checked
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -18,14 +18,13 @@ Ports                                  Direction  Functional (ps)  Shift (ps)
 ``egress0_*`` to ``egress3_*``         output     470              3,000
 ``config_in_*``, ``config_out_ready``  input      380              3,000
 ``config_in_ready``, ``config_out_*``  output     380              3,000
-``scan_in``                            input      50               3,000
-``scan_out``                           output     50               3,000
+``scan_in``                            input      none             3,000
+``scan_out``                           output     none             3,000
 ``rst_n``                              input      bound of 941     3,000
 =====================================  =========  ===============  ==========
 
-The scan pins carry nothing in functional mode, and their short budget only keeps their paths timed.
-In functional mode ``rst_n`` only clears the reset synchronizer, so it has a maximum delay of one
-period instead of a budget. In shift mode the reset bypass makes it an ordinary tester input.
+The scan pins have no functional budget at any level (see Scan pins). In functional mode ``rst_n``
+only clears the reset synchronizer, so it has a maximum delay of one period instead of a budget. In shift mode the reset bypass makes it an ordinary tester input.
 
 Partition budgets
 -----------------
@@ -45,16 +44,18 @@ mean arrival. W is below 20 ps across the 8.64 um channel between a slice and th
 Each budget below leaves the partition at least 313 ps for its register-to-pin or pin-to-register
 path, which holds a register, a port buffer and the wire to an edge of the block.
 
-============================================================  =========  ===============  ==========
-Ports                                                         Direction  Functional (ps)  Shift (ps)
-============================================================  =========  ===============  ==========
-slice ``ingress_*``                                           input      450              5,500
-slice ``egress_*``                                            output     600              5,500
-switch ``switch_in*``                                         input      600              5,500
-switch ``switch_out*``                                        output     600              5,500
-``config_request_*``, ``calendar_*``, ``rst_n``, ``scan_in``  input      450              5,500
-``config_response_*``, ``scan_out``                           output     450              5,500
-============================================================  =========  ===============  ==========
+===============================================  =========  ===============  ==========
+Ports                                            Direction  Functional (ps)  Shift (ps)
+===============================================  =========  ===============  ==========
+slice ``ingress_*``                              input      450              5,500
+slice ``egress_*``                               output     600              5,500
+switch ``switch_in*``                            input      600              5,500
+switch ``switch_out*``                           output     600              5,500
+``config_request_*``, ``calendar_*``, ``rst_n``  input      450              5,500
+``config_response_*``                            output     450              5,500
+``scan_in``                                      input      none             5,500
+``scan_out``                                     output     none             5,500
+===============================================  =========  ===============  ==========
 
 The slice egress drives the switch input register directly. With O = I = 600 ps, O + I = 1,200 ps
 against T - U + W + S = 993 ps, which leaves 207 ps of margin for the flat run.
@@ -68,6 +69,23 @@ north strip, and its path still fits in 390 ps if the station is put in the nort
 
 In shift mode O + I = 11,000 ps against T - U + W + S = 10,052 ps. A top-level shift budget of
 3,000 ps leaves the top 5,500 - 60 - 3,000 = 2,440 ps for a scan wire from a pin to a partition.
+
+Scan pins
+---------
+
+In functional mode ``scan_en`` is held at 0, so every scan flop takes its functional input. A scan input
+then reaches only the scan input of the first flop of its chain, which that flop's multiplexer does not
+select. A scan output carries the last flop's functional value, and nothing reads it outside shift
+(document Interface, sections Ports of dmx_top, Ports of demux_slice and Ports of slot_switch). The scan
+pins therefore have no functional budget at any level. In ``func`` their delays are 0 ps, their setup
+paths are declared false, and their hold paths stay checked, because shift mode has the same paths and
+times them at its own period with the budgets above.
+
+These false paths lie within ``core_clk``, and two things support them. Sign-off's rtl check proves
+every register of a level's netlist equal to the RTL with ``scan_en`` at 0, and the RTL reads no scan
+input, so in functional mode no register's next state depends on a scan input. The top-level testbench
+ties ``scan_en`` and ``test_mode`` to 0 at the design's instance (``dut`` in ``tb/dmx_top_tb.sv``) in
+every run, so all of its port checks run with the scan multiplexers on their functional inputs.
 
 The ``scan_en`` pin of every level, and the top's ``test_mode`` pin, are held by case analysis in both
 modes and have no budget. The partitions do not read ``test_mode``. During implementation both pins

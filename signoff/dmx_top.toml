@@ -16,17 +16,6 @@ sdc = ["constraints/dmx_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/dmx_top_shift.sdc"]
 
-# functional budgets of the test pins, which carry nothing in that mode
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.050]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.050]
-
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -48,16 +48,6 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.500]

@@ -125,7 +125,10 @@ floorplan settings in CI.
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
-  slices' own registers spread over 344 ps of it (r25). Its tree needs 9,157 hold buffers.
+  slices' own registers spread over 344 ps of it (r25). Its tree needs 9,157 hold buffers. Its
+  routed setup miss (-171.8 ps, r25) lay on the scan pins' functional budget of 50 ps, which is
+  gone, since no level checks setup at its scan pins in functional mode (document Port budgets,
+  section Scan pins). The top has not been timed since.
 - Clocks, slew and IR. Port registers lie up to 131.6 ps (switch), 121.2 ps (slice) and 84.4 ps
   (top) from the mean arrival against 47 ps; 244 (switch), 2,690 (slice) and 42 (top) pins break
   the slew limit at SS. The static drop (switch 0.970% on VSS, slice 0.523%, top 1.388%, r25) is
