@@ -15,7 +15,7 @@ module bank_writer #(
   input  logic [6:0]         read_fifo,
   input  logic [5:0]         read_address,
 
-  output logic [79:0]        fifo_ready,
+  output logic [79:0]        fifo_ready_next,
   output logic [159:0]       fifo_read_row,
   output logic [671:0]       bank_read_data,
 
@@ -206,7 +206,8 @@ module bank_writer #(
     assign fifo_pending_valid[n] = pending_valid;
     assign fifo_next_piece[n] = next_piece;
     assign fifo_fill_row[n] = fill_row;
-    assign fifo_ready[n] = committed != 2'd0;
+    // a word committed in this cycle counts, so the reader can look a cycle ahead
+    assign fifo_ready_next[n] = !clear && (committed != 2'd0 || commit);
     assign fifo_read_row[2*n +: 2] = read_row;
   end
 

@@ -68,10 +68,10 @@ module demux_slice #(
 
   logic [79:0]  calendar_enable;
   logic [559:0] calendar_fifo;
-  logic         shadow_first_enable;
-  logic [6:0]   shadow_first_fifo;
+  logic [1:0]   shadow_start_enable;
+  logic [13:0]  shadow_start_fifo;
 
-  logic [79:0]  fifo_ready;
+  logic [79:0]  fifo_ready_next;
   logic [159:0] fifo_read_row;
   logic [671:0] bank_read_data;
   logic [1:0]   read_group;
@@ -154,7 +154,7 @@ module demux_slice #(
     .read_request     (read_request),
     .read_fifo        (read_fifo),
     .read_address     (read_address),
-    .fifo_ready       (fifo_ready),
+    .fifo_ready_next  (fifo_ready_next),
     .fifo_read_row    (fifo_read_row),
     .bank_read_data   (bank_read_data),
     .fifo_overflow    (fifo_overflow),
@@ -168,9 +168,9 @@ module demux_slice #(
     .calendar_commit       (commit),
     .calendar_enable       (calendar_enable),
     .calendar_fifo         (calendar_fifo),
-    .shadow_first_enable   (shadow_first_enable),
-    .shadow_first_fifo     (shadow_first_fifo),
-    .fifo_ready            (fifo_ready),
+    .shadow_start_enable   (shadow_start_enable),
+    .shadow_start_fifo     (shadow_start_fifo),
+    .fifo_ready_next       (fifo_ready_next),
     .fifo_read_row         (fifo_read_row),
     .bank_read_data        (bank_read_data),
     .read_group            (read_group),
@@ -208,8 +208,8 @@ module demux_slice #(
     .fifo_clear          (fifo_clear),
     .calendar_enable     (calendar_enable),
     .calendar_fifo       (calendar_fifo),
-    .shadow_first_enable (shadow_first_enable),
-    .shadow_first_fifo   (shadow_first_fifo),
+    .shadow_start_enable (shadow_start_enable),
+    .shadow_start_fifo   (shadow_start_fifo),
     .jc_valid            (jc_valid),
     .jc_ts               (jc_ts),
     .jc_crc8_error       (jc_crc8_error),

@@ -6,10 +6,10 @@ module egress_reader (
   input  logic         calendar_commit,
   input  logic [79:0]  calendar_enable,
   input  logic [559:0] calendar_fifo,
-  input  logic         shadow_first_enable,
-  input  logic [6:0]   shadow_first_fifo,
+  input  logic [1:0]   shadow_start_enable,
+  input  logic [13:0]  shadow_start_fifo,
 
-  input  logic [79:0]  fifo_ready,
+  input  logic [79:0]  fifo_ready_next,
   input  logic [159:0] fifo_read_row,
   input  logic [671:0] bank_read_data,
 
@@ -33,18 +33,27 @@ module egress_reader (
                                         5'd12, 5'd11, 5'd10, 5'd9, 5'd7, 5'd6, 5'd5, 5'd3};
 
   logic [6:0] slot_count;
+  logic [6:0] slot_following;
   logic [6:0] slot;
+  logic [6:0] upcoming_slot;
   logic       aligned;
   logic       running;
+
+  logic       next_enable;
+  logic [6:0] next_fifo;
+  logic       upcoming_enable;
+  logic [6:0] upcoming_fifo;
+  logic [5:0] upcoming_base;
+
+  logic       first_enable;
+  logic [6:0] first_fifo;
   logic       entry_enable;
   logic [6:0] entry_fifo;
+  logic [5:0] entry_base;
+  logic       entry_ready;
+  logic [1:0] entry_row;
 
-  logic       lookup_enable;
   logic       lookup_start;
-  logic [6:0] lookup_fifo;
-  logic [5:0] lookup_base;
-  logic       lookup_ready;
-  logic [1:0] lookup_row;
 
   logic       access_valid;
   logic       access_start;
@@ -64,68 +73,85 @@ module egress_reader (
 
   // calendar slot counter, forced to slot 0 by the sync
   assign slot = calendar_sync ? 7'd0 : slot_count;
+  assign upcoming_slot = calendar_sync ? 7'd1 : slot_following;
   assign running = aligned || calendar_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_count <= 7'd0;
+      slot_following <= 7'd1;
       aligned <= 1'b0;
     end else begin
-      slot_count <= (slot == 7'(CALENDAR_SLOTS - 1)) ? 7'd0 : slot + 7'd1;
+      slot_count <= upcoming_slot;
+      slot_following <= (upcoming_slot == 7'(CALENDAR_SLOTS - 1)) ? 7'd0 : upcoming_slot + 7'd1;
       if (calendar_sync)
         aligned <= 1'b1;
     end
   end
 
-  // calendar lookup; slot 0 of a committing period reads the shadow copy,
-  // because the active copy only takes it at the end of this cycle
+  // calendar entry of the next slot, looked up a cycle ahead. slot 1 of a
+  // committing period reads the shadow copy, because the active copy only
+  // takes it at the end of this cycle
   always_comb begin
-    entry_enable = 1'b0;
-    entry_fifo = '0;
+    next_enable = 1'b0;
+    next_fifo = '0;
     for (int s = 0; s < CALENDAR_SLOTS; s++) begin
-      if (slot == 7'(s)) begin
-        entry_enable = entry_enable | calendar_enable[s];
-        entry_fifo = entry_fifo | calendar_fifo[7*s +: 7];
+      if (upcoming_slot == 7'(s)) begin
+        next_enable = next_enable | calendar_enable[s];
+        next_fifo = next_fifo | calendar_fifo[7*s +: 7];
       end
     end
     if (calendar_sync && calendar_commit) begin
-      entry_enable = shadow_first_enable;
-      entry_fifo = shadow_first_fifo;
+      next_enable = shadow_start_enable[1];
+      next_fifo = shadow_start_fifo[13:7];
     end
   end
 
   always_ff @(posedge clk) begin
+    upcoming_enable <= next_enable;
+    upcoming_fifo <= next_fifo;
+    upcoming_base <= 6'(3 * next_fifo[6:2]);
+  end
+
+  // entry of this slot; a sync starts over at slot 0, whose entry is read
+  // straight from the calendar registers
+  assign first_enable = calendar_commit ? shadow_start_enable[0] : calendar_enable[0];
+  assign first_fifo = calendar_commit ? shadow_start_fifo[6:0] : calendar_fifo[6:0];
+  assign entry_enable = calendar_sync ? first_enable : upcoming_enable;
+  assign entry_fifo = calendar_sync ? first_fifo : upcoming_fifo;
+  assign entry_base = calendar_sync ? 6'(3 * first_fifo[6:2]) : upcoming_base;
+
+  // fifo lookup a cycle before the banks are addressed. the bank writer gives
+  // each fifo's ready state of the next cycle, and the read issued in this
+  // cycle belongs to the previous slot, whose residue differs
+  always_comb begin
+    entry_ready = 1'b0;
+    entry_row = '0;
+    for (int n = 0; n < FIFOS; n++) begin
+      if (entry_fifo == 7'(n)) begin
+        entry_ready = entry_ready | fifo_ready_next[n];
+        entry_row = entry_row | fifo_read_row[2*n +: 2];
+      end
+    end
+  end
+
+  // read request and bank address, registered for the banks of the group
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_enable <= 1'b0;
+      read_request <= 1'b0;
       lookup_start <= 1'b0;
       read_group <= 2'd0;
     end else begin
-      lookup_enable <= running && entry_enable;
+      read_request <= running && entry_enable && entry_ready;
       lookup_start <= running && slot == 7'd0;
       read_group <= slot[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_fifo <= entry_fifo;
-    lookup_base <= 6'(3 * entry_fifo[6:2]);
+    read_fifo <= entry_fifo;
+    read_address <= entry_base + 6'(entry_row);
   end
-
-  // fifo lookup and bank address
-  always_comb begin
-    lookup_ready = 1'b0;
-    lookup_row = '0;
-    for (int n = 0; n < FIFOS; n++) begin
-      if (lookup_fifo == 7'(n)) begin
-        lookup_ready = lookup_ready | fifo_ready[n];
-        lookup_row = lookup_row | fifo_read_row[2*n +: 2];
-      end
-    end
-  end
-
-  assign read_request = lookup_enable && lookup_ready;
-  assign read_fifo = lookup_fifo;
-  assign read_address = lookup_base + 6'(lookup_row);
 
   // access and fetch stages
   always_ff @(posedge clk) begin
@@ -190,5 +216,22 @@ module egress_reader (
 
   always_ff @(posedge clk)
     egress_data <= code_valid ? corrected : '0;
+
+  // the lookup a cycle ahead holds only while a sync comes at slot 0 of the
+  // running count, so the check starts with the first reset, as in the bank writer
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && aligned && calendar_sync)
+      assert (slot_count == 7'd0);
+  end
 
 endmodule

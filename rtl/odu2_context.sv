@@ -51,38 +51,34 @@ module odu2_context #(
   logic         found_at_byte0;
   logic         found_at_byte1;
   logic         found;
-  logic         take;
   logic         odd_alignment;
+  logic [7:0]   lead_byte;
 
   logic [1:0]   next_row;
   logic [10:0]  next_pair;
   logic [1:0]   pair_row;
   logic [10:0]  pair_index;
 
-  logic         aligned_valid;
   logic [7:0]   aligned_byte [2];
   logic [1:0]   aligned_first;
   logic [1:0]   aligned_second;
-  logic [1:0]   aligned_row;
   logic [1:0]   aligned_quarter;
-  logic [2:0]   aligned_fas;
-  logic         aligned_found;
-  logic         aligned_mfas;
-  logic         aligned_jc;
-  logic         aligned_payload;
 
-  logic         current;
+  logic         pair_current;
+  logic [1:0]   fas_seen;
+  logic         fas_check;
+  logic         mfas_seen;
+  logic         multiframe_start;
+  logic [2:0]   jc_seen;
+  logic         touch;
+
   logic [2:0]   fas_pair_good;
   logic         fas_good;
   logic         fas_missed;
-  logic         fas_check;
   logic         frame_lost;
   logic         locked;
   logic         frame_first;
-  logic         mfas_seen;
-  logic         multiframe_start;
 
-  logic         jc_seen;
   logic         jc_ready;
   logic [47:0]  jc_bytes;
   logic         decoded_valid;
@@ -90,7 +86,6 @@ module odu2_context #(
   logic [13:0]  decoded_cm;
   logic         decoded_crc8_error;
 
-  logic         touch;
   logic         upcoming_first_round;
   logic [7:0]   next_write;
 
@@ -156,7 +151,6 @@ module odu2_context #(
   assign found_at_byte1 = history_first[3] && history_first[2] && history_first[1] && history_second[0] && raw_second[0] && raw_second[1];
   assign found_at_byte0 = history_first[4] && history_first[3] && history_first[2] && history_second[1] && history_second[0] && raw_second[0];
   assign found = raw_valid && !in_frame && (found_at_byte0 || found_at_byte1);
-  assign take = raw_valid && (in_frame || found);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,7 +169,8 @@ module odu2_context #(
       odd_alignment <= found_at_byte0;
   end
 
-  // pair position in the odu2 frame
+  // pair position in the odu2 frame. out of frame the count runs on unused
+  // until a found pair sets it, so its load enable is raw_valid alone
   always_comb begin
     pair_row = next_row;
     pair_index = next_pair;
@@ -186,7 +181,7 @@ module odu2_context #(
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (raw_valid) begin
       if (pair_index == LAST_PAIR) begin
         next_pair <= 11'd0;
         next_row <= pair_row + 2'd1;
@@ -198,48 +193,56 @@ module odu2_context #(
   end
 
   // aligned pair register
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      aligned_valid <= 1'b0;
-    else
-      aligned_valid <= take;
-  end
+  assign lead_byte = odd_alignment ? hold_byte : raw_byte0;
 
   always_ff @(posedge clk) begin
     if (odd_alignment) begin
-      aligned_byte[0] <= hold_byte;
       aligned_byte[1] <= raw_byte0;
       aligned_first <= {raw_first[0], history_first[0]};
       aligned_second <= {raw_second[0], history_second[0]};
     end else begin
-      aligned_byte[0] <= raw_byte0;
       aligned_byte[1] <= raw_byte1;
       aligned_first <= raw_first;
       aligned_second <= raw_second;
     end
-    aligned_row <= pair_row;
+    aligned_byte[0] <= lead_byte;
     aligned_quarter <= pair_index[1:0];
-    aligned_found <= found;
-    for (int pair = 0; pair < 3; pair++)
-      aligned_fas[pair] <= pair_row == 2'd0 && pair_index == 11'(pair);
-    aligned_mfas <= pair_row == 2'd0 && pair_index == MFAS_PAIR;
-    aligned_jc <= pair_row != 2'd3 && pair_index == JC_PAIR;
-    aligned_payload <= pair_index >= PAYLOAD_PAIR;
   end
 
-  assign current = aligned_valid && in_frame;
+  // pair events, decided as the pair is taken so that the load enables they
+  // drive start from flops. a pair found out of frame is pair 2 and is not checked
+  assign pair_current = raw_valid && in_frame && !frame_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fas_seen <= '0;
+      fas_check <= 1'b0;
+      mfas_seen <= 1'b0;
+      multiframe_start <= 1'b0;
+      jc_seen <= '0;
+      touch <= 1'b0;
+    end else begin
+      for (int pair = 0; pair < 2; pair++)
+        fas_seen[pair] <= pair_current && next_row == 2'd0 && next_pair == 11'(pair);
+      fas_check <= pair_current && next_row == 2'd0 && next_pair == 11'd2;
+      mfas_seen <= pair_current && next_row == 2'd0 && next_pair == MFAS_PAIR;
+      multiframe_start <= pair_current && next_row == 2'd0 && next_pair == MFAS_PAIR && lead_byte[2:0] == 3'd0;
+      for (int row = 0; row < 3; row++)
+        jc_seen[row] <= pair_current && next_row == 2'(row) && next_pair == JC_PAIR;
+      touch <= pair_current && locked && next_pair >= PAYLOAD_PAIR;
+    end
+  end
 
   // frame alignment, lost after two bad frames in a row
   assign fas_pair_good[0] = aligned_first[0] && aligned_first[1];
   assign fas_pair_good[1] = aligned_first[0] && aligned_second[1];
   assign fas_pair_good[2] = aligned_second[0] && aligned_second[1];
-  assign fas_check = current && aligned_fas[2] && !aligned_found;
   assign frame_lost = fas_check && !(fas_good && fas_pair_good[2]) && fas_missed;
 
   always_ff @(posedge clk) begin
-    if (current && aligned_fas[0])
+    if (fas_seen[0])
       fas_good <= fas_pair_good[0];
-    else if (current && aligned_fas[1])
+    else if (fas_seen[1])
       fas_good <= fas_good && fas_pair_good[1];
   end
 
@@ -267,9 +270,6 @@ module odu2_context #(
   end
 
   // multiframe alignment from mfas
-  assign mfas_seen = current && aligned_mfas;
-  assign multiframe_start = mfas_seen && aligned_byte[0][2:0] == 3'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       mfas <= '0;
@@ -289,25 +289,19 @@ module odu2_context #(
       locked <= 1'b1;
   end
 
-  // opu2 justification overhead
-  assign jc_seen = current && aligned_jc;
-
+  // opu2 justification overhead, one row at a time
   always_ff @(posedge clk) begin
-    if (jc_seen) begin
-      case (aligned_row)
-        2'd0: begin
-          jc_bytes[47:40] <= aligned_byte[1];
-          jc_bytes[23:16] <= aligned_byte[0];
-        end
-        2'd1: begin
-          jc_bytes[39:32] <= aligned_byte[1];
-          jc_bytes[15:8] <= aligned_byte[0];
-        end
-        default: begin
-          jc_bytes[31:24] <= aligned_byte[1];
-          jc_bytes[7:0] <= aligned_byte[0];
-        end
-      endcase
+    if (jc_seen[0]) begin
+      jc_bytes[47:40] <= aligned_byte[1];
+      jc_bytes[23:16] <= aligned_byte[0];
+    end
+    if (jc_seen[1]) begin
+      jc_bytes[39:32] <= aligned_byte[1];
+      jc_bytes[15:8] <= aligned_byte[0];
+    end
+    if (jc_seen[2]) begin
+      jc_bytes[31:24] <= aligned_byte[1];
+      jc_bytes[7:0] <= aligned_byte[0];
     end
   end
 
@@ -315,7 +309,7 @@ module odu2_context #(
     if (!rst_n)
       jc_ready <= 1'b0;
     else
-      jc_ready <= jc_seen && aligned_row == 2'd2;
+      jc_ready <= jc_seen[2];
   end
 
   jc_decoder #(
@@ -336,7 +330,6 @@ module odu2_context #(
   );
 
   // nested gmp, lane 0 takes the even opu2 ts and lane 1 the odd ones
-  assign touch = current && locked && aligned_payload;
   assign upcoming_first_round = frame_first && next_row == 2'd0 && next_pair[10:2] == FIRST_ROUND_QUAD;
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes

@@ -28,8 +28,8 @@ module slice_config #(
 
   output logic [79:0]                  calendar_enable,
   output logic [559:0]                 calendar_fifo,
-  output logic                         shadow_first_enable,
-  output logic [6:0]                   shadow_first_fifo,
+  output logic [1:0]                   shadow_start_enable,
+  output logic [13:0]                  shadow_start_fifo,
 
   input  logic                         jc_valid,
   input  logic [6:0]                   jc_ts,
@@ -208,8 +208,9 @@ module slice_config #(
     assign calendar_fifo[7*t +: 7] = active_fifo;
   end
 
-  assign shadow_first_enable = shadow[7];
-  assign shadow_first_fifo = shadow[6:0];
+  // shadow slots 0 and 1, which the egress reader looks up in the cycle of a commit
+  assign shadow_start_enable = {shadow[15], shadow[7]};
+  assign shadow_start_fifo = {shadow[14:8], shadow[6:0]};
 
   // commit copies the whole shadow calendar in one cycle
   assign commit = calendar_sync && calendar_commit;
