@@ -313,6 +313,10 @@ multiframe start, and its nominal Cm is 15,296 x 237/239 = 15,168. At that value
 rounds are 1, 239 and 477, and a multiframe has 64 of them. A context produces nested data only
 while in frame.
 
+A context decides the events of a pair (the FAS checks, the MFAS and multiframe start, the JC rows
+and the GMP update) in the cycle in which it takes the pair, a cycle before the aligned pair register
+holds it. The load enables that these events drive therefore start from flops.
+
 A context needs eight member entries with ranks 0 to 7 in ascending TS order. Other settings give
 wrong data in that context's nested FIFOs and affect no other tributary.
 
@@ -469,6 +473,39 @@ and sends it in slot s with ``egress_valid`` = 1. Otherwise the slot is idle, wi
 is at the slice port in cycle 0, the word of slot s is on the egress port in cycle 6 + s, with
 ``egress_calendar_start`` = 1 in cycle 6. The cycle in which the banks of group s mod 4 are read for
 slot s is that group's read cycle in the bank write schedule.
+
+The reader is a pipeline in which every stage starts from registers. With ``calendar_sync`` at the
+slice port in cycle 0, slot s passes these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Registered at the end of the cycle
+   * - s (s of 1 or more)
+     - The active calendar entry of slot s, read a cycle ahead. In the cycle of a commit the entry
+       of slot 1 comes from the shadow calendar, which the active calendar takes only at the end of
+       that cycle.
+   * - 1 + s
+     - The read request, FIFO and bank address of slot s. The FIFO of the entry (for slot 0 taken
+       straight from the calendar registers with the sync) selects its ready bit and read row.
+   * - 2 + s
+     - The address and enable of the eight banks of group s mod 4, and the FIFO's read row and
+       word count.
+   * - 3 + s
+     - The bank macros' read.
+   * - 4 + s
+     - The code register, straight from the macro outputs.
+   * - 5 + s
+     - The egress register, after single-error correction.
+
+The FIFO is looked up a cycle before its banks are addressed, so the bank writer gives each FIFO's
+ready state of the next cycle, which counts a word committed in the lookup cycle and leaves out a
+FIFO cleared in it. The read issued in the lookup cycle belongs to the previous slot, whose residue
+differs, so no FIFO of the slot being looked up is read in that cycle. Both hold only while
+``calendar_sync`` comes once every 80 cycles, as the slice's port requires, and an assertion in the
+RTL checks that every sync after the first finds the slot count at 0.
 
 Calendar and connections
 ------------------------

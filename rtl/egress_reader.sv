@@ -43,15 +43,14 @@ module egress_reader (
   logic [6:0] next_fifo;
   logic       upcoming_enable;
   logic [6:0] upcoming_fifo;
-  logic [5:0] upcoming_base;
 
   logic       first_enable;
   logic [6:0] first_fifo;
   logic       entry_enable;
   logic [6:0] entry_fifo;
-  logic [5:0] entry_base;
   logic       entry_ready;
   logic [1:0] entry_row;
+  logic [5:0] row_address [3];
 
   logic       lookup_start;
 
@@ -110,7 +109,6 @@ module egress_reader (
   always_ff @(posedge clk) begin
     upcoming_enable <= next_enable;
     upcoming_fifo <= next_fifo;
-    upcoming_base <= 6'(3 * next_fifo[6:2]);
   end
 
   // entry of this slot; a sync starts over at slot 0, whose entry is read
@@ -119,7 +117,6 @@ module egress_reader (
   assign first_fifo = calendar_commit ? shadow_start_fifo[6:0] : calendar_fifo[6:0];
   assign entry_enable = calendar_sync ? first_enable : upcoming_enable;
   assign entry_fifo = calendar_sync ? first_fifo : upcoming_fifo;
-  assign entry_base = calendar_sync ? 6'(3 * first_fifo[6:2]) : upcoming_base;
 
   // fifo lookup a cycle before the banks are addressed. the bank writer gives
   // each fifo's ready state of the next cycle, and the read issued in this
@@ -134,6 +131,12 @@ module egress_reader (
       end
     end
   end
+
+  // the addresses of the fifo's three rows are formed beside the lookup, so
+  // the read row only selects one
+  assign row_address[0] = 6'(3 * entry_fifo[6:2]);
+  assign row_address[1] = row_address[0] + 6'd1;
+  assign row_address[2] = row_address[0] + 6'd2;
 
   // read request and bank address, registered for the banks of the group
   always_ff @(posedge clk) begin
@@ -150,7 +153,7 @@ module egress_reader (
 
   always_ff @(posedge clk) begin
     read_fifo <= entry_fifo;
-    read_address <= entry_base + 6'(entry_row);
+    read_address <= entry_row[1] ? row_address[2] : (entry_row[0] ? row_address[1] : row_address[0]);
   end
 
   // access and fetch stages
