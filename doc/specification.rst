@@ -848,6 +848,16 @@ failing test, named in its commit and added below.
        time in the slice's 1,064 gate instances (run f03). Written as enables, the runs take 15 s.
        Synthesis gives 975 gates (984 before) and 72,303 logic cells by the size check's count
        (72,674 before).
+   * - The egress reader looks up the calendar a cycle ahead and registers its read request, FIFO
+       and bank address, the bank writer gives each FIFO's ready state of the next cycle, and the
+       ODU2 contexts decide their pair events as the pair is taken (run r28)
+     - The slice misses setup on global-route parasitics (-410.6 ps in run r26), and its worst
+       paths include the reader's FIFO lookup into the 32 bank address registers and the contexts'
+       MFAS pair into their load gates. On the synthesized netlist the reader reached the bank
+       registers through 13 cells (680 ps at SS) and now through 7 (324 ps), and the gate of the
+       112 active Cm registers of a context is driven from the flop ``multiframe_start``. The
+       latency and every port stream are unchanged, and the size check counts 72,745 cells
+       (72,616 before).
 
 .. list-table::
    :header-rows: 1
