@@ -111,3 +111,4 @@ r26,demux_slice,detailed route,,,,,74298,,two rounds (149828 after the first); 1
 r26,demux_slice,sign-off logic,,,,,,,size open 72303; equiv structure crossings gatesim pass; rtl fails on 38 registers of the egress reader (pending row)
 r27,demux_slice,synthesis,,,,,,11712.9,pieces assembled in the pending slots: 77801 cells and 18558 flops; 70895 by the size check
 r27,demux_slice,synthesis,,,,,,12024.2,registered steering and pair counters: 78846 cells and 19526 flops; 71690 by the size check
+r28,demux_slice,synthesis,,,,,,,72745 cells by the size check (72616 at fdb612c); reader into the bank address registers 7 cells 324.4 ps (13 cells 680.1 ps) on the synthesized netlist
