@@ -104,7 +104,9 @@ straight, and the bank registers feed the macros. Held inverted, they leave the 
 drive those pins, and the synthesis report counts 10,892 inverters against 11,966.
 
 ``signoff run ... --only lock,design,bench -j 3`` passed at both levels with the same figures as
-above. Synthesis of commit e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank
+above, and ``--only mutants,coverage -j 4`` on the slice passed with 100% of 721 lines, 99.288% of
+281 branches, 28 of 30 mutants and 20 of 20 in control logic. The two survivors are those of the
+first step. Synthesis of commit e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank
 writer 39,191 cells and 8,210 flops, and the size check 71,690 logic cells against 72,000.
 
 Not run
