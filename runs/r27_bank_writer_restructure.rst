@@ -106,13 +106,14 @@ drive those pins, and the synthesis report counts 10,892 inverters against 11,96
 ``signoff run ... --only lock,design,bench -j 3`` passed at both levels with the same figures as
 above, and ``--only mutants,coverage -j 4`` on the slice passed with 100% of 721 lines, 99.288% of
 281 branches, 28 of 30 mutants and 20 of 20 in control logic. The two survivors are those of the
-first step. Synthesis of commit e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank
+first step. ``make xprop`` on commit e7bf1aa passed (1,478 cycles judged). Synthesis of commit e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank
 writer 39,191 cells and 8,210 flops, and the size check 71,690 logic cells against 72,000.
 
 Not run
 -------
 
-No variant was placed or routed, so none of them has a wire length, an overflow count or a slack,
+Gate-level simulation, equivalence and the rtl check need a final netlist and were not run. No
+variant was placed or routed, so none of them has a wire length, an overflow count or a slack,
 and the wire comparison above is argued from the netlists' structure. The layout, timing and
 electrical checks did not run on either change. The egress reader's read path is not part of this
 change.
