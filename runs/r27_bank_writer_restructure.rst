@@ -93,10 +93,10 @@ in the table load a lane only when it carries a byte for their group, which keep
 
 A registered copy for each group and a register behind each FIFO's multiplexer give the same wires:
 in both, each lane bit runs to every group and branches there to that group's 20 FIFOs. The
-per-group copy cuts the long wire from the multiplexers, and the per-FIFO register cuts it after
-them, at 1,440 flops against 720. The per-FIFO register was kept. The pair counters give the two
-banks that share a pending slot position a copy of their own, so each counter bit drives about 46
-loads instead of about 184, for 240 more flops.
+per-group copy puts the flop at the end of the long wire, ahead of the multiplexers, and the
+per-FIFO register puts it behind them, at 1,440 flops against 720. The per-FIFO register was kept.
+The pair counters give the two banks that share a pending slot position a copy of their own, so each
+counter bit drives about 46 loads instead of about 184, for 240 more flops.
 
 The kit's flops have only an inverted output, and synthesis puts an inverter behind every flop
 whose output drives another flop or a macro pin directly. The per-FIFO byte feeds the pending slots
@@ -106,8 +106,9 @@ drive those pins, and the synthesis report counts 10,892 inverters against 11,96
 ``signoff run ... --only lock,design,bench -j 3`` passed at both levels with the same figures as
 above, and ``--only mutants,coverage -j 4`` on the slice passed with 100% of 721 lines, 99.288% of
 281 branches, 28 of 30 mutants and 20 of 20 in control logic. The two survivors are those of the
-first step. ``make xprop`` on commit e7bf1aa passed (1,478 cycles judged). Synthesis of commit e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank
-writer 39,191 cells and 8,210 flops, and the size check 71,690 logic cells against 72,000.
+first step. ``make xprop`` on commit e7bf1aa passed (1,478 cycles judged). Synthesis of commit
+e7bf1aa in this checkout gives 78,846 cells and 19,526 flops, the bank writer 39,191 cells and 8,210
+flops, and the size check 71,690 logic cells against 72,000.
 
 Not run
 -------
