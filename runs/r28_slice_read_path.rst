@@ -57,6 +57,14 @@ sync with the reader's assertion::
 
     [95000] %Error: egress_reader.sv:237: Assertion failed in trace_top.bench.dut.u_slice0.reader
 
+``signoff run signoff/demux_slice.toml --only coverage,mutants -j 4`` passes both checks: lines
+100% and branches 99.3%, 26 of 30 mutants caught over all modules (one more replaced as proved
+equivalent) and 20 of 20 in control logic, against bars of 26 and 14. r26 had 29 of 30, and the
+draw moved with the edited expressions. The four survivors lie in lines this change leaves alone:
+a bank's write enable stuck at 1 at its macro, a row bit of the write address in ``bank_writer``,
+a syndrome constant of the single-error correction (not reachable from the ports), and one
+``ts_clear`` bit stuck at 0 in ``slice_config``.
+
 Paths on the synthesized netlist
 --------------------------------
 
