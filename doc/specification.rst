@@ -44,7 +44,8 @@ is 2 and is set in the module's default. The accepted range is 2 to 10, and 2 is
 the planned size (see Sizes and margins). Direct ODU0 capacity is 80 per slice in every setting.
 Memories are reached only through the wrappers ``sram_64x21`` and ``sram_128x64``, clock gates
 written in the RTL only through ``clock_gate``, and the reset synchronizer through
-``reset_synchronizer``.
+``reset_synchronizer``. Synthesis elaborates every register array as flops, so no memory is
+inferred outside the wrappers.
 
 The static drop of at most 2.5% a rail is shared between the levels as 1.5% for the top and 1.0% for
 each partition (document Floorplan, section Power grid). The outlines of section RTL freeze are the

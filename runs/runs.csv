@@ -109,3 +109,7 @@ r26,demux_slice,global route,-410.6,-70567.9,-74.0,2290,,,overflow M4 1295 M2 79
 ci07,all,ci,,,,,,,10 of 10 steps passed in 63.5 min on a clean clone of 58ab190 beside the slice's flow
 r26,demux_slice,detailed route,,,,,74298,,two rounds (149828 after the first); 1413230 um of wire; 67 min at 8 threads; 45.2 GB
 r26,demux_slice,sign-off logic,,,,,,,size open 72303; equiv structure crossings gatesim pass; rtl fails on 38 registers of the egress reader (pending row)
+r27,demux_slice,synthesis,,,,,,11972.8,79439 cells (79766 with arrays taken as memories) and 19358 flops; 973 clock gates; size check 72386
+r27,demux_slice,sign-off logic,,,,,,,rtl and equiv pass on the floorplan netlist (rtl 363 s); at 98fd0fb rtl fails on 38 registers with arrays taken as memories and passes without
+r27,demux_slice,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted
+r27,slot_switch,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted; on the synthesized netlist exceptions fail (pending row)

@@ -68,7 +68,7 @@ placement or global-route estimates.
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | func SS setup -94.9 ps (22 endpoints), output setup -46.1 ps, hold -47.7 ps at FF (643 endpoints), missed; -131.4 ps and -74.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
-| final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader | r26, r25 | 98fd0fb, e65ebef |
+| final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r27) | r27, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
 | whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 24 checks passed, with IR, slack, clocks and electrical open; OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r25 | e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
@@ -79,7 +79,7 @@ placement or global-route estimates.
 | global-route overflow | none | slice 2,290 edges (r26; 313 in r25, 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r26, r25 | 98fd0fb, e65ebef |
 | detailed routing violations | none | slice 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r26, r25 | 98fd0fb, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
-| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,415 in the synthesis report; 72,303 by the sign-off size check (72,674 in r20 and r25), over both | r26, r20 | 98fd0fb, 581b5b9 |
+| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 79,439 in the synthesis report; 72,386 by the sign-off size check (72,303 in r26, 72,674 in r20 and r25), over both | r27, r26, r20 | fdb612c, 98fd0fb, 581b5b9 |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own; final 5.3% slice, 6.8% switch | r10, r25 | 8cea900, e65ebef |
@@ -133,8 +133,8 @@ floorplan settings in CI.
   (top) from the mean arrival against 47 ps; 244 (switch), 2,690 (slice) and 42 (top) pins break
   the slew limit at SS. The static drop (switch 0.970% on VSS, slice 0.523%, top 1.388%, r25) is
   within the limits' present split of 1.0% for each partition and 1.5% for the top.
-- Size of the RTL. The slice is 72,303 cells by the size check against its bar of 72,000 (r26;
-  72,674 before its clock gates were inferred), and the one-hot FIFO decode and the gmp
+- Size of the RTL. The slice is 72,386 cells by the size check against its bar of 72,000 (r27;
+  72,303 in r26, 72,674 before its clock gates were inferred), and the one-hot FIFO decode and the gmp
   accumulators are written in both gmp_engine and odu2_context. Both are listed at the RTL freeze.
 - The RTL was frozen at commit e65ebef and changed once since, at commit 98fd0fb, where the slice's
   clock gates became register load enables that synthesis gates (specification, section RTL
