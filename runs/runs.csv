@@ -112,3 +112,7 @@ r26,demux_slice,sign-off logic,,,,,,,size open 72303; equiv structure crossings 
 r27,demux_slice,synthesis,,,,,,11712.9,pieces assembled in the pending slots: 77801 cells and 18558 flops; 70895 by the size check
 r27,demux_slice,synthesis,,,,,,12024.2,registered steering and pair counters: 78846 cells and 19526 flops; 71690 by the size check
 r28,demux_slice,synthesis,,,,,,,72745 cells by the size check (72616 at fdb612c); reader into the bank address registers 7 cells 324.4 ps (13 cells 680.1 ps) on the synthesized netlist
+r31,demux_slice,synthesis,,,,,,11972.8,79439 cells (79766 with arrays taken as memories) and 19358 flops; 973 clock gates; size check 72386
+r31,demux_slice,sign-off logic,,,,,,,rtl and equiv pass on the floorplan netlist (rtl 363 s); at 98fd0fb rtl fails on 38 registers with arrays taken as memories and passes without
+r31,demux_slice,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted
+r31,slot_switch,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted; on the synthesized netlist exceptions fail (pending row)
