@@ -5,8 +5,10 @@ Before any design work the plan was reviewed by readers who had no part in it an
 the requirements and the plan. They worked concrete cases through it and reported only faults they
 could show, each with its failing case (R1 to R8). A second review of the plan, by reading alone,
 found six more cases (S1 to S6). Every case held for the plan as written, and the plan was fixed for
-each. The fixes are part of the Specification. Names in code font are the testbench runs listed in
-the test plan of the Specification.
+each. The fixes are part of the Specification. A later review read the restructured bank writer
+and read path of the slice in the same way (B1 to B10), where B1 and B2 are faults and the other
+cases did not fail. Names in code font are the testbench runs listed in the test plan of the
+Specification.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,98 @@ the test plan of the Specification.
      - One AIS frame generator per slice, shared by all tributaries in alarm, advances once a round
        at the nominal Cm and inserts FAS and MFAS.
      - not built yet (late change)
+   * - B1
+     - The FIFO depth was said to leave 58 cycles to spare. The word's row is free only two cycles
+       after the lookup that reads it, so the bound is 165 - 27 - 80 - 2 = 56 cycles. With FIFO 0 in
+       calendar slot 12, a byte every 5 cycles and the last piece of each word written 26 cycles
+       after its last byte, the lookup comes 80 cycles after that write and the row is free 57
+       cycles before the word three words later needs it. After a move of 56 slots 1 cycle is left,
+       and after a move of 60 slots a byte is dropped.
+     - minor
+     - The section FIFO depth and the margins table give 56 cycles. The limit of 56 slots for a move
+       to a later slot stands.
+     - nothing kept. A bench of the bank writer and egress reader alone, not kept, measured the 57
+       cycles, the 1 cycle after a move of 56 slots and the drop after 60. The trade of ``workload``
+       (R4) moves a connection by fewer slots.
+   * - B2
+     - The sizes table gave the bank writer 80 x 76 flops of FIFO state and 20 x 16 lane registers.
+       Each FIFO holds 80 flops (four 16-bit slots, four valid bits, the partial flag, a 3-bit piece
+       index, two 2-bit word counts and two row pointers), and the lanes arrive decoded from
+       registers in their sources, so the bank writer has no lane registers.
+     - minor
+     - The row gives 80 x 80, the bank input registers and the four write-cycle counters, 7,250
+       flops, and the slice total is 18,560.
+     - the flop count of the slice's synthesis, 7,242 in the bank writer (run r27)
+   * - B3
+     - The first byte of piece k overwrites half of pending slot k mod 4. All 80 FIFOs at Cm 15,200
+       with a byte every 5 cycles, in lockstep and with the pieces aligned on one bank, are the
+       fastest legal streams. The second byte of piece k - 4 comes at least 35 cycles before that
+       first byte, and the piece is written at most 27 cycles after it, so the slot is free for at
+       least 8 cycles.
+     - none, the design holds
+     - none needed
+     - the model's bank-schedule analysis (lockstep and aligned pieces at every calendar offset, 8
+       cycles at Cm 14,000 to 15,200), ``workload`` (lockstep at nominal Cm) and the RTL assertion
+       on the slot
+   * - B4
+     - Cm changes at a multiframe start, Cm 0, 1 and above P, and nested ODU0s at up to 1.6 bytes a
+       cycle a context could bring two bytes of one FIFO closer than 5 cycles. A direct TS has one
+       byte a round at the same lane position. Each nested TS stays on one of its context's two
+       lanes at a fixed offset from its entity, and entities come at least 5 cycles apart.
+     - none, the design holds
+     - none needed
+     - ``odu2_errors`` (Cm changes at both levels, nested ODU0s in both contexts of every slice, odd
+       pair alignments) and the RTL assertion on the slot
+   * - B5
+     - The first ``calendar_sync`` after a reset moves the slot counter, which moves the read cycles
+       of the bank groups once. A bench of the bank writer alone, not kept, that sent bytes before
+       that sync measured one wait of 28 cycles and a slot free for 7. The slot is still free, and
+       no tributary carries data then, since reset clears every slot-table kind and the top holds
+       the configuration port for 160 cycles while the first sync comes within a few.
+     - none, the design holds
+     - none needed
+     - nothing kept sends bytes before the first sync, which no configuration can produce
+   * - B6
+     - The reader's look-ahead registers have no reset. After a reset in traffic the reader issues
+       no read until the first ``calendar_sync``, and slot 0 of that period takes its entry straight
+       from the calendar registers, so the first word after reset comes from a cleared calendar and
+       the first commit.
+     - none, the design holds
+     - none needed
+     - ``workload`` (reset in mid-traffic, then the first commit after reset) and ``odu2_errors``
+       (reset in the middle of configuration)
+   * - B7
+     - A FIFO is looked up with the ready state of the next cycle. A word committed in the cycle of
+       the lookup counts, a clear in that cycle gives not ready, and a pop in that cycle belongs to
+       the previous slot, whose residue differs, so it is never this FIFO. A clear in the cycle of
+       the read request lets that word out, as before the change.
+     - none, the design holds
+     - none needed
+     - ``workload`` and ``odu2_errors`` (a slot-table entry written again in mid-traffic, a FIFO
+       left unread until it overflows) exercise it but check only each tributary's word order.
+       Both passed with the commit left out of the ready state, which sends a word committed in
+       the cycle of its lookup a period later and takes one cycle from the FIFO depth's spare.
+   * - B8
+     - At a commit the look-ahead has already read slot 1, and the read of slot 79 of the old
+       calendar is issued in the commit cycle. Moves within a residue of 79 to 3, 77 to 1, 76 to 0,
+       1 to 5 and 0 to 56 put the same FIFO or its new slot on both sides of the commit.
+     - none, the design holds
+     - none needed
+     - ``workload`` (two tributaries trade slots of one residue, S3 commits at phases 0 to 3 and 77
+       to 79). The moves listed were run only in the bench of the bank writer and egress reader,
+       not kept, which read every word in order.
+   * - B9
+     - Two enabled calendar slots naming one FIFO are at least 4 slots apart, because both have its
+       residue, so the pop of the earlier slot is counted before the later slot looks the FIFO up.
+     - none, the design holds
+     - none needed
+     - nothing kept. The bench of the bank writer and egress reader, not kept, read FIFO 0 from
+       slots 0 and 4, 8, 40 or 76 with every word in order.
+   * - B10
+     - The ODU2 contexts decide their pair events as the pair is taken, with ``in_frame`` of that
+       cycle instead of the next. A pair found out of frame, a frame lost at pair 2 with pair 3 in
+       the next cycle, and the lock at the MFAS pair give the same events as before.
+     - none, the design holds
+     - none needed
+     - ``odu2_errors`` (FAS errors in every FAS column, frame loss by the fifth FAS byte, frames
+       starting at different bytes of the entities)

@@ -462,13 +462,14 @@ written and the word receiving bytes. A row is in use from the word's first byte
 read, and a byte that arrives when three rows are in use is dropped and sets ``fifo_overflow``.
 
 Three rows suffice while the FIFO's calendar slot stays put. A word's last piece is written at most
-27 cycles after its last byte. Since the schedule repeats every 80 cycles and words complete at
-least 80 cycles apart, words commit at least 80 cycles apart, so each is read within 80 cycles of
-its commit. The first byte of the word three words later comes at least 33 byte intervals (165
-cycles) after the last byte of this one. A fourth row would be needed only if a word waited 138
-cycles or more between commit and read, so the depth has 58 cycles to spare. A move of the FIFO to a
-later slot of its residue (see the calendar below) lengthens one interval between reads by the
-distance moved, which the 58 cycles cover for moves of up to 56 slots. The 20 FIFOs of a group take
+27 cycles after its last byte, and the word commits in the next cycle. Since the schedule repeats
+every 80 cycles and words complete at least 80 cycles apart, words commit at least 80 cycles apart,
+so the reader looks each word up within 80 cycles of the write of its last piece. The word's row is
+free two cycles after that lookup, once the registered read request has taken the word. The first
+byte of the word three words later comes at least 33 byte intervals (165 cycles) after the last byte
+of this one, so the depth has at least 165 - 27 - 80 - 2 = 56 cycles to spare. A move of the FIFO
+to a later slot of its residue (see the calendar below) lengthens one interval between reads by the
+distance moved, which the 56 cycles cover for moves of up to 56 slots. The 20 FIFOs of a group take
 60 of the 64 rows of their banks, so the depth cannot grow.
 
 Egress reader
@@ -674,9 +675,9 @@ scan flops. Each further context adds about 1,000 flops.
        elastic buffer, two lanes
      - 1,660
    * - ``bank_writer``
-     - per FIFO four pending pieces, indices and row pointers (80 x 76), lane registers (20 x 16),
-       bank input registers (32 x 24), write-cycle counters
-     - 7,190
+     - per FIFO four pending pieces and their valid bits, piece index, word counts and row pointers
+       (80 x 80), bank input registers (32 x 24), write-cycle counters (4 x 20)
+     - 7,250
    * - ``egress_reader``
      - request pipeline, bank read register (168), corrected word, egress register
      - 470
@@ -686,7 +687,7 @@ scan flops. Each further context adds about 1,000 flops.
      - 4,380
    * - Slice total
      -
-     - 18,500
+     - 18,560
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +797,7 @@ take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins
      - free for at least 8 cycles
    * - FIFO rows
      - 3 per FIFO, 60 per bank
-     - 64 per bank, 58 cycles of read slack
+     - 64 per bank, 56 cycles of read slack
    * - Entities into a context
      - 1.6 bytes a cycle (8 every 5 cycles), 1.2 at line rate
      - 2 lanes
