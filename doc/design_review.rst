@@ -205,7 +205,8 @@ Specification.
      - A FIFO is looked up with the ready state of the next cycle. A word committed in the cycle of
        the lookup counts, a clear in that cycle gives not ready, and a pop in that cycle belongs to
        the previous slot, whose residue differs, so it is never this FIFO. A clear in the cycle of
-       the read request lets that word out, as before the change.
+       the read request lets that word out, as before the change. A move to another residue writes
+       the slot-table entry again and clears the new FIFO while the committed calendar reads it.
      - none, the design holds
      - none needed
      - ``workload`` and ``odu2_errors`` (a slot-table entry written again in mid-traffic, a FIFO
