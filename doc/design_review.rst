@@ -177,7 +177,7 @@ Specification.
    * - B4
      - Cm changes at a multiframe start, Cm 0, 1 and above P, and nested ODU0s at up to 1.6 bytes a
        cycle a context could bring two bytes of one FIFO closer than 5 cycles. A direct TS has one
-       byte a round at the same lane position. Each nested TS stays on one of its context's two
+       byte a round, and a round spans at least five words. Each nested TS stays on one of its context's two
        lanes at a fixed offset from its entity, and entities come at least 5 cycles apart.
      - none, the design holds
      - none needed
@@ -185,7 +185,7 @@ Specification.
        pair alignments) and the RTL assertion on the slot
    * - B5
      - The first ``calendar_sync`` after a reset moves the slot counter, which moves the read cycles
-       of the bank groups once. A bench of the bank writer alone, not kept, that sent bytes before
+       of the bank groups once. The bench of the bank writer and egress reader, not kept, sent bytes before
        that sync measured one wait of 28 cycles and a slot free for 7. The slot is still free, and
        no tributary carries data then, since reset clears every slot-table kind and the top holds
        the configuration port for 160 cycles while the first sync comes within a few.
@@ -195,8 +195,8 @@ Specification.
    * - B6
      - The reader's look-ahead registers have no reset. After a reset in traffic the reader issues
        no read until the first ``calendar_sync``, and slot 0 of that period takes its entry straight
-       from the calendar registers, so the first word after reset comes from a cleared calendar and
-       the first commit.
+       from the calendar registers, so every read after reset uses entries that reset cleared or
+       that a later commit wrote.
      - none, the design holds
      - none needed
      - ``workload`` (reset in mid-traffic, then the first commit after reset) and ``odu2_errors``
