@@ -185,8 +185,9 @@ Specification.
        pair alignments) and the RTL assertion on the slot
    * - B5
      - The first ``calendar_sync`` after a reset moves the slot counter, which moves the read cycles
-       of the bank groups once. The bench of the bank writer and egress reader, not kept, sent bytes before
-       that sync measured one wait of 28 cycles and a slot free for 7. The slot is still free, and
+       of the bank groups once. With bytes sent before that sync, the bench of the bank writer and
+       egress reader, not kept, measured one wait of 28 cycles and a slot free for 7 cycles. The
+       slot is still free, and
        no tributary carries data then, since reset clears every slot-table kind and the top holds
        the configuration port for 160 cycles while the first sync comes within a few.
      - none, the design holds
