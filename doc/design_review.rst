@@ -187,9 +187,9 @@ Specification.
      - The first ``calendar_sync`` after a reset moves the slot counter, which moves the read cycles
        of the bank groups once. With bytes sent before that sync, the bench of the bank writer and
        egress reader, not kept, measured one wait of 28 cycles and a slot free for 7 cycles. The
-       slot is still free, and
-       no tributary carries data then, since reset clears every slot-table kind and the top holds
-       the configuration port for 160 cycles while the first sync comes within a few.
+       slot is still free, and no tributary carries data then, since reset clears every slot-table
+       kind and the top holds the configuration port for 160 cycles while the first sync comes
+       within a few.
      - none, the design holds
      - none needed
      - nothing kept sends bytes before the first sync, which no configuration can produce
