@@ -14,9 +14,11 @@ BYTE_SPACING = 5
 SLOT_FREE_BOUND = 7 * BYTE_SPACING - WAIT_BOUND
 SLOT_NEVER_REUSED = 10 ** 9
 
-# a word is read at most one calendar period after its commit, and its row is taken again by the
-# first byte of the word three words later, at least 33 byte intervals after its last byte
-ROW_SPARE_BOUND = 33 * BYTE_SPACING - WAIT_BOUND - odu.CALENDAR_SLOTS
+# a word is looked up at most one calendar period after its commit, its row is free two cycles after
+# the lookup, and the row is taken again by the first byte of the word three words later, at least 33
+# byte intervals after its last byte
+READ_RELEASE = 2
+ROW_SPARE_BOUND = 33 * BYTE_SPACING - WAIT_BOUND - odu.CALENDAR_SLOTS - READ_RELEASE
 ROW_NEVER_REUSED = 10 ** 9
 
 
@@ -91,7 +93,8 @@ def fifo_figures(fifo, arrivals, start, first_piece, calendar_offsets):
         word_first = np.concatenate(([first[0]], word_first))
     reused = min(committed.shape[1], word_first.size - 3)
     if reused > 0:
-        row_spare = int((word_first[None, 3:3 + reused] - committed[:, :reused]).min()) - odu.CALENDAR_SLOTS
+        row_spare = (int((word_first[None, 3:3 + reused] - committed[:, :reused]).min()) - odu.CALENDAR_SLOTS
+                     - READ_RELEASE)
     else:
         row_spare = ROW_NEVER_REUSED
     return int(pending.max()), int(wait.max()), slot_free, row_spare
@@ -164,7 +167,7 @@ def main():
     print("a piece is counted pending from the cycle its second byte arrives at its FIFO until its bank write;"
           " slot free is the least number of cycles from that write to the first byte of the piece that"
           " reuses the slot; row spare is the least number of cycles from a word's last bank write to the first"
-          " byte of the word three words later, less one calendar period for the read; the ingress is valid"
+          " byte of the word three words later, less one calendar period and two cycles for the read; the ingress is valid"
           " every cycle for one multiframe; lockstep and aligned starts are tried at every calendar offset"
           " 0..79, staggered and random starts at offsets 0 and 41")
     if not within:
