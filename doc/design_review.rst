@@ -161,8 +161,10 @@ Specification.
        registers in their sources, so the bank writer has no lane registers.
      - minor
      - The row gives 80 x 80, the bank input registers and the four write-cycle counters, 7,250
-       flops, and the slice total is 18,560.
-     - the flop count of the slice's synthesis, 7,242 in the bank writer (run r27)
+       flops, and the slice total is 18,560. With the registered steering added later it gives 80 x
+       89, the bank input registers, 16 pair counters and the clear request, 8,216 flops, and the
+       slice total is 19,526.
+     - the flop count of the slice's synthesis, 7,242 and then 8,210 in the bank writer (run r27)
    * - B3
      - The first byte of piece k overwrites half of pending slot k mod 4. All 80 FIFOs at Cm 15,200
        with a byte every 5 cycles, in lockstep and with the pieces aligned on one bank, are the
