@@ -5,9 +5,10 @@ Before any design work the plan was reviewed by readers who had no part in it an
 the requirements and the plan. They worked concrete cases through it and reported only faults they
 could show, each with its failing case (R1 to R8). A second review of the plan, by reading alone,
 found six more cases (S1 to S6). Every case held for the plan as written, and the plan was fixed for
-each. The fixes are part of the Specification. A later review read the restructured bank writer
-and read path of the slice in the same way (B1 to B10), where B1 and B2 are faults and the other
-cases did not fail. Names in code font are the testbench runs listed in the test plan of the
+each. The fixes are part of the Specification. A later review read both steps of the restructured
+bank writer and read path of the slice in the same way, the first step as B1 to B10 and the second,
+with the registered byte steering, FIFO clear and pair counters, as B11 to B15. B1, B2 and B11 are
+faults, and the other cases did not fail. Names in code font are the testbench runs listed in the test plan of the
 Specification.
 
 .. list-table::
@@ -241,3 +242,65 @@ Specification.
      - none needed
      - ``odu2_errors`` (FAS errors in every FAS column, frame loss by the fifth FAS byte, frames
        starting at different bytes of the entities)
+   * - B11
+     - The FIFO clear now takes effect three cycles after the slot-table write at the slice port
+       instead of two. A FIFO holding a committed word whose calendar slot comes one cycle after
+       the write at the port is still looked up as ready, and that word leaves the egress port 7
+       cycles after the write. The interface leaves free only a word whose read began in the 6
+       cycles before the clear, and after the clear the FIFO must hold no word.
+     - minor
+     - Open. The smallest fix leaves the FIFO named by the clear request in its register stage out
+       of ``fifo_ready_next``, a 7-bit compare at each FIFO from the configuration flops. The
+       other fix gives 7 cycles in the interface.
+     - nothing kept. The bench of the bank writer and egress reader, not kept, read the old word
+       with the clear request in the cycle of the lookup and no word with it one cycle earlier,
+       for slot 0 at a commit and for slot 0 of an unchanged calendar.
+   * - B12
+     - A clear of FIFO 0 with its bytes 5 cycles apart, the clear request in the cycle of byte 20
+       on the lanes, the cycle before and the cycles after. A clear with a piece pending or a word
+       committing, two clears of different FIFOs back to back, and resets in traffic with bytes in
+       the new byte stage. The clear is registered with the bytes, and the stage's arrive bit is
+       reset with the FIFO state, so no byte from before a reset reaches a FIFO.
+     - none, the design holds
+     - none needed
+     - ``workload`` and ``odu2_errors``. A bench of the bank writer and egress reader, not kept,
+       discarded byte 20 with the request in its cycle or later and kept it with the request one
+       cycle earlier, as before the stage. The same bench ran the slice's new and old bank writer
+       and reader side by side, the old one fed the lanes and the clear one cycle later, with random
+       clears, resets and commits, and found no difference in any cycle (B13).
+   * - B13
+     - The pair counters of a group start at 3j and advance on the same write cycles, so they are
+       rotations of one counter after reset, after the first sync that moves the read cycles and
+       after any number of read cycles. The inverted registers have no reset value, and the bank
+       enable that gates them is reset. The read row selects one of three addresses, and a row
+       pointer never holds 3.
+     - none, the design holds
+     - none needed
+     - the bench of the bank writer and egress reader, not kept, comparing the old and new designs
+       cycle by cycle. Legal streams (three runs of 200,000 cycles, about 153,700 words each, every
+       word in order), random clears, resets and commits (three runs), the same with the first sync
+       after each reset at a random phase (two runs), and bytes down to 1 cycle apart with pending
+       overflows (three runs, assertions off) gave no difference in ready bits, read rows,
+       requests, addresses, egress words or flags.
+   * - B14
+     - A slot-table write that clears FIFO n, followed at once by a commit that puts n in slot 0.
+       The top's stations bring the commit to the slice's reader at least 1 cycle after the clear
+       takes effect (2 cycles before the stage), so slot 0 is looked up after the clear and finds
+       the FIFO empty. With the commit in the cycle of the clear it still holds, and one cycle
+       earlier an old word leaves.
+     - none, the design holds
+     - none needed
+     - nothing kept. A bench of the whole subsystem, not kept, sent the write and the commit back
+       to back at 80 calendar phases (least distance 1 cycle), and the bench of the bank writer
+       and egress reader, not kept, read no word at distances 1 and 0 and the old word at -1.
+   * - B15
+     - The stage delays every byte by one cycle, so a word commits one cycle later. The slot-free
+       margin, the wait bound and the row spare count from a byte's arrival at its FIFO, and the
+       calendar has no fixed phase to the ingress, so each is the same for a calendar shifted by one
+       cycle. Moves within a residue of up to 56 slots later, four periods apart, drop no byte, and
+       larger moves drop bytes as B1 states.
+     - none, the design holds
+     - none needed
+     - the model's bank-schedule analysis. The bench of the bank writer and egress reader, not
+       kept, ran commits of random swaps within each residue of up to 56 slots (three runs of
+       200,000 cycles) with no drop and every word in order.
