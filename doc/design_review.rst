@@ -244,17 +244,20 @@ Specification.
        starting at different bytes of the entities)
    * - B11
      - The FIFO clear now takes effect three cycles after the slot-table write at the slice port
-       instead of two. A FIFO holding a committed word whose calendar slot comes one cycle after
-       the write at the port is still looked up as ready, and that word leaves the egress port 7
-       cycles after the write. The interface leaves free only a word whose read began in the 6
-       cycles before the clear, and after the clear the FIFO must hold no word.
+       instead of two. A slot-table write names FIFO n, which holds a committed word and is read
+       by a calendar slot that is at the slice port one cycle after the write. The lookup still
+       finds n ready, and the old word leaves the egress port 7 cycles after the write. The
+       interface leaves free only a word whose read began in the 6 cycles before the clear, and
+       after the clear the FIFO must hold no word. The top can send such a write in any cycle,
+       though not just before a commit (B14).
      - minor
      - Open. The smallest fix leaves the FIFO named by the clear request in its register stage out
        of ``fifo_ready_next``, a 7-bit compare at each FIFO from the configuration flops. The
        other fix gives 7 cycles in the interface.
      - nothing kept. The bench of the bank writer and egress reader, not kept, read the old word
        with the clear request in the cycle of the lookup and no word with it one cycle earlier,
-       for slot 0 at a commit and for slot 0 of an unchanged calendar.
+       for slot 0 at a commit and for slot 0 of an unchanged calendar. The design before the stage
+       read it only with the request one cycle after the lookup.
    * - B12
      - A clear of FIFO 0 with its bytes 5 cycles apart, the clear request in the cycle of byte 20
        on the lanes, the cycle before and the cycles after. A clear with a piece pending or a word
