@@ -301,9 +301,11 @@ Specification.
        margin, the wait bound and the row spare count from a byte's arrival at its FIFO, and the
        calendar has no fixed phase to the ingress, so each is the same for a calendar shifted by one
        cycle. Moves within a residue of up to 56 slots later, four periods apart, drop no byte, and
-       larger moves drop bytes as B1 states.
+       larger moves drop bytes as B1 states. The moves of B8 still read the moved FIFO on both
+       sides of the commit.
      - none, the design holds
      - none needed
      - the model's bank-schedule analysis. The bench of the bank writer and egress reader, not
        kept, ran commits of random swaps within each residue of up to 56 slots (three runs of
-       200,000 cycles) with no drop and every word in order.
+       200,000 cycles) and 157 commits of each swap of slots 79 and 3, 77 and 1, 76 and 0, 1 and 5,
+       and 0 and 56, with no drop, every word in order and no difference from the old design.
