@@ -8,8 +8,8 @@ found six more cases (S1 to S6). Every case held for the plan as written, and th
 each. The fixes are part of the Specification. A later review read both steps of the restructured
 bank writer and read path of the slice in the same way, the first step as B1 to B10 and the second,
 with the registered byte steering, FIFO clear and pair counters, as B11 to B15. B1, B2 and B11 are
-faults, and the other cases did not fail. Names in code font are the testbench runs listed in the test plan of the
-Specification.
+faults, and the other cases did not fail. Names in code font are the testbench runs listed in the
+test plan of the Specification.
 
 .. list-table::
    :header-rows: 1
