@@ -49,6 +49,8 @@ module bank_writer #(
   logic [6:0]        clear_index;
   logic [GROUPS-1:0] clear_in_group;
   logic [SLOTS-1:0]  clear_in_slot;
+  logic [GROUPS-1:0] request_in_group;
+  logic [SLOTS-1:0]  request_in_slot;
   logic [GROUPS-1:0] read_in_group;
   logic [SLOTS-1:0]  read_in_slot;
 
@@ -92,6 +94,15 @@ module bank_writer #(
       clear_in_group[g] = clear_valid && clear_index[1:0] == 2'(g);
     for (int m = 0; m < SLOTS; m++)
       clear_in_slot[m] = clear_index[6:2] == 5'(m);
+  end
+
+  // a clear request still ahead of its register already takes the fifo out of the reader's view,
+  // so the clear stays within the two cycles of the interface although it is applied a cycle later
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      request_in_group[g] = fifo_clear && fifo_clear_index[1:0] == 2'(g);
+    for (int m = 0; m < SLOTS; m++)
+      request_in_slot[m] = fifo_clear_index[6:2] == 5'(m);
   end
 
   // egress pop decode
@@ -257,7 +268,8 @@ module bank_writer #(
     assign fifo_next_piece[n] = next_piece;
     assign fifo_fill_row[n] = fill_row;
     // a word committed in this cycle counts, so the reader can look a cycle ahead
-    assign fifo_ready_next[n] = !clear && (committed != 2'd0 || commit);
+    assign fifo_ready_next[n] = !clear && !(request_in_group[GROUP] && request_in_slot[SLOT]) &&
+                                (committed != 2'd0 || commit);
     assign fifo_read_row[2*n +: 2] = read_row;
   end
 
