@@ -44,3 +44,8 @@ set top_routing_layer M6
 set droute_end_iter 8
 set free_test_controls {scan_en}
 set place_density 0.65
+
+# global route
+# the slice's long nets are repaired on global-route parasitics, since the placement's estimates missed
+# them by several hundred picoseconds (r30)
+set groute_repair 1

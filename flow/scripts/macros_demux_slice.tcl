@@ -12,7 +12,10 @@ set master [$db findMaster $bank_master]
 set bank_width [expr {[$master getWidth] / 1000.0}]
 set bank_height [expr {[$master getHeight] / 1000.0}]
 set column_pitch [expr {ceil(($bank_width + $bank_channel) / 0.054) * 0.054}]
-set row_pitch [expr {ceil($bank_height / 0.048) * 0.048}]
+# the rows spread over the core's height, since every wire between the bank writer and the banks of the
+# further columns or the egress reader crosses the banks, which block m1 to m4, and m6 alone overflowed
+# over a packed block (r30); the gaps between rows carry those wires on m2 and m4
+set row_pitch [expr {floor(($core_top - $core_bottom) / $bank_rows / 0.048) * 0.048}]
 set bank_columns [expr {([llength $banks] + $bank_rows - 1) / $bank_rows}]
 set block_left [expr {$core_left + floor(($core_right - $egress_room - $bank_columns * $column_pitch - $core_left) / 0.054) * 0.054}]
 set block_top [expr {round(($core_top + $core_bottom + $bank_rows * $row_pitch) / 2 / 0.048) * 0.048}]

@@ -42,6 +42,22 @@ if {[info exists guard_layer]} {
 pin_access
 global_route -congestion_report_file $out/reports/route_congestion.rpt -congestion_iterations 15 -allow_congestion -verbose
 
+# repair on global-route parasitics, for levels that set groute_repair
+# slew, capacitance and setup only, with the changed nets routed again incrementally; hold stays with
+# the tree stage, since hold repair here took over an hour on the switch's first endpoint
+if {[info exists groute_repair]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/route_congestion_design.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 0 -max_passes 50
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/route_congestion_timing.rpt
+}
+
 # no repair on global-route parasitics
 # the resizer routes its changed nets again after every buffer it inserts there, and hold repair on the
 # switch spent over an hour on its first endpoint, so hold is repaired on placement parasitics after
