@@ -17,7 +17,7 @@ common := flow/scripts/stage.tcl flow/scripts/kit.tcl flow/scripts/common.tcl fl
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
-.PHONY: all ci ci-flow-demux_slice signoff xprop FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
+.PHONY: all ci ci-flow-demux_slice signoff xprop mutant-proofs FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -84,6 +84,7 @@ signoff:
 		$(call signoff_step,$$level.scan_shift,$(MAKE) --no-print-directory scan-shift-$$level); \
 	done
 	@$(call signoff_step,xprop,$(MAKE) --no-print-directory xprop)
+	@$(call signoff_step,mutant_proofs,$(MAKE) --no-print-directory -j 4 mutant-proofs)
 	@$(call step_count,$(signoff_out))
 
 # stages
@@ -244,6 +245,17 @@ targets-%:
 
 xprop:
 	python3 scripts/xprop/xprop.py
+
+# formal proofs of the survivors of the mutant check, one sby script each; sby exits with an error
+# unless its proof passes, so a failed, undecided or timed out proof fails the target
+mutant_proofs := calendar_residue egress_reads bank_write_enable port_reset station_request_gate slice_request_fields
+
+mutant-proofs: $(addprefix mutant-proof-,$(mutant_proofs))
+
+mutant-proof-%:
+	@mkdir -p build/mutant_proofs
+	@sby -f -d build/mutant_proofs/$* scripts/mutant_proofs/$*.sby proof > build/mutant_proofs/$*.log 2>&1; \
+		status=$$?; grep -h "summary\|DONE" build/mutant_proofs/$*.log | sed 's/^SBY *[0-9:]* //'; exit $$status
 
 # layout pictures for the documents: a placed level coloured by unit, and a routed level's stream with
 # its routing metals; they read the database or stream as it stands and never start the flow
