@@ -94,7 +94,7 @@ placement or global-route estimates.
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
 | line and branch coverage | 90% each | top 99.1%, 98.0%; slice 100%, 99.3%; switch 97.4%, 95.9% | r26 | 98fd0fb, 58ab190 |
-| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice 96.7%, 100%; top 93.3%, 100% (one survivor in the slice and two in the top, argued equivalent) | r26 | 58ab190 |
+| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 93.3%, 100%; top 93.3%, 100%; of the four survivors, the top's two are proved equivalent and the slice's two are open (r28) | r28, r26 | fdb612c, 58ab190 |
 | testbench time, both runs | under 40 s together | 15.2 to 25.0 s by sign-off's bench figure (the runs side by side, more with the machine loaded); 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r26 | 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
@@ -137,11 +137,15 @@ floorplan settings in CI.
   clock gates became register load enables that synthesis gates (specification, section RTL
   freeze). The outline that the utilization targets give is derived in doc/floorplan.rst and not
   applied, since the slice does not yet route at its present, larger outline.
-- Three mutants survive, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
-  stuck at 1 (slice), the first stage of the top's second reset synchronizer never reset (top,
-  ci04, ci05), and the test enable of a partition station's request gate stuck at 1 (top, r26),
-  which only lets the request registers load the decoder's request bus in cycles when that bus
-  does not change.
+- Mutant survivors (r28). The mutant check leaves two at each level, and `make mutant-proofs` runs
+  a formal equivalence proof of each one worked on (scripts/mutant_proofs/). The top's two are
+  proved equivalent: the first stage of the second reset synchronizer never reset, with the test
+  pins static, and the test enable of slice 3's station request gate stuck at 1, in two proofs
+  (the station, and the slice's configuration path, which ignores the request word outside request
+  cycles). Bank 0 of group 3's SRAM write enable stuck at 1 (slice) is not proved: PDR ran 20
+  minutes without a result, the proof assumes the specification's spacing of one byte a FIFO in
+  five cycles, which nothing checks, and the target fails on it. The slice's second survivor,
+  `source_row[0]` inverted in the wrap branch of bank 4 of group 0, was not worked on.
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
@@ -164,12 +168,13 @@ partition, writes a partition's views for the top from its tree stage, as r21 di
 `make picture-routed-LEVEL` draws a routed level's stream. `make signoff` builds every level to its GDS, partitions
 first, runs `signoff run` on each level, and then the project's own checks: flat timing in four
 sessions (`make flat-timing-MODE_CORNER`), the target checks (`make targets-LEVEL`), the scan shift
-through every chain (`make scan-shift-LEVEL`) and the four-state simulation (`make xprop`).
+through every chain (`make scan-shift-LEVEL`), the four-state simulation (`make xprop`) and the
+proofs of the mutant survivors (`make mutant-proofs`).
 
 Tools used where they are installed: the `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog (four-state simulation), KLayout (GDS
-and layout pictures), Python 3.11 with NumPy (reference model), and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+read_slang, SymbiYosys with ABC's PDR (the mutant proofs), OpenROAD and OpenSTA, Verilator, Icarus
+Verilog (four-state simulation), KLayout (GDS and layout pictures), Python 3.11 with NumPy
+(reference model), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | folder | contents |
 |---|---|
