@@ -18,7 +18,7 @@ Method
 ------
 
 The scripts are in scripts/mutant_proofs/, one sby script a proof, and ``make mutant-proofs`` runs
-them, four at a time with ``-j 4``. Each script reads the RTL with ``read_slang`` as sign-off does,
+them. The times below are those of ``make -k -j 4 mutant-proofs``, four proofs side by side. Each script reads the RTL with ``read_slang`` as sign-off does,
 cuts out the smallest unit that holds the mutation, copies it and applies the mutation where the
 report places it (a pin tied, or an asynchronous load turned off). A Yosys miter then shares every
 input of the two copies and compares their outputs, and ``abc pdr`` proves it. Signals that the
@@ -39,19 +39,19 @@ Results
 =========================  ========  ==================================  ========================  ===========================
 Proof                      Survivor  Unit                                Result (time)             Bad input and its result
 =========================  ========  ==================================  ========================  ===========================
-``port_reset``             23        both reset synchronizers and the    PASS (4.8 min)            ``u_port_reset.second_stage``
+``port_reset``             23        both reset synchronizers and the    PASS (6.5 min)            ``u_port_reset.second_stage``
                                      configuration decoder, cut out of                             never reset: FAIL, step 7
                                      ``dmx_top``
 ``station_request_gate``   16        ``partition_station``               PASS (1 s)                request gate enable stuck at
                                                                                                    0: FAIL, step 3
-``slice_request_fields``   16        the slice without its front, bank   PASS (5.7 min)            configuration write without
+``slice_request_fields``   16        the slice without its front, bank   PASS (7.5 min)            configuration write without
                                      writer and egress reader                                      ``request_valid``: FAIL,
                                                                                                    step 3
-``calendar_residue``       11        ``slice_config``                    PASS (18 s)               ``reject`` stuck at 0: FAIL,
+``calendar_residue``       11        ``slice_config``                    PASS (11 s)               ``reject`` stuck at 0: FAIL,
                                                                                                    step 3
-``egress_reads``           11        ``egress_reader``                   PASS (45 s)               ``code_valid`` stuck at 1:
+``egress_reads``           11        ``egress_reader``                   PASS (49 s)               ``code_valid`` stuck at 1:
                                                                                                    FAIL, step 2
-``bank_write_enable``      11        ``bank_writer``                     undecided, stopped at     mutated bank's ``ce_in``
+``bank_write_enable``      11        ``bank_writer``                     undecided, timed out at   mutated bank's ``ce_in``
                                                                          20 min                    stuck at 1: FAIL, step 0
 =========================  ========  ==================================  ========================  ===========================
 

@@ -49,8 +49,8 @@ module bank_write_enable_check (
     if (!started)
       assume (!rst_n);
 
-  // bytes of one fifo come at least five cycles apart, as the specification gives them; only
-  // the fifos of group 3 reach the mutated bank, so the others are left free
+  // bytes of one fifo come at least five cycles apart, as the specification gives them. only
+  // the fifos of group 3 reach the mutated bank, so the others are left free.
   logic [19:0] arrival;
   logic [2:0]  idle_cycles [20];
 
@@ -75,8 +75,8 @@ module bank_write_enable_check (
       if (arrival[m])
         assume (idle_cycles[m] == 3'd4);
 
-  // requests as the egress reader makes them, proved in egress_reads.sby: a request names a
-  // ready fifo of the group read, at its read row; without a request the fifo and address are free
+  // requests as the egress reader makes them, proved in egress_reads.sby. a request names a
+  // ready fifo of the group read, at its read row, and without one the fifo and address are free.
   logic       read_ready;
   logic [1:0] read_row;
 
