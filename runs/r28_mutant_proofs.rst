@@ -25,8 +25,7 @@ input of the two copies and compares their outputs, and ``abc pdr`` proves it. S
 unit drives and the rest of the design reads are outputs of the unit, and signals from the rest are
 free inputs, so the proof holds for any behaviour of the logic around the unit.
 
-Both copies start from the same all-zero state, SRAM words included, and the unit's reset is low in
-the first cycle. After that the reset is a free input, so a reset may come in any cycle. Where the
+Both copies start from the same all-zero state, and the unit's reset is low in the first cycle. After that the reset is a free input, so a reset may come in any cycle. Where the
 unit holds clock gates, the kit cell's function (a latch open while the clock is low, then an AND) is
 modelled with every clock edge (``multiclock on``), and the asynchronous reset with it. ``scan_en``
 and ``test_mode`` are held constant at either value, as the interface document gives them static
@@ -59,9 +58,9 @@ Survivor 23
 -----------
 
 The first run failed in step 3. With ``test_mode`` at 1 the decoder leaves reset at once through the
-bypass, and when ``test_mode`` then falls with ``rst_n`` high, the shared synchronizer holds its
-reset one more cycle while the mutant's port copy is already released, so ``config_out_valid`` rose
-a cycle early in the mutant. With the test pins static the proof passes, so the mutant is equivalent
+bypass. When ``test_mode`` then falls with ``rst_n`` high, both synchronizers drive their reset low
+again, the original's port copy as well, but the mutant's port copy, whose first stage was never
+cleared, releases at the next edge, so ``config_out_valid`` rose in the mutant alone. With the test pins static the proof passes, so the mutant is equivalent
 in either mode. The bench ties both pins to 0.
 
 Survivor 16
@@ -83,8 +82,8 @@ Survivor 11
 
 The mutant writes bank 0 of group 3 in every read cycle of the group, after the read-before-write
 port has returned the row, with whatever the bank's write data register holds. The proof is in three
-parts. ``calendar_residue`` shows that every enabled calendar entry, shadow and active, names a FIFO
-below 80 of its slot's residue. ``egress_reads`` takes that as an assumption on the egress reader's
+parts. ``calendar_residue`` shows that every enabled entry of the active calendar, and the first entry of
+the shadow calendar when enabled, names a FIFO below 80 of its slot's residue. ``egress_reads`` takes that as an assumption on the egress reader's
 calendar inputs and shows that every request names a ready FIFO of the group read at its read row,
 and that the reader's outputs depend on a group's bank data only two cycles after a request of that
 group. ``bank_write_enable`` builds its read requests in that form, so they need no assumption, and
@@ -101,14 +100,15 @@ apart, is also assumed, for the 20 FIFOs of group 3. No bench check or proof cov
 the interface document lets two tributaries share a FIFO, which breaks it, and leaves the data of
 both undefined, so no test from the specification can use that case to catch the mutant.
 
-No form of the proof was decided. The first, with the lane inputs free and a tracked row at a free
-address, failed in frame 46 after 8.7 minutes, and its trace could not be converted (sby's witness
-did not match the model), so the cause was not seen. With the spacing and the pending-slot
-assumptions, PDR ran for 10 to 20 minutes on each of these forms without a result: a tracked row at
-a free address, one flag a row, one assertion a FIFO slot, and one slot's cone alone with ``scorr``
-(15 minutes). The bad input of the table fails on the pin comparison only, since a fault in the
-row flags needs a whole word of spaced bytes, about 80 cycles, which PDR did not reach in 10
-minutes. Survivor 11 therefore stays open. ``make mutant-proofs`` runs the script and fails on it.
+No form of the proof was decided. The first, with the lane inputs free, the bank writer's assertion
+removed and a tracked row at a free address, failed in frame 46 after 8.7 minutes, and its trace
+could not be converted (sby's witness did not match the model), so the cause was not seen. With the
+pending-slot assumption alone, PDR ran 16 to 30 minutes on three forms (a tracked row at a free
+address, one flag a row, one assertion a FIFO slot) without a result. With the spacing added it ran
+20 minutes on the last form, twice, and 15 minutes on one slot's cone alone after ``scorr``. The
+bad input of the table fails on the pin comparison only, since a fault in the row flags needs a
+whole word of spaced bytes, about 80 cycles, and with the write pin stuck at 0 instead PDR found no
+trace in 9 minutes. Survivor 11 therefore stays open. ``make mutant-proofs`` runs the script and fails on it.
 
 Not answered
 ------------
