@@ -109,3 +109,4 @@ r26,demux_slice,global route,-410.6,-70567.9,-74.0,2290,,,overflow M4 1295 M2 79
 ci07,all,ci,,,,,,,10 of 10 steps passed in 63.5 min on a clean clone of 58ab190 beside the slice's flow
 r26,demux_slice,detailed route,,,,,74298,,two rounds (149828 after the first); 1413230 um of wire; 67 min at 8 threads; 45.2 GB
 r26,demux_slice,sign-off logic,,,,,,,size open 72303; equiv structure crossings gatesim pass; rtl fails on 38 registers of the egress reader (pending row)
+r28,all,mutant proofs,,,,,,,mutant check at fdb612c slice 28/30 20/20 top 28/30 20/20; top survivors 23 and 16 proved equivalent by PDR; slice survivor 11 undecided at 20 min and 28 not worked on; make -k -j 4 mutant-proofs 5 of 6 pass
