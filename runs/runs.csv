@@ -116,3 +116,4 @@ r31,demux_slice,synthesis,,,,,,11972.8,79439 cells (79766 with arrays taken as m
 r31,demux_slice,sign-off logic,,,,,,,rtl and equiv pass on the floorplan netlist (rtl 363 s); at 98fd0fb rtl fails on 38 registers with arrays taken as memories and passes without
 r31,demux_slice,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted
 r31,slot_switch,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted; on the synthesized netlist exceptions fail (pending row)
+r32,all,mutant proofs,,,,,,,mutant check at fdb612c slice 28/30 20/20 top 28/30 20/20; top survivors 23 and 16 proved equivalent by PDR; slice survivor 11 undecided at 20 min and 28 not worked on; make -k -j 4 mutant-proofs 5 of 6 pass
