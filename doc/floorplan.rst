@@ -72,7 +72,7 @@ slices and three 6.48 um channels, so its width follows from its area, and one c
 cells, and the bank writer alone has 49,580 of them, so the slice is 2.8 times the first estimate of
 165 x 82 um.
 
-The top's die is 335.232 x 600.48 um. It has an 8.64 um strip on the west for the ingress stations,
+The top's die was 335.232 x 600.48 um at the first outline and is 311.472 x 600.48 um at the freeze outline. It has an 8.64 um strip on the west for the ingress stations,
 an 8.64 um channel between the column and the switch, an 8.64 um strip on the east for the egress
 stations, a 17.28 um strip on the north for the configuration decoder, the calendar generator, the
 reset synchronizer and the test pins, and a 2.16 um strip on the south.
@@ -107,11 +107,12 @@ slice. The switch is unchanged.
    * - Utilization at that outline
      - 52.0%
 
-The die would then be 311.472 x 600.48 um, and the RTL is frozen with these outlines as its targets
-(specification, section RTL freeze). The slice's outline is not applied yet. Its hold buffers now
-fit the derivation (3,139 after the tree in run r20, against 928 x 5), but at its present outline of
-274.32 x 140.40 um the slice did not route clean (run r21), so the smaller outline waits for a
-placement of the slice that routes.
+The die is then 311.472 x 600.48 um, and the RTL is frozen with these outlines as its targets
+(specification, section RTL freeze). The slice takes its freeze outline from run r30 on, after its
+bank writer was restructured; at the larger outline of 274.32 x 140.40 um the old RTL did not route
+clean (runs r21, r25 and r26). The restructured slice synthesizes to 71,873 cells by the size check
+with 19,446 registers (run r30), within the derivation above, and placed at 46% of its core with
+51% after the tree and its hold buffers.
 
 Pins
 ----

@@ -60,7 +60,7 @@ placement or global-route estimates.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +0.7 ps with no overflow in the placement's global-route estimate (+4.7 ps in r25) | r26 | 98fd0fb |
+| placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +1.5 ps at the freeze outline with the restructured bank writer (+0.7 ps in r26 at the larger outline) | r30, r26 | 9776341, 98fd0fb |
 | placed setup slack, `slot_switch` | no worse than -47 ps | -0.1 ps | r25 | e65ebef |
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
@@ -76,10 +76,10 @@ placement or global-route estimates.
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523%; switch VDD 0.514%, VSS 0.970%, within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r25 | e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
-| global-route overflow | none | slice 2,290 edges (r26; 313 in r25, 2,615 in r18), switch 712 (r25), top none with the M8 guard layer (r25) | r26, r25 | 98fd0fb, e65ebef |
+| global-route overflow | none | slice 1,729 edges at the freeze outline with the restructured bank writer, all over the first bank columns (r30; 2,290 in r26 at the larger outline, 313 in r25), switch 712 (r25), top none with the M8 guard layer (r25) | r30, r26, r25 | 9776341, 98fd0fb, e65ebef |
 | detailed routing violations | none | slice 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r26, r25 | 98fd0fb, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
-| cells, `demux_slice` (NESTED_CONTEXTS = 2) | plan 24,000; sign-off size bar 72,000 | 78,846 in the synthesis report; 71,690 by the sign-off size check with the bank writer restructured (72,303 in r26, 72,674 in r20 and r25), within the bar and over the plan | r27, r26 | e7bf1aa, 98fd0fb |
+| cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure | r30, r27, r26 | 49e7a32, 98fd0fb |
 | cells, `slot_switch` | plan 18,000 | 12,994 with the reset copies (12,982 before) | r22 | e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own; final 5.3% slice, 6.8% switch | r10, r25 | 8cea900, e65ebef |
@@ -106,16 +106,13 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The slice's router leaves 74,298 violations after two rounds at commit 98fd0fb, with
-  2,290 overflowed edges at global route (r26), where synthesis now hangs the 16 accumulator rings'
-  active registers on one gate of 1,120 flops; whether that grouping or the spread between
-  placements causes the rise is not yet separated. At the previous RTL it left 62,511 (133,663
-  after the first round, r25), although global routing overflowed only 313 edges. A third of its reported markers lie in
-  the 15% of the width under the M5 strap pairs, mostly M3 spacing at the via stacks from the M2
-  rails, whose M2-M3 via has three cuts and takes four M3 tracks at every rail; the rest are M2
-  end-of-line and short markers over the logic area (r25). Single-cut stacks gave M3 5.4% more
-  capacity and 247 overflowed edges at global route in a side build; their detailed route and drop
-  are not yet measured (r25). The slice's router needs about 45 GB, so it cannot run beside another.
+- Routing. The restructured slice at its freeze outline overflows 1,729 edges at global route
+  (r30, second build; 2,290 in r26 at the larger outline), every one over the first two bank
+  columns, which the wires between the bank writer, the further banks and the egress reader cross on
+  M6 alone. Its bank rows now stand apart over the core's height, and that build's global route is
+  in r30. No detailed route of the restructured slice has run; the last, at commit 98fd0fb, left
+  74,298 violations after two rounds (r26). The slice's router needs about 45 GB, so it cannot run
+  beside another.
 - Timing. Routed, the switch misses setup by 94.9 ps at the map's operation clock gate, output
   setup by 46.1 ps and hold by 47.7 ps at FF at its configuration inputs, whose registers are
   clocked 131.6 ps after the mean (r25). The slice's routed timing carries its routing violations.
@@ -133,15 +130,16 @@ floorplan settings in CI.
   (top) from the mean arrival against 47 ps; 244 (switch), 2,690 (slice) and 42 (top) pins break
   the slew limit at SS. The static drop (switch 0.970% on VSS, slice 0.523%, top 1.388%, r25) is
   within the limits' present split of 1.0% for each partition and 1.5% for the top.
-- Size of the RTL. The slice is 71,690 cells by the size check against its bar of 72,000 since its
-  bank writer was restructured (r27; 72,303 in r26), still 1.49 times the plan, and the one-hot
-  FIFO decode and the gmp accumulators are written in both gmp_engine and odu2_context. Both are
-  listed at the RTL freeze.
-- The RTL was frozen at commit e65ebef and changed since at commit 98fd0fb, where the slice's clock
-  gates became register load enables that synthesis gates, and at commits 2eb7b41 and e7bf1aa,
-  where the slice's bank writer was restructured (specification, section RTL freeze). The outline
-  that the utilization targets give is derived in doc/floorplan.rst and not applied, since the
-  slice does not yet route at its present, larger outline.
+- Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
+  times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
+  state, and the kit's scan flop has only an inverted output, which puts an inverter behind every
+  flop that drives a flop or a macro pin. The restructure took the pending pieces into place
+  (-1,408 cells) and holds the byte and bank registers inverted (-1,023 against the same RTL held
+  straight), while the registered steering and pair counters added 1,818 (r27).
+- The RTL was frozen at commit e65ebef and changed since at commit 98fd0fb (the slice's clock gates
+  inferred by synthesis) and by the slice's restructure (bank writer, read path, contexts' pair
+  events, runs r27 and r28), which the specification's RTL freeze section lists with the reasons.
+  The slice takes its freeze outline of 250.56 x 140.40 um from commit ff7e4d6 on.
 - Mutant survivors (r32). The mutant check leaves two at each level, and `make mutant-proofs` runs
   a formal equivalence proof of each one worked on (scripts/mutant_proofs/). The top's two are
   proved equivalent: the first stage of the second reset synchronizer never reset, with the test
