@@ -72,10 +72,11 @@ slices and three 6.48 um channels, so its width follows from its area, and one c
 cells, and the bank writer alone has 49,580 of them, so the slice is 2.8 times the first estimate of
 165 x 82 um.
 
-The top's die was 335.232 x 600.48 um at the first outline and is 311.472 x 600.48 um at the freeze outline. It has an 8.64 um strip on the west for the ingress stations,
-an 8.64 um channel between the column and the switch, an 8.64 um strip on the east for the egress
-stations, a 17.28 um strip on the north for the configuration decoder, the calendar generator, the
-reset synchronizer and the test pins, and a 2.16 um strip on the south.
+The top's die was 335.232 x 600.48 um at the first outline and is 311.472 x 600.48 um at the freeze
+outline. It has an 8.64 um strip on the west for the ingress stations, an 8.64 um channel between
+the column and the switch, an 8.64 um strip on the east for the egress stations, a 17.28 um strip on
+the north for the configuration decoder, the calendar generator, the reset synchronizer and the test
+pins, and a 2.16 um strip on the south.
 
 Outline for RTL freeze
 ----------------------
