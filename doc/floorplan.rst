@@ -166,8 +166,11 @@ Every macro keeps orientation R0, so its pins, all on its west edge on M4, face 
 Macro rows follow the M4 tracks (steps of 0.048 um), so every macro pin lies on a track, and columns
 follow the site grid.
 
-In the slice the 32 banks form a block of four columns of eight in the east, 56.6 um wide, centred on
-the core's height. Bank k of group g sits in column k mod 4 and row 2g + k div 4, so the eight banks
+In the slice the 32 banks form a block of four columns of eight in the east, 56.6 um wide, whose
+rows stand 17.28 um apart over the core's height. The banks block M1 to M4, so the wires between the
+bank writer, the further columns and the egress reader cross the block on M2 and M4 in the gaps
+between rows and on M6 over them. Packed into 89.6 um, the block left those wires M6 alone, which
+overflowed at global route (run r30). Bank k of group g sits in column k mod 4 and row 2g + k div 4, so the eight banks
 of a group form a band of two rows, and the group's FIFOs and write schedule are placed in the same
 band west of them. In the first arrangement (column g, row k) each group spanned the block's full
 height, and its writer logic interleaved with the other groups' across the block (runs r25 and r26). Each column has an
