@@ -170,13 +170,13 @@ In the slice the 32 banks form a block of four columns of eight in the east, 56.
 rows stand 17.28 um apart over the core's height. The banks block M1 to M4, so the wires between the
 bank writer, the further columns and the egress reader cross the block on M2 and M4 in the gaps
 between rows and on M6 over them. Packed into 89.6 um, the block left those wires M6 alone, which
-overflowed at global route (run r30). Bank k of group g sits in column k mod 4 and row 2g + k div 4, so the eight banks
-of a group form a band of two rows, and the group's FIFOs and write schedule are placed in the same
-band west of them. In the first arrangement (column g, row k) each group spanned the block's full
-height, and its writer logic interleaved with the other groups' across the block (runs r25 and r26). Each column has an
-8.64 um channel on its west for pin access, hold buffers and the bank input registers. The bank writer
-is placed west of the block, and the egress reader in a 12.96 um strip between the block and the east
-pins.
+overflowed at global route (run r30). Bank k of group g sits in column k mod 4 and row 2g + k div 4,
+so the eight banks of a group form a band of two rows, and the group's FIFOs and write schedule are
+placed in the same band west of them. In the first arrangement (column g, row k) each group spanned
+the block's full height, and its writer logic interleaved with the other groups' across the block
+(runs r25 and r26). Each column has an 8.64 um channel on its west for pin access, hold buffers and
+the bank input registers. The bank writer is placed west of the block, and the egress reader in a
+12.96 um strip between the block and the east pins.
 
 The switch has one macro column on its east side, with a 4.32 um strip east of it for the output
 registers. Band k holds the four page macros of lane k. The pages of bands 1 and 2 are pushed away
