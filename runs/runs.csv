@@ -117,3 +117,7 @@ r31,demux_slice,sign-off logic,,,,,,,rtl and equiv pass on the floorplan netlist
 r31,demux_slice,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted
 r31,slot_switch,global placement,,,,,,,functional scan pin constraints; early sdc constrained exceptions pass with 16 endpoints excepted; on the synthesized netlist exceptions fail (pending row)
 r32,all,mutant proofs,,,,,,,mutant check at fdb612c slice 28/30 20/20 top 28/30 20/20; top survivors 23 and 16 proved equivalent by PDR; slice survivor 11 undecided at 20 min and 28 not worked on; make -k -j 4 mutant-proofs 5 of 6 pass
+r30,demux_slice,synthesis,,,,,,,first build at the freeze outline (bank writer first step and read path): 77058 cells; 70482 by the size check; 18483 registers
+r30,demux_slice,global route,-1157.5,-381205.5,-204.5,1139,,,first build; overflow M4 482 M2 441 M6 130 M5 77 M3 9; 1507538 um; placed +5.5; tree -3.5
+r30,demux_slice,synthesis,,,,,,,second build (registered steering and pair counters): 78504 cells; 71582 by the size check; 19446 registers
+r30,demux_slice,global route,-192.3,-6813.9,-170.5,1729,,,second build; overflow M2 861 M4 708 M6 135 M5 17 M3 8 all over bank columns 1 and 2; 1408777 um; placed +1.5; tree -0.2 and 3888 hold buffers
