@@ -337,7 +337,8 @@ m mod 4 and one-hot m div 4.
 
 Each FIFO selects its byte from the lanes and registers it with an arrive bit, so the lanes end in a
 flop at every FIFO and the FIFO's load enables start from that flop. A byte therefore reaches its
-FIFO one cycle after it is on the lanes. The FIFO clear of a slot-table write is registered with
+FIFO one cycle after it is on the lanes. The direct bytes of a word on the slice's ingress port in cycle c are on
+the lanes in cycle c + 3 and reach their FIFOs in cycle c + 4. The FIFO clear of a slot-table write is registered with
 the bytes, so a byte on the lanes in the cycle of the clear is discarded, as without the stage. The
 bank-write bounds and the FIFO depth count from a byte's arrival at its FIFO, and the calendar has
 no fixed phase to the bytes, so the stage changes neither.
@@ -1036,7 +1037,12 @@ must receive AIS frames with FAS and MFAS from the next multiframe while its ala
 cleared as specified.
 
 In both runs every egress calendar start after a reset is checked at calendar count 14, which
-fixes the egress latency. The testbench does not cover the following.
+fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it
+leaves. Its last byte reaches the FIFO 5 cycles after it is on the top's ingress pins, its last piece
+is written 1 to 27 cycles later, and it must be read in the first period whose lookup of its slot
+(cycle 1 + s) comes at or after that write, unless the FIFO's previous word is read in that period.
+The testbench fails a word read before its earliest commit, and a word read a period after the lookup
+that surely found it committed. A word that left one period late fails both runs. The testbench does not cover the following.
 
 * Nested ODU0 data is checked only for OPU2 TS 7 and 8.
 * Data is not checked after a bad CRC-8 in multiframe 1, which would need a third multiframe.

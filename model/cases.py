@@ -5,6 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from . import odu
+from .banks import WAIT_BOUND
 from .framer import Odu2Source, SliceSource
 from .slice import SliceConfig, SliceReceiver, MEMBER, DIRECT
 from .switch import SwitchModel
@@ -39,6 +40,18 @@ INIT_MAX = 170
 HOLD_MIN = 160
 HOLD_MAX = 290
 RESET_SETTLE = 16
+
+# egress timing of a direct ODU0 word, counted from the cycle in which its last byte is on the ingress
+# pins to the egress calendar_start after its read, plus its slot. the byte reaches the slice port a
+# station later and its FIFO 4 cycles after that, and the piece is written 1 to WAIT_BOUND cycles after
+# it arrives. slot s is looked up in cycle 1 + s after the sync at the slice, and the next egress
+# calendar_start at the top comes in cycle 92
+INGRESS_STATION = 1
+FIFO_ARRIVAL = 4
+LOOKUP = 1
+EGRESS_START = 92
+EGRESS_EARLIEST = EGRESS_START - LOOKUP + INGRESS_STATION + FIFO_ARRIVAL + 1
+EGRESS_CERTAIN = EGRESS_EARLIEST + WAIT_BOUND - 1
 FULL_MASK = 0xFFFFFFFF
 
 COMMAND = "python3 -m model.cases"
@@ -90,6 +103,7 @@ class Builder:
         self.commands = []
         self.epoch_records = []
         self.epoch_maps = [{}]
+        self.epoch_slots = [{}]
         self.configs = [SliceConfig(odu.NESTED_CONTEXTS) for _ in range(SLICES)]
         self.switch = SwitchModel()
         ports = [SlicePort(self, i) for i in range(SLICES)] + [SwitchPort(self)]
@@ -223,6 +237,7 @@ class Builder:
         self.switch.reset()
         self.epoch_records.append(0x03 << 56)
         self.epoch_maps.append({})
+        self.epoch_slots.append({})
         self.receivers = None
         self.fifo_info = {}
         self.crc8_read = {}
@@ -302,17 +317,20 @@ class Builder:
     def commit_epoch(self):
         calendars = [[config.calendar(s) for s in range(odu.CALENDAR_SLOTS)] for config in self.configs]
         routes = self.switch.routes(calendars, self.owners())
+        slots = self.switch.route_slots()
         previous = self.epoch_maps[-1]
+        previous_slots = self.epoch_slots[-1]
         self.epoch_records.append(0x01 << 56)
         for lane in range(LANES):
             for row in range(odu.CALENDAR_SLOTS):
-                old = previous.get((lane, row))
-                new = routes.get((lane, row))
+                old = (previous.get((lane, row)), previous_slots.get((lane, row)))
+                new = (routes.get((lane, row)), slots.get((lane, row)))
                 if old != new:
                     record = (0x02 << 56) | (lane << 16) | (row << 8)
-                    record |= (1 << 42) if new is None else (new << 32)
+                    record |= (1 << 42) if new[0] is None else (new[0] << 32) | (new[1] << 48)
                     self.epoch_records.append(record)
         self.epoch_maps.append(routes)
+        self.epoch_slots.append(slots)
 
     def slice_read(self, slice_index, address):
         config = self.configs[slice_index]
@@ -523,6 +541,7 @@ class Builder:
             (INIT_MAX << 32) | INIT_MIN,
             (HOLD_MAX << 32) | HOLD_MIN,
             RESET_SETTLE,
+            (EGRESS_CERTAIN << 32) | EGRESS_EARLIEST,
         ]
         slots = []
         table = []

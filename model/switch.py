@@ -70,3 +70,13 @@ class SwitchModel:
                 if row < odu.CALENDAR_SLOTS:
                     result[(lane, row)] = code
         return result
+
+    def route_slots(self):
+        """(lane, row) -> the calendar slot whose word the row carries in the next period."""
+        result = {}
+        for slot in range(odu.CALENDAR_SLOTS):
+            for lane in range(LANES):
+                field = self.active[slot][lane]
+                if (field >> 9) & 1 and field & 0x7F < odu.CALENDAR_SLOTS:
+                    result[(lane, field & 0x7F)] = slot
+        return result

@@ -52,8 +52,9 @@ module dmx_top_tb;
   localparam int GROUP_CALENDAR = 5;
   localparam int GROUP_PROGRESS = 6;
   localparam int GROUP_THROUGHPUT = 7;
-  localparam int GROUP_BENCH = 8;
-  localparam int GROUPS = 9;
+  localparam int GROUP_TIMING = 8;
+  localparam int GROUP_BENCH = 9;
+  localparam int GROUPS = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -151,6 +152,8 @@ module dmx_top_tb;
   longint hold_min;
   longint hold_max;
   int reset_settle;
+  longint egress_earliest;
+  longint egress_certain;
 
   // payload pattern, identical in the reference model
   function automatic logic [7:0] pattern(input int unsigned code, input int unsigned index);
@@ -231,6 +234,7 @@ module dmx_top_tb;
       GROUP_CALENDAR: return "egress calendar";
       GROUP_PROGRESS: return "stream progress";
       GROUP_THROUGHPUT: return "throughput";
+      GROUP_TIMING: return "egress timing";
       default: return "bench";
     endcase
   endfunction
@@ -336,6 +340,8 @@ module dmx_top_tb;
     hold_min = longint'(case_words[params_base + 8][31:0]);
     hold_max = longint'(case_words[params_base + 8][63:32]);
     reset_settle = int'(case_words[params_base + 9]);
+    egress_earliest = longint'(case_words[params_base + 10][31:0]);
+    egress_certain = longint'(case_words[params_base + 10][63:32]);
     for (int s = 0; s < SLICES; s++) begin
       for (int t = 0; t < SLOTS; t++) begin
         slot_info[s][t] = int'(case_words[slots_base + s * SLOTS + t]);
@@ -460,6 +466,19 @@ module dmx_top_tb;
     odu2_row[g] = r;
   endtask
 
+  // the cycle in which the last byte of each fifo word is on the ingress pins
+  longint word_ingress [CODES][8];
+  int word_ingress_index [CODES][8];
+
+  task automatic note_ingress(input int code, input longint byte_index);
+    longint position;
+    position = byte_index - longint'(first_byte[era][code]);
+    if (position >= 0 && position % 16 == 15) begin
+      word_ingress[code][(position / 16) % 8] = cycle;
+      word_ingress_index[code][(position / 16) % 8] = int'(position / 16);
+    end
+  endtask
+
   task automatic payload_byte(input int s, output logic [7:0] value);
     int t;
     int unsigned sum;
@@ -481,6 +500,7 @@ module dmx_top_tb;
     end
     if (int'(slot_info[s][t][1:0]) == KIND_DIRECT) begin
       value = pattern(s * 256 + t, direct_count[s][t]);
+      note_ingress(s * 256 + t, longint'(direct_count[s][t]));
       direct_count[s][t]++;
     end else if (int'(slot_info[s][t][1:0]) == KIND_MEMBER) begin
       odu2_byte(int'(slot_info[s][t][7:4]), value);
@@ -593,6 +613,8 @@ module dmx_top_tb;
 
   // expected connections per commit
   int epoch_map [EPOCH_MAX][STREAMS];
+  int epoch_slot [EPOCH_MAX][STREAMS];
+  longint epoch_cycle [EPOCH_MAX];
   int epoch_count;
   int epoch_sent = 0;
   int seen_epoch [STREAMS];
@@ -605,6 +627,7 @@ module dmx_top_tb;
     e = 0;
     for (int i = 0; i < STREAMS; i++) begin
       epoch_map[0][i] = -1;
+      epoch_slot[0][i] = -1;
       seen_epoch[i] = 0;
     end
     forever begin
@@ -617,13 +640,16 @@ module dmx_top_tb;
         e++;
         for (int i = 0; i < STREAMS; i++) begin
           epoch_map[e][i] = (record[63:56] == 8'h03) ? -1 : epoch_map[e - 1][i];
+          epoch_slot[e][i] = (record[63:56] == 8'h03) ? -1 : epoch_slot[e - 1][i];
         end
       end else begin
         epoch_map[e][int'(record[17:16]) * SLOTS + int'(record[14:8])] = record[42] ? -1 : int'(record[41:32]);
+        epoch_slot[e][int'(record[17:16]) * SLOTS + int'(record[14:8])] = record[42] ? -1 : int'(record[54:48]);
       end
     end
     epoch_count = e + 1;
     for (int i = 0; i < EPOCH_MAX; i++) begin
+      epoch_cycle[i] = 0;
       new_first[i] = 64'h7FFF_FFFF_FFFF_FFFF;
       old_last[i] = -1;
     end
@@ -635,6 +661,8 @@ module dmx_top_tb;
   int unsigned window_rate [CODES];
   int next_word [CODES];
   longint last_period [CODES];
+  int timed_slot [CODES];
+  longint timed_period [CODES];
 
   task automatic load_tributaries();
     logic [63:0] record;
@@ -669,11 +697,17 @@ module dmx_top_tb;
     for (int i = 0; i < CODES; i++) begin
       next_word[i] = 0;
       last_period[i] = -1;
+      timed_slot[i] = -1;
+      timed_period[i] = -1;
+      for (int k = 0; k < 8; k++) begin
+        word_ingress_index[i][k] = -1;
+      end
     end
   endtask
 
   // egress checking
   longint period = 0;
+  longint period_start = 0;
   int slot_of_lane = -1;
   logic egress_checking = 1'b1;
   logic in_window = 1'b0;
@@ -706,6 +740,59 @@ module dmx_top_tb;
       fail(GROUP_CALENDAR, $sformatf("calendar_start at count %0d of the calendar, expected %0d", phase,
                                      CALENDAR_PHASE));
     end
+  endtask
+
+  // egress timing of direct odu0 words
+  // a word is read in the first period whose lookup of its slot finds it committed, unless the
+  // previous word of its fifo took that period. the delay counts from the ingress cycle of the word's
+  // last byte to the egress calendar_start after its read, plus its slot
+  longint words_timed = 0;
+  longint words_untimed = 0;
+  longint delay_least = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint delay_most = -1;
+
+  task automatic check_word_time(input int code, input int index, input int e, input int stream);
+    int ring;
+    int slot;
+    int first;
+    longint delay;
+    logic judged;
+    ring = index % 8;
+    slot = epoch_slot[e][stream];
+    if (word_ingress_index[code][ring] != index || slot < 0) begin
+      words_untimed++;
+      return;
+    end
+    delay = period_start + longint'(slot) - word_ingress[code][ring];
+    words_timed++;
+    checks[GROUP_TIMING]++;
+    if (delay < delay_least) begin
+      delay_least = delay;
+    end
+    if (delay < egress_earliest) begin
+      fail(GROUP_TIMING, $sformatf("%s period %0d: tributary %0d word %0d read with a delay of %0d, before its commit",
+                                   stream_name(stream / SLOTS, stream % SLOTS), period, code, index, delay));
+    end
+
+    // the first word of a connection is judged only when its slot was committed well before it
+    if (timed_slot[code] >= 0) begin
+      judged = timed_slot[code] == slot && timed_period[code] < period - 1;
+    end else begin
+      first = e;
+      while (first > 0 && epoch_map[first - 1][stream] == code && epoch_slot[first - 1][stream] == slot) begin
+        first--;
+      end
+      judged = epoch_cycle[first] + 200 <= word_ingress[code][ring];
+    end
+    if (judged && delay > delay_most) begin
+      delay_most = delay;
+    end
+    if (judged && delay - longint'(SLOTS) >= egress_certain) begin
+      fail(GROUP_TIMING, $sformatf("%s period %0d: tributary %0d word %0d read with a delay of %0d, a period after its commit",
+                                   stream_name(stream / SLOTS, stream % SLOTS), period, code, index, delay));
+    end
+    timed_slot[code] = slot;
+    timed_period[code] = period;
   endtask
 
   function automatic string stream_name(input int lane, input int slot_number);
@@ -746,6 +833,9 @@ module dmx_top_tb;
           end
         end
         seen_epoch[stream] = e;
+        if (last_period[code] != period && code % 256 < 128) begin
+          check_word_time(code, index, e, stream);
+        end
         if (last_period[code] != period) begin
           next_word[code]++;
           last_period[code] = period;
@@ -802,6 +892,7 @@ module dmx_top_tb;
         end
         slot_of_lane = 0;
         period++;
+        period_start = cycle;
         if (window_request == 1) begin
           in_window = 1'b1;
           window_start_ns = longint'($realtime);
@@ -1066,6 +1157,7 @@ module dmx_top_tb;
       finished = 1'b1;
       $finish;
     end
+    epoch_cycle[epoch_sent] = cycle;
     for (int i = 0; i < STREAMS; i++) begin
       seen_epoch[i] = epoch_sent;
     end
@@ -1132,6 +1224,7 @@ module dmx_top_tb;
             finished = 1'b1;
             $finish;
           end
+          epoch_cycle[epoch_sent] = cycle;
         end
         COMMAND_SEND: begin
           send(command[31:0]);
@@ -1292,6 +1385,8 @@ module dmx_top_tb;
     end
     $display("egress words checked %0d, of nested ODU0s %0d, configuration reads %0d", egress_words_checked,
              nested_words_checked, reads_checked);
+    $display("direct words timed %0d, not timed %0d, delay %0d to %0d, bounds %0d and %0d", words_timed,
+             words_untimed, delay_least, delay_most, egress_earliest, egress_certain + longint'(SLOTS) - 1);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
