@@ -985,6 +985,9 @@ running from the first cycle after the reset, and both read the slice status to 
        then runs two commits in a row with one changed entry, a shadow write right after a commit
        (R2, S2), a commit that changes the rows of slots 0, 1 and 79 (R3), and two live tributaries
        that trade slots within their residue together with their map entries, checked hitless (R4).
+       A further commit moves live tributaries of slice 3 into slots 0 and 1 in the same way, from
+       slots 4 and 21, whose entries the reader takes from the calendar registers and the shadow in the
+       cycle of the commit.
        It writes calendar entries that are rejected for a wrong residue and for n of 80 or more
        (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
        sends malformed packets and holds ``config_out_ready`` low. Every shadow calendar entry of

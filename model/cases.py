@@ -763,20 +763,11 @@ def configuration_cases(b):
     # R4: two live tributaries trade slots of one residue with their map entries, and rejected entries
     slice_index = 1
     current = b.shadow_map()
-    config = b.configs[slice_index]
     slot_from = 22
     lane = lane_of_source(current[slot_from], slice_index)
     slot_to = next(slot for slot in range(slot_from % 4, odu.CALENDAR_SLOTS, 4)
                    if slot not in (slot_from, 70, 17, 45, 60) and lane_of_source(current[slot], slice_index) == lane)
-    entry_from = config.shadow[slot_from]
-    entry_to = config.shadow[slot_to]
-    b.calendar(slice_index, slot_from, entry_to & 0x7F, entry_to >> 7)
-    b.calendar(slice_index, slot_to, entry_from & 0x7F, entry_from >> 7)
-    row_from = list(current[slot_from])
-    row_to = list(current[slot_to])
-    row_from[lane], row_to[lane] = current[slot_to][lane], current[slot_from][lane]
-    b.map_row(slot_from, row_from)
-    b.map_row(slot_to, row_to)
+    trade_slots(b, slice_index, slot_from, slot_to, current)
     b.calendar(slice_index, 30, 5)
     b.calendar(slice_index, 31, 95)
     b.read(slice_index, 0x0100 + 30)
@@ -786,6 +777,20 @@ def configuration_cases(b):
     b.commit()
     b.read(slice_index, 0x0180 + slot_from)
     b.read(slice_index, 0x0180 + slot_to)
+
+    # R4 at the start of a period: live tributaries of slice 3 move into slots 0 and 1, whose entries the
+    # reader takes from the calendar registers and the shadow in the cycle of the commit. the partners
+    # move later by at most 56 slots
+    slice_index = 3
+    current = b.shadow_map()
+    for slot in (0, 1):
+        lane = lane_of_source(current[slot], slice_index)
+        partner = next(other for other in range(slot + 4, 57, 4)
+                       if other not in (70, 17, 45, 60) and lane_of_source(current[other], slice_index) == lane)
+        trade_slots(b, slice_index, partner, slot, current)
+    b.commit()
+    for slot in (0, 1):
+        b.read(slice_index, 0x0180 + slot)
 
     # case 3: commits at many phases of the calendar, each trading the sources of two lanes in slot 70
     base = b.shadow_map()
@@ -815,6 +820,22 @@ def write_unvisited_rows(b, variant):
 def read_unvisited_rows(b, half):
     for number, row in enumerate(UNVISITED_CHECKS):
         b.read(SWITCH, 2 * row + (number + half) % 2)
+
+
+def trade_slots(b, slice_index, first, second, current):
+    """Two connections of one slice trade calendar slots of one residue, and the lane that takes the slice in
+    both map rows trades its fields, so that each keeps its FIFO and output row."""
+    lane = lane_of_source(current[first], slice_index)
+    config = b.configs[slice_index]
+    entry_first = config.shadow[first]
+    entry_second = config.shadow[second]
+    b.calendar(slice_index, first, entry_second & 0x7F, entry_second >> 7)
+    b.calendar(slice_index, second, entry_first & 0x7F, entry_first >> 7)
+    row_first = list(current[first])
+    row_second = list(current[second])
+    row_first[lane], row_second[lane] = current[second][lane], current[first][lane]
+    b.map_row(first, row_first)
+    b.map_row(second, row_second)
 
 
 def swap_sources(row, first, second):

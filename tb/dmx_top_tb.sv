@@ -614,7 +614,7 @@ module dmx_top_tb;
   // expected connections per commit
   int epoch_map [EPOCH_MAX][STREAMS];
   int epoch_slot [EPOCH_MAX][STREAMS];
-  longint epoch_cycle [EPOCH_MAX];
+  longint epoch_start [EPOCH_MAX];
   int epoch_count;
   int epoch_sent = 0;
   int seen_epoch [STREAMS];
@@ -649,7 +649,7 @@ module dmx_top_tb;
     end
     epoch_count = e + 1;
     for (int i = 0; i < EPOCH_MAX; i++) begin
-      epoch_cycle[i] = 0;
+      epoch_start[i] = 0;
       new_first[i] = 64'h7FFF_FFFF_FFFF_FFFF;
       old_last[i] = -1;
     end
@@ -751,15 +751,28 @@ module dmx_top_tb;
   longint delay_least = 64'h7FFF_FFFF_FFFF_FFFF;
   longint delay_most = -1;
 
-  task automatic check_word_time(input int code, input int index, input int e, input int stream);
+  // a commit taken at the top leaves with the generator's next count 0, and the words read under it
+  // reach the egress in the period that starts at count 14 of the following calendar
+  task automatic start_epoch();
+    longint count;
+    count = (accepted_at - ready_rise) % longint'(SLOTS);
+    epoch_start[epoch_sent] = accepted_at + longint'(SLOTS) - count + longint'(SLOTS + CALENDAR_PHASE);
+  endtask
+
+  task automatic check_word_time(input int code, input int index, input int stream);
     int ring;
     int slot;
+    int e;
     int first;
     longint delay;
     logic judged;
     ring = index % 8;
+    e = epoch_sent;
+    while (e > 0 && epoch_start[e] > period_start) begin
+      e--;
+    end
     slot = epoch_slot[e][stream];
-    if (word_ingress_index[code][ring] != index || slot < 0) begin
+    if (word_ingress_index[code][ring] != index || slot < 0 || epoch_map[e][stream] != code) begin
       words_untimed++;
       return;
     end
@@ -774,7 +787,7 @@ module dmx_top_tb;
                                    stream_name(stream / SLOTS, stream % SLOTS), period, code, index, delay));
     end
 
-    // the first word of a connection is judged only when its slot was committed well before it
+    // the first word of a connection is judged only when its slot was in the previous period's calendar
     if (timed_slot[code] >= 0) begin
       judged = timed_slot[code] == slot && timed_period[code] < period - 1;
     end else begin
@@ -782,7 +795,7 @@ module dmx_top_tb;
       while (first > 0 && epoch_map[first - 1][stream] == code && epoch_slot[first - 1][stream] == slot) begin
         first--;
       end
-      judged = epoch_cycle[first] + 200 <= word_ingress[code][ring];
+      judged = period_start - longint'(SLOTS) >= epoch_start[first];
     end
     if (judged && delay > delay_most) begin
       delay_most = delay;
@@ -834,7 +847,7 @@ module dmx_top_tb;
         end
         seen_epoch[stream] = e;
         if (last_period[code] != period && code % 256 < 128) begin
-          check_word_time(code, index, e, stream);
+          check_word_time(code, index, stream);
         end
         if (last_period[code] != period) begin
           next_word[code]++;
@@ -1157,7 +1170,7 @@ module dmx_top_tb;
       finished = 1'b1;
       $finish;
     end
-    epoch_cycle[epoch_sent] = cycle;
+    epoch_start[epoch_sent] = cycle;
     for (int i = 0; i < STREAMS; i++) begin
       seen_epoch[i] = epoch_sent;
     end
@@ -1224,7 +1237,7 @@ module dmx_top_tb;
             finished = 1'b1;
             $finish;
           end
-          epoch_cycle[epoch_sent] = cycle;
+          start_epoch();
         end
         COMMAND_SEND: begin
           send(command[31:0]);
