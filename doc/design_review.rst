@@ -54,8 +54,8 @@ the test plan of the Specification.
      - The FIFO belongs to the tributary. The calendar names the FIFO, has an active and a shadow
        copy committed with the map, and keeps n mod 4 = s mod 4, so a move within a residue is
        hitless and a move across residues is not.
-     - ``workload`` (two live tributaries trade slots within their residue, entries with the wrong
-       residue and with n of 80 or more rejected)
+     - ``workload`` (two live tributaries trade slots within their residue, two more move into slots
+       0 and 1, entries with the wrong residue and with n of 80 or more rejected)
    * - R5
      - A read of active map rows 80 to 127 waits for a calendar row that never comes, and with one
        read outstanding the configuration port hangs until reset.

@@ -1041,13 +1041,17 @@ cleared as specified.
 
 In both runs every egress calendar start after a reset is checked at calendar count 14, which
 fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it
-leaves. Its last byte reaches the FIFO 5 cycles after it is on the top's ingress pins, its last piece
-is written 1 to 27 cycles later, and it must be read in the first period whose lookup of its slot
-(cycle 1 + s) comes at or after that write, unless the FIFO's previous word is read in that period.
-The testbench fails a word read before its earliest commit, and a word read a period after the lookup
-that surely found it committed. A word that left one period late fails both runs. The testbench does not cover the following.
+leaves. Its last byte reaches its FIFO 5 cycles after it is on the top's ingress pins, and its last
+piece is written 1 to 27 cycles after that. The word must be read in the first period whose lookup of
+its slot (cycle 1 + s) comes at or after that write, unless the previous word of its FIFO is read in
+that period. The testbench therefore fails a word that leaves before its earliest commit, and a word
+that leaves a period after a lookup that surely found it committed (run r33).
+
+The testbench does not cover the following.
 
 * Nested ODU0 data is checked only for OPU2 TS 7 and 8.
+* Words of nested ODU0s are checked in content and order but not in the period in which they leave,
+  since the delay of a context's elastic buffer is not fixed by this specification.
 * Data is not checked after a bad CRC-8 in multiframe 1, which would need a third multiframe.
 * Single-bit correction in the banks cannot be reached from the ports.
 * ``config_out_ready`` is held low only in ``workload``.
