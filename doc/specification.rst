@@ -990,7 +990,8 @@ running from the first cycle after the reset, and both read the slice status to 
        cycle of the commit.
        It writes calendar entries that are rejected for a wrong residue and for n of 80 or more
        (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
-       sends malformed packets and holds ``config_out_ready`` low. Every shadow calendar entry of
+       sends malformed packets, 257 stray payload words that take the error count to its limit of 255,
+       and holds ``config_out_ready`` low. Every shadow calendar entry of
        slice 2 is disabled and moved to another FIFO of its residue, the active calendar is read
        while they differ, and the shadow is put back. Eleven commits are requested at
        calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3), and one right behind another (S4). The

@@ -733,6 +733,12 @@ def configuration_cases(b):
     b.read(0, 0x0800)
     b.read(SWITCH, 0x0200)
 
+    # the count saturates at 255 and a read clears it
+    for number in range(257):
+        b.send(0x00000100 + number)
+    b.read(TOP, 0x0001)
+    b.read(TOP, 0x0001)
+
     # rows that the calendar never visits, filled in both maps so that the reset must clear them
     write_unvisited_rows(b, 0)
 
