@@ -981,25 +981,24 @@ running from the first cycle after the reset, and both read the slice status to 
    * - ``workload``
      - Sustained traffic with every slice fed every cycle, 80 direct ODU0s per slice at nominal Cm
        started in lockstep (R1), and every output slot mapped, with the three figures below (R6).
-       Sign-off takes the activity for power from this run. While every connection carries data it
-       then runs two commits in a row with one changed entry, a shadow write right after a commit
-       (R2, S2), a commit that changes the rows of slots 0, 1 and 79 (R3), and two live tributaries
-       that trade slots within their residue together with their map entries, checked hitless (R4).
-       A further commit moves live tributaries of slice 3 into slots 0 and 1 in the same way, from
-       slots 4 and 21, whose entries the reader takes from the calendar registers and the shadow in the
-       cycle of the commit.
-       It writes calendar entries that are rejected for a wrong residue and for n of 80 or more
-       (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
+       Sign-off takes the activity for power from this run. While every connection carries data it then
+       runs two commits in a row with one changed entry, a shadow write right after a commit (R2, S2),
+       a commit that changes the rows of slots 0, 1 and 79 (R3), and two live tributaries that trade
+       slots within their residue together with their map entries, checked hitless (R4). A further
+       commit moves live tributaries of slice 3 into slots 0 and 1 in the same way, from slots 4 and
+       21, whose entries the reader takes from the calendar registers and the shadow in the cycle of
+       the commit. It writes calendar entries that are rejected for a wrong residue and for n of 80 or
+       more (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
        sends malformed packets, 257 stray payload words that take the error count to its limit of 255,
-       and holds ``config_out_ready`` low. Every shadow calendar entry of
-       slice 2 is disabled and moved to another FIFO of its residue, the active calendar is read
-       while they differ, and the shadow is put back. Eleven commits are requested at
-       calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3), and one right behind another (S4). The
-       run ends with a reset in mid-traffic while a write packet is half sent (S5), followed by the
-       first commit after reset (R2). Map rows 80, 81, 97, 113, 121, 125, 126 and 127 are written in
-       both maps before that reset and read back as 0 after it and after the next commit. After that
-       reset every slot table, shadow and active calendar and nested table entry of slice 0 is read,
-       and of the nested entries, which this run never writes, only the enable bit is judged.
+       and holds ``config_out_ready`` low. Every shadow calendar entry of slice 2 is disabled and moved
+       to another FIFO of its residue, the active calendar is read while they differ, and the shadow is
+       put back. Eleven commits are requested at calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3),
+       and one right behind another (S4). The run ends with a reset in mid-traffic while a write packet
+       is half sent (S5), followed by the first commit after reset (R2). Map rows 80, 81, 97, 113, 121,
+       125, 126 and 127 are written in both maps before that reset and read back as 0 after it and
+       after the next commit. After that reset every slot table, shadow and active calendar and nested
+       table entry of slice 0 is read, and of the nested entries, which this run never writes, only the
+       enable bit is judged.
    * - ``odu2_errors``
      - ODU2s with nested ODU0s in both contexts of every slice
        beside direct ODU0s, with different Cm per TS and offset frame phases in each slice (R1).
