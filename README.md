@@ -93,9 +93,9 @@ placement or global-route estimates.
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
-| line and branch coverage | 90% each | top 99.1%, 98.0%; slice 100%, 99.3%; switch 97.4%, 95.9% | r26 | 98fd0fb, 58ab190 |
-| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100%; slice 96.7%, 100%; top 93.3%, 100% (one survivor in the slice and two in the top, argued equivalent) | r26 | 58ab190 |
-| testbench time, both runs | under 40 s together | 15.2 to 25.0 s by sign-off's bench figure (the runs side by side, more with the machine loaded); 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r26 | 98fd0fb, 58ab190 |
+| line and branch coverage | 90% each | top 99.3%, 98.3%; slice 100%, 99.3% (r33); switch 97.4%, 95.9% (r26) | r33, r26 | db12c2c, 58ab190 |
+| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 90.0%, 100% and top 93.3%, 100% (r33), with three survivors in the slice and two in the top, argued equivalent | r33, r26 | db12c2c, 58ab190 |
+| testbench time, both runs | under 40 s together | 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r33, r26 | db12c2c, 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
@@ -142,11 +142,14 @@ floorplan settings in CI.
   where the slice's bank writer was restructured (specification, section RTL freeze). The outline
   that the utilization targets give is derived in doc/floorplan.rst and not applied, since the
   slice does not yet route at its present, larger outline.
-- Three mutants survive, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
+- Five mutants survive, argued equivalent, not proved: bank 0 of group 3's SRAM write enable
   stuck at 1 (slice), the first stage of the top's second reset synchronizer never reset (top,
   ci04, ci05), and the test enable of a partition station's request gate stuck at 1 (top, r26),
   which only lets the request registers load the decoder's request bus in cycles when that bus
-  does not change.
+  does not change. Since the bank writer and reader changed, two more survive in the slice (r33):
+  an inverted row bit in a wrap branch of bank 4 that needs a 30-cycle piece wait against the
+  schedule's 27, and an inverted data position in the syndrome compare, which no word from the
+  ports can reach.
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
