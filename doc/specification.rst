@@ -338,7 +338,8 @@ m mod 4 and one-hot m div 4.
 
 Each FIFO selects its byte from the lanes and registers it with an arrive bit, so the lanes end in a
 flop at every FIFO and the FIFO's load enables start from that flop. A byte therefore reaches its
-FIFO one cycle after it is on the lanes. The FIFO clear of a slot-table write is registered with
+FIFO one cycle after it is on the lanes. The direct bytes of a word on the slice's ingress port in cycle c are on
+the lanes in cycle c + 3 and reach their FIFOs in cycle c + 4. The FIFO clear of a slot-table write is registered with
 the bytes, so a byte on the lanes in the cycle of the clear is discarded, as without the stage. The
 bank-write bounds and the FIFO depth count from a byte's arrival at its FIFO, and the calendar has
 no fixed phase to the bytes, so the stage changes neither.
@@ -983,21 +984,24 @@ running from the first cycle after the reset, and both read the slice status to 
    * - ``workload``
      - Sustained traffic with every slice fed every cycle, 80 direct ODU0s per slice at nominal Cm
        started in lockstep (R1), and every output slot mapped, with the three figures below (R6).
-       Sign-off takes the activity for power from this run. While every connection carries data it
-       then runs two commits in a row with one changed entry, a shadow write right after a commit
-       (R2, S2), a commit that changes the rows of slots 0, 1 and 79 (R3), and two live tributaries
-       that trade slots within their residue together with their map entries, checked hitless (R4).
-       It writes calendar entries that are rejected for a wrong residue and for n of 80 or more
-       (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
-       sends malformed packets and holds ``config_out_ready`` low. Every shadow calendar entry of
-       slice 2 is disabled and moved to another FIFO of its residue, the active calendar is read
-       while they differ, and the shadow is put back. Eleven commits are requested at
-       calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3), and one right behind another (S4). The
-       run ends with a reset in mid-traffic while a write packet is half sent (S5), followed by the
-       first commit after reset (R2). Map rows 80, 81, 97, 113, 121, 125, 126 and 127 are written in
-       both maps before that reset and read back as 0 after it and after the next commit. After that
-       reset every slot table, shadow and active calendar and nested table entry of slice 0 is read,
-       and of the nested entries, which this run never writes, only the enable bit is judged.
+       Sign-off takes the activity for power from this run. While every connection carries data it then
+       runs two commits in a row with one changed entry, a shadow write right after a commit (R2, S2),
+       a commit that changes the rows of slots 0, 1 and 79 (R3), and two live tributaries that trade
+       slots within their residue together with their map entries, checked hitless (R4). A further
+       commit moves live tributaries of slice 3 into slots 0 and 1 in the same way, from slots 4 and
+       21, whose entries the reader takes from the calendar registers and the shadow in the cycle of
+       the commit. It writes calendar entries that are rejected for a wrong residue and for n of 80 or
+       more (R4), reads active map rows 79, 80 and 127 and unmapped addresses within their bounds (R5),
+       sends malformed packets, 257 stray payload words that take the error count to its limit of 255,
+       and holds ``config_out_ready`` low. Every shadow calendar entry of slice 2 is disabled and moved
+       to another FIFO of its residue, the active calendar is read while they differ, and the shadow is
+       put back. Eleven commits are requested at calendar phases 0 to 3, 38 to 41 and 77 to 79 (S3),
+       and one right behind another (S4). The run ends with a reset in mid-traffic while a write packet
+       is half sent (S5), followed by the first commit after reset (R2). Map rows 80, 81, 97, 113, 121,
+       125, 126 and 127 are written in both maps before that reset and read back as 0 after it and
+       after the next commit. After that reset every slot table, shadow and active calendar and nested
+       table entry of slice 0 is read, and of the nested entries, which this run never writes, only the
+       enable bit is judged.
    * - ``odu2_errors``
      - ODU2s with nested ODU0s in both contexts of every slice
        beside direct ODU0s, with different Cm per TS and offset frame phases in each slice (R1).
@@ -1039,9 +1043,18 @@ must receive AIS frames with FAS and MFAS from the next multiframe while its ala
 cleared as specified.
 
 In both runs every egress calendar start after a reset is checked at calendar count 14, which
-fixes the egress latency. The testbench does not cover the following.
+fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it
+leaves. Its last byte reaches its FIFO 5 cycles after it is on the top's ingress pins, and its last
+piece is written 1 to 27 cycles after that. The word must be read in the first period whose lookup of
+its slot (cycle 1 + s) comes at or after that write, unless the previous word of its FIFO is read in
+that period. The testbench therefore fails a word that leaves before its earliest commit, and a word
+that leaves a period after a lookup that surely found it committed (run r33).
+
+The testbench does not cover the following.
 
 * Nested ODU0 data is checked only for OPU2 TS 7 and 8.
+* Words of nested ODU0s are checked in content and order but not in the period in which they leave,
+  since the delay of a context's elastic buffer is not fixed by this specification.
 * Data is not checked after a bad CRC-8 in multiframe 1, which would need a third multiframe.
 * Single-bit correction in the banks cannot be reached from the ports.
 * ``config_out_ready`` is held low only in ``workload``.

@@ -5,6 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from . import odu
+from .banks import WAIT_BOUND
 from .framer import Odu2Source, SliceSource
 from .slice import SliceConfig, SliceReceiver, MEMBER, DIRECT
 from .switch import SwitchModel
@@ -39,6 +40,18 @@ INIT_MAX = 170
 HOLD_MIN = 160
 HOLD_MAX = 290
 RESET_SETTLE = 16
+
+# egress timing of a direct ODU0 word, counted from the cycle in which its last byte is on the ingress
+# pins to the egress calendar_start after its read, plus its slot. the byte reaches the slice port a
+# station later and its FIFO 4 cycles after that, and the piece is written 1 to WAIT_BOUND cycles after
+# it arrives. slot s is looked up in cycle 1 + s after the sync at the slice, and the next egress
+# calendar_start at the top comes in cycle 92
+INGRESS_STATION = 1
+FIFO_ARRIVAL = 4
+LOOKUP = 1
+EGRESS_START = 92
+EGRESS_EARLIEST = EGRESS_START - LOOKUP + INGRESS_STATION + FIFO_ARRIVAL + 1
+EGRESS_CERTAIN = EGRESS_EARLIEST + WAIT_BOUND - 1
 FULL_MASK = 0xFFFFFFFF
 
 COMMAND = "python3 -m model.cases"
@@ -90,6 +103,7 @@ class Builder:
         self.commands = []
         self.epoch_records = []
         self.epoch_maps = [{}]
+        self.epoch_slots = [{}]
         self.configs = [SliceConfig(odu.NESTED_CONTEXTS) for _ in range(SLICES)]
         self.switch = SwitchModel()
         ports = [SlicePort(self, i) for i in range(SLICES)] + [SwitchPort(self)]
@@ -223,6 +237,7 @@ class Builder:
         self.switch.reset()
         self.epoch_records.append(0x03 << 56)
         self.epoch_maps.append({})
+        self.epoch_slots.append({})
         self.receivers = None
         self.fifo_info = {}
         self.crc8_read = {}
@@ -302,17 +317,20 @@ class Builder:
     def commit_epoch(self):
         calendars = [[config.calendar(s) for s in range(odu.CALENDAR_SLOTS)] for config in self.configs]
         routes = self.switch.routes(calendars, self.owners())
+        slots = self.switch.route_slots()
         previous = self.epoch_maps[-1]
+        previous_slots = self.epoch_slots[-1]
         self.epoch_records.append(0x01 << 56)
         for lane in range(LANES):
             for row in range(odu.CALENDAR_SLOTS):
-                old = previous.get((lane, row))
-                new = routes.get((lane, row))
+                old = (previous.get((lane, row)), previous_slots.get((lane, row)))
+                new = (routes.get((lane, row)), slots.get((lane, row)))
                 if old != new:
                     record = (0x02 << 56) | (lane << 16) | (row << 8)
-                    record |= (1 << 42) if new is None else (new << 32)
+                    record |= (1 << 42) if new[0] is None else (new[0] << 32) | (new[1] << 48)
                     self.epoch_records.append(record)
         self.epoch_maps.append(routes)
+        self.epoch_slots.append(slots)
 
     def slice_read(self, slice_index, address):
         config = self.configs[slice_index]
@@ -523,6 +541,7 @@ class Builder:
             (INIT_MAX << 32) | INIT_MIN,
             (HOLD_MAX << 32) | HOLD_MIN,
             RESET_SETTLE,
+            (EGRESS_CERTAIN << 32) | EGRESS_EARLIEST,
         ]
         slots = []
         table = []
@@ -714,6 +733,12 @@ def configuration_cases(b):
     b.read(0, 0x0800)
     b.read(SWITCH, 0x0200)
 
+    # the count saturates at 255 and a read clears it
+    for number in range(257):
+        b.send(0x00000100 + number)
+    b.read(TOP, 0x0001)
+    b.read(TOP, 0x0001)
+
     # rows that the calendar never visits, filled in both maps so that the reset must clear them
     write_unvisited_rows(b, 0)
 
@@ -744,20 +769,11 @@ def configuration_cases(b):
     # R4: two live tributaries trade slots of one residue with their map entries, and rejected entries
     slice_index = 1
     current = b.shadow_map()
-    config = b.configs[slice_index]
     slot_from = 22
     lane = lane_of_source(current[slot_from], slice_index)
     slot_to = next(slot for slot in range(slot_from % 4, odu.CALENDAR_SLOTS, 4)
                    if slot not in (slot_from, 70, 17, 45, 60) and lane_of_source(current[slot], slice_index) == lane)
-    entry_from = config.shadow[slot_from]
-    entry_to = config.shadow[slot_to]
-    b.calendar(slice_index, slot_from, entry_to & 0x7F, entry_to >> 7)
-    b.calendar(slice_index, slot_to, entry_from & 0x7F, entry_from >> 7)
-    row_from = list(current[slot_from])
-    row_to = list(current[slot_to])
-    row_from[lane], row_to[lane] = current[slot_to][lane], current[slot_from][lane]
-    b.map_row(slot_from, row_from)
-    b.map_row(slot_to, row_to)
+    trade_slots(b, slice_index, slot_from, slot_to, current)
     b.calendar(slice_index, 30, 5)
     b.calendar(slice_index, 31, 95)
     b.read(slice_index, 0x0100 + 30)
@@ -767,6 +783,20 @@ def configuration_cases(b):
     b.commit()
     b.read(slice_index, 0x0180 + slot_from)
     b.read(slice_index, 0x0180 + slot_to)
+
+    # R4 at the start of a period: live tributaries of slice 3 move into slots 0 and 1, whose entries the
+    # reader takes from the calendar registers and the shadow in the cycle of the commit. the partners
+    # move later by at most 56 slots
+    slice_index = 3
+    current = b.shadow_map()
+    for slot in (0, 1):
+        lane = lane_of_source(current[slot], slice_index)
+        partner = next(other for other in range(slot + 4, 57, 4)
+                       if other not in (70, 17, 45, 60) and lane_of_source(current[other], slice_index) == lane)
+        trade_slots(b, slice_index, partner, slot, current)
+    b.commit()
+    for slot in (0, 1):
+        b.read(slice_index, 0x0180 + slot)
 
     # case 3: commits at many phases of the calendar, each trading the sources of two lanes in slot 70
     base = b.shadow_map()
@@ -796,6 +826,22 @@ def write_unvisited_rows(b, variant):
 def read_unvisited_rows(b, half):
     for number, row in enumerate(UNVISITED_CHECKS):
         b.read(SWITCH, 2 * row + (number + half) % 2)
+
+
+def trade_slots(b, slice_index, first, second, current):
+    """Two connections of one slice trade calendar slots of one residue, and the lane that takes the slice in
+    both map rows trades its fields, so that each keeps its FIFO and output row."""
+    lane = lane_of_source(current[first], slice_index)
+    config = b.configs[slice_index]
+    entry_first = config.shadow[first]
+    entry_second = config.shadow[second]
+    b.calendar(slice_index, first, entry_second & 0x7F, entry_second >> 7)
+    b.calendar(slice_index, second, entry_first & 0x7F, entry_first >> 7)
+    row_first = list(current[first])
+    row_second = list(current[second])
+    row_first[lane], row_second[lane] = current[second][lane], current[first][lane]
+    b.map_row(first, row_first)
+    b.map_row(second, row_second)
 
 
 def swap_sources(row, first, second):

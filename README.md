@@ -93,9 +93,9 @@ placement or global-route estimates.
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
-| line and branch coverage | 90% each | top 99.1%, 98.0%; slice 100%, 99.3%; switch 97.4%, 95.9% | r26 | 98fd0fb, 58ab190 |
-| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 93.3%, 100%; top 93.3%, 100%; of the four survivors, the top's two are proved equivalent and the slice's two are open (r32) | r32, r26 | fdb612c, 58ab190 |
-| testbench time, both runs | under 40 s together | 15.2 to 25.0 s by sign-off's bench figure (the runs side by side, more with the machine loaded); 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r26 | 98fd0fb, 58ab190 |
+| line and branch coverage | 90% each | top 99.3%, 98.3%; slice 100%, 99.3% (r33); switch 97.4%, 95.9% (r26) | r33, r26 | db12c2c, 58ab190 |
+| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 90.0%, 100% and top 93.3%, 100% (r33), with three survivors in the slice and two in the top; the top's two are proved equivalent (r32), the slice's three are argued, not proved | r33, r32, r26 | db12c2c, fdb612c, 58ab190 |
+| testbench time, both runs | under 40 s together | 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r33, r26 | db12c2c, 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
@@ -140,15 +140,17 @@ floorplan settings in CI.
   inferred by synthesis) and by the slice's restructure (bank writer, read path, contexts' pair
   events, runs r27 and r28), which the specification's RTL freeze section lists with the reasons.
   The slice takes its freeze outline of 250.56 x 140.40 um from commit ff7e4d6 on.
-- Mutant survivors (r32). The mutant check leaves two at each level, and `make mutant-proofs` runs
-  a formal equivalence proof of each one worked on (scripts/mutant_proofs/). The top's two are
-  proved equivalent: the first stage of the second reset synchronizer never reset, with the test
-  pins static, and the test enable of slice 3's station request gate stuck at 1, in two proofs
-  (the station, and the slice's configuration path, which ignores the request word outside request
-  cycles). Bank 0 of group 3's SRAM write enable stuck at 1 (slice) is not proved: PDR ran 20
-  minutes without a result, the proof assumes the specification's spacing of one byte a FIFO in
-  five cycles, which nothing checks, and the target fails on it. The slice's second survivor,
-  `source_row[0]` inverted in the wrap branch of bank 4 of group 0, was not worked on.
+- Mutant survivors (r32, r33). The mutant check left two at each level at commit fdb612c, and `make
+  mutant-proofs` runs a formal equivalence proof of each one worked on (scripts/mutant_proofs/). The
+  top's two are proved equivalent: the first stage of the second reset synchronizer never reset,
+  with the test pins static, and the test enable of slice 3's station request gate stuck at 1, in
+  two proofs (the station, and the slice's configuration path, which ignores the request word
+  outside request cycles). Bank 0 of group 3's SRAM write enable stuck at 1 (slice) is not proved:
+  PDR ran 20 minutes without a result, the proof assumes the specification's spacing of one byte a
+  FIFO in five cycles, which nothing checks, and the target fails on it. The slice's second
+  survivor, `source_row[0]` inverted in the wrap branch of bank 4 of group 0, was not worked on.
+  Since the bank writer and reader changed, the slice's draw also leaves an inverted data position
+  in the syndrome compare, which no word from the ports can reach (argued, r33).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
