@@ -75,27 +75,36 @@ Seen to fail
 Each variant was made in a scratch copy of the tree in the build folder and run with the bench of
 int2 (9776341) and with this one. None was committed.
 
-===================================================================  =================  ======================
-Variant                                                              bench of int2      this bench
-===================================================================  =================  ======================
-egress reader sends each word 80 cycles late, ``calendar_start``     ``odu2_errors``    both runs fail, 40 and
-on time                                                              passes,            41 timing mismatches
-                                                                     ``workload`` fails
-                                                                     at a map swap
-reader sees a FIFO ready only with a second word committed           both runs fail     both runs fail
-slot 0 of a committing period from the active calendar               passes             ``workload`` fails, 39
-                                                                                        word mismatches
-slot 1 of a committing period from the active calendar               passes             ``workload`` fails, 39
-                                                                                        word mismatches
-error count without saturation                                       passes             ``workload`` fails,
-                                                                                        0x00000001 for 0xFF
-case file with 3 cycles to the FIFO (upper bound 201)                                   ``odu2_errors`` fails,
-                                                                                        21 words at 202
-case file with 10 cycles to the FIFO (lower bound 103)                                  ``odu2_errors`` fails,
-                                                                                        32 words at 102
-===================================================================  =================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
-The reader that waits for a second word overflows the FIFOs, so both benches fail it on content.
+   * - Variant
+     - Bench of int2
+     - This bench
+   * - The egress reader sends each word 80 cycles late, ``calendar_start`` on time
+     - ``odu2_errors`` passes, ``workload`` fails at a map swap
+     - both runs stop at the limit of 40 timing mismatches
+   * - The reader sees a FIFO ready only with a second word committed
+     - both runs fail
+     - both runs fail
+   * - Slot 0 of a committing period is read from the active calendar
+     - passes
+     - ``workload`` fails, 39 word mismatches
+   * - Slot 1 of a committing period is read from the active calendar
+     - passes
+     - ``workload`` fails, 39 word mismatches
+   * - The error count does not saturate
+     - passes
+     - ``workload`` fails, 0x00000001 read for 0x000000FF
+   * - Case file with 3 cycles to the FIFO (upper bound 201)
+     - not run
+     - ``odu2_errors`` fails, 21 words at 202
+   * - Case file with 10 cycles to the FIFO (lower bound 103)
+     - not run
+     - ``odu2_errors`` fails, 32 words at 102
+
+The reader that waits for a second word breaks the word sequence, so both benches fail it on content.
 The variant that delays every word by a period shows the gap.
 
 Mutants and coverage
@@ -107,29 +116,35 @@ on this branch. The draw depends on the RTL alone, which did not change.
 =================  ======================  ======================  ==========================
 Level              Before (all, control)   After (all, control)    Lines, branches after
 =================  ======================  ======================  ==========================
-``demux_slice``    27/30, 20/20            AFTER_SLICE             SLICE_COVERAGE
-``dmx_top``        28/30, 20/20            AFTER_TOP               TOP_COVERAGE
+``demux_slice``    27/30, 20/20            27/30, 20/20            100%, 99.34%
+``dmx_top``        28/30, 20/20            28/30, 20/20            99.33%, 98.32%
 =================  ======================  ======================  ==========================
 
 Before, the slice's coverage was 100% of lines and 99.34% of branches and the top's 99.17% and
-98.11%.
+98.11%. The stray payload words cover the decoder's saturation branch. Every mutant was caught by
+the same run before and after, and the same five survive. The branches still missed need 255 CRC-8
+errors in one TS (255 multiframes), a ``frame_start`` away from its expected word in frame 79, a
+shadow map request during a copy, which the top never sends, ``test_mode`` in a functional run, or
+a switch input without its ``calendar_start``.
 
 Survivors
 ---------
 
 No legal stimulus tells the survivors apart, so no test was written for them.
 
-- Slice, bank 0 of group 3's SRAM write enable stuck at 1. Its proof is left to the mutant proofs.
+- Slice, bank 0 of group 3's SRAM write enable stuck at 1, argued equivalent in run f02. No proof
+  was run here.
 - Slice, ``source_row[0]`` inverted in the wrap branch of ``write_row`` of bank 4 of group 0
   (``bank_writer.sv`` line 312). The branch is taken only when bank 4 writes piece 4 of a word after
   its FIFO has completed pieces 5 to 7. Those six bytes take at least 30 cycles, and the schedule
   writes every piece within 27. Two tributaries on one FIFO bring the bytes closer, but the RTL's
-  assertions on the pending slots then fail the bench.
+  assertions on the pending slots would then be expected to fire and fail the bench. This was not
+  run.
 - Slice, bit 0 of one data position inverted in the reader's syndrome compare (``egress_reader.sv``
   line 202). It changes a word only when a bank returns a flipped bit, and every word is written with
   its own check bits, so the syndrome is always 0 from the ports (specification, Test plan).
 - Top, the second reset synchronizer's first stage never reset, and a partition station's request
-  gate test enable stuck at 1. Both are left to the mutant proofs.
+  gate test enable stuck at 1, both argued equivalent in the README. No proof was run here.
 
 Bench time
 ----------
