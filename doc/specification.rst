@@ -817,8 +817,9 @@ and the bank write multiplexers, which make the bank writer alone 41,113 cells.
 
 The sign-off limits plan the slice at 48,000 cells, and sign-off's size check allows synthesized
 cells up to 1.5 times that (72,000). The slice was over this bar until its pending slots took over
-the partial bytes (run r27). With the registers added since to shorten its wires it has 71,690
-cells, within the bar but well above the plan, which is an open item.
+the partial bytes (run r27). With the registers added since to shorten its wires, the registered
+read path and the clear fix of the design review it has 71,873 cells (run r30), within the bar but
+well above the plan, which is an open item.
 
 Each ``fakeram7_64x21`` is 5.51 x 11.2 um and each ``fakeram7_128x64`` 16.72 x 21.6 um, so the banks
 take 1,975 um2 of a slice and the switch macros 6,501 um2. The following margins are derived above.
@@ -904,8 +905,8 @@ failing test, named in its commit and added below.
        MFAS pair into their load gates. On the synthesized netlist the reader reached the bank
        registers through 13 cells (680 ps at SS) and now through 7 (324 ps), and the gate of the
        112 active Cm registers of a context is driven from the flop ``multiframe_start``. The
-       latency and every port stream are unchanged, and the size check counts 72,745 cells
-       (72,616 before).
+       latency and every port stream are unchanged. On the RTL before the bank writer's restructure
+       the size check counted 72,745 cells (72,616 before).
 
 .. list-table::
    :header-rows: 1
@@ -914,14 +915,16 @@ failing test, named in its commit and added below.
    * - Open at the freeze
      - Reason and what it needs
    * - Slice size
-     - The size check counted 72,674 cells against its bar of 72,000 (run r20), and counts 71,690
-       since the bank writer was restructured (run r27), which is still 1.49 times the plan. The
+     - The size check counted 72,674 cells against its bar of 72,000 (run r20), and counts 71,873
+       since the bank writer and read path were restructured (run r30), which is still 1.5 times the
+       plan. The
        bank writer's byte steering from 20 lanes into 80 FIFOs is most of it, and reaching the plan
        needs a decision on that architecture.
    * - Shared code in the slice
      - A review of the RTL found the one-hot FIFO decode and the GMP accumulators written in both
-       ``gmp_engine`` and ``odu2_context``. One shared function or module should serve both, with no
-       change at any port.
+       ``gmp_engine`` and ``odu2_context``. They are now the units ``fifo_decoder`` and
+       ``gmp_accumulator``, which serve both, with no change at any port, and a register
+       correspondence proof of the old RTL against the new (commit 72dd8bb).
 
 The outlines that the utilization targets give are derived in the document Floorplan, section
 Outline for RTL freeze (run r05): the slice 250.56 x 140.40 um with a core of 248.40 x 138.24 um at
