@@ -58,7 +58,23 @@ Third build: bank rows spread, repair on global-route parasitics
 The bank rows now stand 17.28 um apart over the core's height, so the wires cross the block in the
 gaps between rows on M2 and M4, and the route stage repairs slew, capacitance and setup on
 global-route parasitics with incremental routing (``groute_repair``). The RTL adds the clear-request
-fix of design review B11.
+fix of design review B11. Synthesis: 78,771 cells, 71,873 by the size check. Placed +6.9 ps at 46%
+(the placement's repair started from -174.1 ps with 866 endpoints), after the tree -1.8 ps and hold
++0.4 ps with 4,658 hold buffers at 51%. The floorplan and scan target check passes on the placement
+(channels at most 8.69 um, late-change room 33% full). Global route, before the repair::
+
+    M2              909559        569782           62.64%             2 /  0 / 16
+    M4              957581        479092           50.03%             3 /  0 / 66
+    M5              887732        196456           22.13%             1 /  1 / 3
+    M6              388252        179580           46.25%             1 /  0 / 17
+    Total          4339342       2050184           47.25%             7 /  1 / 102
+    [INFO GRT-0018] Total wirelength: 1430415 um
+
+The overflow falls from 1,729 to 102 edges. What is left lies at the south end of the second bank
+column (x 200 to 220 um, y 0 to 40 um) and beside the first (x 180 to 200 um, y 40 to 80 um). The
+repair on global-route parasitics was still running when this record was written, so the third
+build has no setup or hold figure on global-route parasitics yet, and the overflow after the
+repair's incremental routing is not known.
 
 Figures
 -------
@@ -68,13 +84,14 @@ Figure                             r26             first build     second build 
 =================================  ==============  ==============  ==============  ==============
 outline (um)                       274.32 x 140.4  250.56 x 140.4  250.56 x 140.4  250.56 x 140.4
 cells by the size check            72,303          70,482          71,582          71,873
-setup placed (ps)                  +0.7            +5.5            +1.5
-global-route overflow (edges)      2,290           1,139           1,729
-wirelength (um)                    1,652,450       1,507,538       1,408,777
-setup, global route (ps)           -410.6          -1,157.5        -192.3
+setup placed (ps)                  +0.7            +5.5            +1.5            +6.9
+global-route overflow (edges)      2,290           1,139           1,729           102
+wirelength (um)                    1,652,450       1,507,538       1,408,777       1,430,415
+setup, global route (ps)           -410.6          -1,157.5        -192.3          not measured
 TNS, global route (ps)             -70,567.9       -381,205.5      -6,813.9
 hold, global route (ps)            -74.0           -204.5          -170.5
 =================================  ==============  ==============  ==============  ==============
 
 Not run: detailed routing of any of the three builds, so no routed figure exists at the freeze
-outline.
+outline. The target for the restructured slice, no overflow and setup within about -50 ps on
+global-route parasitics before any detailed route, is not yet shown.

@@ -121,3 +121,6 @@ r30,demux_slice,synthesis,,,,,,,first build at the freeze outline (bank writer f
 r30,demux_slice,global route,-1157.5,-381205.5,-204.5,1139,,,first build; overflow M4 482 M2 441 M6 130 M5 77 M3 9; 1507538 um; placed +5.5; tree -3.5
 r30,demux_slice,synthesis,,,,,,,second build (registered steering and pair counters): 78504 cells; 71582 by the size check; 19446 registers
 r30,demux_slice,global route,-192.3,-6813.9,-170.5,1729,,,second build; overflow M2 861 M4 708 M6 135 M5 17 M3 8 all over bank columns 1 and 2; 1408777 um; placed +1.5; tree -0.2 and 3888 hold buffers
+r30,demux_slice,synthesis,,,,,,,third build (bank rows spread; clear fix B11): 78771 cells; 71873 by the size check; 19446 registers
+r30,demux_slice,global route,,,,102,,,third build before its repair on global-route parasitics (not finished at the record); overflow M4 66 M6 17 M2 16 M5 3; 1430415 um; placed +6.9; tree -1.8 and hold +0.4 with 4658 hold buffers
+ci09,all,ci,,,,,,,10 of 10 steps passed in 70.7 min on a clean clone of 11610b7 at a machine load of 15 to 20

@@ -60,7 +60,7 @@ placement or global-route estimates.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +1.5 ps at the freeze outline with the restructured bank writer (+0.7 ps in r26 at the larger outline) | r30, r26 | 9776341, 98fd0fb |
+| placed setup slack, `demux_slice` | no worse than -47 ps at 941 ps | +6.9 ps at the freeze outline with the restructured slice and its bank rows spread (+0.7 ps in r26 at the larger outline) | r30, r26 | fac66fd, 98fd0fb |
 | placed setup slack, `slot_switch` | no worse than -47 ps | -0.1 ps | r25 | e65ebef |
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
@@ -76,7 +76,7 @@ placement or global-route estimates.
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523%; switch VDD 0.514%, VSS 0.970%, within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r25 | e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
-| global-route overflow | none | slice 1,729 edges at the freeze outline with the restructured bank writer, all over the first bank columns (r30; 2,290 in r26 at the larger outline, 313 in r25), switch 712 (r25), top none with the M8 guard layer (r25) | r30, r26, r25 | 9776341, 98fd0fb, e65ebef |
+| global-route overflow | none | slice 102 edges at the freeze outline with the restructured slice and its bank rows spread, before repair (r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 712 (r25), top none with the M8 guard layer (r25) | r30, r26, r25 | fac66fd, 98fd0fb, e65ebef |
 | detailed routing violations | none | slice 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r25), top none after seven (r25) | r26, r25 | 98fd0fb, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure | r30, r27, r26 | 49e7a32, 98fd0fb |
@@ -106,11 +106,11 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The restructured slice at its freeze outline overflows 1,729 edges at global route
-  (r30, second build; 2,290 in r26 at the larger outline), every one over the first two bank
-  columns, which the wires between the bank writer, the further banks and the egress reader cross on
-  M6 alone. Its bank rows now stand apart over the core's height, and that build's global route is
-  in r30. No detailed route of the restructured slice has run; the last, at commit 98fd0fb, left
+- Routing. The restructured slice at its freeze outline overflows 102 edges at global route with
+  its bank rows spread over the core's height (r30, third build), against 1,729 with the bank block
+  packed, where the wires crossing the banks had M6 alone, and 2,290 in r26. Its setup on
+  global-route parasitics after the new repair is not yet measured (-192.3 ps before the rows were
+  spread). No detailed route of the restructured slice has run; the last, at commit 98fd0fb, left
   74,298 violations after two rounds (r26). The slice's router needs about 45 GB, so it cannot run
   beside another.
 - Timing. Routed, the switch misses setup by 94.9 ps at the map's operation clock gate, output
@@ -161,6 +161,9 @@ lock,design,bench,coverage,mutants` for each level, takes `demux_slice` through 
 floorplan, power grid and placement, runs `signoff run --early` on every level, and holds the placed
 slice to the floorplan and scan targets with `scripts/check_floorplan.py`. Make runs three of these steps
 at a time. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
+On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 70.7 minutes with the
+machine loaded by other runs (ci09), against the aim of 20 minutes; the slice's synthesis and
+placement set that time.
 
 Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`,
 `estimate-LEVEL` (the placement's route estimate, a report that no stage waits for), `cts-LEVEL`, `groute-LEVEL` (global routing), `route-LEVEL` (detailed routing), `repair-LEVEL` (repair on the routed database, routed again) and `final-LEVEL`
