@@ -38,6 +38,13 @@ set egress_room 4.320
 # beside its macro column feed the row ends
 set core_strap_pitch 5.4
 
+# clock tree
+# each sram clock pin has a buffer of its own, aimed 40 ps ahead of the registers' mean
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 40
+set sram_buffer_delay 30
+set sram_tap_weight 0.5
+
 # placement
 # scan port bits of this level's own chains
 set scan_bits {0 1 2 3 4 5 6 7}

@@ -79,24 +79,87 @@ proc leaf_feeds {root_net} {
   return $feeds
 }
 
-set feeds_by_root {}
-foreach entry $macro_clocks {
-  lassign $entry inst root_net
-  if {![dict exists $feeds_by_root [$root_net getName]]} {
-    dict set feeds_by_root [$root_net getName] [leaf_feeds $root_net]
+# a level that names sram_clock_buffer gives each sram clock pin a buffer of its own, so that the
+# pin's 25 fF no longer loads a branch of the register tree (on the switch it made the leaves below
+# that branch up to 100 ps late); the buffer joins the tree net whose latency plus the buffer's own
+# delay comes nearest to the lead on the registers' mean, and a second pass corrects each pick by the
+# delay that its buffer showed
+if {[info exists sram_clock_buffer]} {
+  set tree_taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers || ![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend tree_taps [list [$output getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [clock_pin_latency [get_pins [$inst getName]/Y]]]
   }
-  set pin_box [[$inst findITerm $macro_clock_pin] getBBox]
-  set best ""
-  set best_distance 1e30
-  foreach feed [dict get $feeds_by_root [$root_net getName]] {
-    lassign $feed net x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set sram_target [expr {$register_latency - $sram_clock_lead}]
+  set buffer_delays {}
+  foreach entry $macro_clocks {
+    dict set buffer_delays [[lindex $entry 0] getName] $sram_buffer_delay
+  }
+  foreach pass {1 2} {
+    foreach entry $macro_clocks {
+      set inst [lindex $entry 0]
+      set name [$inst getName]
+      set clock_pin [$inst findITerm $macro_clock_pin]
+      set pin_box [$clock_pin getBBox]
+      set best ""
+      set best_cost 1e30
+      foreach tap $tree_taps {
+        lassign $tap net x y latency
+        set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
+        set cost [expr {abs($latency + [dict get $buffer_delays $name] - $sram_target) + $sram_tap_weight * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$pass == 2} {
+        set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+      } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_clock_buffer]
+        $buffer setLocation [expr {[$pin_box xMin] - [micron 2.0]}] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        set clock_net [odb::dbNet_create $block ${name}_clock]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $clock_net
+        $clock_pin connect $clock_net
+      }
+    }
+    estimate_parasitics -placement
+    foreach entry $macro_clocks {
+      set inst [lindex $entry 0]
+      set name [$inst getName]
+      set buffer [[[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput] getInst]
+      dict set buffer_delays $name [expr {[clock_pin_latency [get_pins $name/$macro_clock_pin]] - \
+        [clock_pin_latency [get_pins [$buffer getName]/A]]}]
     }
   }
-  [$inst findITerm $macro_clock_pin] connect $best
+} else {
+  set feeds_by_root {}
+  foreach entry $macro_clocks {
+    lassign $entry inst root_net
+    if {![dict exists $feeds_by_root [$root_net getName]]} {
+      dict set feeds_by_root [$root_net getName] [leaf_feeds $root_net]
+    }
+    set pin_box [[$inst findITerm $macro_clock_pin] getBBox]
+    set best ""
+    set best_distance 1e30
+    foreach feed [dict get $feeds_by_root [$root_net getName]] {
+      lassign $feed net x y
+      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    [$inst findITerm $macro_clock_pin] connect $best
+  }
 }
 estimate_parasitics -placement
 
