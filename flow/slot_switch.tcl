@@ -39,6 +39,9 @@ set egress_room 4.320
 set core_strap_pitch 5.4
 
 # clock tree
+# a register more than 20 um from its leaf buffer moves to a nearer leaf of at most 14 registers
+set clock_leaf_reach 20
+set clock_leaf_limit 14
 # each sram clock pin has a buffer of its own, aimed 40 ps ahead of the registers' mean
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 40

@@ -39,6 +39,57 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# far sinks to a nearer leaf
+# the tree builder leaves a few leaves with one register up to 115 um from the rest (switch), whose
+# wire made that leaf late and its slew too high; a level that sets clock_leaf_reach moves every
+# register farther than that from its leaf buffer to the nearest leaf of the same tree within reach
+if {[info exists clock_leaf_reach]} {
+  set reach [micron $clock_leaf_reach]
+  set leaf_buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree]} continue
+    set box [$inst getBBox]
+    set net [[$inst findITerm Y] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    dict set leaf_buffers [$inst getName] [list $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net $sinks]
+  }
+  set moved 0
+  dict for {name leaf} $leaf_buffers {
+    lassign $leaf tree x y net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq $clock_gate_cell} continue
+      set pin_box [$iterm getBBox]
+      set distance [expr {abs([$pin_box xMin] - $x) + abs([$pin_box yMin] - $y)}]
+      if {$distance <= $reach} continue
+      set best ""
+      set best_distance $reach
+      dict for {other entry} $leaf_buffers {
+        lassign $entry other_tree other_x other_y other_net other_sinks
+        if {$other_tree ne $tree || $other_sinks >= $clock_leaf_limit} continue
+        set other_distance [expr {abs([$pin_box xMin] - $other_x) + abs([$pin_box yMin] - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect [lindex [dict get $leaf_buffers $best] 3]
+      dict set leaf_buffers $best [lreplace [dict get $leaf_buffers $best] 4 4 [expr {[lindex [dict get $leaf_buffers $best] 4] + 1}]]
+      incr moved
+    }
+  }
+  utl::info FLW 61 "$moved registers moved to a nearer clock leaf"
+  estimate_parasitics -placement
+}
+
 # srams on the register tree
 # each sram takes the nearest net that feeds leaf buffers, one buffer stage ahead of the registers around
 # it, which buys its inputs hold margin and its read path setup; aiming at a latency instead, by tap and
