@@ -30,13 +30,12 @@ module switch_config (
 
   logic        request_valid;
   logic        request_write;
-  logic [15:0] request_address;
+  logic [7:0]  request_address;
   logic [30:0] request_data;
 
   logic shadow_region;
-  logic active_region;
+  logic active_row;
   logic status_address;
-  logic active_row_used;
   logic read_request;
   logic write_request;
   logic read_busy;
@@ -78,17 +77,16 @@ module switch_config (
     end
   end
 
+  // the address is decoded ahead of the register, since the shadow request that follows from it
+  // crosses the block to the map store and back within one cycle
   always_ff @(posedge clk) begin
     request_write <= config_request_write;
-    request_address <= config_request_address;
+    request_address <= config_request_address[7:0];
     request_data <= config_request_data;
+    shadow_region <= config_request_address[15:8] == 8'h00;
+    active_row <= config_request_address[15:8] == 8'h01 && config_request_address[7:1] < SLOTS;
+    status_address <= config_request_address == STATUS_ADDRESS;
   end
-
-  // address decode
-  assign shadow_region = request_address[15:8] == 8'h00;
-  assign active_region = request_address[15:8] == 8'h01;
-  assign status_address = request_address == STATUS_ADDRESS;
-  assign active_row_used = request_address[7:1] < SLOTS;
 
   // a read is served only when no other read of the switch is pending
   assign read_request = request_valid && !request_write;
@@ -96,11 +94,11 @@ module switch_config (
   assign read_busy = active_read_valid || shadow_read_waiting || shadow_read_pending;
   assign read_accepted = read_request && !read_busy && !initializing;
   assign read_extra = read_request && read_busy;
-  assign active_read_start = read_accepted && active_region && active_row_used;
+  assign active_read_start = read_accepted && active_row;
 
   // during the initialization walk every read is answered with an error and every write dropped
   assign init_read = read_request && !read_busy && initializing;
-  assign immediate_response = (read_accepted && !shadow_region && !(active_region && active_row_used)) || init_read;
+  assign immediate_response = (read_accepted && !shadow_region && !active_row) || init_read;
   assign status_read = immediate_response && status_address && !initializing;
 
   // shadow map requests
