@@ -49,6 +49,10 @@ set sram_buffer_delay 30
 set sram_tap_weight 0.5
 
 # placement
+# repairs keep slew 40% below the limit and setup 30 ps above, since the routed switch read up to
+# twice the slew that placement estimated, on wires that cross its bands
+set repair_slew_margin 40
+set tree_setup_margin 30
 # scan port bits of this level's own chains
 set scan_bits {0 1 2 3 4 5 6 7}
 set top_routing_layer M6

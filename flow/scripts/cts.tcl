@@ -247,12 +247,21 @@ write_db $out/5_1_tree.odb
 # setup repair with the tree
 # bounded, since unbounded repair on the slice had not finished its first pass after 30 minutes: the
 # worst fifth of the violating endpoints, at most 100 passes each and about 1,000 moves in all
-repair_timing -setup -repair_tns 20 -max_passes 100 -max_iterations 1000
+# a level may repair with a setup margin, for the delay that routing adds
+set setup_options {}
+if {[info exists tree_setup_margin]} {
+  set setup_options [list -setup_margin $tree_setup_margin]
+}
+repair_timing -setup -repair_tns 20 -max_passes 100 -max_iterations 1000 {*}$setup_options
 
 # hold repair with the tree
 # hold at both corners; the hold buffers are freed here, since the platform's usual exclusion bars them
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_design
+set design_options {}
+if {[info exists repair_slew_margin]} {
+  set design_options [list -slew_margin $repair_slew_margin]
+}
+repair_design {*}$design_options
 set hold_margin 10
 # a level may set its own cap on hold buffers
 set hold_options {}

@@ -11,7 +11,12 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 estimate_parasitics -placement
-repair_design
+# a level may keep slew below its limit by a margin, for the detours that routing adds
+set design_options {}
+if {[info exists repair_slew_margin]} {
+  set design_options [list -slew_margin $repair_slew_margin]
+}
+repair_design {*}$design_options
 
 # legal placement
 detailed_placement
