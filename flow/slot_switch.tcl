@@ -39,9 +39,12 @@ set egress_room 4.320
 set core_strap_pitch 5.4
 
 # clock tree
-# a register more than 20 um from its leaf buffer moves to a nearer leaf of at most 14 registers
+# a register more than 20 um from its leaf buffer moves to a nearer leaf of at most 14 registers, and
+# a net that feeds leaves takes at most 16 of them
 set clock_leaf_reach 20
 set clock_leaf_limit 14
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_feed_limit 16
 # each sram clock pin has a buffer of its own, aimed 40 ps ahead of the registers' mean
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 40
@@ -59,4 +62,17 @@ set top_routing_layer M6
 # detailed routing rounds: past about 20 the switch kept the same violations on stubborn tiles
 set droute_end_iter 24
 set free_test_controls {scan_en}
+
+# route repair
+# setup takes SLVT on its failing paths up to a fifth of the cells, against the specification's 28%;
+# slew is repaired to 10% below the kit's 320 ps, and hold to 5 ps with delay cells whose slow-corner
+# delay (about 25, 40 and 70 ps) the input's setup slack must cover
+set route_repair_fast_share 0.20
+set route_repair_setup_margin 10
+set route_repair_slew_limit 320
+set route_repair_slew_margin 10
+set route_repair_slew_buffer BUFx4_ASAP7_75t_L
+set route_repair_hold_margin 5
+set route_repair_hold_passes 6
+set route_repair_hold_cost {HB1xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 45 HB4xp67_ASAP7_75t_L 75}
 set place_density 0.65

@@ -39,10 +39,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# far sinks to a nearer leaf
-# the tree builder leaves a few leaves with one register up to 115 um from the rest (switch), whose
-# wire made that leaf late and its slew too high; a level that sets clock_leaf_reach moves every
-# register farther than that from its leaf buffer to the nearest leaf of the same tree within reach
+# leaves of the register tree
+# on the tall switch the tree builder left registers up to 115 um from their leaf buffer, and leaves
+# up to 90 ps after the registers' mean, fed across 100 um or more through a long-wire repeater, so a
+# level that sets clock_leaf_reach regroups the leaves. a register farther than the reach from its
+# leaf buffer moves to the nearest leaf within reach that has room, or else to a new leaf buffer
+# beside it, and every leaf buffer then joins the nearest net that feeds leaves
 if {[info exists clock_leaf_reach]} {
   set reach [micron $clock_leaf_reach]
   set leaf_buffers {}
@@ -59,6 +61,7 @@ if {[info exists clock_leaf_reach]} {
     dict set leaf_buffers [$inst getName] [list $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net $sinks]
   }
   set moved 0
+  set new_leaves 0
   dict for {name leaf} $leaf_buffers {
     lassign $leaf tree x y net
     foreach iterm [$net getITerms] {
@@ -79,15 +82,86 @@ if {[info exists clock_leaf_reach]} {
           set best_distance $other_distance
         }
       }
-      if {$best eq ""} continue
+      if {$best eq ""} {
+        set best clkbuf_leaf_[expr {10000 + [incr new_leaves]}]_$tree
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] $best]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block ${best}_net]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        [$buffer findITerm Y] connect $leaf_net
+        dict set leaf_buffers $best [list $tree [$pin_box xMin] [$pin_box yMin] $leaf_net 0]
+      }
       $iterm disconnect
       $iterm connect [lindex [dict get $leaf_buffers $best] 3]
       dict set leaf_buffers $best [lreplace [dict get $leaf_buffers $best] 4 4 [expr {[lindex [dict get $leaf_buffers $best] 4] + 1}]]
       incr moved
     }
   }
-  utl::info FLW 61 "$moved registers moved to a nearer clock leaf"
+  utl::info FLW 61 "$moved registers moved to a nearer clock leaf, $new_leaves new leaves"
   estimate_parasitics -placement
+
+  # leaf buffers to the nearest feeding net
+  # the nets that feed leaf buffers end at one level of the tree and so share one latency, so each leaf
+  # buffer joins the nearest of their drivers that has room; a long-wire repeater of the tree builder
+  # that is left without loads goes
+  set feeds {}
+  set feed_levels {}
+  dict for {name leaf} $leaf_buffers {
+    set input [[[$block findInst $name] findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_(\d+)_} [[$driver getInst] getName] -> feed_level]} continue
+    dict incr feed_levels $feed_level
+    set box [[$driver getInst] getBBox]
+    dict set feeds [$input getName] [list $input [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0 $feed_level]
+  }
+  # only the level that feeds most leaves, so that every leaf hangs at the same depth
+  set leaf_level [lindex [lsort -stride 2 -index 1 -integer -decreasing $feed_levels] 0]
+  dict for {feed_name feed} $feeds {
+    if {[lindex $feed 4] != $leaf_level} {
+      dict unset feeds $feed_name
+    }
+  }
+  set rehomed 0
+  set previous_feeds {}
+  dict for {name leaf} $leaf_buffers {
+    set buffer [$block findInst $name]
+    set pin_box [[$buffer findITerm A] getBBox]
+    set best ""
+    set best_distance 1e30
+    dict for {feed_name feed} $feeds {
+      lassign $feed net x y loads
+      if {$loads >= $clock_feed_limit} continue
+      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+      if {$distance < $best_distance} {
+        set best $feed_name
+        set best_distance $distance
+      }
+    }
+    set input [[$buffer findITerm A] getNet]
+    dict set feeds $best [lreplace [dict get $feeds $best] 3 3 [expr {[lindex [dict get $feeds $best] 3] + 1}]]
+    if {$best eq [$input getName]} continue
+    lappend previous_feeds $input
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex [dict get $feeds $best] 0]
+    incr rehomed
+  }
+  set removed 0
+  foreach net $previous_feeds {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || ![string match wire* [$inst getName]]} break
+      set upstream [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upstream
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 62 "$rehomed leaf buffers joined a nearer feeding net, $removed repeaters removed"
 }
 
 # srams on the register tree
