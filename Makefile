@@ -17,7 +17,7 @@ common := flow/scripts/stage.tcl flow/scripts/kit.tcl flow/scripts/common.tcl fl
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
-.PHONY: all ci ci-flow-demux_slice signoff xprop FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
+.PHONY: all ci ci-flow-demux_slice signoff xprop FORCE eco-tree eco-bench eco-demux_slice eco-dmx_top $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -63,7 +63,8 @@ ci-synth-%:
 
 # sign-off
 # every level to its layout stream, the partitions first, then a whole sign-off run of each level and the
-# project's own checks; every step runs and leaves a mark, and the last line gives the count
+# project's own checks, and last the late change's ECO and its sign-off runs; every step runs and leaves a
+# mark, and the last line gives the count
 signoff_out := build/signoff
 signoff_step = $(call step,$(signoff_out),$(1),$(2))
 
@@ -84,6 +85,10 @@ signoff:
 		$(call signoff_step,$$level.scan_shift,$(MAKE) --no-print-directory scan-shift-$$level); \
 	done
 	@$(call signoff_step,xprop,$(MAKE) --no-print-directory xprop)
+	@$(call signoff_step,eco.layout,$(MAKE) --no-print-directory eco-demux_slice eco-dmx_top)
+	@for level in demux_slice dmx_top; do \
+		$(call signoff_step,$$level.eco_signoff,$(MAKE) --no-print-directory eco-signoff-$$level); \
+	done
 	@$(call step_count,$(signoff_out))
 
 # stages
@@ -199,13 +204,18 @@ block_lefs_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block)
 # have a via cell of one name with different cuts
 block_gds_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/6_final_vias.gds)
 
-build/flow/%/6_final.gds: build/flow/%/6_final.odb
+# stream of a level's final DEF in the folder given
+define stream_layout
 	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
-		--output $(@D)/klayout.lyt --lef-files $(kit_lefs) $(block_lefs_$*) --reference-dir $(@D)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
-		-rd in_files="$(kit_gds) $(block_gds_$*)" -rd seal_file="" -rd out_file=$@ \
-		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
-		|| { tail -n 20 $(@D)/gds.log; exit 1; }
+		--output $(1)/klayout.lyt --lef-files $(kit_lefs) $(block_lefs_$(2)) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+		-rd in_files="$(kit_gds) $(block_gds_$(2))" -rd seal_file="" -rd out_file=$(1)/6_final.gds \
+		-rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+		|| { tail -n 20 $(1)/gds.log; exit 1; }
+endef
+
+build/flow/%/6_final.gds: build/flow/%/6_final.odb
+	$(call stream_layout,$(@D),$*)
 
 build/flow/dmx_top/6_final.gds: $(block_gds_dmx_top)
 
@@ -244,6 +254,63 @@ targets-%:
 
 xprop:
 	python3 scripts/xprop/xprop.py
+
+# a level's stream and views from its final database as it stands, with no stage run before them
+built-stream-%:
+	$(call stream_layout,build/flow/$*,$*)
+
+built-views-%:
+	for corner in $(CORNERS); do \
+		LEVEL=$* FLOW_OUT=build/flow/$* FLOW_THREADS=$(FLOW_THREADS) DESIGN_JSON=$(call design_json,$*) VIEW_STAGE=6_final \
+		CORNER=$$corner openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log build/flow/$*/views_$$corner.log \
+		flow/scripts/views.tcl || exit 1; \
+	done
+
+# late change
+# the frozen tree stays as it is, so make rebuilds its database. The change's patches are applied to a copy
+# of the committed tree in build/eco/tree, whose build folder is build/eco/out. There build/frozen holds the
+# frozen levels' results and build/flow the changed ones; the switch is not changed and is linked
+eco_tree := build/eco/tree
+eco_out := build/eco/out
+eco_patches := eco/late_change_rtl.patch eco/late_change_bench.patch
+eco_make = $(MAKE) --no-print-directory -C $(eco_tree)
+# the database that the ECO starts from, relative to the copy
+ECO_START ?= build/frozen/demux_slice/6_final.odb
+
+eco-tree:
+	rm -rf $(eco_tree)
+	mkdir -p $(eco_tree) $(eco_out)/flow/demux_slice $(eco_out)/flow/dmx_top
+	git archive HEAD | tar -x -C $(eco_tree)
+	for patch in $(eco_patches); do patch -p1 -s -d $(eco_tree) < $(eco_tree)/$$patch || exit 1; done
+	ln -sfn ../out $(eco_tree)/build
+	ln -sfn ../../flow $(eco_out)/frozen
+	ln -sfn ../frozen/slot_switch $(eco_out)/flow/slot_switch
+	cd $(eco_tree) && python3 -m model.cases late_change
+
+# function checks of the changed RTL at both levels, with the late change's own bench run
+eco-bench: eco-tree
+	cd $(eco_tree) && signoff run signoff/demux_slice_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out build/signoff/demux_slice_eco.bench
+	cd $(eco_tree) && signoff run signoff/dmx_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out build/signoff/dmx_top_eco.bench
+
+# the slice: the changed RTL synthesized, the ECO on the frozen database, and its stream and views
+eco-demux_slice: eco-tree
+	$(eco_make) synth-demux_slice
+	cd $(eco_tree) && LEVEL=demux_slice FLOW_OUT=build/flow/demux_slice FLOW_THREADS=$(FLOW_THREADS) \
+		DESIGN_JSON=designs/demux_slice.json DROUTE_END_ITER=$(DROUTE_END_ITER_demux_slice) ECO_START=$(ECO_START) \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log build/flow/demux_slice/eco.log flow/scripts/eco.tcl
+	$(eco_make) built-stream-demux_slice built-views-demux_slice
+	cd $(eco_tree) && $(or $(PYTHON_EXE),python3) scripts/prefix_vias.py build/flow/demux_slice/6_final.gds \
+		build/flow/demux_slice/6_final_vias.gds
+
+# the top is not changed, and its final DEF is streamed again with the changed slice
+eco-dmx_top:
+	cp $(eco_out)/frozen/dmx_top/6_final.def $(eco_out)/flow/dmx_top/6_final.def
+	$(eco_make) built-stream-dmx_top
+
+eco-signoff-%:
+	cd $(eco_tree) && signoff run signoff/$*_eco.toml -j $(SIGNOFF_JOBS)
 
 # layout pictures for the documents: a placed level coloured by unit, and a routed level's stream with
 # its routing metals; they read the database or stream as it stands and never start the flow

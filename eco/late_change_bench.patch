@@ -1,0 +1,576 @@
+diff --git a/designs/demux_slice.json b/designs/demux_slice.json
+index e421f76..0dc1644 100644
+--- a/designs/demux_slice.json
++++ b/designs/demux_slice.json
+@@ -54,7 +54,8 @@
+     "instance": "dut.u_slice0",
+     "plusargs": [
+       "+test=workload",
+-      "+test=odu2_errors"
++      "+test=odu2_errors",
++      "+test=late_change"
+     ],
+     "data": [
+       "tests/cases"
+diff --git a/designs/dmx_top.json b/designs/dmx_top.json
+index 0ebb6b3..2bf9e8c 100644
+--- a/designs/dmx_top.json
++++ b/designs/dmx_top.json
+@@ -52,7 +52,8 @@
+     "inc": [],
+     "plusargs": [
+       "+test=workload",
+-      "+test=odu2_errors"
++      "+test=odu2_errors",
++      "+test=late_change"
+     ],
+     "data": [
+       "tests/cases"
+diff --git a/model/cases.py b/model/cases.py
+index 8716de7..65a3717 100644
+--- a/model/cases.py
++++ b/model/cases.py
+@@ -113,6 +113,9 @@ class Builder:
+         self.reads = 0
+         self.cycle_base = 0
+         self.data_end = None
++        self.planned_writes = [[] for _ in range(SLICES)]
++        self.ais_records = {}
++        self.alarm_reads = {}
+ 
+     # timing of the ingress streams
+     def valid_cycle(self, slice_index, cycle):
+@@ -226,6 +229,7 @@ class Builder:
+         self.receivers = None
+         self.fifo_info = {}
+         self.crc8_read = {}
++        self.alarm_reads = {}
+         self.now = INIT_MAX
+         self.sure_now = 0
+ 
+@@ -324,6 +328,8 @@ class Builder:
+         known = config.table_read(address)
+         if known is not None:
+             return known[0], known[1], 0x7FFFFFFF
++        if 0x700 <= address <= 0x702:
++            return self.alarm_read(slice_index, address - 0x700)
+         if self.receivers is None:
+             raise ValueError("status read before the traffic is defined")
+         if self.sure_now < self.now:
+@@ -359,6 +365,41 @@ class Builder:
+             return 0, (int(valid) << 14) | cm, 0x7FFF if valid else 0x4000
+         raise ValueError("no model for slice address %04x" % address)
+ 
++    def alarm_read(self, slice_index, word_number):
++        """An alarm word: a TS's bit is set while it is in alarm, and a read clears it once the alarm has ended."""
++        registers = self.receivers[slice_index].registers if self.receivers is not None else None
++        slots = range(31 * word_number, min(31 * word_number + 31, odu.SLOTS))
++        if registers is None or not any(value for t in slots for when, value in registers.events.get(("alarm", t), [])):
++            return 0, 0, 0x7FFFFFFF
++        if self.sure_now < self.now:
++            raise Unsynchronised()
++        word = self.word_at_cycle(slice_index, self.cycle_of_word(0, self.now))
++        previous = self.alarm_reads.get((slice_index, word_number), -1)
++        value = 0
++        for bit, t in enumerate(slots):
++            held = previous >= 0 and registers.value(previous, ("alarm", t), 0, margin=300)
++            active = registers.value(word, ("alarm", t), 0, margin=300)
++            raised = any(level for when, level in registers.events.get(("alarm", t), []) if previous < when < word)
++            if held or active or raised:
++                value |= 1 << bit
++        self.alarm_reads[(slice_index, word_number)] = word
++        return 0, value, 0x7FFFFFFF
++
++    def plan_slot_write(self, slice_index, t, entry, word):
++        """A slot-table entry written again while the traffic runs, at a slice-0 word fixed beforehand."""
++        if self.receivers is not None:
++            raise ValueError("a write in mid-traffic is planned before the traffic is defined")
++        self.planned_writes[slice_index].append((word, slice_index, t, entry))
++
++    def planned_write(self, slice_index, t):
++        """Issues a planned write at its word."""
++        for word, i, ts, entry in self.planned_writes[slice_index]:
++            if ts == t:
++                self.wait_words(word)
++                self.write(slice_index, t, entry)
++                return
++        raise ValueError("no write planned for slice %d TS %d" % (slice_index, t))
++
+     def unread_fifos(self, slice_index):
+         """Byte arrival words of every FIFO with data that no enabled calendar slot reads."""
+         config = self.configs[slice_index]
+@@ -451,7 +492,11 @@ class Builder:
+             for context in self.context_odu2[i]:
+                 for k in range(8):
+                     nested[(context, k)] = config.nested_entry(context, k)
+-            receiver = SliceReceiver(i, slots, nested).run(words, multiframe_start)
++            writes = []
++            for word, _, t, entry in self.planned_writes[i]:
++                when = self.word_at_cycle(i, self.cycle_of_word(0, word))
++                writes.append((when, t, (entry & 3, (entry >> 2) & 0xF, (entry >> 6) & 7, (entry >> 9) & 0x7F)))
++            receiver = SliceReceiver(i, slots, nested, writes).run(words, multiframe_start)
+             self.receivers.append(receiver)
+         self.identify_streams()
+ 
+@@ -470,7 +515,18 @@ class Builder:
+                 if data.size == 0:
+                     self.fifo_info[code] = (i, fifo, None, words)
+                     continue
+-                first = self.find_first(code, data)
++                segments = receiver.segments[fifo]
++                ais = [(at, position) for at, position in segments if position is not None]
++                if len(ais) > 1 or (ais and segments[-1][1] is None):
++                    raise ValueError("%s: data after odu-ais, which no test case has" % odu.describe_code(code))
++                data_end = ais[0][0] if ais else data.size
++                first = self.find_first(code, data[:data_end]) if data_end else 0
++                if ais:
++                    at, position = ais[0]
++                    expected = odu.ais_array(position + np.arange(data.size - at))
++                    if not np.array_equal(expected, data[at:]):
++                        raise ValueError("%s: odu-ais stream departs from the generator" % odu.describe_code(code))
++                    self.ais_records[(self.era, code)] = (at, position)
+                 self.fifo_info[code] = (i, fifo, first, words)
+ 
+     def find_first(self, code, data):
+@@ -499,6 +555,10 @@ class Builder:
+             least = max(0, complete - 2) if code in seen else 0
+             record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
+             self.tributary_records.append(record)
++            if (self.era, code) in self.ais_records:
++                at, position = self.ais_records[(self.era, code)]
++                record = (0x03 << 56) | (position << 38) | (at << 16) | (self.era << 12) | code
++                self.tributary_records.append(record)
+ 
+     def close_data(self):
+         """Ends the part of the era that the progress checks count, before connections are removed."""
+@@ -1028,7 +1088,98 @@ def odu2_errors():
+     return b
+ 
+ 
+-BUILDERS = {"workload": workload, "odu2_errors": odu2_errors}
++def late_change():
++    """Case S6: direct ODU0s whose JCs fail CRC-8 in two multiframes in a row receive ODU-AIS from the next."""
++    b = Builder("late_change", seed=31, leads=(1100, 1117, 1141, 1173), gaps=(0, 0, 67, 0))
++    opening(b)
++    multiframes = 3
++
++    # entries of multiframes 0 to 2: a flip corrupts the JC of its multiframe after its CRC-8 is formed
++    def entries(flips, cm=odu.ODU0_NOMINAL_CM, cnd=0x155):
++        return [(cm, cnd, 0x0100 if flip else 0, 0) for flip in flips] + [(cm, cnd, 0, 0)]
++
++    # alarm from multiframe 2: the first TS of a round on rings 0 and 8, the last of a round, a TS whose
++    # own cm differs from the nominal one, and TS on both ring groups in a slice with ingress gaps
++    alarms = {0: (0, 12, 19, 40, 79), 2: (47, 72), 3: (8,)}
++    special = {(0, t): entries((1, 1, 0)) for t in alarms[0]}
++    special[(0, 19)] = entries((1, 1, 0), cm=15000)
++    special.update({(i, t): entries((1, 1, 0)) for i in (2, 3) for t in alarms[i]})
++    # no alarm: one failure, a good JC between, and a history cleared by a write of the entry
++    special[(0, 5)] = entries((0, 1, 0))
++    special[(0, 6)] = entries((1, 0, 0))
++    special[(0, 69)] = entries((1, 1, 0))
++
++    # an ODU2 whose level-1 JC fails in both multiframes: its members are not covered
++    odu2_slots = list(range(16, 24))
++    nominal_nested = [[(odu.NESTED_NOMINAL_CM, 0x155, 0, 0)] * 3 for _ in range(8)]
++    b.odu2_traffic(1, odu2_slots, entries((1, 1, 0), cm=odu.ODU2_NOMINAL_CM), nominal_nested, lock_residue=6)
++
++    for i in range(SLICES):
++        for t in range(odu.SLOTS):
++            if i == 1 and t in odu2_slots:
++                continue
++            b.direct_traffic(i, t, special.get((i, t), nominal_entries(multiframes, cnd_seed=t + 80 * i)))
++
++    # provisioning; fifo 0 of slice 1 goes to a direct TS, since the members' entries name fifo 0
++    for i in range(SLICES):
++        fifos = list(range(odu.SLOTS))
++        b.rng.shuffle(fifos)
++        if i == 1:
++            fifos.remove(0)
++            fifos.append(0)
++        for t in range(odu.SLOTS):
++            if i == 1 and t in odu2_slots:
++                b.provision_member(i, t, 0, odu2_slots.index(t))
++            else:
++                b.provision_direct(i, t, fifos.pop())
++    b.guard()
++
++    # entries written in mid-traffic: TS 70 while its history holds one failure, TS 13 while in alarm
++    first = b.multiframe_word(0, 1)
++    third = b.multiframe_word(0, 2)
++    b.plan_slot_write(0, 69, b.configs[0].slot[69], first + 3000)
++    b.plan_slot_write(0, 12, 0, third + 9000)
++    b.start_data(multiframes)
++    for i in range(SLICES):
++        program_calendars(b, i)
++    program_map(b, b.full_map())
++    b.commit()
++    for i in range(SLICES):
++        for address in (0x0700, 0x0701, 0x0702):
++            b.read(i, address)
++
++    # multiframe 1: failures are held, and no bit is set yet
++    b.planned_write(0, 69)
++    b.wait_words(first + 10000)
++    for i in (0, 2, 3):
++        for address in (0x0700, 0x0701, 0x0702):
++            b.read(i, address)
++
++    # multiframe 2: the bits are set while odu-ais flows, and a read leaves them set
++    b.wait_words(third + 3000)
++    for i in range(SLICES):
++        for address in (0x0700, 0x0701, 0x0702):
++            b.read(i, address)
++    b.read(0, 0x0700)
++    for t in (5, 6, 69):
++        b.read(0, 0x0300 + t)
++
++    # the alarm of TS 13 ends with the write of its entry, after its fifo has taken the frame alignment;
++    # its bit stays set until the next read
++    b.wait_words(third + 8500)
++    b.read(0, 0x0700)
++    b.planned_write(0, 12)
++    b.wait_words(third + 9400)
++    b.read(0, 0x0700)
++    b.read(0, 0x0700)
++    for i in range(SLICES):
++        b.read(i, 0x0800)
++    b.wait_words(third + 10000)
++    b.end()
++    return b
++
++
++BUILDERS = {"workload": workload, "odu2_errors": odu2_errors, "late_change": late_change}
+ 
+ 
+ def main(names):
+diff --git a/model/odu.py b/model/odu.py
+index 96344a7..aa3ae74 100644
+--- a/model/odu.py
++++ b/model/odu.py
+@@ -101,6 +101,22 @@ def jc_decode(jc):
+     return cm, crc8_ok, cnd, crc5_ok
+ 
+ 
++# odu-ais of the late change: one frame generator per slice, advancing at the nominal cm
++def ais_array(positions):
++    """Bytes of the generator's stream at the given positions, counted from reset."""
++    positions = np.asarray(positions, dtype=np.int64)
++    frame, offset = np.divmod(positions, ODU2_FRAME_BYTES)
++    row, column = np.divmod(offset, ODU2_COLUMNS)
++    values = np.full(positions.shape, 0xFF, dtype=np.int64)
++    head = row == 0
++    values[head & (column < 14)] = 0x00
++    values[head & (column == 6)] = frame[head & (column == 6)] % 256
++    values[head & (column < 6)] = 0x28
++    values[head & (column < 3)] = 0xF6
++    values[(row == 1) & (column == 13)] = 0x00
++    return values.astype(np.uint8)
++
++
+ def gmp_data(rounds, cm, period):
+     """True where round j (1-based) carries data."""
+     j = np.asarray(rounds, dtype=np.int64)
+diff --git a/model/slice.py b/model/slice.py
+index c529989..c3a44c8 100644
+--- a/model/slice.py
++++ b/model/slice.py
+@@ -121,13 +121,17 @@ class Odu2Receiver:
+ class SliceReceiver:
+     """The slice from its ingress port to its FIFOs, with its status registers."""
+ 
+-    def __init__(self, slice_index, slot_entries, nested_entries):
++    def __init__(self, slice_index, slot_entries, nested_entries, slot_writes=()):
+         # slot_entries[t] = (kind, context, rank, fifo); nested_entries[(c, k)] = (enable, fifo)
++        # slot_writes: (word, t, entry) of direct entries written again while the traffic runs
+         self.slice_index = slice_index
+-        self.slots = slot_entries
++        self.slots = list(slot_entries)
+         self.nested = nested_entries
++        self.slot_writes = sorted(slot_writes)
+         self.registers = Registers()
+         self.fifos = {n: ([], []) for n in range(odu.SLOTS)}
++        # segments[n]: (first byte in the fifo, None for data or the generator position of odu-ais)
++        self.segments = {n: [] for n in range(odu.SLOTS)}
+         self.contexts = {}
+         for t, (kind, context, rank, fifo) in enumerate(slot_entries):
+             if kind == MEMBER:
+@@ -138,10 +142,26 @@ class SliceReceiver:
+         def emit(k, byte, word):
+             enable, fifo = self.nested.get((context, k), (0, 0))
+             if enable:
+-                self.fifos[fifo][0].append(byte)
+-                self.fifos[fifo][1].append(word)
++                self.append(fifo, np.array([byte]), np.array([word]))
+         return emit
+ 
++    def append(self, fifo, data, words, ais_position=None):
++        """Bytes into a FIFO, with the segment of the stream that they belong to."""
++        if not len(data):
++            return
++        data_list, word_list = self.fifos[fifo]
++        segments = self.segments[fifo]
++        if ais_position is None:
++            if not segments or segments[-1][1] is not None:
++                segments.append((len(data_list), None))
++        else:
++            contiguous = (segments and segments[-1][1] is not None
++                          and segments[-1][1] + len(data_list) - segments[-1][0] == ais_position)
++            if not contiguous:
++                segments.append((len(data_list), ais_position))
++        data_list.extend(np.asarray(data).tolist())
++        word_list.extend(np.asarray(words).tolist())
++
+     def owner(self, t):
+         """TS whose JC frame carries the tributary of TS t."""
+         kind, context, rank, fifo = self.slots[t]
+@@ -157,7 +177,29 @@ class SliceReceiver:
+         active_cm = [0] * odu.SLOTS
+         cm_valid = [False] * odu.SLOTS
+         crc8_count = [0] * odu.SLOTS
++        failed = [False] * odu.SLOTS
++        failed_before = [False] * odu.SLOTS
++        alarm = [False] * odu.SLOTS
+         rounds = np.arange(1, odu.ROUNDS + 1)
++        nominal = odu.gmp_data(rounds, odu.ODU0_NOMINAL_CM, odu.ROUNDS)
++        ais_position = 0
++        writes = list(self.slot_writes)
++
++        def apply_write(word, t, entry):
++            kind, context, rank, fifo = entry
++            if kind == MEMBER or self.slots[t][0] == MEMBER:
++                raise ValueError("slice %d TS %d: only direct entries are written in mid-traffic" % (self.slice_index, t))
++            if kind == DIRECT and self.fifos[fifo][0]:
++                raise ValueError("slice %d FIFO %d: a write that clears a FIFO with data" % (self.slice_index, fifo))
++            self.slots[t] = entry
++            good[t] = False
++            cm_valid[t] = False
++            failed[t] = False
++            failed_before[t] = False
++            if alarm[t]:
++                alarm[t] = False
++                self.registers.set(word, ("alarm", t), 0)
++
+         for start in starts:
+             if start + odu.WORDS_PER_MULTIFRAME > words.shape[0]:
+                 break
+@@ -166,15 +208,32 @@ class SliceReceiver:
+                 cm_valid[t] = good[t]
+                 self.registers.set(start, ("ts_status", t), (cm_valid[t], active_cm[t]))
+ 
+-            # data of this multiframe
++            # alarm after two failed multiframes, from this multiframe start
++            for t in range(odu.SLOTS):
++                alarm[t] = failed[t] and failed_before[t]
++                failed_before[t] = failed[t]
++                self.registers.set(start, ("alarm", t), int(alarm[t]))
++
++            # data of this multiframe, up to a write of the entry; odu-ais in place of a tributary in alarm
++            end = start + odu.WORDS_PER_MULTIFRAME
++            cutoff = {}
++            for word, t, entry in writes:
++                if start <= word < end:
++                    cutoff.setdefault(t, word)
+             for t in range(odu.SLOTS):
+                 kind, context, rank, fifo = self.slots[t]
+-                if kind != DIRECT or not cm_valid[t]:
++                if kind != DIRECT or not (cm_valid[t] or alarm[t]):
+                     continue
+-                is_data = odu.gmp_data(rounds, active_cm[t], odu.ROUNDS)
+-                positions = odu.LEVEL1_POSITION[is_data, t] + start * odu.WORD_BYTES
+-                self.fifos[fifo][0].extend(flat[positions].tolist())
+-                self.fifos[fifo][1].extend((positions // odu.WORD_BYTES).tolist())
++                is_data = nominal if alarm[t] else odu.gmp_data(rounds, active_cm[t], odu.ROUNDS)
++                positions = odu.LEVEL1_POSITION[:, t] + start * odu.WORD_BYTES
++                kept = is_data & (positions // odu.WORD_BYTES < cutoff.get(t, end))
++                if alarm[t]:
++                    offsets = np.cumsum(nominal) - 1
++                    generator = ais_position + offsets[kept]
++                    self.append(fifo, odu.ais_array(generator), positions[kept] // odu.WORD_BYTES, int(generator[0]) if generator.size else None)
++                else:
++                    self.append(fifo, flat[positions[kept]], positions[kept] // odu.WORD_BYTES)
++            ais_position += int(np.count_nonzero(nominal))
+             for context, members in self.contexts.items():
+                 members = sorted(members)
+                 highest = max(ts for r, ts in members)
+@@ -185,7 +244,7 @@ class SliceReceiver:
+                 positions = np.stack(columns, axis=1).reshape(-1)
+                 self.receivers[context].feed(flat[positions], positions // odu.WORD_BYTES)
+ 
+-            # justification control of each frame
++            # justification control of each frame, and the entries written before it
+             for frame in range(odu.FRAMES_PER_MULTIFRAME):
+                 word = start + frame * odu.WORDS_PER_FRAME
+                 jc = [int(words[word + row * odu.WORDS_PER_ROW, 15]) for row in range(3)]
+@@ -193,16 +252,21 @@ class SliceReceiver:
+                 cm, crc8_ok, cnd, crc5_ok = odu.jc_decode(jc)
+                 t = frame
+                 when = word + 2 * odu.WORDS_PER_ROW
++                while writes and writes[0][0] < when:
++                    apply_write(*writes.pop(0))
+                 self.registers.set(when, ("last_jc", t), (not crc8_ok, cnd, not crc5_ok))
+                 if not crc8_ok:
+                     crc8_count[t] = min(crc8_count[t] + 1, 255)
+                 self.registers.set(when, ("crc8_count", t), crc8_count[t])
+                 kind, context, rank, fifo = self.slots[t]
++                failed[t] = kind == DIRECT and not crc8_ok
+                 if kind == UNUSED or self.owner(t) != t:
+                     continue
+                 if crc8_ok:
+                     next_cm[t] = cm
+                     good[t] = True
++            while writes and writes[0][0] < end:
++                apply_write(*writes.pop(0))
+         return self
+ 
+     def fifo_stream(self, fifo):
+@@ -260,14 +324,13 @@ class SliceConfig:
+             return 0, self.active[address - 0x180]
+         if 0x200 <= address < 0x200 + 8 * self.contexts:
+             return 0, self.nested[address - 0x200]
+-        if address in (0x700, 0x701, 0x702):
+-            return 0, 0
+         if address == 0x800:
+             value = self.status
+             self.status = 0
+             return 0, value
+         if (0x300 <= address < 0x300 + odu.SLOTS or 0x400 <= address < 0x400 + odu.SLOTS
+                 or 0x500 <= address < 0x500 + odu.SLOTS or 0x600 <= address < 0x600 + self.contexts
++                or 0x700 <= address <= 0x702
+                 or 0x640 <= address < 0x640 + 8 * self.contexts):
+             return None
+         return 1, 0
+diff --git a/tb/dmx_top_tb.sv b/tb/dmx_top_tb.sv
+index dd28367..1cc450e 100644
+--- a/tb/dmx_top_tb.sv
++++ b/tb/dmx_top_tb.sv
+@@ -13,6 +13,7 @@ module dmx_top_tb;
+   localparam int LEVEL2_ROUNDS = 15232;
+   localparam int LEVEL2_COLUMNS = 3824;
+   localparam int LEVEL2_ROUNDS_PER_FRAME = 1904;
++  localparam int ODU0_COLUMNS = 3824;
+   localparam int CASE_WORDS = 32768;
+   localparam int TABLE_ENTRIES = 8;
+   localparam int ODU2_MAX = 16;
+@@ -204,12 +205,41 @@ module dmx_top_tb;
+     return {field, check8, sent_cnd[9:5], 3'b000, sent_cnd[4:0], 3'b000, check5, 3'b000};
+   endfunction
+ 
+-  function automatic logic [127:0] stream_word(input int code, input int unsigned first, input int unsigned index);
++  // odu-ais of the late change, by the generator's position since reset
++  function automatic logic [7:0] ais_byte(input int unsigned position);
++    int unsigned offset;
++    int unsigned frame_row;
++    int unsigned column;
++    offset = position % (ROWS * ODU0_COLUMNS);
++    frame_row = offset / ODU0_COLUMNS;
++    column = offset % ODU0_COLUMNS + 1;
++    if (frame_row == 0 && column <= 3) begin
++      return 8'hF6;
++    end
++    if (frame_row == 0 && column <= 6) begin
++      return 8'h28;
++    end
++    if (frame_row == 0 && column == 7) begin
++      return 8'(position / (ROWS * ODU0_COLUMNS));
++    end
++    if ((frame_row == 0 && column <= 14) || (frame_row == 1 && column == 14)) begin
++      return 8'h00;
++    end
++    return 8'hFF;
++  endfunction
++
++  // a tributary's stream: its pattern, and from byte ais_at on the generator's bytes
++  function automatic logic [127:0] stream_word(input int code, input int unsigned first, input int unsigned ais_at,
++                                               input int unsigned ais_first, input int unsigned index);
+     logic [127:0] word;
+-    int unsigned base;
+-    base = first + 16 * index;
++    int unsigned position;
+     for (int b = 0; b < 16; b++) begin
+-      word[127 - 8 * b -: 8] = pattern(code, base + b);
++      position = 16 * index + b;
++      if (position < ais_at) begin
++        word[127 - 8 * b -: 8] = pattern(code, first + position);
++      end else begin
++        word[127 - 8 * b -: 8] = ais_byte(ais_first + position - ais_at);
++      end
+     end
+     return word;
+   endfunction
+@@ -631,6 +661,8 @@ module dmx_top_tb;
+ 
+   // tributaries
+   int unsigned first_byte [ERAS][CODES];
++  int unsigned ais_at [ERAS][CODES];
++  int unsigned ais_first [ERAS][CODES];
+   int unsigned minimum_words [ERAS][CODES];
+   int unsigned window_rate [CODES];
+   int next_word [CODES];
+@@ -643,6 +675,8 @@ module dmx_top_tb;
+     for (int i = 0; i < CODES; i++) begin
+       for (int r = 0; r < ERAS; r++) begin
+         first_byte[r][i] = 0;
++        ais_at[r][i] = 32'hFFFF_FFFF;
++        ais_first[r][i] = 0;
+         minimum_words[r][i] = 0;
+       end
+       window_rate[i] = 0;
+@@ -658,6 +692,9 @@ module dmx_top_tb;
+       if (record[63:56] == 8'h01) begin
+         first_byte[record[13:12]][code] = 32'(record[37:16]);
+         minimum_words[record[13:12]][code] = 32'(record[55:40]);
++      end else if (record[63:56] == 8'h03) begin
++        ais_at[record[13:12]][code] = 32'(record[37:16]);
++        ais_first[record[13:12]][code] = 32'(record[55:38]);
+       end else begin
+         window_rate[code] = record[47:16];
+       end
+@@ -689,6 +726,7 @@ module dmx_top_tb;
+   longint window_ingress [SLICES];
+   longint egress_words_checked = 0;
+   longint nested_words_checked = 0;
++  longint ais_words_checked = 0;
+ 
+   // config_in_ready first rises at calendar count 0 after a reset, and every calendar_start leaves
+   // the east stations at count 14 of the same calendar
+@@ -733,7 +771,8 @@ module dmx_top_tb;
+         expected_code = code;
+         expected_index = index;
+       end
+-      if (index >= 0 && data == stream_word(code, first_byte[era][code], index)) begin
++      if (index >= 0 && data == stream_word(code, first_byte[era][code], ais_at[era][code], ais_first[era][code],
++                                            index)) begin
+         matched = 1'b1;
+         for (int n = seen_epoch[stream] + 1; n <= e; n++) begin
+           if (epoch_map[n][stream] != epoch_map[n - 1][stream] && period < new_first[n]) begin
+@@ -753,6 +792,9 @@ module dmx_top_tb;
+         if (code % 256 >= 128) begin
+           nested_words_checked++;
+         end
++        if (longint'(16 * index + 15) >= longint'(ais_at[era][code])) begin
++          ais_words_checked++;
++        end
+         if (in_window) begin
+           window_stream_words[stream]++;
+           window_stream_code[stream] = code;
+@@ -771,7 +813,8 @@ module dmx_top_tb;
+         fail(GROUP_EGRESS, $sformatf("%s period %0d: got %032h, expected tributary %0d word %0d = %032h",
+                                      stream_name(lane, slot_of_lane), period, data, expected_code,
+                                      expected_index, stream_word(expected_code, first_byte[era][expected_code],
+-                                                                 expected_index)));
++                                                                 ais_at[era][expected_code],
++                                                                 ais_first[era][expected_code], expected_index)));
+       end
+     end
+   endtask
+@@ -1290,8 +1333,8 @@ module dmx_top_tb;
+       $display("model valid_words_per_cycle %0.4f over a window of %0d cycles", real'(model_valid_ppm) / 1.0e6,
+                window_cycles);
+     end
+-    $display("egress words checked %0d, of nested ODU0s %0d, configuration reads %0d", egress_words_checked,
+-             nested_words_checked, reads_checked);
++    $display("egress words checked %0d, of nested ODU0s %0d, of ODU-AIS %0d, configuration reads %0d",
++             egress_words_checked, nested_words_checked, ais_words_checked, reads_checked);
+     $display("FIGURE cycles %0d", cycle);
+   endtask
+ 

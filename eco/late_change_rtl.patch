@@ -1,0 +1,458 @@
+diff --git a/designs/demux_slice.json b/designs/demux_slice.json
+index 6badbe4..e421f76 100644
+--- a/designs/demux_slice.json
++++ b/designs/demux_slice.json
+@@ -10,10 +10,13 @@
+     "rtl/fifo_decoder.sv",
+     "rtl/gmp_engine.sv",
+     "rtl/odu2_context.sv",
++    "rtl/ais_generator.sv",
++    "rtl/ais_inserter.sv",
+     "rtl/slice_front.sv",
+     "rtl/bank_writer.sv",
+     "rtl/egress_reader.sv",
+     "rtl/slice_config.sv",
++    "rtl/alarm_register.sv",
+     "rtl/demux_slice.sv"
+   ],
+   "inc": [],
+diff --git a/designs/dmx_top.json b/designs/dmx_top.json
+index 560a205..0ebb6b3 100644
+--- a/designs/dmx_top.json
++++ b/designs/dmx_top.json
+@@ -12,10 +12,13 @@
+     "rtl/fifo_decoder.sv",
+     "rtl/gmp_engine.sv",
+     "rtl/odu2_context.sv",
++    "rtl/ais_generator.sv",
++    "rtl/ais_inserter.sv",
+     "rtl/slice_front.sv",
+     "rtl/bank_writer.sv",
+     "rtl/egress_reader.sv",
+     "rtl/slice_config.sv",
++    "rtl/alarm_register.sv",
+     "rtl/demux_slice.sv",
+     "rtl/switch_config.sv",
+     "rtl/map_store.sv",
+diff --git a/rtl/ais_generator.sv b/rtl/ais_generator.sv
+new file mode 100644
+index 0000000..699f7a2
+--- /dev/null
++++ b/rtl/ais_generator.sv
+@@ -0,0 +1,91 @@
++module ais_generator (
++  input  logic        clk,
++  input  logic        rst_n,
++
++  input  logic        multiframe_load,
++  input  logic [1:0]  round_start,
++
++  output logic [1:0]  advance,
++  output logic [15:0] ais_byte
++);
++
++  localparam logic [13:0] NOMINAL_CM = 14'd14528;
++  localparam logic [13:0] STUFF_STEP = 14'd672;
++  localparam logic [1:0]  LAST_ROW = 2'd3;
++  localparam logic [11:0] LAST_COLUMN = 12'd3823;
++
++  logic [13:0] accumulator;
++  logic [13:0] stepped;
++  logic        upcoming_advance;
++  logic [1:0]  row;
++  logic [11:0] column;
++  logic [7:0]  mfas;
++  logic        row_end;
++  logic        frame_end;
++  logic        step_position;
++  logic [7:0]  upcoming_byte;
++  logic        round_advance [2];
++  logic [7:0]  round_byte [2];
++  logic        lead_advance;
++  logic [7:0]  lead_byte;
++
++  // registers take their updates as data and not as load enables, so that synthesis infers no clock
++  // gate. The change is built as an ECO, where a new gate would be a new branch of the frozen tree.
++
++  // nominal-cm accumulator of the next round, (j x cm) mod p for round j
++  // round 1 of a multiframe starts from cm, and round j advances when the value is below cm
++  assign upcoming_advance = accumulator < NOMINAL_CM;
++  assign stepped = (accumulator >= STUFF_STEP) ? accumulator - STUFF_STEP : accumulator + NOMINAL_CM;
++
++  always_ff @(posedge clk)
++    accumulator <= ({14{multiframe_load}} & NOMINAL_CM) |
++                   ({14{!multiframe_load && round_start[0]}} & stepped) |
++                   ({14{!multiframe_load && !round_start[0]}} & accumulator);
++
++  // frame position of the next byte
++  assign row_end = column == LAST_COLUMN;
++  assign frame_end = row_end && row == LAST_ROW;
++  assign step_position = round_start[0] && upcoming_advance;
++
++  always_ff @(posedge clk) begin
++    column <= {12{rst_n && step_position && !row_end}} & (column + 12'd1) |
++              {12{rst_n && !step_position}} & column;
++    row <= {2{rst_n && step_position && row_end}} & (row + 2'd1) |
++           {2{rst_n && !(step_position && row_end)}} & row;
++    mfas <= {8{rst_n && step_position && frame_end}} & (mfas + 8'd1) |
++            {8{rst_n && !(step_position && frame_end)}} & mfas;
++  end
++
++  // frame alignment, mfas, otu overhead area and ftfl, all ones elsewhere
++  always_comb begin
++    upcoming_byte = 8'hFF;
++    if (row == 2'd0 && column < 12'd3)
++      upcoming_byte = 8'hF6;
++    else if (row == 2'd0 && column < 12'd6)
++      upcoming_byte = 8'h28;
++    else if (row == 2'd0 && column == 12'd6)
++      upcoming_byte = mfas;
++    else if (row == 2'd0 && column < 12'd14)
++      upcoming_byte = 8'h00;
++    else if (row == 2'd1 && column == 12'd13)
++      upcoming_byte = 8'h00;
++  end
++
++  // round of each ring group
++  // both groups start a round in the same word of an even row. In an odd row, rings 8 to 15 start it
++  // one word after rings 0 to 7 and take the round that rings 0 to 7 hold by then.
++  assign lead_advance = (round_start[0] && upcoming_advance) || (!round_start[0] && round_advance[0]);
++  assign lead_byte = ({8{round_start[0]}} & upcoming_byte) | ({8{!round_start[0]}} & round_byte[0]);
++  assign advance[0] = lead_advance;
++  assign ais_byte[7:0] = lead_byte;
++  assign advance[1] = (round_start[1] && lead_advance) || (!round_start[1] && round_advance[1]);
++  assign ais_byte[15:8] = ({8{round_start[1]}} & lead_byte) | ({8{!round_start[1]}} & round_byte[1]);
++
++  always_ff @(posedge clk) begin
++    round_advance[0] <= advance[0];
++    round_byte[0] <= ais_byte[7:0];
++    round_advance[1] <= advance[1];
++    round_byte[1] <= ais_byte[15:8];
++  end
++
++endmodule
+diff --git a/rtl/ais_inserter.sv b/rtl/ais_inserter.sv
+new file mode 100644
+index 0000000..4967ece
+--- /dev/null
++++ b/rtl/ais_inserter.sv
+@@ -0,0 +1,122 @@
++module ais_inserter (
++  input  logic         clk,
++  input  logic         rst_n,
++
++  input  logic         word_odd,
++  input  logic [15:0]  ring_touch,
++  input  logic [79:0]  ring_phase,
++  input  logic         multiframe_load,
++  input  logic [159:0] slot_kind,
++  input  logic [559:0] slot_fifo,
++  input  logic [79:0]  ts_clear,
++
++  input  logic         jc_valid,
++  input  logic [6:0]   jc_ts,
++  input  logic         jc_crc8_error,
++
++  input  logic [63:0]  direct_group,
++  input  logic [127:0] direct_byte,
++
++  output logic [63:0]  lane_group,
++  output logic [127:0] lane_byte,
++  output logic [79:0]  ts_alarm
++);
++
++  localparam logic [1:0] KIND_DIRECT = 2'd1;
++
++  logic [1:0]  round_start;
++  logic [1:0]  advance;
++  logic [15:0] ais_byte;
++
++  logic [15:0] ring_alarm;
++  logic [1:0]  ring_residue [16];
++  logic [15:0] ring_select;
++  logic [63:0] ring_group;
++  logic [15:0] select_next;
++  logic [63:0] group_next;
++
++  logic [15:0] select;
++  logic [63:0] ais_group;
++  logic [7:0]  low_byte;
++  logic [7:0]  high_byte;
++
++  // registers take their updates as data and not as load enables, so that synthesis infers no clock
++  // gate. The change is built as an ECO, where a new gate would be a new branch of the frozen tree.
++
++  // failure history and alarm of every ts
++  // a failed crc-8 counts only for a direct odu0. The alarm follows two failed multiframes in a row
++  // and, like a received cm, takes effect at the next multiframe start.
++  for (genvar ts = 0; ts < 80; ts++) begin : slots
++    logic jc_here;
++    logic direct;
++    logic failed;
++    logic failed_before;
++    logic alarm;
++
++    assign jc_here = jc_valid && jc_ts == 7'(ts);
++    assign direct = slot_kind[2*ts +: 2] == KIND_DIRECT;
++
++    always_ff @(posedge clk) begin
++      failed <= rst_n && !ts_clear[ts] &&
++                ((jc_here && jc_crc8_error && direct) || (!jc_here && failed));
++      failed_before <= rst_n && !ts_clear[ts] &&
++                       ((multiframe_load && failed) || (!multiframe_load && failed_before));
++      alarm <= rst_n && !ts_clear[ts] &&
++               ((multiframe_load && failed && failed_before) || (!multiframe_load && alarm));
++    end
++
++    assign ts_alarm[ts] = alarm;
++  end
++
++  // frame generator
++  // ts 1 and ts 9 are the first ts of a round on rings 0 and 8, at phase 0
++  assign round_start[0] = ring_touch[0] && ring_phase[0];
++  assign round_start[1] = ring_touch[8] && ring_phase[40];
++
++  ais_generator generator (
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .multiframe_load (multiframe_load),
++    .round_start     (round_start),
++    .advance         (advance),
++    .ais_byte        (ais_byte)
++  );
++
++  // alarm and fifo residue of the ts that each ring touches, then of each lane, which takes ring
++  // lane ^ 8 in an odd row
++  always_comb begin
++    for (int ring = 0; ring < 16; ring++) begin
++      ring_alarm[ring] = 1'b0;
++      ring_residue[ring] = '0;
++      for (int phase = 0; phase < 5; phase++) begin
++        ring_alarm[ring] |= ring_phase[5*ring+phase] && ts_alarm[16*phase+ring];
++        ring_residue[ring] |= {2{ring_phase[5*ring+phase]}} & slot_fifo[7*(16*phase+ring) +: 2];
++      end
++      ring_select[ring] = ring_touch[ring] && ring_alarm[ring];
++      for (int group = 0; group < 4; group++)
++        ring_group[4*ring+group] = advance[ring/8] && ring_residue[ring] == 2'(group);
++    end
++    for (int lane = 0; lane < 16; lane++) begin
++      select_next[lane] = word_odd ? ring_select[lane^8] : ring_select[lane];
++      group_next[4*lane +: 4] = word_odd ? ring_group[4*(lane^8) +: 4] : ring_group[4*lane +: 4];
++    end
++  end
++
++  // lane registers, beside the engine's own
++  always_ff @(posedge clk) begin
++    select <= {16{rst_n}} & select_next;
++    ais_group <= group_next;
++    low_byte <= word_odd ? ais_byte[15:8] : ais_byte[7:0];
++    high_byte <= word_odd ? ais_byte[7:0] : ais_byte[15:8];
++  end
++
++  // a lane in alarm writes the generator's byte into its ts's fifo in the rounds in which the
++  // generator advances, and nothing in the others
++  always_comb begin
++    for (int lane = 0; lane < 16; lane++) begin
++      lane_group[4*lane +: 4] = select[lane] ? ais_group[4*lane +: 4] : direct_group[4*lane +: 4];
++      lane_byte[8*lane +: 8] = select[lane] ? (lane < 8 ? low_byte : high_byte) : direct_byte[8*lane +: 8];
++    end
++  end
++
++endmodule
+diff --git a/rtl/alarm_register.sv b/rtl/alarm_register.sv
+new file mode 100644
+index 0000000..6eb3557
+--- /dev/null
++++ b/rtl/alarm_register.sv
+@@ -0,0 +1,53 @@
++module alarm_register (
++  input  logic        clk,
++  input  logic        rst_n,
++
++  input  logic        request_valid,
++  input  logic        request_write,
++  input  logic [15:0] request_address,
++  input  logic [79:0] ts_alarm,
++
++  output logic [30:0] alarm_data
++);
++
++  localparam int WORDS = 3;
++  localparam int WIDTH = 31;
++
++  logic [WORDS-1:0]       word_hit;
++  logic [WORDS-1:0]       read_word;
++  logic [WORDS-1:0]       answer_word;
++  logic [WORDS*WIDTH-1:0] alarm_bit;
++
++  // registers take their updates as data and not as load enables, so that synthesis infers no clock
++  // gate. The change is built as an ECO, where a new gate would be a new branch of the frozen tree.
++
++  // read stages one and two, in step with the configuration block's read pipeline
++  always_comb begin
++    for (int w = 0; w < WORDS; w++)
++      word_hit[w] = request_valid && !request_write && request_address == 16'h0700 + 16'(w);
++  end
++
++  always_ff @(posedge clk) begin
++    read_word <= word_hit;
++    answer_word <= read_word;
++  end
++
++  // alarm bits, set while a ts is in alarm and cleared by a read of their word once it has ended
++  for (genvar bit_index = 0; bit_index < WORDS * WIDTH; bit_index++) begin : bits
++    if (bit_index < 80) begin : used
++      always_ff @(posedge clk)
++        alarm_bit[bit_index] <= rst_n &&
++                                (ts_alarm[bit_index] || (alarm_bit[bit_index] && !answer_word[bit_index/WIDTH]));
++    end else begin : unused
++      assign alarm_bit[bit_index] = 1'b0;
++    end
++  end
++
++  // read stage three: the word read, or zero, for the configuration block's response register
++  always_comb begin
++    alarm_data = '0;
++    for (int w = 0; w < WORDS; w++)
++      alarm_data = alarm_data | ({WIDTH{answer_word[w]}} & alarm_bit[WIDTH*w +: WIDTH]);
++  end
++
++endmodule
+diff --git a/rtl/demux_slice.sv b/rtl/demux_slice.sv
+index dcd02de..564dd62 100644
+--- a/rtl/demux_slice.sv
++++ b/rtl/demux_slice.sv
+@@ -83,6 +83,9 @@ module demux_slice #(
+   logic pending_overflow;
+   logic parity_corrected;
+ 
++  logic [79:0] ts_alarm;
++  logic [30:0] alarm_data;
++
+   // chains are stitched at scan insertion
+   assign scan_out = '0;
+ 
+@@ -138,7 +141,8 @@ module demux_slice #(
+     .context_mfas             (context_mfas),
+     .context_loss_count       (context_loss_count),
+     .nested_cm_valid          (nested_cm_valid),
+-    .nested_cm                (nested_cm)
++    .nested_cm                (nested_cm),
++    .ts_alarm                 (ts_alarm)
+   );
+ 
+   bank_writer #(
+@@ -183,6 +187,16 @@ module demux_slice #(
+     .parity_corrected      (parity_corrected)
+   );
+ 
++  alarm_register alarms (
++    .clk             (clk),
++    .rst_n           (slice_rst_n),
++    .request_valid   (request_valid),
++    .request_write   (request_write),
++    .request_address (request_address),
++    .ts_alarm        (ts_alarm),
++    .alarm_data      (alarm_data)
++  );
++
+   slice_config #(
+     .NESTED_CONTEXTS (NESTED_CONTEXTS)
+   ) configuration (
+@@ -224,7 +238,8 @@ module demux_slice #(
+     .nested_cm           (nested_cm),
+     .fifo_overflow       (fifo_overflow),
+     .pending_overflow    (pending_overflow),
+-    .parity_corrected    (parity_corrected)
++    .parity_corrected    (parity_corrected),
++    .alarm_data          (alarm_data)
+   );
+ 
+ endmodule
+diff --git a/rtl/slice_config.sv b/rtl/slice_config.sv
+index 3adcbde..7ea2309 100644
+--- a/rtl/slice_config.sv
++++ b/rtl/slice_config.sv
+@@ -46,7 +46,8 @@ module slice_config #(
+ 
+   input  logic                         fifo_overflow,
+   input  logic                         pending_overflow,
+-  input  logic                         parity_corrected
++  input  logic                         parity_corrected,
++  input  logic [30:0]                  alarm_data
+ );
+ 
+   localparam int SLOTS = 80;
+@@ -444,7 +445,7 @@ module slice_config #(
+ 
+   always_ff @(posedge clk) begin
+     response_error <= part_error;
+-    response_data <= 31'(read_data);
++    response_data <= 31'(read_data) | alarm_data;
+   end
+ 
+ endmodule
+diff --git a/rtl/slice_front.sv b/rtl/slice_front.sv
+index ea41aa1..e608959 100644
+--- a/rtl/slice_front.sv
++++ b/rtl/slice_front.sv
+@@ -34,7 +34,8 @@ module slice_front #(
+   output logic [NESTED_CONTEXTS*8-1:0]  context_mfas,
+   output logic [NESTED_CONTEXTS*8-1:0]  context_loss_count,
+   output logic [NESTED_CONTEXTS*8-1:0]  nested_cm_valid,
+-  output logic [NESTED_CONTEXTS*112-1:0] nested_cm
++  output logic [NESTED_CONTEXTS*112-1:0] nested_cm,
++  output logic [79:0]                   ts_alarm
+ );
+ 
+   logic         accept;
+@@ -65,6 +66,9 @@ module slice_front #(
+   logic [111:0] member_tag;
+   logic [127:0] member_byte;
+ 
++  logic [63:0]  direct_group;
++  logic [127:0] direct_byte;
++
+   slice_ingress ingress (
+     .clk                      (clk),
+     .rst_n                    (rst_n),
+@@ -145,9 +149,9 @@ module slice_front #(
+     .jc_decoded_ts         (jc_ts),
+     .jc_decoded_cm         (jc_cm),
+     .jc_decoded_crc8_error (jc_crc8_error),
+-    .lane_group            (lane_group[63:0]),
++    .lane_group            (direct_group),
+     .lane_slot             (lane_slot[143:0]),
+-    .lane_byte             (lane_byte[127:0]),
++    .lane_byte             (direct_byte),
+     .member_valid          (member_valid),
+     .member_tag            (member_tag),
+     .member_byte           (member_byte),
+@@ -155,6 +159,27 @@ module slice_front #(
+     .ts_cm                 (ts_cm)
+   );
+ 
++  // odu-ais in place of the direct lanes' data, ahead of the bank writer
++  ais_inserter inserter (
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .word_odd        (word_odd),
++    .ring_touch      (ring_touch),
++    .ring_phase      (ring_phase),
++    .multiframe_load (multiframe_load),
++    .slot_kind       (slot_kind),
++    .slot_fifo       (slot_fifo),
++    .ts_clear        (ts_clear),
++    .jc_valid        (jc_valid),
++    .jc_ts           (jc_ts),
++    .jc_crc8_error   (jc_crc8_error),
++    .direct_group    (direct_group),
++    .direct_byte     (direct_byte),
++    .lane_group      (lane_group[63:0]),
++    .lane_byte       (lane_byte[127:0]),
++    .ts_alarm        (ts_alarm)
++  );
++
+   for (genvar context_index = 0; context_index < NESTED_CONTEXTS; context_index++) begin : contexts
+     odu2_context #(
+       .CONTEXT (context_index)
