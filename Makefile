@@ -294,9 +294,17 @@ eco-bench: eco-tree
 	cd $(eco_tree) && signoff run signoff/dmx_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out build/signoff/dmx_top_eco.bench
 
-# the slice: the changed RTL synthesized, the ECO on the frozen database, and its stream and views
+# the slice: the changed RTL synthesized whole for sign-off and by module for the ECO, the ECO on the
+# frozen database, and its stream and views
+eco_modules := ais_inserter alarm_register
+
 eco-demux_slice: eco-tree
 	$(eco_make) synth-demux_slice
+	for module in $(eco_modules); do \
+		mkdir -p $(eco_out)/flow/demux_slice/eco/$$module; \
+		(cd $(eco_tree) && LEVEL=demux_slice FLOW_OUT=build/flow/demux_slice/eco/$$module DESIGN_JSON=eco/$$module.json \
+			yosys -q -l build/flow/demux_slice/eco/$$module/synth.log -c flow/scripts/eco_synth.tcl) || exit 1; \
+	done
 	cd $(eco_tree) && LEVEL=demux_slice FLOW_OUT=build/flow/demux_slice FLOW_THREADS=$(FLOW_THREADS) \
 		DESIGN_JSON=designs/demux_slice.json DROUTE_END_ITER=$(DROUTE_END_ITER_demux_slice) ECO_START=$(ECO_START) \
 		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log build/flow/demux_slice/eco.log flow/scripts/eco.tcl

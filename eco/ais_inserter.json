@@ -1,0 +1,7 @@
+{
+  "top": "ais_inserter",
+  "files": [
+    "rtl/ais_generator.sv",
+    "rtl/ais_inserter.sv"
+  ]
+}

@@ -1,0 +1,6 @@
+{
+  "top": "alarm_register",
+  "files": [
+    "rtl/alarm_register.sv"
+  ]
+}

@@ -1,0 +1,629 @@
+source flow/scripts/stage.tcl
+source flow/scripts/corners.tcl
+package require json
+
+# the late change as an ECO on the frozen slice
+# the change's own modules are synthesized alone by the slice's synthesis script, their cells are
+# copied into the frozen database, their ports are joined to the frozen nets that carry the same
+# signals, and only the new cells are placed, repaired and routed. Sign-off proves the result against
+# the whole slice synthesized from the changed RTL.
+read_corner_views {SS FF}
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set unit [$block getDbUnitsPerMicron]
+file mkdir $out/reports
+set report [open $out/reports/eco.txt w]
+
+# a verilog name with brackets inside an escaped identifier is kept with its brackets escaped
+proc frozen_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  utl::error FLW 80 "no net $name in the frozen database"
+}
+
+proc physical_only {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]] ||
+                [string match FILLER* [$master getName]]}]
+}
+
+# a new cell on the given nets
+proc eco_cell {master name pins} {
+  global db block new_insts
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco.$name]
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend new_insts $inst
+  return $inst
+}
+
+# inversions between a net and the output port that its buffers and inverters drive, scan links aside
+proc port_parity {net} {
+  set parity 0
+  while {![llength [$net getBTerms]]} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend loads $iterm
+      }
+    }
+    set cell [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      utl::error FLW 85 "[$net getName] reaches no output port through buffers and inverters"
+    }
+    if {[string match INV* [[$cell getMaster] getName]]} {
+      set parity [expr {!$parity}]
+    }
+    set net [[$cell findITerm Y] getNet]
+  }
+  return $parity
+}
+
+# nets whose pins changed: new nets, and frozen nets with a pin more or less, beside those whose driver
+# the change replaced
+proc add_changed_nets {} {
+  global block frozen_pins changed_nets
+  foreach net [$block getNets] {
+    if {![dict exists $frozen_pins $net] || [dict get $frozen_pins $net] != [llength [$net getITerms]]} {
+      lappend changed_nets $net
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
+}
+
+# only the new cells move: the frozen ones are locked while the legalizer runs
+proc legalize {} {
+  global block frozen_names
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen_names [$inst getName]]} continue
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+
+# the frozen database as it stands
+set routed 0
+set frozen_names [dict create]
+set frozen_pins [dict create]
+set frozen_cells 0
+foreach inst [$block getInsts] {
+  dict set frozen_names [$inst getName] [[$inst getMaster] getName]
+  if {![physical_only $inst]} {
+    incr frozen_cells
+  }
+}
+foreach net [$block getNets] {
+  dict set frozen_pins $net [llength [$net getITerms]]
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+  }
+}
+puts $report "start $::env(ECO_START): $frozen_cells cells beside fill, decap and taps, routed $routed"
+
+# fill leaves the rows, so that the new cells find free sites, and the global route of a routed
+# database follows the changes
+remove_fillers
+if {$routed} {
+  global_route -start_incremental
+}
+
+# late-change room west of the bank block, over its full height, as the floorplan keeps it
+set room_right {}
+set room_bottom {}
+set room_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set box [$inst getBBox]
+  set room_right [expr {$room_right eq "" ? [$box xMin] : min($room_right, [$box xMin])}]
+  set room_bottom [expr {$room_bottom eq "" ? [$box yMin] : min($room_bottom, [$box yMin])}]
+  set room_top [expr {$room_top eq "" ? [$box yMax] : max($room_top, [$box yMax])}]
+}
+set room_left [expr {$room_right - round($late_change_room * $unit)}]
+puts $report [format "room %.3f %.3f %.3f %.3f um" [expr {$room_left / double($unit)}] [expr {$room_bottom / double($unit)}] \
+  [expr {$room_right / double($unit)}] [expr {$room_top / double($unit)}]]
+
+# the frozen flop nearest to the room's middle, whose scan enable net and chain the new flops share
+set middle_x [expr {($room_left + $room_right) / 2}]
+set middle_y [expr {($room_bottom + $room_top) / 2}]
+set neighbour {}
+set best {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+  if {$best eq "" || $distance < $best} {
+    set best $distance
+    set neighbour $inst
+  }
+}
+set scan_enable [[$neighbour findITerm SE] getNet]
+
+# ports of the change's modules and the frozen nets that carry the same signals
+# these are the slice's reset, the request registers, the decoded JC, the tables and the engine's
+# inputs; ring_phase and ring_touch bits are those of the phase and touch registers of each ring group,
+# which every ring of the group shares
+set reset [frozen_net configuration.rst_n]
+proc inserter_net {port bit} {
+  switch $port {
+    rst_n { return $::reset }
+    word_odd { return [frozen_net front.engine.word_odd] }
+    multiframe_load { return [frozen_net front.engine.multiframe_load] }
+    jc_valid { return [frozen_net configuration.jc_valid] }
+    jc_crc8_error { return [frozen_net configuration.jc_crc8_error] }
+    jc_ts { return [frozen_net "jc_ts\[$bit\]"] }
+    ring_touch { return [frozen_net "front.engine.rings\[$bit\].gmp.touch"] }
+    ring_phase { return [frozen_net "front.ring_phase\[[expr {40 * ($bit / 40) + $bit % 5}]\]"] }
+    slot_kind - slot_fifo - ts_clear { return [frozen_net "$port\[$bit\]"] }
+  }
+  return ""
+}
+proc alarm_register_net {port bit} {
+  switch $port {
+    rst_n { return $::reset }
+    request_valid { return [frozen_net configuration.request_valid] }
+    request_write { return [frozen_net configuration.request_write] }
+    request_address { return [frozen_net "request_address\[$bit\]"] }
+  }
+  return ""
+}
+
+# the direct lanes into the bank writer
+# each lane net keeps its loads and takes the inserter's output as its driver, and its frozen driver
+# moves to a net of its own, which feeds the inserter
+set lane_nets [dict create]
+set changed_nets {}
+proc lane_net {name side} {
+  global lane_nets changed_nets
+  if {![dict exists $lane_nets $name]} {
+    set net [frozen_net $name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+      utl::error FLW 81 "lane net $name has [llength $drivers] drivers"
+    }
+    set direct [odb::dbNet_create [ord::get_db_block] "eco.$name"]
+    set driver [lindex $drivers 0]
+    $driver disconnect
+    $driver connect $direct
+    lappend changed_nets $net
+    dict set lane_nets $name [list $net $direct]
+  }
+  return [lindex [dict get $lane_nets $name] [expr {$side eq "direct"}]]
+}
+
+# cells of a module's synthesized netlist, under its instance path in the slice
+# a flop keeps its name, since sign-off matches registers by name, and becomes the scan flop of the
+# same drive, as at floorplan; ts_alarm and alarm_data join the modules to each other and to the
+# configuration block's response register
+set new_insts {}
+set new_flops {}
+set clock_pins {}
+set shared_nets [dict create]
+set gate_count 0
+proc copy_module {file module_name prefix port_net} {
+  global db block new_insts new_flops clock_pins shared_nets scan_enable gate_count
+  set handle [open $file]
+  set netlist [json::json2dict [read $handle]]
+  close $handle
+  set module [dict get $netlist modules $module_name]
+
+  # abc's buffers are left out, and each stands for the bit that it buffers, since repair buffers the
+  # new nets for their placed loads
+  set same [dict create]
+  dict for {name cell} [dict get $module cells] {
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_\w+$} [dict get $cell type]]} {
+      dict set same [lindex [dict get $cell connections Y] 0] [lindex [dict get $cell connections A] 0]
+    }
+  }
+  set buffered [dict create]
+  dict for {bit source} $same {
+    while {[dict exists $same $source]} {
+      set source [dict get $same $source]
+    }
+    dict set buffered $bit $source
+  }
+
+  # bit numbers of the ports that the cells use
+  set used [dict create]
+  dict for {name cell} [dict get $module cells] {
+    dict for {pin bits} [dict get $cell connections] {
+      set bit [lindex $bits 0]
+      dict set used [expr {[dict exists $buffered $bit] ? [dict get $buffered $bit] : $bit}] 1
+    }
+  }
+  set bit_net [dict create]
+  set clock_bits {}
+  dict for {port entry} [dict get $module ports] {
+    set bits [dict get $entry bits]
+    for {set index 0} {$index < [llength $bits]} {incr index} {
+      set bit [lindex $bits $index]
+      if {[dict exists $buffered $bit]} {
+        set bit [dict get $buffered $bit]
+      }
+      if {[dict get $entry direction] eq "input" && ![dict exists $used $bit]} continue
+      if {[dict exists $bit_net $bit]} {
+        utl::error FLW 92 "port $port\[$index\] of $file is joined to another port"
+      }
+      switch $port {
+        clk { lappend clock_bits $bit }
+        lane_group - lane_byte { dict set bit_net $bit [lane_net "$port\[$index\]" lane] }
+        direct_group { dict set bit_net $bit [lane_net "lane_group\[$index\]" direct] }
+        direct_byte { dict set bit_net $bit [lane_net "lane_byte\[$index\]" direct] }
+        ts_alarm - alarm_data {
+          set key "$port\[$index\]"
+          if {![dict exists $shared_nets $key]} {
+            dict set shared_nets $key [odb::dbNet_create $block "eco.$key"]
+          }
+          dict set bit_net $bit [dict get $shared_nets $key]
+        }
+        default {
+          set net [$port_net $port $index]
+          if {$net eq ""} {
+            utl::error FLW 83 "port $port of $file has no frozen net"
+          }
+          dict set bit_net $bit $net
+        }
+      }
+    }
+  }
+
+  # cells
+  dict for {name cell} [dict get $module cells] {
+    set type [dict get $cell type]
+    if {[string index $type 0] eq "\$" || [regexp {^BUFx\d+f?_ASAP7_75t_\w+$} $type]} continue
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $type -> drive flavour]} {
+      set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $prefix$name]
+      [$inst findITerm SE] connect $scan_enable
+      lappend new_flops $inst
+    } else {
+      set master [$db findMaster $type]
+      if {$master eq "NULL"} {
+        utl::error FLW 84 "no master $type for cell $name of $file"
+      }
+      set inst [odb::dbInst_create $block $master "eco.${prefix}gate[incr gate_count]"]
+    }
+    lappend new_insts $inst
+    dict for {pin bits} [dict get $cell connections] {
+      set bit [lindex $bits 0]
+      if {[dict exists $buffered $bit]} {
+        set bit [dict get $buffered $bit]
+      }
+      if {$bit in {0 1}} {
+        utl::error FLW 90 "pin $pin of cell $name of $file is tied to $bit"
+      }
+      if {$bit in $clock_bits} {
+        lappend clock_pins [$inst findITerm $pin]
+        continue
+      }
+      if {![dict exists $bit_net $bit]} {
+        dict set bit_net $bit [odb::dbNet_create $block "eco.${prefix}net$bit"]
+      }
+      [$inst findITerm $pin] connect [dict get $bit_net $bit]
+    }
+  }
+}
+
+copy_module $out/eco/ais_inserter/1_synth.json ais_inserter front.inserter. inserter_net
+copy_module $out/eco/alarm_register/1_synth.json alarm_register alarms. alarm_register_net
+puts $report "copied [llength $new_insts] cells, [llength $new_flops] of them flops, and split [dict size $lane_nets] lane nets"
+
+# the configuration block's response register takes the alarm word
+# bits 0 to 16 join the frozen register's input, with the inversion that the register's output path
+# needs. Bits 17 to 30, constant in the frozen design, get registers of their own, named as in the
+# resynthesized slice, in place of the tie that held the port low.
+set handle [open $out/1_synth.v]
+set resynthesized [read $handle]
+close $handle
+set removed_cells {}
+set near [dict create]
+for {set bit 0} {$bit < 31} {incr bit} {
+  set alarm [dict get $shared_nets "alarm_data\[$bit\]"]
+  set register {}
+  foreach inst [$block getInsts] {
+    if {[string first "configuration.response_data\[$bit\]" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend register $inst
+    }
+  }
+  if {[llength $register] > 1} {
+    utl::error FLW 86 "[llength $register] registers for response bit $bit"
+  }
+  if {[llength $register] == 1} {
+    set register [lindex $register 0]
+    set input [[$register findITerm D] getNet]
+    set merged [odb::dbNet_create $block "eco.response_data_$bit"]
+    [$register findITerm D] connect $merged
+    lappend changed_nets $input
+    if {[port_parity [[$register findITerm QN] getNet]]} {
+      dict set near [eco_cell OR2x2_ASAP7_75t_R response_or_$bit [dict create A $input B $alarm Y $merged]] \
+        [$register getLocation]
+    } else {
+      set inverted [odb::dbNet_create $block "eco.alarm_data_inverted_$bit"]
+      eco_cell INVx1_ASAP7_75t_R alarm_invert_$bit [dict create A $alarm Y $inverted]
+      dict set near [eco_cell AND2x2_ASAP7_75t_R response_and_$bit [dict create A $input B $inverted Y $merged]] \
+        [$register getLocation]
+    }
+    continue
+  }
+
+  # the tie behind the port's buffers, which holds this port alone
+  set net [[$block findBTerm "config_response_data\[$bit\]"] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![string match TIE* [[$driver getMaster] getName]]} {
+    utl::error FLW 87 "response bit $bit is driven by [$driver getName], not by a tie"
+  }
+  if {[llength [$net getITerms]] != 2} {
+    utl::error FLW 89 "the tie of response bit $bit drives [expr {[llength [$net getITerms]] - 1}] pins"
+  }
+  set pattern [format {DFFHQNx(\d)_ASAP7_75t_(\w+) \\(configuration\.response_data\[%d\]\S*)} $bit]
+  if {![regexp $pattern $resynthesized -> drive flavour name]} {
+    utl::error FLW 88 "no register for response bit $bit in the resynthesized slice"
+  }
+  lappend removed_cells [$driver getName]
+  set tie_location [$driver getLocation]
+  odb::dbInst_destroy $driver
+  set register [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  [$register findITerm SE] connect $scan_enable
+  [$register findITerm QN] connect $net
+  lappend new_insts $register
+  lappend new_flops $register
+  lappend clock_pins [$register findITerm CLK]
+  lappend changed_nets $net
+  dict set near $register $tie_location
+  set data [odb::dbNet_create $block "eco.response_data_$bit"]
+  [$register findITerm D] connect $data
+  if {[port_parity $net]} {
+    set cell [eco_cell BUFx2_ASAP7_75t_R response_buffer_$bit [dict create A $alarm Y $data]]
+  } else {
+    set cell [eco_cell INVx1_ASAP7_75t_R response_invert_$bit [dict create A $alarm Y $data]]
+  }
+  dict set near $cell $tie_location
+}
+puts $report "response register: removed the ties [join $removed_cells {, }]"
+
+# first places
+# the response register's new cells start beside the frozen register or the tie that they replace.
+# The others are spread in their netlist order over the room's rows, so that the cells of one ts or one
+# lane start together, and the legalizer then takes the nearest free sites.
+dict for {inst location} $near {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+set room_insts {}
+foreach inst $new_insts {
+  if {![dict exists $near $inst]} {
+    lappend room_insts $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [expr {($room_top - $room_bottom) / $row_height}]
+set per_row [expr {int(ceil([llength $room_insts] / double($rows)))}]
+set step [expr {($room_right - $room_left) / $per_row}]
+set index 0
+foreach inst $room_insts {
+  set row [expr {$index / $per_row}]
+  set column [expr {$index % $per_row}]
+  if {$row % 2} {
+    set column [expr {$per_row - 1 - $column}]
+  }
+  $inst setLocation [expr {$room_left + $column * $step}] [expr {$room_bottom + $row * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+
+# clock
+# groups of new flops, from south to north, hang on leaf buffers of their own, each a copy of the
+# frozen leaf buffer nearest to the group and fed from the same net, so they see the latency of the
+# registers around them. Before the tree is built they take the clock net itself.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+set clock_buffers {}
+if {![llength $leaf_buffers]} {
+  set clock_net [frozen_net clk]
+  foreach pin $clock_pins {
+    $pin connect $clock_net
+  }
+  lappend changed_nets $clock_net
+} else {
+  set pins [lsort -integer -index 2 [lmap pin $clock_pins {concat $pin [[$pin getInst] getLocation]}]]
+  set group_size 12
+  for {set first 0} {$first < [llength $pins]} {incr first $group_size} {
+    set group [lrange $pins $first [expr {$first + $group_size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    set nearest {}
+    set best {}
+    foreach leaf $leaf_buffers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set name clock_leaf_[llength $clock_buffers]
+    set leaf_net [odb::dbNet_create $block eco.$name]
+    $leaf_net setSigType CLOCK
+    set buffer [eco_cell [[$nearest getMaster] getName] $name [dict create A $feed Y $leaf_net]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach entry $group {
+      [lindex $entry 0] connect $leaf_net
+    }
+    lappend clock_buffers $buffer
+    lappend changed_nets $feed
+  }
+}
+puts $report "clock: [llength $clock_pins] pins on [llength $clock_buffers] new leaf buffers"
+
+# scan
+# the new flops join the chain of the frozen flop nearest to the room's middle, ahead of it, from south
+# to north
+set previous [[$neighbour findITerm SI] getNet]
+lappend changed_nets $previous
+foreach entry [lsort -integer -index 2 [lmap flop $new_flops {concat $flop [$flop getLocation]}]] {
+  set flop [lindex $entry 0]
+  [$flop findITerm SI] connect $previous
+  set previous [[$flop findITerm QN] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "eco.[$flop getName]_scan"]
+    [$flop findITerm QN] connect $previous
+  }
+}
+[$neighbour findITerm SI] connect $previous
+puts $report "scan: [llength $new_flops] flops ahead of [$neighbour getName]"
+
+legalize
+set outside 0
+foreach inst $room_insts {
+  set box [$inst getBBox]
+  if {[$box xMin] < $room_left || [$box xMax] > $room_right || [$box yMin] < $room_bottom || [$box yMax] > $room_top} {
+    incr outside
+  }
+}
+puts $report "placed: $outside of [llength $room_insts] cells for the room outside it, [dict size $near] beside the response register"
+
+add_changed_nets
+
+# timing repair of the change
+# the frozen cells and the nets that the change did not touch are left alone, so every repair is a new
+# buffer or the size of a new cell; the constraints are read as after the tree, when there is one
+read_flow_constraints $level
+if {[llength $leaf_buffers]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  read_tree_constraints $level
+}
+set open_nets [dict create]
+foreach net $changed_nets {
+  dict set open_nets $net 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_names [$inst getName]]} {
+    set_dont_touch [sta::find_instance [$inst getName]]
+  }
+}
+set unmatched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $open_nets $net]} continue
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL"} {
+    incr unmatched
+    continue
+  }
+  set_dont_touch $sta_net
+}
+if {$unmatched} {
+  utl::error FLW 91 "$unmatched frozen nets not found in timing analysis"
+}
+estimate_parasitics -placement
+set instances_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -repair_tns 20 -max_passes 20
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -setup_margin 20
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_names [$inst getName]] && $inst ni $new_insts} {
+    lappend new_insts $inst
+  }
+}
+puts $report "repair: [expr {[llength [$block getInsts]] - $instances_before}] new buffers"
+legalize
+check_placement -verbose
+set_case_analysis 0 [get_ports $free_test_controls]
+report_worst_slack -max -digits 1 >> $out/reports/eco_summary.txt
+report_tns -digits 1 >> $out/reports/eco_summary.txt
+report_worst_slack -min -digits 1 >> $out/reports/eco_summary.txt
+report_checks -path_delay max -through [get_pins eco.*/*] -group_path_count 10 -digits 1 > $out/reports/eco_setup.txt
+report_checks -path_delay min -through [get_pins eco.*/*] -group_path_count 10 -digits 1 > $out/reports/eco_hold.txt
+unset_case_analysis [get_ports $free_test_controls]
+
+add_changed_nets
+puts $report "changed nets: [llength $changed_nets]"
+
+# routing
+# fill goes in before detailed routing, so the router sees the fill's own shapes. A routed database
+# routes the changed nets again from the incremental global route's guides, with their old wires
+# destroyed; one that is not yet routed is routed whole, as in the route stages.
+set fill_cells {}
+foreach tag $flavour_tags {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
+    DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
+}
+if {$routed} {
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+} else {
+  if {![info exists route_adjustment]} {
+    set route_adjustment 0.15
+  }
+  set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+  pin_access
+  global_route -congestion_report_file $out/reports/eco_congestion.rpt -congestion_iterations 15 -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+}
+fail_on_unconnected_supply
+write_db $out/eco_groute.odb
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set droute_end_iter $::env(DROUTE_END_ITER)
+}
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $droute_end_iter
+puts $report "detailed route: [detailed_route_num_drvs] violations left"
+if {![design_is_routed]} {
+  utl::error FLW 76 "$level has unrouted nets after the ECO"
+}
+
+# cells against the limit of five percent of the frozen slice's
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_names [$inst getName]] && ![physical_only $inst]} {
+    incr added
+  }
+}
+puts $report [format "cells: %d added, %d removed, %.2f%% of the frozen %d" $added [llength $removed_cells] \
+  [expr {100.0 * $added / $frozen_cells}] $frozen_cells]
+close $report
+
+# final stage, as the flow's finish writes it; the netlist leaves out fill, decap and taps
+check_placement -verbose
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set physical {}
+foreach inst [$block getInsts] {
+  if {[physical_only $inst]} {
+    lappend physical [[$inst getMaster] getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $out/6_final.v
