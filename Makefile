@@ -17,7 +17,8 @@ common := flow/scripts/stage.tcl flow/scripts/kit.tcl flow/scripts/common.tcl fl
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
-.PHONY: all ci ci-flow-demux_slice signoff xprop FORCE eco-tree eco-bench eco-demux_slice eco-dmx_top $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
+.PHONY: all ci ci-flow-demux_slice signoff xprop FORCE handoff handoff-collect eco-tree eco-bench eco-demux_slice eco-dmx_top \
+	eco-handoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -266,13 +267,39 @@ built-views-%:
 		flow/scripts/views.tcl || exit 1; \
 	done
 
+# hand-off views
+# for every level from its final stage: stream, abstract, timing views and parasitics by corner, netlist
+# and constraints by mode, in build/handoff/LEVEL; handoff-collect takes the final stages as they stand
+HANDOFF_OUT ?= build/handoff
+
+handoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
+	$(MAKE) --no-print-directory handoff-collect
+
+handoff-collect:
+	for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF_OUT)/$$level; \
+		for corner in $(CORNERS); do \
+			LEVEL=$$level FLOW_OUT=build/flow/$$level FLOW_THREADS=$(FLOW_THREADS) CORNER=$$corner \
+			HANDOFF_OUT=$(HANDOFF_OUT)/$$level openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+			-log $(HANDOFF_OUT)/$$level/handoff_$$corner.log flow/scripts/handoff.tcl || exit 1; \
+		done; \
+		cp build/flow/$$level/6_final.gds $(HANDOFF_OUT)/$$level/$$level.gds; \
+		cp build/flow/$$level/6_final.v $(HANDOFF_OUT)/$$level/$$level.v; \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_OUT)/$$level/; \
+	done
+	for level in $(PARTITIONS); do \
+		cp build/flow/$$level/$$level.lef $(foreach corner,$(CORNERS),build/flow/$$level/$${level}_$(corner).lib) \
+			$(HANDOFF_OUT)/$$level/; \
+	done
+	ls -l $(HANDOFF_OUT)/*
+
 # late change
 # the frozen tree stays as it is, so make rebuilds its database. The change's patches are applied to a copy
 # of the committed tree in build/eco/tree, whose build folder is build/eco/out. There build/frozen holds the
 # frozen levels' results and build/flow the changed ones; the switch is not changed and is linked
 eco_tree := build/eco/tree
 eco_out := build/eco/out
-eco_patches := eco/late_change_rtl.patch eco/late_change_bench.patch
+eco_patches := eco/late_change_design.patch eco/late_change_bench.patch
 eco_make = $(MAKE) --no-print-directory -C $(eco_tree)
 # the database that the ECO starts from, relative to the copy
 ECO_START ?= build/frozen/demux_slice/6_final.odb
@@ -312,10 +339,16 @@ eco-demux_slice: eco-tree
 	cd $(eco_tree) && $(or $(PYTHON_EXE),python3) scripts/prefix_vias.py build/flow/demux_slice/6_final.gds \
 		build/flow/demux_slice/6_final_vias.gds
 
-# the top is not changed, and its final DEF is streamed again with the changed slice
+# the top is not changed: its final database stands as it is, and its DEF is streamed again with the
+# changed slice
 eco-dmx_top:
+	for file in 6_final.odb 6_final.v; do ln -sfn ../../frozen/dmx_top/$$file $(eco_out)/flow/dmx_top/$$file; done
 	cp $(eco_out)/frozen/dmx_top/6_final.def $(eco_out)/flow/dmx_top/6_final.def
 	$(eco_make) built-stream-dmx_top
+
+# hand-off views of the changed design, in build/eco/out/handoff
+eco-handoff:
+	$(eco_make) handoff-collect
 
 eco-signoff-%:
 	cd $(eco_tree) && signoff run signoff/$*_eco.toml -j $(SIGNOFF_JOBS)

@@ -1,3 +1,41 @@
+diff --git a/constraints/dmx_top_func.sdc b/constraints/dmx_top_func.sdc
+index 9844c89..d0f5249 100644
+--- a/constraints/dmx_top_func.sdc
++++ b/constraints/dmx_top_func.sdc
+@@ -10,11 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
+ set_case_analysis 0 [get_ports test_mode]
+ 
+ # constant response bits
+-# slice responses use data bits 16 to 0 and switch responses bits 19 to 0, and each partition ties the
+-# bits above low, so they reach the stations as constants with no timing arc behind them
+-for {set bit 17} {$bit < 31} {incr bit} {
+-  set_case_analysis 0 [get_pins u_slice*/config_response_data\[$bit\]]
+-}
++# switch responses use data bits 19 to 0 and the switch ties the bits above low, so they reach the
++# station as constants with no timing arc behind them. Slice responses use every bit, since the
++# alarm words of the late change take bits 30 to 0.
+ for {set bit 20} {$bit < 31} {incr bit} {
+   set_case_analysis 0 [get_pins u_switch/config_response_data\[$bit\]]
+ }
+diff --git a/constraints/dmx_top_shift.sdc b/constraints/dmx_top_shift.sdc
+index a2b3041..2501c32 100644
+--- a/constraints/dmx_top_shift.sdc
++++ b/constraints/dmx_top_shift.sdc
+@@ -10,11 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
+ set_case_analysis 1 [get_ports test_mode]
+ 
+ # constant response bits
+-# slice responses use data bits 16 to 0 and switch responses bits 19 to 0, and each partition ties the
+-# bits above low, so they reach the stations as constants with no timing arc behind them
+-for {set bit 17} {$bit < 31} {incr bit} {
+-  set_case_analysis 0 [get_pins u_slice*/config_response_data\[$bit\]]
+-}
++# switch responses use data bits 19 to 0 and the switch ties the bits above low, so they reach the
++# station as constants with no timing arc behind them. Slice responses use every bit, since the
++# alarm words of the late change take bits 30 to 0.
+ for {set bit 20} {$bit < 31} {incr bit} {
+   set_case_analysis 0 [get_pins u_switch/config_response_data\[$bit\]]
+ }
 diff --git a/designs/demux_slice.json b/designs/demux_slice.json
 index 6badbe4..e421f76 100644
 --- a/designs/demux_slice.json
