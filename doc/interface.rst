@@ -566,9 +566,11 @@ Slice registers (targets 0 to 3)
      - cm_valid 0, Cm kept
    * - 0x0700, 0x0701, 0x0702
      - ODU-AIS alarm bits (late change)
-     - RO
-     - reserved, 0x0700 [30:0] TS 1 to 31, 0x0701 [30:0] TS 32 to 62, 0x0702 [17:0] TS 63 to 80
-     - read 0 in the frozen design
+     - RC
+     - 0x0700 [30:0] TS 1 to 31, 0x0701 [30:0] TS 32 to 62, 0x0702 [17:0] TS 63 to 80, a bit set
+       while its TS is in alarm and cleared by a read once the alarm has ended, and 0 in the frozen
+       design
+     - 0
    * - 0x0800
      - slice status
      - RC
@@ -591,6 +593,10 @@ is written, and the TS's bytes are dropped.
 
 A write of an enabled shadow calendar entry whose FIFO n has n mod 4 different from s mod 4, or
 whose n is 80 or more, is rejected. The entry keeps its value and ``calendar_reject`` is set.
+
+With the late change, a write of a slot-table entry also clears the TS's CRC-8 failure history and
+ends its alarm at once, so the TS's FIFO receives no more ODU-AIS. A read of an alarm word leaves the
+bits of the TS still in alarm set.
 
 The ``fifo_overflow`` bit is set two cycles after the edge at which a byte is dropped, and
 ``pending_overflow`` two cycles after the edge at which a FIFO's fourth pending slot fills, because

@@ -101,7 +101,8 @@ The switch and the top gate their few register groups through ``clock_gate``, wh
 ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. The slice's registers are written with
 their load enables, and synthesis gates every enable shared by two or more flops with the same cell,
 its test enable also on ``scan_en``. A reset that loads a register joins its enable. Every flop
-therefore shifts in ``shift`` mode. Written as enables, the slice's 1,064 gates no longer set the
+therefore shifts in ``shift`` mode. The late change's registers are the exception, since they take
+their updates as data (section Late change). Written as enables, the slice's 1,064 gates no longer set the
 simulation speed, since Verilator treats each gated clock as a clock of its own.
 
 Reset
@@ -859,15 +860,36 @@ alarm receives the generator's current byte in place of its own data, and in oth
 receives nothing. A direct ODU0 enters alarm when the JCs of its TS fail CRC-8 in two consecutive
 multiframes, and insertion starts at the next multiframe start, where the second failed Cm would
 have applied. It leaves alarm at the multiframe start after a JC with a good CRC-8, and a write of
-its slot-table entry clears its history. The alarm bit of TS t is set when insertion starts and is
-cleared by a read of its register once insertion has ended. The bits are at slice addresses 0x0700
-(TS 1 to 31 in bits 30 to 0), 0x0701 (TS 32 to 62) and 0x0702 (TS 63 to 80 in bits 17 to 0), and
-read 0 in the frozen design. ODU2 members and nested ODU0s are not covered, and their bits stay 0.
+its slot-table entry clears its history and ends its alarm at once. The alarm bit of TS t is set
+when insertion starts and is cleared by a read of its register once insertion has ended. The bits
+are at slice addresses 0x0700 (TS 1 to 31 in bits 30 to 0), 0x0701 (TS 32 to 62) and 0x0702 (TS 63
+to 80 in bits 17 to 0), and read 0 in the frozen design. ODU2 members and nested ODU0s are not
+covered, and their bits stay 0.
 
-The change needs 80 flops of failure history, 80 of alarm state, 80 alarm bits and about 40 in the
-generator (frame position, MFAS and accumulator), with multiplexers on the 16 direct lanes, about
-700 cells against a limit of 5% of the slice's cells (about 1,200 at the first estimate of 24,000 and
-about 4,000 at the synthesized count).
+The generator starts at row 0, column 1 with MFAS 0 when the slice's reset ends and advances only in
+the rounds of accepted words, so at the start of multiframe m after reset it stands at byte 14,528 m
+of its stream. Every tributary in alarm receives the same bytes, from wherever the generator stands
+when its alarm begins.
+
+Each TS keeps three bits: its JC failed in the current multiframe, its JC failed in the one before,
+and its alarm. The change sits on the 16 direct lanes, after the engine's lane registers and ahead
+of the bank writer. Beside the engine's lane registers it keeps, for every lane, whether the lane's
+TS is in alarm, the group n mod 4 of its FIFO with the generator's advance folded in, and the
+generator's byte. A lane in alarm then takes that group and byte in place of the engine's and keeps
+the engine's slot index. In an odd row, rings 8 to 15 start a round one word after rings 0 to 7, so
+the generator holds the advance and byte of each ring group's current round. The alarm words pass
+the configuration block's read stages one and two in registers of their own and join the response
+register's input in stage three, and a read clears the bits of its word whose alarm has ended in
+that cycle. Response bits 17 to 30, tied low in the frozen design, become registers. The change's
+registers take their updates as data and not as load enables, so that synthesis infers no clock gate
+for them, because a new gate would be a new branch of the frozen clock tree.
+
+The change's modules, synthesized alone as the ECO copies them, hold 471 flops: 240 of failure
+history and alarm state, 80 alarm bits, 49 in the generator (accumulator, frame position, MFAS and
+the rounds of the two ring groups), 96 lane registers and 6 in the read stages. They map to 3,173
+cells, of which the ECO leaves out the 322 buffers that ABC inserted and adds 45 for the response
+register, against a limit of 5% of the slice's cells (about 4,000 at the synthesized count). The
+change is built as an ECO on the frozen slice (document Integration notes, section Late change).
 
 Test plan
 ---------
@@ -938,10 +960,22 @@ running from the first cycle after the reset, and both read the slice status to 
 
 The second review's case of 20 FIFOs aligned on one bank (S1) is covered by the bank-schedule
 analysis above (aligned pieces) and by the lockstep traffic of ``workload``, and the RTL asserts that
-no fourth pending slot fills. R7 and R8 are covered by runs of the flow. The late change's case (S6)
-is not built yet. It needs a direct ODU0 whose JCs fail CRC-8 in two consecutive multiframes, which
-must receive AIS frames with FAS and MFAS from the next multiframe while its alarm bit is set and
-cleared as specified.
+no fourth pending slot fills. R7 and R8 are covered by runs of the flow.
+
+The late change's case (S6) is a third run, ``late_change``, which the late change's bench patch adds
+to the changed design. Every slice carries direct ODU0s at nominal Cm. In slice 0 the JCs of TS 1,
+13, 20 (whose own Cm is 15,000), 41 and 80 fail CRC-8 in multiframes 0 and 1, and so do those of TS
+48 and 73 in slice 2, which has ingress gaps, and TS 9 in slice 3, so that both ring groups and both
+row parities are met. These tributaries receive ODU-AIS from multiframe 2 on, which the testbench
+checks word by word against the generator's stream from reset, its frame alignment and MFAS
+included. TS 7 of slice 0 fails only in multiframe 0 and TS 6 only in multiframe 1, TS 70 fails in
+both with its entry written again between them, and the ODU2 in TS 17 to 24 of slice 1 fails in
+both at its highest member, and none of them enters alarm. The alarm words of every slice are read in
+multiframes 0, 1 and 2, twice in a row while insertion runs, and the entry of TS 13 is written as
+unused in multiframe 2, after which its bit reads 1 once and then 0. On the frozen RTL the run fails
+on 10 alarm reads and on the progress of all eight tributaries in alarm (run e01). S6 does not cover
+leaving the alarm at the multiframe start after a good JC, nor a tributary that carried data before
+its alarm, because both need a fourth multiframe, another 76,480 cycles.
 
 In both runs every egress calendar start after a reset is checked at calendar count 14, which
 fixes the egress latency. The testbench does not cover the following.

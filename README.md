@@ -166,6 +166,15 @@ first, runs `signoff run` on each level, and then the project's own checks: flat
 sessions (`make flat-timing-MODE_CORNER`), the target checks (`make targets-LEVEL`), the scan shift
 through every chain (`make scan-shift-LEVEL`) and the four-state simulation (`make xprop`).
 
+`make handoff` builds every level to its final stage and collects its hand-off views in
+`build/handoff/LEVEL`: stream, abstract, netlist, Liberty and SPEF for each corner, and the SDC of each
+mode (document Integration notes, section Views). The late change is an ECO: `make eco-tree` applies the
+patches in eco/ to a copy of the committed tree in `build/eco/tree`, `make eco-bench` runs the
+function checks of the changed RTL with its case S6, `make eco-demux_slice` and `make eco-dmx_top`
+build the ECO on the frozen slice's final database and stream the top again, and
+`make eco-signoff-LEVEL` runs the ECO's own sign-off configurations (document Integration notes, section
+Late change). `make signoff` ends with these steps.
+
 Tools used where they are installed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog (four-state simulation), KLayout (GDS
 and layout pictures), Python 3.11 with NumPy (reference model), and the ASAP7 platform of
@@ -180,5 +189,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | constraints/ | SDC of each level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the floorplan settings of each level |
 | designs/, signoff/ | design descriptions and sign-off configurations; `*.limits.toml` are the specification's limits |
-| doc/ | specification, interface, port budgets, floorplan, design review |
+| doc/ | specification, interface, port budgets, floorplan, design review, integration notes |
+| eco/ | the late change's patches to the frozen RTL, constraints and bench, and the design files of its modules for the ECO's synthesis |
 | runs/ | run table and a record of each run that decided something |
