@@ -87,7 +87,7 @@ proc legalize {} {
     dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
-  detailed_placement
+  detailed_placement -max_displacement {150 150}
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
   }
@@ -326,11 +326,12 @@ puts $report "copied [llength $new_insts] cells, [llength $new_flops] of them fl
 # the configuration block's response register takes the alarm word
 # bits 0 to 16 join the frozen register's input, with the inversion that the register's output path
 # needs. Bits 17 to 30, constant in the frozen design, get registers of their own, named as in the
-# resynthesized slice, in place of the tie that held the port low.
+# resynthesized slice, in place of the tie that held the port low. The tie stays where it was with
+# its output open, so that every frozen cell keeps its place.
 set handle [open $out/1_synth.v]
 set resynthesized [read $handle]
 close $handle
-set removed_cells {}
+set open_ties {}
 set near [dict create]
 for {set bit 0} {$bit < 31} {incr bit} {
   set alarm [dict get $shared_nets "alarm_data\[$bit\]"]
@@ -378,9 +379,9 @@ for {set bit 0} {$bit < 31} {incr bit} {
   if {![regexp $pattern $resynthesized -> drive flavour name]} {
     utl::error FLW 88 "no register for response bit $bit in the resynthesized slice"
   }
-  lappend removed_cells [$driver getName]
+  lappend open_ties [$driver getName]
   set tie_location [$driver getLocation]
-  odb::dbInst_destroy $driver
+  [$net getFirstOutput] disconnect
   set register [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
   [$register findITerm SE] connect $scan_enable
   [$register findITerm QN] connect $net
@@ -398,7 +399,7 @@ for {set bit 0} {$bit < 31} {incr bit} {
   }
   dict set near $cell $tie_location
 }
-puts $report "response register: removed the ties [join $removed_cells {, }]"
+puts $report "response register: ties left open [join $open_ties {, }]"
 
 # first places
 # the response register's new cells start beside the frozen register or the tie that they replace.
@@ -522,23 +523,15 @@ set open_nets [dict create]
 foreach net $changed_nets {
   dict set open_nets $net 1
 }
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_names [$inst getName]]} {
-    set_dont_touch [sta::find_instance [$inst getName]]
+foreach cell [get_cells *] {
+  if {[dict exists $frozen_names [[sta::sta_to_db_inst $cell] getName]]} {
+    set_dont_touch $cell
   }
 }
-set unmatched 0
-foreach net [$block getNets] {
+foreach sta_net [get_nets *] {
+  set net [sta::sta_to_db_net $sta_net]
   if {[$net getSigType] in {POWER GROUND} || [dict exists $open_nets $net]} continue
-  set sta_net [sta::find_net [$net getName]]
-  if {$sta_net eq "NULL"} {
-    incr unmatched
-    continue
-  }
   set_dont_touch $sta_net
-}
-if {$unmatched} {
-  utl::error FLW 91 "$unmatched frozen nets not found in timing analysis"
 }
 estimate_parasitics -placement
 set instances_before [llength [$block getInsts]]
@@ -612,7 +605,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts $report [format "cells: %d added, %d removed, %.2f%% of the frozen %d" $added [llength $removed_cells] \
+puts $report [format "cells: %d added, %.2f%% of the frozen %d, none removed" $added \
   [expr {100.0 * $added / $frozen_cells}] $frozen_cells]
 close $report
 
