@@ -558,36 +558,51 @@ unset_case_analysis [get_ports $free_test_controls]
 add_changed_nets
 puts $report "changed nets: [llength $changed_nets]"
 
+# cells against the limit of five percent of the frozen slice's
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_names [$inst getName]] && ![physical_only $inst]} {
+    incr added
+  }
+}
+puts $report [format "cells: %d added, %.2f%% of the frozen %d, none removed" $added \
+  [expr {100.0 * $added / $frozen_cells}] $frozen_cells]
+
 # routing
-# fill goes in before detailed routing, so the router sees the fill's own shapes. A routed database
-# routes the changed nets again from the incremental global route's guides, with their old wires
-# destroyed; one that is not yet routed is routed whole, as in the route stages.
+# the changed nets lose their wires and are routed again from the incremental global route's guides,
+# and fill goes in before detailed routing, so the router sees its shapes. A start that is not yet
+# routed, a trial before the frozen database exists, gets a global route of the whole slice only and
+# ends there.
 set fill_cells {}
 foreach tag $flavour_tags {
   lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
     DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
 }
-if {$routed} {
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
-  filler_placement $fill_cells
-  global_connect
-} else {
+if {!$routed} {
   if {![info exists route_adjustment]} {
     set route_adjustment 0.15
   }
   set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
   pin_access
   global_route -congestion_report_file $out/reports/eco_congestion.rpt -congestion_iterations 15 -allow_congestion
-  filler_placement $fill_cells
-  global_connect
+  set_case_analysis 0 [get_ports $free_test_controls]
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1 >> $out/reports/eco_summary.txt
+  report_worst_slack -min -digits 1 >> $out/reports/eco_summary.txt
+  puts $report "not routed at the start: global route only, written to eco_groute.odb"
+  close $report
+  write_db $out/eco_groute.odb
+  exit
 }
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+filler_placement $fill_cells
+global_connect
 fail_on_unconnected_supply
-write_db $out/eco_groute.odb
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set droute_end_iter $::env(DROUTE_END_ITER)
 }
@@ -598,15 +613,6 @@ if {![design_is_routed]} {
   utl::error FLW 76 "$level has unrouted nets after the ECO"
 }
 
-# cells against the limit of five percent of the frozen slice's
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_names [$inst getName]] && ![physical_only $inst]} {
-    incr added
-  }
-}
-puts $report [format "cells: %d added, %.2f%% of the frozen %d, none removed" $added \
-  [expr {100.0 * $added / $frozen_cells}] $frozen_cells]
 close $report
 
 # final stage, as the flow's finish writes it; the netlist leaves out fill, decap and taps
