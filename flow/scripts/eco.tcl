@@ -44,24 +44,31 @@ proc eco_cell {master name pins} {
   return $inst
 }
 
-# inversions between a net and the output port that its buffers and inverters drive, scan links aside
-proc port_parity {net} {
-  set parity 0
-  while {![llength [$net getBTerms]]} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-        lappend loads $iterm
-      }
+# inversions between a net and the output port that it reaches through buffers and inverters, scan
+# links aside, or -1 for none; the scan chain's own buffers hang on the same nets
+proc port_parity {net {parity 0} {depth 0}} {
+  if {[llength [$net getBTerms]]} {
+    return $parity
+  }
+  if {$depth > 8} {
+    return -1
+  }
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || ![regexp {^(BUF|INV)} $master]} continue
+    set found [port_parity [[$cell findITerm Y] getNet] [expr {$parity ^ [string match INV* $master]}] [expr {$depth + 1}]]
+    if {$found >= 0} {
+      return $found
     }
-    set cell [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
-      utl::error FLW 85 "[$net getName] reaches no output port through buffers and inverters"
-    }
-    if {[string match INV* [[$cell getMaster] getName]]} {
-      set parity [expr {!$parity}]
-    }
-    set net [[$cell findITerm Y] getNet]
+  }
+  return -1
+}
+
+proc output_parity {net} {
+  set parity [port_parity $net]
+  if {$parity < 0} {
+    utl::error FLW 85 "[$net getName] reaches no output port through buffers and inverters"
   }
   return $parity
 }
@@ -152,8 +159,8 @@ set scan_enable [[$neighbour findITerm SE] getNet]
 
 # ports of the change's modules and the frozen nets that carry the same signals
 # these are the slice's reset, the request registers, the decoded JC, the tables and the engine's
-# inputs; ring_phase and ring_touch bits are those of the phase and touch registers of each ring group,
-# which every ring of the group shares
+# inputs. Every ring of a ring group shares the group's phase and touch registers, whose nets keep the
+# names of rings 0 and 8 once placement has taken out synthesis's buffers.
 set reset [frozen_net configuration.rst_n]
 proc inserter_net {port bit} {
   switch $port {
@@ -163,7 +170,7 @@ proc inserter_net {port bit} {
     jc_valid { return [frozen_net configuration.jc_valid] }
     jc_crc8_error { return [frozen_net configuration.jc_crc8_error] }
     jc_ts { return [frozen_net "jc_ts\[$bit\]"] }
-    ring_touch { return [frozen_net "front.engine.rings\[$bit\].gmp.touch"] }
+    ring_touch { return [frozen_net "front.engine.rings\[[expr {8 * ($bit / 8)}]\].gmp.touch"] }
     ring_phase { return [frozen_net "front.ring_phase\[[expr {40 * ($bit / 40) + $bit % 5}]\]"] }
     slot_kind - slot_fifo - ts_clear { return [frozen_net "$port\[$bit\]"] }
   }
@@ -177,6 +184,18 @@ proc alarm_register_net {port bit} {
     request_address { return [frozen_net "request_address\[$bit\]"] }
   }
   return ""
+}
+
+# the change's pins on a frozen net first go to a net of its own, so that repair, which leaves the
+# frozen nets alone, can buffer it; a few pins join the frozen net itself once the modules are copied,
+# and many hang on a new buffer driven from it
+set hook_nets [dict create]
+proc hook_net {net} {
+  global hook_nets
+  if {![dict exists $hook_nets $net]} {
+    dict set hook_nets $net [odb::dbNet_create [ord::get_db_block] "eco.hook_[dict size $hook_nets]"]
+  }
+  return [dict get $hook_nets $net]
 }
 
 # the direct lanes into the bank writer
@@ -277,7 +296,7 @@ proc copy_module {file module_name prefix port_net} {
           if {$net eq ""} {
             utl::error FLW 83 "port $port of $file has no frozen net"
           }
-          dict set bit_net $bit $net
+          dict set bit_net $bit [hook_net $net]
         }
       }
     }
@@ -289,7 +308,7 @@ proc copy_module {file module_name prefix port_net} {
     if {[string index $type 0] eq "\$" || [regexp {^BUFx\d+f?_ASAP7_75t_\w+$} $type]} continue
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $type -> drive flavour]} {
       set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $prefix$name]
-      [$inst findITerm SE] connect $scan_enable
+      [$inst findITerm SE] connect [hook_net $scan_enable]
       lappend new_flops $inst
     } else {
       set master [$db findMaster $type]
@@ -350,7 +369,7 @@ for {set bit 0} {$bit < 31} {incr bit} {
     set merged [odb::dbNet_create $block "eco.response_data_$bit"]
     [$register findITerm D] connect $merged
     lappend changed_nets $input
-    if {[port_parity [[$register findITerm QN] getNet]]} {
+    if {[output_parity [[$register findITerm QN] getNet]]} {
       dict set near [eco_cell OR2x2_ASAP7_75t_R response_or_$bit [dict create A $input B $alarm Y $merged]] \
         [$register getLocation]
     } else {
@@ -383,7 +402,7 @@ for {set bit 0} {$bit < 31} {incr bit} {
   set tie_location [$driver getLocation]
   [$net getFirstOutput] disconnect
   set register [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
-  [$register findITerm SE] connect $scan_enable
+  [$register findITerm SE] connect [hook_net $scan_enable]
   [$register findITerm QN] connect $net
   lappend new_insts $register
   lappend new_flops $register
@@ -392,7 +411,7 @@ for {set bit 0} {$bit < 31} {incr bit} {
   dict set near $register $tie_location
   set data [odb::dbNet_create $block "eco.response_data_$bit"]
   [$register findITerm D] connect $data
-  if {[port_parity $net]} {
+  if {[output_parity $net]} {
     set cell [eco_cell BUFx2_ASAP7_75t_R response_buffer_$bit [dict create A $alarm Y $data]]
   } else {
     set cell [eco_cell INVx1_ASAP7_75t_R response_invert_$bit [dict create A $alarm Y $data]]
@@ -400,6 +419,22 @@ for {set bit 0} {$bit < 31} {incr bit} {
   dict set near $cell $tie_location
 }
 puts $report "response register: ties left open [join $open_ties {, }]"
+
+# hooks on the frozen nets
+set hook_buffers 0
+dict for {net hook} $hook_nets {
+  set pins [$hook getITerms]
+  if {[llength $pins] <= 4} {
+    foreach pin $pins {
+      $pin connect $net
+    }
+    odb::dbNet_destroy $hook
+  } else {
+    set buffer [eco_cell BUFx4_ASAP7_75t_R hook_buffer_[incr hook_buffers] [dict create A $net Y $hook]]
+    lappend changed_nets $net
+  }
+}
+puts $report "hooks: [dict size $hook_nets] frozen nets, [expr {[dict size $hook_nets] - $hook_buffers}] joined directly, $hook_buffers through a buffer"
 
 # first places
 # the response register's new cells start beside the frozen register or the tie that they replace.
@@ -511,17 +546,13 @@ puts $report "placed: $outside of [llength $room_insts] cells for the room outsi
 add_changed_nets
 
 # timing repair of the change
-# the frozen cells and the nets that the change did not touch are left alone, so every repair is a new
-# buffer or the size of a new cell; the constraints are read as after the tree, when there is one
+# the frozen cells and nets are left alone, so every repair is a buffer on a new net or the size of a
+# new cell; the constraints are read as after the tree, when there is one
 read_flow_constraints $level
 if {[llength $leaf_buffers]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   read_tree_constraints $level
-}
-set open_nets [dict create]
-foreach net $changed_nets {
-  dict set open_nets $net 1
 }
 foreach cell [get_cells *] {
   if {[dict exists $frozen_names [[sta::sta_to_db_inst $cell] getName]]} {
@@ -530,7 +561,7 @@ foreach cell [get_cells *] {
 }
 foreach sta_net [get_nets *] {
   set net [sta::sta_to_db_net $sta_net]
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $open_nets $net]} continue
+  if {[$net getSigType] in {POWER GROUND} || ![dict exists $frozen_pins $net]} continue
   set_dont_touch $sta_net
 }
 estimate_parasitics -placement
