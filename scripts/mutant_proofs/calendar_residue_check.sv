@@ -11,8 +11,8 @@ module calendar_residue_check (
 
   logic [79:0]  calendar_enable;
   logic [559:0] calendar_fifo;
-  logic         shadow_first_enable;
-  logic [6:0]   shadow_first_fifo;
+  logic [1:0]   shadow_start_enable;
+  logic [13:0]  shadow_start_fifo;
 
   slice_config configuration (
     .clk                 (clk),
@@ -25,8 +25,8 @@ module calendar_residue_check (
     .calendar_commit     (calendar_commit),
     .calendar_enable     (calendar_enable),
     .calendar_fifo       (calendar_fifo),
-    .shadow_first_enable (shadow_first_enable),
-    .shadow_first_fifo   (shadow_first_fifo)
+    .shadow_start_enable (shadow_start_enable),
+    .shadow_start_fifo   (shadow_start_fifo)
   );
 
   logic started = 1'b0;
@@ -43,8 +43,9 @@ module calendar_residue_check (
     for (int s = 0; s < 80; s++)
       if (calendar_enable[s])
         assert (calendar_fifo[7*s +: 2] == 2'(s) && calendar_fifo[7*s +: 7] < 7'd80);
-    if (shadow_first_enable)
-      assert (shadow_first_fifo[1:0] == 2'd0 && shadow_first_fifo < 7'd80);
+    for (int s = 0; s < 2; s++)
+      if (shadow_start_enable[s])
+        assert (shadow_start_fifo[7*s +: 2] == 2'(s) && shadow_start_fifo[7*s +: 7] < 7'd80);
   end
 
 endmodule

@@ -5,9 +5,9 @@ module egress_reads_check (
   input logic         calendar_commit,
   input logic [79:0]  calendar_enable,
   input logic [559:0] calendar_fifo,
-  input logic         shadow_first_enable,
-  input logic [6:0]   shadow_first_fifo,
-  input logic [79:0]  fifo_ready,
+  input logic [1:0]   shadow_start_enable,
+  input logic [13:0]  shadow_start_fifo,
+  input logic [79:0]  fifo_ready_next,
   input logic [159:0] fifo_read_row,
   input logic [671:0] bank_read_data,
   input logic [671:0] other_read_data
@@ -39,9 +39,9 @@ module egress_reads_check (
     .calendar_commit       (calendar_commit),
     .calendar_enable       (calendar_enable),
     .calendar_fifo         (calendar_fifo),
-    .shadow_first_enable   (shadow_first_enable),
-    .shadow_first_fifo     (shadow_first_fifo),
-    .fifo_ready            (fifo_ready),
+    .shadow_start_enable   (shadow_start_enable),
+    .shadow_start_fifo     (shadow_start_fifo),
+    .fifo_ready_next       (fifo_ready_next),
     .fifo_read_row         (fifo_read_row),
     .bank_read_data        (bank_read_data),
     .read_group            (read_group),
@@ -62,9 +62,9 @@ module egress_reads_check (
     .calendar_commit       (calendar_commit),
     .calendar_enable       (calendar_enable),
     .calendar_fifo         (calendar_fifo),
-    .shadow_first_enable   (shadow_first_enable),
-    .shadow_first_fifo     (shadow_first_fifo),
-    .fifo_ready            (fifo_ready),
+    .shadow_start_enable   (shadow_start_enable),
+    .shadow_start_fifo     (shadow_start_fifo),
+    .fifo_ready_next       (fifo_ready_next),
     .fifo_read_row         (fifo_read_row),
     .bank_read_data        (masked_read_data),
     .read_group            (masked_read_group),
@@ -92,9 +92,17 @@ module egress_reads_check (
     for (int s = 0; s < 80; s++)
       if (calendar_enable[s])
         assume (calendar_fifo[7*s +: 2] == 2'(s) && calendar_fifo[7*s +: 7] < 7'd80);
-    if (shadow_first_enable)
-      assume (shadow_first_fifo[1:0] == 2'd0 && shadow_first_fifo < 7'd80);
+    for (int s = 0; s < 2; s++)
+      if (shadow_start_enable[s])
+        assume (shadow_start_fifo[7*s +: 2] == 2'(s) && shadow_start_fifo[7*s +: 7] < 7'd80);
+    if (calendar_commit)
+      assume (calendar_sync);
   end
+
+  // the bank writer's read rows count 0, 1, 2 from reset
+  always_comb
+    for (int n = 0; n < 80; n++)
+      assume (fifo_read_row[2*n +: 2] != 2'd3);
 
   // a group's bank outputs count two cycles after a request of that group
   logic       request_delayed;
@@ -125,17 +133,25 @@ module egress_reads_check (
     end
   end
 
-  // the ready bit and read row of the fifo named by the request
-  logic       read_ready;
-  logic [1:0] read_row;
+  // the ready bit and read row of the fifo named by the request, as the bank writer gave them in
+  // the lookup cycle before it
+  logic [79:0]  lookup_ready;
+  logic [159:0] lookup_read_row;
+  logic         read_ready;
+  logic [1:0]   read_row;
+
+  always_ff @(posedge clk) begin
+    lookup_ready <= fifo_ready_next;
+    lookup_read_row <= fifo_read_row;
+  end
 
   always_comb begin
     read_ready = 1'b0;
     read_row = 2'd0;
     for (int n = 0; n < 80; n++) begin
       if (read_fifo == 7'(n)) begin
-        read_ready = fifo_ready[n];
-        read_row = fifo_read_row[2*n +: 2];
+        read_ready = lookup_ready[n];
+        read_row = lookup_read_row[2*n +: 2];
       end
     end
   end
