@@ -10,7 +10,10 @@ module slice_request_fields_check (
   input logic [30:0] other_data
 );
 
-  logic trigger;
+  logic       trigger;
+  logic       fifo_clear;
+  logic [6:0] original_clear_index;
+  logic [6:0] masked_clear_index;
 
   miter pair (
     .in_clk                    (clk),
@@ -22,6 +25,9 @@ module slice_request_fields_check (
     .in_other_request_write    (request_valid ? request_write : other_write),
     .in_other_request_address  (request_valid ? request_address : other_address),
     .in_other_request_data     (request_valid ? request_data : other_data),
+    .gold_fifo_clear           (fifo_clear),
+    .gold_fifo_clear_index     (original_clear_index),
+    .gate_fifo_clear_index     (masked_clear_index),
     .trigger                   (trigger)
   );
 
@@ -37,5 +43,9 @@ module slice_request_fields_check (
 
   always_comb
     assert (!trigger);
+
+  always_comb
+    if (fifo_clear)
+      assert (original_clear_index == masked_clear_index);
 
 endmodule
