@@ -66,6 +66,8 @@ module bank_writer #(
   logic [SLOTS-1:0]        slot_dropped;
   logic [FIFOS-1:0]        overflow_event;
   logic [FIFOS-1:0]        slot_busy_event;
+  logic [FIFOS-1:0]        byte_arrived;
+  logic [FIFOS-1:0]        fifo_cleared;
 
   // lanes arrive decoded from their source registers, slot index m as
   // one-hot m mod 4 in bits 3:0 and one-hot m div 4 in bits 8:4
@@ -264,6 +266,8 @@ module bank_writer #(
       end
     end
 
+    assign byte_arrived[n] = arrive;
+    assign fifo_cleared[n] = clear;
     assign fifo_pending_valid[n] = pending_valid;
     assign fifo_next_piece[n] = next_piece;
     assign fifo_fill_row[n] = fill_row;
@@ -388,6 +392,30 @@ module bank_writer #(
     if (rst_n && reset_seen) begin
       assert (overflow_event == '0);
       assert (slot_busy_event == '0);
+    end
+  end
+
+  // byte spacing
+  // the bank-write bounds rest on bytes of one fifo coming at least five cycles apart (specification,
+  // Byte lanes), and a clear starts the count again
+  for (genvar n = 0; n < FIFOS; n++) begin : g_spacing
+    logic [2:0] quiet_cycles;
+
+    initial
+      quiet_cycles = 3'd4;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || fifo_cleared[n])
+        quiet_cycles <= 3'd4;
+      else if (byte_arrived[n])
+        quiet_cycles <= 3'd0;
+      else if (quiet_cycles != 3'd4)
+        quiet_cycles <= quiet_cycles + 3'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen && byte_arrived[n] && !fifo_cleared[n])
+        assert (quiet_cycles == 3'd4);
     end
   end
 
