@@ -156,13 +156,26 @@ module egress_reads_check (
     end
   end
 
-  // requests name a ready fifo of the group read, at its read row
+  // requests name a ready fifo of the group read, at its read row, and two requests of one group
+  // never come in consecutive cycles
+  logic       last_request;
+  logic [1:0] last_group;
+
+  initial
+    last_request = 1'b0;
+
+  always_ff @(posedge clk) begin
+    last_request <= rst_n && read_request;
+    last_group <= read_group;
+  end
+
   always_comb begin
     if (read_request) begin
       assert (read_fifo < 7'd80);
       assert (read_fifo[1:0] == read_group);
       assert (read_ready);
       assert (read_address == 6'(3 * read_fifo[6:2]) + 6'(read_row));
+      assert (!(last_request && last_group == read_group));
     end
   end
 
