@@ -372,7 +372,8 @@ eco-signoff-%:
 
 # formal proofs of the survivors of the mutant check, one sby script each; sby exits with an error
 # unless its proof passes, so a failed, undecided or timed out proof fails the target
-mutant_proofs := calendar_residue egress_reads bank_write_enable port_reset station_request_gate slice_request_fields
+mutant_proofs := calendar_residue egress_reads bank_write_enable piece_timing source_row port_reset station_request_gate \
+	slice_request_fields
 
 mutant-proofs: $(addprefix mutant-proof-,$(mutant_proofs))
 
