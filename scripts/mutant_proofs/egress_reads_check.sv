@@ -156,17 +156,21 @@ module egress_reads_check (
     end
   end
 
-  // requests name a ready fifo of the group read, at its read row, and two requests of one group
-  // never come in consecutive cycles
+  // requests name a ready fifo of the group read, at its read row. two requests of one group never
+  // come in consecutive cycles, and no request follows a reset cycle.
   logic       last_request;
   logic [1:0] last_group;
+  logic       last_running;
 
-  initial
+  initial begin
     last_request = 1'b0;
+    last_running = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     last_request <= rst_n && read_request;
     last_group <= read_group;
+    last_running <= rst_n;
   end
 
   always_comb begin
@@ -176,6 +180,7 @@ module egress_reads_check (
       assert (read_ready);
       assert (read_address == 6'(3 * read_fifo[6:2]) + 6'(read_row));
       assert (!(last_request && last_group == read_group));
+      assert (last_running);
     end
   end
 
