@@ -150,3 +150,4 @@ r34,slot_switch,route repair,13.1,,-5.2,,,,edits only: 529 delay cells; hold 14.
 ci12,all,ci,,,,,,,10 of 10 steps passed in 25.3 min on a clean clone of 012d478 (main with the CI placement change the switch closure and the late change) at a machine load of 20 to 28 beside the slice's detailed route
 r35,demux_slice,eco function checks,,,,,,,reduced late change: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 27/30 20/20; new survivor ring_residue[26] inverted at the odd-word residue multiplexer, no direct alarm on ring 13 in S6); S6 271719 cycles 17630 ODU-AIS words 111 reads
 r35,dmx_top,eco function checks,,,,,,,reduced late change: design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's)
+r38,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851c945; slice survivors bank 0 group 3 write enable stuck at 1 (2-induction with invariants 2.6 min; no byte spacing) and source_row[0] inverted (piece_timing PDR 20.4 min and source_row 1.1 min on the byte spacing; new RTL spacing assertion checked by the bench); top proofs pass (port_reset 2.5 min; station_request_gate 1 s; slice_request_fields 3.1 min after its clear index fix); every bad task fails
