@@ -332,7 +332,9 @@ FIFO appear in stream order, at most one in any five cycles. Direct tributaries 
 TS gets one byte a round. Each context's elastic buffer meets it by sending every byte of an entity
 at a fixed offset from the entity's arrival instead of packing the data bytes together, since
 entities arrive at least five cycles apart and two lanes empty an entity in four cycles. The
-bank-write bounds below rest on this spacing. The lane registers hold the FIFO index n decoded, so
+bank-write bounds below rest on this spacing, and an assertion in the bank writer checks it at every
+FIFO, counting again from each FIFO clear. Two tributaries on one FIFO break the spacing, so a
+simulation of that case stops at the assertion. The lane registers hold the FIFO index n decoded, so
 that the bank writer's byte steering and clock gate enables start from flops. A lane carries the
 group n mod 4 one-hot with the valid bit folded in, and the slot index m = n div 4 as one-hot
 m mod 4 and one-hot m div 4.
@@ -908,6 +910,10 @@ failing test, named in its commit and added below.
        112 active Cm registers of a context is driven from the flop ``multiframe_start``. The
        latency and every port stream are unchanged. On the RTL before the bank writer's restructure
        the size check counted 72,745 cells (72,616 before).
+   * - An assertion in the bank writer checks the byte spacing of every FIFO (run r38)
+     - The formal proof that the survivor ``source_row[0]`` inverted of the mutant check is
+       equivalent rests on the spacing, which no check covered. Synthesis ignores assertions, and
+       the bank writer elaborates to the same 18,564 cells with them ignored.
 
 .. list-table::
    :header-rows: 1
