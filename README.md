@@ -101,7 +101,7 @@ placement or global-route estimates.
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
 | line and branch coverage | 90% each | top 99.3%, 98.3%; slice 100%, 99.3% (r33); switch 97.4%, 95.9% (r26) | r33, r26 | db12c2c, 58ab190 |
-| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 90.0%, 100% and top 93.3%, 100% (r33), with three survivors in the slice and two in the top; the top's two are proved equivalent (r32), the slice's three are argued, not proved | r33, r32, r26 | db12c2c, fdb612c, 58ab190 |
+| mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 90.0%, 100% and top 93.3%, 100% (r33), with three survivors in the slice and two in the top; the top's two and two of the slice's are proved equivalent (r38, r32), the slice's third is argued | r38, r33, r32, r26 | db12c2c, fdb612c, 58ab190 |
 | testbench time, both runs | under 40 s together | 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r33, r26 | db12c2c, 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | late change, cells added to the slice | at most 5% | 4.66% by the size check (75,221 against 71,873); 4.76% of the placed slice's 89,603 cells in the ECO of the earlier form (5.13% by the size check) on the global-route database | r35 | 0ed4228, 3376c1d |
@@ -153,15 +153,17 @@ floorplan settings in CI.
   inferred by synthesis) and by the slice's restructure (bank writer, read path, contexts' pair
   events, runs r27 and r28), which the specification's RTL freeze section lists with the reasons.
   The slice takes its freeze outline of 250.56 x 140.40 um from commit ff7e4d6 on.
-- Mutant survivors (r32, r33). The mutant check left two at each level at commit fdb612c, and `make
-  mutant-proofs` runs a formal equivalence proof of each one worked on (scripts/mutant_proofs/). The
-  top's two are proved equivalent: the first stage of the second reset synchronizer never reset,
-  with the test pins static, and the test enable of slice 3's station request gate stuck at 1, in
-  two proofs (the station, and the slice's configuration path, which ignores the request word
-  outside request cycles). Bank 0 of group 3's SRAM write enable stuck at 1 (slice) is not proved:
-  PDR ran 20 minutes without a result, the proof assumes the specification's spacing of one byte a
-  FIFO in five cycles, which nothing checks, and the target fails on it. The slice's second
-  survivor, `source_row[0]` inverted in the wrap branch of bank 4 of group 0, was not worked on.
+- Mutant survivors (r32, r33, r38). The mutant check left two at each level at commit fdb612c, and
+  `make mutant-proofs` proves each one equivalent (scripts/mutant_proofs/, 8 proofs). The top's two
+  are the first stage of the second reset synchronizer never reset, with the test pins static, and
+  the test enable of slice 3's station request gate stuck at 1, in two proofs (the station, and the
+  slice's configuration path, which ignores the request word outside request cycles). The slice's
+  two are bank 0 of group 3's SRAM write enable stuck at 1, proved by induction with invariants on
+  the bank writer's own pending-slot assertions, and `source_row[0]` inverted in the wrap branch of
+  bank 4 of group 0, proved on the specification's byte spacing, which an assertion in the bank
+  writer now checks in every bench run (r38). With two tributaries on one FIFO the spacing fails and
+  the second of these would write into another tributary's row, a case that no bench run can reach
+  while that assertion stops it.
   Since the bank writer and reader changed, the slice's draw also leaves an inverted data position
   in the syndrome compare, which no word from the ports can reach (argued, r33).
 - The late change (document Integration notes, section Late change) is not signed off. It covers
@@ -216,7 +218,7 @@ outline, pins and macros to the frozen ones (`make eco-unchanged`) and stream th
 Late change). `make signoff` ends with these steps.
 
 Tools used where they are installed: the `signoff` command (the project's sign-off), Yosys with
-read_slang, SymbiYosys with ABC's PDR (the mutant proofs), OpenROAD and OpenSTA, Verilator, Icarus
+read_slang, SymbiYosys with ABC's PDR and Yices (the mutant proofs), OpenROAD and OpenSTA, Verilator, Icarus
 Verilog (four-state simulation), KLayout (GDS and layout pictures), Python 3.11 with NumPy
 (reference model), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
