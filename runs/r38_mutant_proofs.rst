@@ -132,6 +132,26 @@ Results
 present RTL before this run only the top's two passed, while three failed as above and the old bank
 write enable proof was not run again.
 
+Sign-off's function checks with the assertion
+---------------------------------------------
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 851c945
+passes at both levels. The lock is not applicable in the worktree, which has no lock folder beside
+it. The draws leave the four survivors of r32, the slice's second at the line that the assertion's
+declarations moved::
+
+    note: survivor 11 (all): rtl/sram_64x21.sv:10: writer.g_group[3].g_bank[0].bank_write stuck at 1 at pin we_in of writer.g_group[3].g_bank[0].bank.memory
+    note: survivor 26 (all): rtl/bank_writer.sv:328: writer.g_group[0].g_bank[4].source_row[0] inverted in 'source_row - 2'd1', in the logic of writer.g_group[0].g_bank[4].write_row (Yosys's $sub, pin A, bit 0 of 2)
+    note: survivor 16 (all): rtl/clock_gate.sv:8: g_partition[0].u_station.u_request_gate.scan_en stuck at 1 at pin SE of g_partition[3].u_station.u_request_gate.gate
+    note: survivor 23 (all): rtl/reset_synchronizer.sv:12: u_port_reset.first_stage is never reset
+
+===============  ======  ========  ======================  ============
+Level            Lines   Branches  Mutants (all, control)  Bench
+===============  ======  ========  ======================  ============
+``demux_slice``  100%    99.35%    28/30, 20/20            5 of 5 items
+``dmx_top``      99.34%  98.34%    28/30, 20/20            5 of 5 items
+===============  ======  ========  ======================  ============
+
 What rests on checks other than a proof
 ---------------------------------------
 
@@ -146,5 +166,5 @@ Two tributaries on one FIFO break the spacing. The interface document gives that
 both tributaries corrupted, but the mutant can also write into the row of FIFO n + 4, another
 tributary. No bench test can show this while the bank writer's assertions stop a simulation of the
 case, so the survivor is equivalent on every stream with the specification's spacing and not
-otherwise. The slice's third survivor, an inverted data position in the syndrome compare (r33),
-was not worked on here and stays argued.
+otherwise. The slice's third survivor of r33, an inverted data position in the syndrome compare,
+does not appear in this draw, was not worked on here and stays argued.

@@ -151,3 +151,5 @@ ci12,all,ci,,,,,,,10 of 10 steps passed in 25.3 min on a clean clone of 012d478 
 r35,demux_slice,eco function checks,,,,,,,reduced late change: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 27/30 20/20; new survivor ring_residue[26] inverted at the odd-word residue multiplexer, no direct alarm on ring 13 in S6); S6 271719 cycles 17630 ODU-AIS words 111 reads
 r35,dmx_top,eco function checks,,,,,,,reduced late change: design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's)
 r38,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851c945; slice survivors bank 0 group 3 write enable stuck at 1 (2-induction with invariants 2.6 min; no byte spacing) and source_row[0] inverted (piece_timing PDR 20.4 min and source_row 1.1 min on the byte spacing; new RTL spacing assertion checked by the bench); top proofs pass (port_reset 2.5 min; station_request_gate 1 s; slice_request_fields 3.1 min after its clear index fix); every bad task fails
+r38,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 100% branches 99.35% mutants 28/30 20/20; survivors 11 and 26 are the two proved in r38; lock not applicable in the worktree
+r38,dmx_top,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 99.34% branches 98.34% mutants 28/30 20/20; survivors 16 and 23 are the two proved in r32 and r38; lock not applicable in the worktree
