@@ -19,6 +19,9 @@ set row_pitch [expr {floor(($core_top - $core_bottom) / $bank_rows / 0.048) * 0.
 set bank_columns [expr {([llength $banks] + $bank_rows - 1) / $bank_rows}]
 set block_left [expr {$core_left + floor(($core_right - $egress_room - $bank_columns * $column_pitch - $core_left) / 0.054) * 0.054}]
 set block_top [expr {round(($core_top + $core_bottom + $bank_rows * $row_pitch) / 2 / 0.048) * 0.048}]
+# each bank sits in the middle of its row, since the lowest row at the core's edge had no gap below
+# it and the wires of the two lowest rows overflowed in the one gap above each (r37)
+set row_offset [expr {floor(($row_pitch - $bank_height) / 2 / 0.048) * 0.048}]
 foreach entry [lsort -integer -index 0 $banks] {
   lassign $entry index inst
   set group [expr {$index / 8}]
@@ -27,7 +30,7 @@ foreach entry [lsort -integer -index 0 $banks] {
   set row [expr {2 * $group + $piece / 4}]
   set x [expr {$block_left + $column * $column_pitch + ($column_pitch - $bank_width)}]
   set x [expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}]
-  set y [expr {$block_top - ($row + 1) * $row_pitch}]
+  set y [expr {$block_top - ($row + 1) * $row_pitch + $row_offset}]
   place_fixed $inst $x $y
 }
 utl::info FLW 21 "[llength $banks] banks in $bank_columns columns of $bank_rows from x $block_left um"
