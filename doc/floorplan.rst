@@ -170,7 +170,11 @@ In the slice the 32 banks form a block of four columns of eight in the east, 56.
 rows stand 17.28 um apart over the core's height. The banks block M1 to M4, so the wires between the
 bank writer, the further columns and the egress reader cross the block on M2 and M4 in the gaps
 between rows and on M6 over them. Packed into 89.6 um, the block left those wires M6 alone, which
-overflowed at global route (run r30). Bank k of group g sits in column k mod 4 and row 2g + k div 4,
+overflowed at global route (run r30). Each bank sits in the middle of its row, with 3.024 um above
+and below it. With the banks at the bottom of their rows, the lowest row stood on the core's edge,
+the wires of the two lowest rows shared the one gap above each, and global route overflowed on 102
+edges there (run r37); centred, the full global route overflows on 75 edges spread over the block,
+and 6 congestion markers are left after the route stage's repair (run r40). Bank k of group g sits in column k mod 4 and row 2g + k div 4,
 so the eight banks of a group form a band of two rows, and the group's FIFOs and write schedule are
 placed in the same band west of them. In the first arrangement (column g, row k) each group spanned
 the block's full height, and its writer logic interleaved with the other groups' across the block
