@@ -27,20 +27,21 @@ index fd3b487..eea57ee 100644
      "data": [
        "tests/cases"
 diff --git a/model/cases.py b/model/cases.py
-index 7e2292c..9c748ed 100644
+index 7e2292c..622c7e9 100644
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -127,6 +127,9 @@ class Builder:
+@@ -127,6 +127,10 @@ class Builder:
          self.reads = 0
          self.cycle_base = 0
          self.data_end = None
 +        self.planned_writes = [[] for _ in range(SLICES)]
 +        self.ais_records = {}
++        self.resume_records = {}
 +        self.alarm_reads = {}
  
      # timing of the ingress streams
      def valid_cycle(self, slice_index, cycle):
-@@ -241,6 +244,7 @@ class Builder:
+@@ -241,6 +245,7 @@ class Builder:
          self.receivers = None
          self.fifo_info = {}
          self.crc8_read = {}
@@ -48,7 +49,7 @@ index 7e2292c..9c748ed 100644
          self.now = INIT_MAX
          self.sure_now = 0
  
-@@ -342,6 +346,10 @@ class Builder:
+@@ -342,6 +347,10 @@ class Builder:
          known = config.table_read(address)
          if known is not None:
              return known[0], known[1], 0x7FFFFFFF
@@ -59,7 +60,7 @@ index 7e2292c..9c748ed 100644
          if self.receivers is None:
              raise ValueError("status read before the traffic is defined")
          if self.sure_now < self.now:
-@@ -374,9 +382,51 @@ class Builder:
+@@ -374,9 +383,51 @@ class Builder:
          if 0x640 <= address < 0x6A0:
              context, k = divmod(address - 0x640, 8)
              valid, cm = registers.value(word, ("nested_status", context, k), (False, 0), margin=300)
@@ -112,7 +113,7 @@ index 7e2292c..9c748ed 100644
      def unread_fifos(self, slice_index):
          """Byte arrival words of every FIFO with data that no enabled calendar slot reads."""
          config = self.configs[slice_index]
-@@ -469,7 +519,11 @@ class Builder:
+@@ -469,7 +520,11 @@ class Builder:
              for context in self.context_odu2[i]:
                  for k in range(8):
                      nested[(context, k)] = config.nested_entry(context, k)
@@ -125,27 +126,32 @@ index 7e2292c..9c748ed 100644
              self.receivers.append(receiver)
          self.identify_streams()
  
-@@ -488,7 +542,18 @@ class Builder:
+@@ -488,7 +543,23 @@ class Builder:
                  if data.size == 0:
                      self.fifo_info[code] = (i, fifo, None, words)
                      continue
 -                first = self.find_first(code, data)
++                # the testbench follows a stream of data, odu-ais and data again, each part optional
 +                segments = receiver.segments[fifo]
++                parts = "".join("D" if position is None else "A" for at, position in segments)
++                if parts not in ("D", "A", "DA", "AD", "DAD"):
++                    raise ValueError("%s: more than one odu-ais part, which no test case has" % odu.describe_code(code))
 +                ais = [(at, position) for at, position in segments if position is not None]
-+                if len(ais) > 1 or (ais and segments[-1][1] is None):
-+                    raise ValueError("%s: data after odu-ais, which no test case has" % odu.describe_code(code))
 +                data_end = ais[0][0] if ais else data.size
 +                first = self.find_first(code, data[:data_end]) if data_end else 0
 +                if ais:
 +                    at, position = ais[0]
-+                    expected = odu.ais_array(position + np.arange(data.size - at))
-+                    if not np.array_equal(expected, data[at:]):
++                    resume = segments[-1][0] if parts.endswith("AD") else data.size
++                    expected = odu.ais_array(position + np.arange(resume - at))
++                    if not np.array_equal(expected, data[at:resume]):
 +                        raise ValueError("%s: odu-ais stream departs from the generator" % odu.describe_code(code))
 +                    self.ais_records[(self.era, code)] = (at, position)
++                    if resume < data.size:
++                        self.resume_records[(self.era, code)] = (resume, self.find_first(code, data[resume:]))
                  self.fifo_info[code] = (i, fifo, first, words)
  
      def find_first(self, code, data):
-@@ -517,6 +582,10 @@ class Builder:
+@@ -517,6 +588,14 @@ class Builder:
              least = max(0, complete - 2) if code in seen else 0
              record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
              self.tributary_records.append(record)
@@ -153,10 +159,14 @@ index 7e2292c..9c748ed 100644
 +                at, position = self.ais_records[(self.era, code)]
 +                record = (0x03 << 56) | (position << 38) | (at << 16) | (self.era << 12) | code
 +                self.tributary_records.append(record)
++            if (self.era, code) in self.resume_records:
++                at, resumed = self.resume_records[(self.era, code)]
++                record = (0x04 << 56) | (resumed << 38) | (at << 16) | (self.era << 12) | code
++                self.tributary_records.append(record)
  
      def close_data(self):
          """Ends the part of the era that the progress checks count, before connections are removed."""
-@@ -624,9 +693,13 @@ def program_map(builder, table, skip=()):
+@@ -624,9 +703,13 @@ def program_map(builder, table, skip=()):
  
  def opening(builder):
      """The first reset, with a header already offered and the ingress running from the first cycle after it."""
@@ -172,7 +182,7 @@ index 7e2292c..9c748ed 100644
      error, data, mask = builder.decoder.word(word)[0]
      builder.emit((EXPECT << 56) | READ_BOUND)
      builder.emit((FULL_MASK << 32) | (error << 31) | data)
-@@ -1074,7 +1147,145 @@ def odu2_errors():
+@@ -1074,7 +1157,179 @@ def odu2_errors():
      return b
  
  
@@ -181,17 +191,24 @@ index 7e2292c..9c748ed 100644
 +    """Case S6: ODU0s whose JCs fail CRC-8 in two multiframes in a row receive ODU-AIS from the next."""
 +    b = Builder("late_change", seed=31, leads=(1400, 1417, 1441, 1473), gaps=(0, 0, 67, 0))
 +    opening(b)
-+    multiframes = 4
++    multiframes = 5
 +
-+    # entries of multiframes 0 to 3: a flip corrupts the JC of its multiframe after its CRC-8 is formed
++    # entries of multiframes 0 to 4: a flip corrupts the JC of its multiframe after its CRC-8 is formed
 +    def entries(flips, cm=odu.ODU0_NOMINAL_CM, cnd=0x155):
 +        return [(cm, cnd, 0x0100 if flip else 0, 0) for flip in flips] + [(cm, cnd, 0, 0)]
 +
-+    # alarm from multiframe 2 on: the first TS of a round on rings 0 and 8, the last of a round, a TS whose
-+    # own cm differs from the nominal one, and TS on both ring groups in a slice with ingress gaps
-+    alarms = {0: (0, 12, 19, 40, 79), 1: (30,), 2: (47, 72), 3: (8, 38)}
-+    special = {(i, t): entries((1, 1, 1)) for i in alarms for t in alarms[i]}
++    # alarm from multiframe 2 to the end: the first TS of a round on rings 0 and 8, the last of a round, a TS
++    # of ring 13 in three slices, and TS on both ring groups in a slice with ingress gaps
++    staying = {0: (0, 40, 61, 79), 1: (13, 30), 2: (47,), 3: (13, 38)}
++    special = {(i, t): entries((1, 1, 1, 1)) for i in staying for t in staying[i]}
++    special[(0, 12)] = entries((1, 1, 1))
++    # alarm in multiframe 2 alone, with a good JC in it, and the TS's own data from multiframe 3: TS of
++    # ring 13 in alarm words 0x0701 and 0x0702, and a TS of the slice with ingress gaps
++    leaving = {(0, 45): 3, (0, 77): 3, (2, 45): 3, (2, 72): 3, (0, 19): 4, (3, 8): 4}
++    special.update({key: entries((1, 1, 0)) for key, multiframe in leaving.items() if multiframe == 3})
++    # alarm in multiframes 2 and 3, and own data from 4: a TS whose own cm differs from the nominal one
 +    special[(0, 19)] = entries((1, 1, 1), cm=15000)
++    special[(3, 8)] = entries((1, 1, 1))
 +    # no alarm: one failure, a good JC between, and a history cleared by a write of the entry
 +    special[(0, 5)] = entries((0, 1, 0))
 +    special[(0, 6)] = entries((1, 0, 0))
@@ -204,22 +221,26 @@ index 7e2292c..9c748ed 100644
 +    members = {(1, t): (0, odu2_slots.index(t)) for t in odu2_slots}
 +
 +    # an ODU2 in every other context, whose first whole frame starts an OPU2 multiframe, so that its
-+    # nested multiframes 1 and 2 are the first two after the context locks. Two nested ODU0s, one on
-+    # each of the context's lanes, fail in both and receive ODU-AIS from nested multiframe 3, in ODU4
-+    # multiframe 3, and a third fails in nested multiframe 1 only.
++    # nested multiframes 1 and 2 are the first two after the context locks. Nested ODU0s on both of the
++    # context's lanes fail in both and receive ODU-AIS from nested multiframe 3, in ODU4 multiframe 3.
++    # Outside slice 2, whose ingress gaps put its nested multiframe 4 too late, one of them fails in
++    # nested multiframe 3 as well and stays in alarm to the end, and the others have a good JC there
++    # and carry their own data again from nested multiframe 4, in ODU4 multiframe 4. Another fails in
++    # nested multiframe 1 only.
 +    odu2_entries = entries((0, 0, 0), cm=odu.ODU2_NOMINAL_CM)
-+    nested_plans = {(0, 0): (24, (0, 5), 3), (0, 1): (48, (1, 6), 2), (1, 1): (56, (3, 4), 7),
-+                    (2, 0): (8, (2, 7), 1), (2, 1): (24, (0, 5), 6), (3, 0): (40, (1, 6), 0),
-+                    (3, 1): (56, (2, 7), 4)}
-+    nested_alarms = {}
-+    for (i, context), (first, pair, once) in nested_plans.items():
++    nested_plans = {(0, 0): (24, (0,), (1, 5), 3), (0, 1): (48, (1,), (4, 6), 2), (1, 1): (56, (3,), (4,), 7),
++                    (2, 0): (8, (2, 7), (), 1), (2, 1): (24, (0, 5), (), 6), (3, 0): (40, (1,), (6,), 0),
++                    (3, 1): (56, (2,), (7,), 4)}
++    for (i, context), (first, stay, leave, once) in nested_plans.items():
 +        slots = list(range(first, first + 8))
-+        flips = {k: (0, 1, 1, 1) for k in pair}
++        flips = {k: (0, 1, 1, 1, 1) for k in stay}
++        flips.update({k: (0, 1, 1, 0) for k in leave})
 +        flips[once] = (0, 1, 0, 0)
 +        nested = [entries(flips.get(k, (0, 0, 0, 0)), cm=odu.NESTED_NOMINAL_CM) for k in range(8)]
 +        b.context_odu2[i][context] = b.odu2_traffic(i, slots, odu2_entries, nested, lock_residue=0)
 +        members.update({(i, t): (context, slots.index(t)) for t in slots})
-+        nested_alarms[(i, context)] = pair
++    nested_alarms = {(i, context): plan[1] + plan[2] for (i, context), plan in sorted(nested_plans.items())}
++    nested_leaving = {(i, context): plan[2] for (i, context), plan in sorted(nested_plans.items())}
 +
 +    for i in range(SLICES):
 +        for t in range(odu.SLOTS):
@@ -285,14 +306,21 @@ index 7e2292c..9c748ed 100644
 +    for i in range(SLICES):
 +        b.read(i, 0x0800)
 +
-+    # multiframe 3: the nested alarms are set while odu-ais flows, and a read leaves them set
++    # multiframe 3: the alarms that had a good JC in multiframe 2 have ended, so a read returns their
++    # bits once and clears them, while the bits of the TS still in alarm stay set
 +    fourth = b.multiframe_word(0, 3)
-+    for (i, context), pair in sorted(nested_alarms.items()):
-+        for k in pair:
++    for (i, context), alarms in nested_alarms.items():
++        for k in alarms:
 +            b.read(i, 0x0640 + 8 * context + k)
++    b.wait_words(fourth + 5000)
++    for i in (0, 2):
++        for address in (0x0701, 0x0702, 0x0701, 0x0702):
++            b.read(i, address)
++
++    # the nested alarms are set while odu-ais flows, and a read leaves them set
 +    b.wait_words(fourth + 30000)
-+    for (i, context), pair in sorted(nested_alarms.items()):
-+        for k in pair:
++    for (i, context), alarms in nested_alarms.items():
++        for k in alarms:
 +            b.read(i, 0x0640 + 8 * context + k)
 +    for k in range(8):
 +        b.read(3, 0x0648 + k)
@@ -300,15 +328,31 @@ index 7e2292c..9c748ed 100644
 +        b.read(3, 0x0648 + k)
 +    b.read(3, 0x0600 + 1)
 +
++    # multiframe 4: the direct alarms of multiframes 2 and 3 have ended, and in nested multiframe 4
++    # the nested ones with a good JC in nested multiframe 3. Their bits read 1 once, then 0.
++    fifth = b.multiframe_word(0, 4)
++    b.wait_words(fifth + 3000)
++    for i in (0, 3):
++        for address in (0x0700, 0x0700):
++            b.read(i, address)
++    b.wait_words(fifth + 11200)
++    for (i, context), alarms in nested_alarms.items():
++        word = b.word_at_cycle(i, b.cycle_of_word(0, b.now))
++        for k in nested_leaving[(i, context)]:
++            if b.receivers[i].registers.value(word, ("nested_alarm", context, k), 0):
++                raise ValueError("slice %d context %d nested TS %d: alarm not ended at its read" % (i, context, k + 1))
++        for k in alarms + nested_leaving[(i, context)]:
++            b.read(i, 0x0640 + 8 * context + k)
++
 +    # reset while odu-ais flows, with a read of an alarm word offered for the first cycle after it;
 +    # reset clears every history, alarm and alarm bit
-+    b.wait_words(fourth + 40000)
++    b.wait_words(fifth + 13500)
 +    offered_read(b, header(1, 0, 0x0700), 40)
 +    for i in range(SLICES):
 +        for address in (0x0700, 0x0701, 0x0702):
 +            b.read(i, address)
-+    for (i, context), pair in sorted(nested_alarms.items()):
-+        for k in pair:
++    for (i, context), alarms in nested_alarms.items():
++        for k in alarms:
 +            b.read(i, 0x0640 + 8 * context + k)
 +    b.wait_cycles(200)
 +    b.end()
@@ -601,7 +645,7 @@ index c529989..be1fa5f 100644
              return None
          return 1, 0
 diff --git a/tb/dmx_top_tb.sv b/tb/dmx_top_tb.sv
-index 957599e..d0f84d2 100644
+index 957599e..3255fa6 100644
 --- a/tb/dmx_top_tb.sv
 +++ b/tb/dmx_top_tb.sv
 @@ -13,6 +13,7 @@ module dmx_top_tb;
@@ -612,11 +656,16 @@ index 957599e..d0f84d2 100644
    localparam int CASE_WORDS = 32768;
    localparam int TABLE_ENTRIES = 8;
    localparam int ODU2_MAX = 16;
-@@ -207,12 +208,41 @@ module dmx_top_tb;
+@@ -207,16 +208,30 @@ module dmx_top_tb;
      return {field, check8, sent_cnd[9:5], 3'b000, sent_cnd[4:0], 3'b000, check5, 3'b000};
    endfunction
  
 -  function automatic logic [127:0] stream_word(input int code, input int unsigned first, input int unsigned index);
+-    logic [127:0] word;
+-    int unsigned base;
+-    base = first + 16 * index;
+-    for (int b = 0; b < 16; b++) begin
+-      word[127 - 8 * b -: 8] = pattern(code, base + b);
 +  // odu-ais of the late change, by the generator's position since reset
 +  function automatic logic [7:0] ais_byte(input int unsigned position);
 +    int unsigned offset;
@@ -627,7 +676,8 @@ index 957599e..d0f84d2 100644
 +    column = offset % ODU0_COLUMNS + 1;
 +    if (frame_row == 0 && column <= 3) begin
 +      return 8'hF6;
-+    end
+     end
+-    return word;
 +    if (frame_row == 0 && column <= 6) begin
 +      return 8'h28;
 +    end
@@ -638,100 +688,135 @@ index 957599e..d0f84d2 100644
 +      return 8'h00;
 +    end
 +    return 8'hFF;
-+  endfunction
-+
-+  // a tributary's stream: its pattern, and from byte ais_at on the generator's bytes
-+  function automatic logic [127:0] stream_word(input int code, input int unsigned first, input int unsigned ais_at,
-+                                               input int unsigned ais_first, input int unsigned index);
-     logic [127:0] word;
--    int unsigned base;
--    base = first + 16 * index;
-+    int unsigned position;
-     for (int b = 0; b < 16; b++) begin
--      word[127 - 8 * b -: 8] = pattern(code, base + b);
-+      position = 16 * index + b;
-+      if (position < ais_at) begin
-+        word[127 - 8 * b -: 8] = pattern(code, first + position);
-+      end else begin
-+        word[127 - 8 * b -: 8] = ais_byte(ais_first + position - ais_at);
-+      end
-     end
-     return word;
    endfunction
-@@ -657,6 +687,8 @@ module dmx_top_tb;
+ 
++
+   // check bookkeeping
+   int errors [GROUPS];
+   longint checks [GROUPS];
+@@ -473,6 +488,10 @@ module dmx_top_tb;
+   task automatic note_ingress(input int code, input longint byte_index);
+     longint position;
+     position = byte_index - longint'(first_byte[era][code]);
++    // bytes sent after an alarm has ended follow the odu-ais in their fifo
++    if (resume_at[era][code] != 32'hFFFF_FFFF && byte_index >= longint'(resume_first[era][code])) begin
++      position = byte_index - longint'(resume_first[era][code]) + longint'(resume_at[era][code]);
++    end
+     if (position >= 0 && position % 16 == 15) begin
+       word_ingress[code][(position / 16) % 8] = cycle;
+       word_ingress_index[code][(position / 16) % 8] = int'(position / 16);
+@@ -657,6 +676,10 @@ module dmx_top_tb;
  
    // tributaries
    int unsigned first_byte [ERAS][CODES];
 +  int unsigned ais_at [ERAS][CODES];
 +  int unsigned ais_first [ERAS][CODES];
++  int unsigned resume_at [ERAS][CODES];
++  int unsigned resume_first [ERAS][CODES];
    int unsigned minimum_words [ERAS][CODES];
    int unsigned window_rate [CODES];
    int next_word [CODES];
-@@ -671,6 +703,8 @@ module dmx_top_tb;
+@@ -664,6 +687,25 @@ module dmx_top_tb;
+   int timed_slot [CODES];
+   longint timed_period [CODES];
+ 
++  // a tributary's stream in an era: its pattern, from byte ais_at on the generator's bytes, and from
++  // byte resume_at on its pattern again, where it left off at ingress while odu-ais was written
++  function automatic logic [127:0] stream_word(input int code, input int era_index, input int unsigned index);
++    logic [127:0] word;
++    int unsigned position;
++    for (int b = 0; b < 16; b++) begin
++      position = 16 * index + b;
++      if (position < ais_at[era_index][code]) begin
++        word[127 - 8 * b -: 8] = pattern(code, first_byte[era_index][code] + position);
++      end else if (position < resume_at[era_index][code]) begin
++        word[127 - 8 * b -: 8] = ais_byte(ais_first[era_index][code] + position - ais_at[era_index][code]);
++      end else begin
++        word[127 - 8 * b -: 8] = pattern(code, resume_first[era_index][code] + position
++                                               - resume_at[era_index][code]);
++      end
++    end
++    return word;
++  endfunction
++
+   task automatic load_tributaries();
+     logic [63:0] record;
+     int pointer;
+@@ -671,6 +713,10 @@ module dmx_top_tb;
      for (int i = 0; i < CODES; i++) begin
        for (int r = 0; r < ERAS; r++) begin
          first_byte[r][i] = 0;
 +        ais_at[r][i] = 32'hFFFF_FFFF;
 +        ais_first[r][i] = 0;
++        resume_at[r][i] = 32'hFFFF_FFFF;
++        resume_first[r][i] = 0;
          minimum_words[r][i] = 0;
        end
        window_rate[i] = 0;
-@@ -686,6 +720,9 @@ module dmx_top_tb;
+@@ -686,6 +732,12 @@ module dmx_top_tb;
        if (record[63:56] == 8'h01) begin
          first_byte[record[13:12]][code] = 32'(record[37:16]);
          minimum_words[record[13:12]][code] = 32'(record[55:40]);
 +      end else if (record[63:56] == 8'h03) begin
 +        ais_at[record[13:12]][code] = 32'(record[37:16]);
 +        ais_first[record[13:12]][code] = 32'(record[55:38]);
++      end else if (record[63:56] == 8'h04) begin
++        resume_at[record[13:12]][code] = 32'(record[37:16]);
++        resume_first[record[13:12]][code] = 32'(record[55:38]);
        end else begin
          window_rate[code] = record[47:16];
        end
-@@ -723,6 +760,7 @@ module dmx_top_tb;
+@@ -723,6 +775,8 @@ module dmx_top_tb;
    longint window_ingress [SLICES];
    longint egress_words_checked = 0;
    longint nested_words_checked = 0;
 +  longint ais_words_checked = 0;
++  longint resumed_words_checked = 0;
  
    // config_in_ready first rises at calendar count 0 after a reset, and every calendar_start leaves
    // the east stations at count 14 of the same calendar
-@@ -833,7 +871,8 @@ module dmx_top_tb;
+@@ -833,7 +887,7 @@ module dmx_top_tb;
          expected_code = code;
          expected_index = index;
        end
 -      if (index >= 0 && data == stream_word(code, first_byte[era][code], index)) begin
-+      if (index >= 0 && data == stream_word(code, first_byte[era][code], ais_at[era][code], ais_first[era][code],
-+                                            index)) begin
++      if (index >= 0 && data == stream_word(code, era, index)) begin
          matched = 1'b1;
          for (int n = seen_epoch[stream] + 1; n <= e; n++) begin
            if (epoch_map[n][stream] != epoch_map[n - 1][stream] && period < new_first[n]) begin
-@@ -856,6 +895,9 @@ module dmx_top_tb;
+@@ -856,6 +910,13 @@ module dmx_top_tb;
          if (code % 256 >= 128) begin
            nested_words_checked++;
          end
-+        if (longint'(16 * index + 15) >= longint'(ais_at[era][code])) begin
++        if (longint'(16 * index + 15) >= longint'(ais_at[era][code])
++            && longint'(16 * index) < longint'(resume_at[era][code])) begin
 +          ais_words_checked++;
++        end
++        if (longint'(16 * index + 15) >= longint'(resume_at[era][code])) begin
++          resumed_words_checked++;
 +        end
          if (in_window) begin
            window_stream_words[stream]++;
            window_stream_code[stream] = code;
-@@ -874,7 +916,8 @@ module dmx_top_tb;
+@@ -873,8 +934,7 @@ module dmx_top_tb;
+       end else begin
          fail(GROUP_EGRESS, $sformatf("%s period %0d: got %032h, expected tributary %0d word %0d = %032h",
                                       stream_name(lane, slot_of_lane), period, data, expected_code,
-                                      expected_index, stream_word(expected_code, first_byte[era][expected_code],
+-                                     expected_index, stream_word(expected_code, first_byte[era][expected_code],
 -                                                                 expected_index)));
-+                                                                 ais_at[era][expected_code],
-+                                                                 ais_first[era][expected_code], expected_index)));
++                                     expected_index, stream_word(expected_code, era, expected_index)));
        end
      end
    endtask
-@@ -1396,8 +1439,8 @@ module dmx_top_tb;
+@@ -1396,8 +1456,9 @@ module dmx_top_tb;
        $display("model valid_words_per_cycle %0.4f over a window of %0d cycles", real'(model_valid_ppm) / 1.0e6,
                 window_cycles);
      end
 -    $display("egress words checked %0d, of nested ODU0s %0d, configuration reads %0d", egress_words_checked,
 -             nested_words_checked, reads_checked);
-+    $display("egress words checked %0d, of nested ODU0s %0d, of ODU-AIS %0d, configuration reads %0d",
-+             egress_words_checked, nested_words_checked, ais_words_checked, reads_checked);
++    $display("egress words checked %0d, of nested ODU0s %0d, of ODU-AIS %0d, of data after ODU-AIS %0d",
++             egress_words_checked, nested_words_checked, ais_words_checked, resumed_words_checked);
++    $display("configuration reads %0d", reads_checked);
      $display("direct words timed %0d, not timed %0d, delay %0d to %0d, bounds %0d and %0d", words_timed,
               words_untimed, delay_least, delay_most, egress_earliest, egress_certain + longint'(SLOTS) - 1);
      $display("FIGURE cycles %0d", cycle);
