@@ -143,7 +143,7 @@ test plan of the Specification.
        nested ODU0s, shared by all tributaries in alarm on it, advances once a round at the nominal
        Cm of its level and inserts FAS and MFAS.
      - ``late_change``, the third run that the late change's bench patch adds, which passes on the
-       changed RTL and fails on the frozen one (runs e01, r35)
+       changed RTL and fails on the frozen one (runs e01, r35, e02)
    * - B1
      - The FIFO depth was said to leave 58 cycles to spare. The word's row is free only two cycles
        after the lookup that reads it, so the bound is 165 - 27 - 80 - 2 = 56 cycles. With FIFO 0 in

@@ -1124,29 +1124,44 @@ analysis above (aligned pieces) and by the lockstep traffic of ``workload``, and
 no fourth pending slot fills. R7 and R8 are covered by runs of the flow.
 
 The late change's case (S6) is a third run, ``late_change``, which the late change's bench patch
-adds to the changed design. It runs over four OPU4 multiframes. Every slice carries direct ODU0s at
-nominal Cm. In slice 0 the JCs of TS 1, 13, 20 (whose own Cm is 15,000), 41 and 80 fail CRC-8 in
-multiframes 0 to 2, and so do those of TS 31 in slice 1, TS 48 and 73 in slice 2, which has ingress
-gaps, and TS 9 and 39 in slice 3, so that both ring groups and both row parities are met. These
-tributaries receive ODU-AIS from multiframe 2 on, which the testbench checks word by word against
-the generator's stream from reset, its frame alignment and MFAS included, while every other
-tributary's words are checked against its own data. TS 7 of slice 0 fails only in multiframe 0 and
-TS 6 only in multiframe 1, TS 70 fails in both with its entry written again between them, and the
-ODU2 in TS 17 to 24 of slice 1 fails in both at its highest member, and none of them enters alarm.
+adds to the changed design. It runs over five OPU4 multiframes, and every slice carries direct ODU0s
+at nominal Cm. The JCs of TS 1, 41, 62 and 80 of slice 0, TS 14 and 31 of slice 1, TS 48 of slice 2,
+which has ingress gaps, and TS 14 and 39 of slice 3 fail CRC-8 in multiframes 0 to 3, so these
+tributaries receive ODU-AIS from multiframe 2 to the end of the run. Both ring groups and both row
+parities are met, and ring 13 in three slices. The JCs of TS 46 and 78 of slice 0 and TS 46 and 73
+of slice 2 fail in multiframes 0 and 1 only, so these receive ODU-AIS in multiframe 2 and leave the
+alarm at the start of multiframe 3. TS 20 of slice 0, whose own Cm is 15,000, and TS 9 of slice 3
+fail in multiframes 0 to 2 and leave the alarm at the start of multiframe 4. The testbench checks
+every ODU-AIS word against the generator's stream from reset, its frame alignment and MFAS
+included, and the words after a tributary leaves the alarm against its own data from the byte at
+which its ingress stands at that multiframe start, with the egress timing of direct words. Every
+other tributary's words are checked against its own data. TS 13 of slice 0 fails in multiframes 0
+to 2 and its entry is written as unused in multiframe 2. TS 7 of slice 0 fails only in multiframe 0
+and TS 6 only in multiframe 1, TS 70 fails in both with its entry written again between them, and
+the ODU2 in TS 17 to 24 of slice 1 fails in both at its highest member, and none of them enters
+alarm.
+
 Each of the seven other contexts carries an ODU2 that locks at its first whole frame, which starts
-an OPU2 multiframe. In each, two nested ODU0s, one on each of the context's lanes, fail CRC-8 in the
-first three OPU2 multiframes and receive ODU-AIS from the third, checked against the context's
-generator, and a third fails in the first only and carries its own data from the third. The alarm
-words of every slice are read in multiframes 0, 1 and 2, twice in a row while insertion runs, and
-the entry of TS 13 is written as unused in multiframe 2, after which its bit reads 1 once and then
-0. The status words of the nested ODU0s in alarm are read before and twice during the nested
-insertion. The run ends with a reset of the subsystem while both kinds of insertion run, with a read
-of slice 0's alarm word offered so that the first cycle after the reset takes it, after which every
-alarm word and the nested status words read 0. On the frozen RTL the run fails at its first alarm
-read that expects a set bit, and by its stop at 40 mismatches on 30 reads and on the progress of all
-24 tributaries in alarm, whose FIFOs the frozen slice leaves without words (run r35). S6 does not
-cover leaving the alarm at the multiframe start after a good JC, since the testbench checks no data
-after ODU-AIS in a tributary's stream, nor a write of a nested entry during insertion.
+an OPU2 multiframe. In each, nested ODU0s on both of the context's lanes fail CRC-8 in the first two
+OPU2 multiframes and receive ODU-AIS from the third, checked against the context's generator, and
+another fails in the first only and carries its own data from the third. In slices 0, 1 and 3 one
+of them fails in the third as well and stays in alarm to the end, and the others have a good JC
+there and carry their own data again from the fourth, in OPU4 multiframe 4. These are OPU2 TS 2 and
+6 of context 0 and TS 5 and 7 of context 1 in slice 0, and one in each context of slices 1 and 3.
+In slice 2 the fourth OPU2 multiframe starts too late for the run, so both stay in alarm.
+
+The alarm words of every slice are read in multiframes 0, 1 and 2, twice in a row while insertion
+runs. After the write of TS 13's entry its bit reads 1 once and then 0. Words 0x0701 and 0x0702 of
+slices 0 and 2 are read twice in multiframe 3, and word 0x0700 of slices 0 and 3 twice in
+multiframe 4, so in each alarm word the bits of the tributaries whose alarm ended at the
+multiframe start read 1 once and then 0, while the bits of those still in alarm stay set. The
+status words of the nested ODU0s in alarm are read before and twice during the nested insertion,
+and again after the fourth OPU2 multiframe starts, twice for those whose alarm has ended, whose bit
+15 reads 1 and then 0. The run ends with a reset of the subsystem while both kinds of insertion run,
+with a read of slice 0's alarm word offered so that the first cycle after the reset takes it, after
+which every alarm word and the nested status words read 0. On the frozen RTL the run fails at its
+first alarm read that expects a set bit, and by its stop at 40 mismatches on 12 reads and 28 egress
+words (run e02). S6 does not cover a write of a nested entry during insertion.
 
 In both runs every egress calendar start after a reset is checked at calendar count 14, which
 fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it
