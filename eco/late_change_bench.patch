@@ -27,7 +27,7 @@ index fd3b487..eea57ee 100644
      "data": [
        "tests/cases"
 diff --git a/model/cases.py b/model/cases.py
-index 7e2292c..622c7e9 100644
+index 7e2292c..76656e2 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -127,6 +127,10 @@ class Builder:
@@ -182,7 +182,7 @@ index 7e2292c..622c7e9 100644
      error, data, mask = builder.decoder.word(word)[0]
      builder.emit((EXPECT << 56) | READ_BOUND)
      builder.emit((FULL_MASK << 32) | (error << 31) | data)
-@@ -1074,7 +1157,179 @@ def odu2_errors():
+@@ -1074,7 +1157,180 @@ def odu2_errors():
      return b
  
  
@@ -198,8 +198,9 @@ index 7e2292c..622c7e9 100644
 +        return [(cm, cnd, 0x0100 if flip else 0, 0) for flip in flips] + [(cm, cnd, 0, 0)]
 +
 +    # alarm from multiframe 2 to the end: the first TS of a round on rings 0 and 8, the last of a round, a TS
-+    # of ring 13 in three slices, and TS on both ring groups in a slice with ingress gaps
-+    staying = {0: (0, 40, 61, 79), 1: (13, 30), 2: (47,), 3: (13, 38)}
++    # of ring 13 in three slices, and TS on both ring groups in a slice with ingress gaps. In slice 0 every
++    # ring has a TS in alarm, so that each lane's residue multiplexer carries one in both row parities.
++    staying = {0: (0, 1, 4, 7, 9, 11, 14, 21, 34, 38, 40, 42, 61, 79), 1: (13, 30), 2: (47,), 3: (13, 38)}
 +    special = {(i, t): entries((1, 1, 1, 1)) for i in staying for t in staying[i]}
 +    special[(0, 12)] = entries((1, 1, 1))
 +    # alarm in multiframe 2 alone, with a good JC in it, and the TS's own data from multiframe 3: TS of
