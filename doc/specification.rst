@@ -1125,10 +1125,11 @@ no fourth pending slot fills. R7 and R8 are covered by runs of the flow.
 
 The late change's case (S6) is a third run, ``late_change``, which the late change's bench patch
 adds to the changed design. It runs over five OPU4 multiframes, and every slice carries direct ODU0s
-at nominal Cm. The JCs of TS 1, 41, 62 and 80 of slice 0, TS 14 and 31 of slice 1, TS 48 of slice 2,
-which has ingress gaps, and TS 14 and 39 of slice 3 fail CRC-8 in multiframes 0 to 3, so these
-tributaries receive ODU-AIS from multiframe 2 to the end of the run. Both ring groups and both row
-parities are met, and ring 13 in three slices. The JCs of TS 46 and 78 of slice 0 and TS 46 and 73
+at nominal Cm. The JCs of TS 1, 2, 5, 8, 10, 12, 15, 22, 35, 39, 41, 43, 62 and 80 of slice 0, TS 14
+and 31 of slice 1, TS 48 of slice 2, which has ingress gaps, and TS 14 and 39 of slice 3 fail CRC-8
+in multiframes 0 to 3, so these tributaries receive ODU-AIS from multiframe 2 to the end of the run.
+With the tributaries below, every ring of slice 0 has a TS in alarm, so every lane's multiplexers
+carry ODU-AIS in both row parities. The JCs of TS 46 and 78 of slice 0 and TS 46 and 73
 of slice 2 fail in multiframes 0 and 1 only, so these receive ODU-AIS in multiframe 2 and leave the
 alarm at the start of multiframe 3. TS 20 of slice 0, whose own Cm is 15,000, and TS 9 of slice 3
 fail in multiframes 0 to 2 and leave the alarm at the start of multiframe 4. The testbench checks

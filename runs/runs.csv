@@ -150,3 +150,6 @@ r34,slot_switch,route repair,13.1,,-5.2,,,,edits only: 529 delay cells; hold 14.
 ci12,all,ci,,,,,,,10 of 10 steps passed in 25.3 min on a clean clone of 012d478 (main with the CI placement change the switch closure and the late change) at a machine load of 20 to 28 beside the slice's detailed route
 r35,demux_slice,eco function checks,,,,,,,reduced late change: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 27/30 20/20; new survivor ring_residue[26] inverted at the odd-word residue multiplexer, no direct alarm on ring 13 in S6); S6 271719 cycles 17630 ODU-AIS words 111 reads
 r35,dmx_top,eco function checks,,,,,,,reduced late change: design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's)
+e02,demux_slice,eco function checks,,,,,,,S6 over five multiframes with direct and nested alarms that end after a good JC and a TS in alarm on every ring of slice 0: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 29/30 20/20; survivor the frozen bank write enable); 28/30 at c53f08b with ring_residue[26] surviving (lane 10 ring 2); S6 321719 cycles 60030 ODU-AIS words 4681 words of data after ODU-AIS 152 reads; bench runs 71 s
+e02,dmx_top,eco function checks,,,,,,,design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's); bench runs 71 s; make eco-bench 31 min 35 s at a load of about 14
+e02,demux_slice,eco function checks on the frozen RTL,,,,,,,S6 with the bench patch alone fails at its first alarm read; 12 of 61 reads and 28 egress words by its stop at 40 mismatches

@@ -105,7 +105,7 @@ placement or global-route estimates.
 | testbench time, both runs | under 40 s together | 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r33, r26 | db12c2c, 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | late change, cells added to the slice | at most 5% | 4.66% by the size check (75,221 against 71,873); 4.76% of the placed slice's 89,603 cells in the ECO of the earlier form (5.13% by the size check) on the global-route database | r35 | 0ed4228, 3376c1d |
-| late change, function | S6 passes and fails on the frozen RTL | S6 passes at both levels with coverage and mutants (slice 27 of 30, top 28 of 30); fails on the frozen RTL | r35 | 0ed4228, 3376c1d |
+| late change, function | S6 passes and fails on the frozen RTL | S6 passes at both levels with coverage and mutants (slice 29 of 30, top 28 of 30, the survivors the frozen design's; 27 of 30 at the slice in r35), with alarms that end after a good JC and bits cleared by reads at both levels; fails on the frozen RTL | e02, r35 | 0ed4228, 3b97809 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
 The top's whole sign-off run of r25 ended FAIL on its DRC and LVS, both now on the pending list.
@@ -166,8 +166,10 @@ floorplan settings in CI.
   in the syndrome compare, which no word from the ports can reach (argued, r33).
 - The late change (document Integration notes, section Late change) is not signed off. It covers
   direct and nested ODU0s and passes its function checks on the patched copy (bench, coverage and
-  mutants at both levels, with its case S6, which fails on the frozen RTL, run r35). By the size
-  check it adds 4.66% to the slice's cells (75,221 against 71,873), within the limit of 5%. Its ECO
+  mutants at both levels, with its case S6, which fails on the frozen RTL, runs r35 and e02). S6 now
+  ends direct and nested alarms after a good JC and checks the data that follows and the bits'
+  clear by a read, and the slice's only survivor is the frozen design's bank write enable (e02). By
+  the size check it adds 4.66% to the slice's cells (75,221 against 71,873), within the limit of 5%. Its ECO
   has run only in the change's earlier form (5.13% by the size check) on a copy of the slice's
   global-route database of r30, since no routed slice exists: 4,262 cells added (4.76% of 89,603),
   outline, pins and macros unchanged, setup -169.5 ps and hold -71.6 ps on global-route parasitics.
