@@ -1,17 +1,19 @@
 source flow/scripts/stage.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/repair_figures.tcl
 
 # repair on the routed database
 # an engineering change round on the detailed route. timing is read on extracted parasitics, and every
 # edit is local, so that the extracted wires around it still describe the design until the round
-# routes again: setup takes the fastest threshold flavour on its failing paths (same footprint, no new
-# wire), a net over its slew limit gets a stronger driver or a buffer beside its driver, and an input
-# that misses hold gets delay cells beside it. only new and resized cells move, and only their nets
-# are routed again.
+# routes again: an early clock leaf of port registers gets a buffer ahead of it, setup takes the
+# fastest threshold flavour on its failing paths (same footprint, no new wire), a net over its slew
+# limit gets a stronger driver or a buffer beside its driver, and an input that misses hold gets delay
+# cells beside it. only new and resized cells move, and repair_route.tcl routes the level again.
 read_corner_views {SS FF}
 read_db $out/5_route.odb
 set block [ord::get_db_block]
 file mkdir $out/reports
+file delete -force $out/reports/repair_setup_before.txt
 
 # a level that the Makefile's ROUTE_REPAIR_LEVELS does not name passes its route on unchanged
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR) ni {0 1}} {
@@ -21,7 +23,7 @@ if {!$::env(ROUTE_REPAIR)} {
   set handle [open $out/reports/repair_summary.txt w]
   puts $handle "skipped: $level is not named in ROUTE_REPAIR_LEVELS"
   close $handle
-  write_db $out/5_3_repair.odb
+  write_db $out/5_2_repair.odb
   exit
 }
 
@@ -41,36 +43,8 @@ if {$route_violations > 0} {
   set handle [open $out/reports/repair_summary.txt w]
   puts $handle "skipped: the detailed route left $route_violations violations"
   close $handle
-  write_db $out/5_3_repair.odb
+  write_db $out/5_2_repair.odb
   exit
-}
-
-# extracted parasitics, one set for both corners since the kit has one extraction corner
-define_process_corner -ext_model_index 0 X
-proc read_extracted {file} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $file
-  foreach corner {SS FF} {
-    read_spef -corner $corner $file
-  }
-}
-
-# the figures that the stage repairs, in the kit's time unit (ps): setup in the functional view, hold
-# with the scan enable free, so that shift paths count too
-proc report_repair_figures {label} {
-  global out free_test_controls
-  set hold_ss [sta::worst_slack -min -corner SS]
-  set hold_ff [sta::worst_slack -min -corner FF]
-  set_case_analysis 0 [get_ports $free_test_controls]
-  set setup [sta::worst_slack -max -corner SS]
-  set handle [open $out/reports/repair_summary.txt a]
-  puts $handle [format "%-8s setup SS %7.1f ps (%d endpoints)  hold SS %7.1f ps  hold FF %7.1f ps  slew violations %d  capacitance violations %d" \
-    $label $setup [llength [find_timing_paths -path_delay max -corner SS -group_path_count 100000 -slack_max 0]] \
-    $hold_ss $hold_ff [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  close $handle
-  unset_case_analysis [get_ports $free_test_controls]
-  return $setup
 }
 
 # constraints as after the tree, on the extracted wires; the parasitics are read once more after the
@@ -84,9 +58,13 @@ foreach corner {SS FF} {
 }
 file delete -force $out/reports/repair_summary.txt
 set setup_before [report_repair_figures before]
+set handle [open $out/reports/repair_setup_before.txt w]
+puts $handle $setup_before
+close $handle
 
-# the routed state, and an incremental global route that records it, so that its end routes only the
-# nets that the edits change
+# the routed state, and an incremental global route that records it
+# pin access comes first, as in the route stage: without it the global route's guides missed pins of
+# 2,828 nets in the detailed route (r38)
 set masters [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -98,6 +76,7 @@ if {![info exists route_adjustment]} {
   set route_adjustment 0.15
 }
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+pin_access
 global_route -start_incremental
 
 # the clock network, from the clock port through buffers, inverters and gates down to the registers
@@ -194,12 +173,63 @@ proc insert_cell {master_name name net pins x y} {
   return $inst
 }
 
-proc note {text} {
-  global out
-  set handle [open $out/reports/repair_summary.txt a]
-  puts $handle $text
-  close $handle
+# port register skew
+# a clock leaf whose port registers arrive earlier than the window around the register mean, less a
+# margin, gets a clock buffer ahead of its leaf buffer, pass after pass; a late leaf is only reported,
+# since the tree above it is shared. the window is sign-off's, 5% of the period, less 5 ps, and a
+# BUFx4 adds about 15 ps at the slow corner
+set skew_margin 5.0
+set skew_buffer BUFx4_ASAP7_75t_L
+set window [expr {0.05 * $clock_period_ps - $skew_margin}]
+set port_clock_pins {}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni $free_test_controls} {
+    lappend data_inputs $port
+  }
 }
+foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isSequential]} {
+    lappend port_clock_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+  }
+}
+# get_fanin from the outputs crashed the timer here, so each output's worst path names its register
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -corner SS -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {![$start is_top_level_port]} {
+    lappend port_clock_pins {*}[get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+  }
+}
+set skew_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set mean [mean_clock_arrival core_clk SS]
+  set early_leaves [dict create]
+  set late 0
+  foreach pin $port_clock_pins {
+    set arrival [clock_pin_latency $pin]
+    set leaf_driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$arrival < $mean - $window && $leaf_driver ne "NULL"} {
+      dict set early_leaves [[$leaf_driver getInst] getName] $leaf_driver
+    } elseif {$arrival > $mean + $window} {
+      incr late
+    }
+  }
+  if {![dict size $early_leaves]} break
+  dict for {name leaf_driver} $early_leaves {
+    set leaf [$leaf_driver getInst]
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} continue
+    set box [$leaf getBBox]
+    set buffer [insert_cell $skew_buffer repair_skew_[incr skew_buffers] [$input getNet] [list $input] \
+      [micron_of [$box xMin]] [micron_of [$box yMin]]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    dict set clock_cells [$buffer getName] 1
+  }
+}
+note [format "port skew: %d clock buffers ahead of early leaves, %d port registers late, window %.1f ps around %.1f ps" \
+  $skew_buffers $late $window [mean_clock_arrival core_clk SS]]
+report_repair_figures skew
 
 # setup by threshold flavour
 # the cells on the worst path of every endpoint below the margin take the fastest flavour, pass after
@@ -383,9 +413,7 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# nets to route again: every net on a new cell, or on one that moved or took another master
-# a stronger cell of the same width keeps its place but not its pin shapes, so the old wires of its nets
-# would meet the new pins; the router keeps every wire that is left as it is
+# nets that the edits change: every net on a new cell, or on one that moved or took another master
 set touched [dict create]
 set moved 0
 foreach inst [$block getInsts] {
@@ -401,54 +429,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+note "changes: $moved cells new, moved or of another master, [dict size $touched] nets touched"
+
+# guides for the changed nets, and no wires
+# the untouched nets keep their guides, so the detailed route follows the old one; every signal wire
+# is removed, since with the old wires kept the router's first pass counted 485,000 to 783,000
+# violations and then crashed (r34, r38), and a fresh global route moved setup by 33 ps (r38)
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "changes: $moved cells new, moved or of another master, [dict size $touched] nets routed again"
-
-# routing of the touched nets
-# every other net keeps its wires and loses its guides from the route stage, so that only the touched
-# nets carry guides; the router leaves a net that has wires out of its first pass either way
 global_route -end_incremental -congestion_report_file $out/reports/repair_congestion.rpt -allow_congestion
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  }
-}
-if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
-  set droute_end_iter $::env(DROUTE_END_ITER)
-}
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-detailed_route -output_drc $out/reports/repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $droute_end_iter
-
-# fill once the new wires are in
-set fill_cells {}
-foreach tag $flavour_tags {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
-    DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-global_connect
-fail_on_unconnected_supply
-note "detailed route: [detailed_route_num_drvs] violations left"
-check_antennas -report_file $out/reports/repair_antennas.txt
-if {![design_is_routed]} {
-  utl::error FLW 72 "$level has unrouted nets after the route repair"
-}
-
-# figures on the new route
-read_extracted $out/repair_after.spef
-set setup_after [report_repair_figures after]
-
-# the round must not cost setup, so it writes no database when the new route misses setup by more
-# than the route it started from
-if {$setup_after < 0 && $setup_after < $setup_before} {
-  utl::error FLW 76 [format "the route repair made setup worse: %.1f ps after, %.1f ps before" $setup_after $setup_before]
-}
-set_case_analysis 0 [get_ports $free_test_controls]
-report_checks -path_delay max -group_path_count 30 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $out/reports/repair_setup.txt
-unset_case_analysis [get_ports $free_test_controls]
-report_checks -path_delay min -group_path_count 30 -corner FF -digits 1 > $out/reports/repair_hold.txt
-write_db $out/5_3_repair.odb
+write_db $out/5_2_repair.odb
