@@ -76,6 +76,19 @@ with setup, hold and slew on the old wires as before. The run was stopped before
 the setup cost of the stacked delay cells (above) is not solved, so no routed figure of the skew
 edit exists.
 
+Sign-off of the unrepaired route
+--------------------------------
+
+With ``ROUTE_REPAIR_LEVELS`` empty, ``make final-slot_switch views-slot_switch`` and a whole
+``signoff run signoff/slot_switch.toml`` on the same route ended::
+
+    SIGNOFF OPEN slot_switch (not signed off): 26 passed; open: slack, clocks, electrical
+
+Routing and DRC pass, and setup is met. Hold misses by 31.5 ps at SS (19 endpoints, the
+configuration request data into the shadow data register) and by 37.6 ps at FF (319 endpoints, the
+input ports), port registers lie up to 57.2 ps from the mean at SS (42 of 1,103 over 47.05 ps), and
+24 pins break the slew limit at SS (worst 0.391 ns). These are r34's misses, repeated at 8 threads.
+
 Early run
 ---------
 

@@ -153,3 +153,7 @@ r35,dmx_top,eco function checks,,,,,,,reduced late change: design bench coverage
 e02,demux_slice,eco function checks,,,,,,,S6 over five multiframes with direct and nested alarms that end after a good JC and a TS in alarm on every ring of slice 0: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 29/30 20/20; survivor the frozen bank write enable); 28/30 at c53f08b with ring_residue[26] surviving (lane 10 ring 2); S6 321719 cycles 60030 ODU-AIS words 4681 words of data after ODU-AIS 152 reads; bench runs 71 s
 e02,dmx_top,eco function checks,,,,,,,design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's); bench runs 71 s; make eco-bench 31 min 35 s at a load of about 14
 e02,demux_slice,eco function checks on the frozen RTL,,,,,,,S6 with the bench patch alone fails at its first alarm read; 12 of 61 reads and 28 egress words by its stop at 40 mismatches
+r38,slot_switch,route,,,,653,0,,rebuilt at 54c562d on a new machine with 8 threads: detailed route 0 violations in 15.7 min (70.7 min at 4 threads in r34)
+r38,slot_switch,route repair,-64.2,,-1.7,,0,,run 4: pin_access and incremental global route around the edits (old guides kept) every signal wire removed detailed route in its own session: 0 violations; hold +15.6 SS -1.7 FF; 1 slew pin; setup -64.2 at 21 input registers with stacked delay cells at the end of long wires (HB2 at 130 ps input slew takes 146 ps); stage stopped (FLW-0076)
+r38,slot_switch,route repair,-6.7,,-18.6,,10653,,run 2: fresh global route and detailed route in one session: 0 router violations but sign-off routing fails on 10653 (8668 minimum-area 1961 corner-spacing) and drc fails (V1.M2.EN.2 5747); crash with old wires kept in run 1 (2828 nets with guides missing a pin)
+r38,slot_switch,signoff,,,-37.6,,0,,unrepaired route: SIGNOFF OPEN 26 passed; open slack (hold -31.5 SS 19 endpoints and -37.6 FF 319) clocks (port skew 57.2 ps at SS 42 of 1103) electrical (24 slew pins at SS); routing drc setup pass
