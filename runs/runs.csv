@@ -157,3 +157,6 @@ r38,slot_switch,route,,,,653,0,,rebuilt at 54c562d on a new machine with 8 threa
 r38,slot_switch,route repair,-64.2,,-1.7,,0,,run 4: pin_access and incremental global route around the edits (old guides kept) every signal wire removed detailed route in its own session: 0 violations; hold +15.6 SS -1.7 FF; 1 slew pin; setup -64.2 at 21 input registers with stacked delay cells at the end of long wires (HB2 at 130 ps input slew takes 146 ps); stage stopped (FLW-0076)
 r38,slot_switch,route repair,-6.7,,-18.6,,10653,,run 2: fresh global route and detailed route in one session: 0 router violations but sign-off routing fails on 10653 (8668 minimum-area 1961 corner-spacing) and drc fails (V1.M2.EN.2 5747); crash with old wires kept in run 1 (2828 nets with guides missing a pin)
 r38,slot_switch,signoff,,,-37.6,,0,,unrepaired route: SIGNOFF OPEN 26 passed; open slack (hold -31.5 SS 19 endpoints and -37.6 FF 319) clocks (port skew 57.2 ps at SS 42 of 1103) electrical (24 slew pins at SS); routing drc setup pass
+r40,demux_slice,global route,0.6,0.0,-12.7,75,,,each bank in the middle of its row (4 threads): 75 overflowed edges at the full route (M4 62 M5 10 M6 3) spread over the bank block; 6 congestion markers after the route stage's repair; figures on global-route parasitics after repair
+r40,demux_slice,global route,1.2,0.0,-36.6,66,,,banks centred and one site of legalization padding (8 threads; branch sl4): 66 edges at the full route but 67 markers after the repair and hold -36.6; not taken
+r40,demux_slice,detailed route,,,,,97294,,first of eight rounds at 8 threads: 97294 violations (M2 eolKeepOut 25553 shorts 10881) in 29 min at a peak of 38.6 GB; an earlier attempt was killed by the kernel at 50% of the round beside the switch's repair
