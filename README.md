@@ -17,10 +17,10 @@ green M3, orange M4, red M5, purple M6, whose power straps and kept bands run ea
 banks are the gaps in the east; their kit abstracts have no layout. The picture carries the 62,511
 routing violations that the router left, and shows the old RTL at the larger outline.
 doc/images/demux_slice_placed.png shows the restructured slice at its freeze outline after
-placement (the build of r30 and r37, drawn by the commands of `make picture-demux_slice`), coloured
-by unit: orange configuration, green front end, red egress reader, purple bank writer, blue cells
-without a unit name, the 32 banks dark in eight rows. doc/images/slot_switch_routed.png (r25, not
-redrawn from r34) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
+placement with each bank in the middle of its row (the build of r40, drawn by the commands of
+`make picture-demux_slice`), coloured by unit: orange configuration, green front end, red egress
+reader, purple bank writer, blue cells without a unit name, the 32 banks dark in eight rows.
+doc/images/slot_switch_routed.png (r38) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
 top with the partitions' streams in place (r25).
 
 ## Status
