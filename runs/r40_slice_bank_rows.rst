@@ -56,4 +56,28 @@ round took 29 minutes and peaked at 38.6 GB::
     eolKeepOut           0      0  25553      0   6240      0   7431      0    550      0     36
 
 That is 3.5% fewer than r37's 100,780. The count is set by pin access on M2 across the placed logic,
-not by the overflow that the centring removed.
+not by the overflow that the centring removed. The second round took 35 minutes at a peak of
+40.6 GB and left 36,300::
+
+    [INFO DRT-0199]   Number of violations = 36300.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0   1056      0    561      0     45      0
+    EOL                  0   2099      0    869      0    841      0    121      0      6
+    Metal Spacing       85    814      0   4857      0   1004      0    112      0      7
+    Short                0   2509    129   1691     34   1808     19    124      3     18
+    eolKeepOut           0   8496      0   2780      0   4336      0    534      0     33
+
+The third round was killed by the kernel at half way (35,404 violations so far), when a formal
+proof run beside it took the last free memory. No routed database was written, so the slice has no
+routed timing, stream or sign-off figures from this build.
+
+==========  ==========  ==========  ==========
+round       r37         r40         minutes
+==========  ==========  ==========  ==========
+1           100,780     97,294      29
+2           not known   36,300      35
+3           not known   killed      
+==========  ==========  ==========  ==========
+
+The router clears about two thirds in its second round, and the next rounds decide whether eight
+are enough. They need the machine to themselves for about three hours at this rate.

@@ -160,3 +160,4 @@ r38,slot_switch,signoff,,,-37.6,,0,,unrepaired route: SIGNOFF OPEN 26 passed; op
 r40,demux_slice,global route,0.6,0.0,-12.7,75,,,each bank in the middle of its row (4 threads): 75 overflowed edges at the full route (M4 62 M5 10 M6 3) spread over the bank block; 6 congestion markers after the route stage's repair; figures on global-route parasitics after repair
 r40,demux_slice,global route,1.2,0.0,-36.6,66,,,banks centred and one site of legalization padding (8 threads; branch sl4): 66 edges at the full route but 67 markers after the repair and hold -36.6; not taken
 r40,demux_slice,detailed route,,,,,97294,,first of eight rounds at 8 threads: 97294 violations (M2 eolKeepOut 25553 shorts 10881) in 29 min at a peak of 38.6 GB; an earlier attempt was killed by the kernel at 50% of the round beside the switch's repair
+r40,demux_slice,detailed route,,,,,36300,,second of eight rounds: 36300 violations (M2 eolKeepOut 8496 shorts 2509) in 35 min at a peak of 40.6 GB; third round killed by the kernel at 50% (35404 so far) when a proof run beside it took the last free memory; no routed database

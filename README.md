@@ -31,8 +31,9 @@ freeze outline of 250.56 x 140.40 um, with each bank in the middle of its row, i
 route with 75 overflowed edges spread over the bank block (102 in r37, clustered at the lowest
 rows), and the route stage's repair on global-route parasitics leaves 6 congestion markers, setup
 +0.6 ps and hold -12.7 ps there (r40). Its detailed route left 97,294 violations after the first of
-its eight rounds (100,780 in r37), two thirds of them on M2 at the cells' pins, at a peak of
-38.6 GB; the slice has no finished detailed route since the restructure. Sign-off's rtl check
+its eight rounds (100,780 in r37), two thirds of them on M2 at the cells' pins, and 36,300 after
+the second, at a peak of 40.6 GB; the third round was killed for memory, and the slice has no
+finished detailed route since the restructure. Sign-off's rtl check
 passes on its floorplan netlist (r31). The top was not rebuilt on the slice's new views, so the
 figures below for the slice's routed layout, timing and stream, and all of the top's, are those of
 r25.
@@ -87,7 +88,7 @@ placement or global-route estimates.
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
 | global-route overflow | none | slice 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r40, r37, r30, r34, r26, r25 | d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 97,294 after the first of eight rounds at the freeze outline (r40; 100,780 in r37; the later rounds not recorded in either), 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r34, r25), top none after seven (r25) | r40, r37, r26, r34, r25 | d43014d, 49e7a32, 98fd0fb, 2118fe2, e65ebef |
+| detailed routing violations | none | slice 97,294 after the first of eight rounds and 36,300 after the second at the freeze outline, the third killed for memory (r40; 100,780 after the first in r37), 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r34, r25), top none after seven (r25) | r40, r37, r26, r34, r25 | d43014d, 49e7a32, 98fd0fb, 2118fe2, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure | r30, r27, r26 | 49e7a32, 98fd0fb |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
@@ -124,8 +125,9 @@ floorplan settings in CI.
   the bottom of their rows, r37). The first round of its detailed route left 97,294 violations
   (r37: 100,780, r26: 149,828), two thirds of them on M2 at the cells' pins (end-of-line keep-out
   25,553, shorts 10,881), so the count is set by pin access across the placed logic, not by the
-  overflow. The router peaks at 38.6 GB at 8 threads and leaves room for nothing heavy beside it;
-  one attempt was killed when the switch's repair ran beside it. One site of legalization padding
+  overflow. The second round left 36,300. The router peaks at 40.6 GB at 8 threads and leaves
+  room for nothing heavy beside it; one attempt was killed when the switch's repair ran beside it,
+  and the next in its third round, when a proof run took the last free memory (r40). One site of legalization padding
   was tried and not taken (more congestion after repair, r40). No detailed route of the
   restructured slice has finished, so it has no routed figures.
 - Timing. Routed, the switch meets setup and misses hold only at its input ports, by 37.6 ps at FF
