@@ -161,3 +161,4 @@ r40,demux_slice,global route,0.6,0.0,-12.7,75,,,each bank in the middle of its r
 r40,demux_slice,global route,1.2,0.0,-36.6,66,,,banks centred and one site of legalization padding (8 threads; branch sl4): 66 edges at the full route but 67 markers after the repair and hold -36.6; not taken
 r40,demux_slice,detailed route,,,,,97294,,first of eight rounds at 8 threads: 97294 violations (M2 eolKeepOut 25553 shorts 10881) in 29 min at a peak of 38.6 GB; an earlier attempt was killed by the kernel at 50% of the round beside the switch's repair
 r40,demux_slice,detailed route,,,,,36300,,second of eight rounds: 36300 violations (M2 eolKeepOut 8496 shorts 2509) in 35 min at a peak of 40.6 GB; third round killed by the kernel at 50% (35404 so far) when a proof run beside it took the last free memory; no routed database
+r39,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851c945; slice survivors bank 0 group 3 write enable stuck at 1 (2-induction with invariants 2.6 min; no byte spacing) and source_row[0] inverted (piece_timing PDR 20.4 min and source_row 1.1 min on the byte spacing; new RTL spacing assertion checked by the bench); top proofs pass (port_reset 2.5 min; station_request_gate 1 s; slice_request_fields 3.1 min after its clear index fix); every bad task fails
