@@ -150,6 +150,17 @@ r34,slot_switch,route repair,13.1,,-5.2,,,,edits only: 529 delay cells; hold 14.
 ci12,all,ci,,,,,,,10 of 10 steps passed in 25.3 min on a clean clone of 012d478 (main with the CI placement change the switch closure and the late change) at a machine load of 20 to 28 beside the slice's detailed route
 r35,demux_slice,eco function checks,,,,,,,reduced late change: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 27/30 20/20; new survivor ring_residue[26] inverted at the odd-word residue multiplexer, no direct alarm on ring 13 in S6); S6 271719 cycles 17630 ODU-AIS words 111 reads
 r35,dmx_top,eco function checks,,,,,,,reduced late change: design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's)
-r38,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851c945; slice survivors bank 0 group 3 write enable stuck at 1 (2-induction with invariants 2.6 min; no byte spacing) and source_row[0] inverted (piece_timing PDR 20.4 min and source_row 1.1 min on the byte spacing; new RTL spacing assertion checked by the bench); top proofs pass (port_reset 2.5 min; station_request_gate 1 s; slice_request_fields 3.1 min after its clear index fix); every bad task fails
-r38,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 100% branches 99.35% mutants 28/30 20/20; survivors 11 and 26 are the two proved in r38; lock not applicable in the worktree
-r38,dmx_top,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 99.34% branches 98.34% mutants 28/30 20/20; survivors 16 and 23 are the two proved in r32 and r38; lock not applicable in the worktree
+e02,demux_slice,eco function checks,,,,,,,S6 over five multiframes with direct and nested alarms that end after a good JC and a TS in alarm on every ring of slice 0: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 29/30 20/20; survivor the frozen bank write enable); 28/30 at c53f08b with ring_residue[26] surviving (lane 10 ring 2); S6 321719 cycles 60030 ODU-AIS words 4681 words of data after ODU-AIS 152 reads; bench runs 71 s
+e02,dmx_top,eco function checks,,,,,,,design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's); bench runs 71 s; make eco-bench 31 min 35 s at a load of about 14
+e02,demux_slice,eco function checks on the frozen RTL,,,,,,,S6 with the bench patch alone fails at its first alarm read; 12 of 61 reads and 28 egress words by its stop at 40 mismatches
+r38,slot_switch,route,,,,653,0,,rebuilt at 54c562d on a new machine with 8 threads: detailed route 0 violations in 15.7 min (70.7 min at 4 threads in r34)
+r38,slot_switch,route repair,-64.2,,-1.7,,0,,run 4: pin_access and incremental global route around the edits (old guides kept) every signal wire removed detailed route in its own session: 0 violations; hold +15.6 SS -1.7 FF; 1 slew pin; setup -64.2 at 21 input registers with stacked delay cells at the end of long wires (HB2 at 130 ps input slew takes 146 ps); stage stopped (FLW-0076)
+r38,slot_switch,route repair,-6.7,,-18.6,,10653,,run 2: fresh global route and detailed route in one session: 0 router violations but sign-off routing fails on 10653 (8668 minimum-area 1961 corner-spacing) and drc fails (V1.M2.EN.2 5747); crash with old wires kept in run 1 (2828 nets with guides missing a pin)
+r38,slot_switch,signoff,,,-37.6,,0,,unrepaired route: SIGNOFF OPEN 26 passed; open slack (hold -31.5 SS 19 endpoints and -37.6 FF 319) clocks (port skew 57.2 ps at SS 42 of 1103) electrical (24 slew pins at SS); routing drc setup pass
+r40,demux_slice,global route,0.6,0.0,-12.7,75,,,each bank in the middle of its row (4 threads): 75 overflowed edges at the full route (M4 62 M5 10 M6 3) spread over the bank block; 6 congestion markers after the route stage's repair; figures on global-route parasitics after repair
+r40,demux_slice,global route,1.2,0.0,-36.6,66,,,banks centred and one site of legalization padding (8 threads; branch sl4): 66 edges at the full route but 67 markers after the repair and hold -36.6; not taken
+r40,demux_slice,detailed route,,,,,97294,,first of eight rounds at 8 threads: 97294 violations (M2 eolKeepOut 25553 shorts 10881) in 29 min at a peak of 38.6 GB; an earlier attempt was killed by the kernel at 50% of the round beside the switch's repair
+r40,demux_slice,detailed route,,,,,36300,,second of eight rounds: 36300 violations (M2 eolKeepOut 8496 shorts 2509) in 35 min at a peak of 40.6 GB; third round killed by the kernel at 50% (35404 so far) when a proof run beside it took the last free memory; no routed database
+r39,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851c945; slice survivors bank 0 group 3 write enable stuck at 1 (2-induction with invariants 2.6 min; no byte spacing) and source_row[0] inverted (piece_timing PDR 20.4 min and source_row 1.1 min on the byte spacing; new RTL spacing assertion checked by the bench); top proofs pass (port_reset 2.5 min; station_request_gate 1 s; slice_request_fields 3.1 min after its clear index fix); every bad task fails
+r39,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 100% branches 99.35% mutants 28/30 20/20; survivors 11 and 26 are the two proved in r39; lock not applicable in the worktree
+r39,dmx_top,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 99.34% branches 98.34% mutants 28/30 20/20; survivors 16 and 23 are the two proved in r32 and r39; lock not applicable in the worktree
