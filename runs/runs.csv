@@ -164,3 +164,4 @@ r40,demux_slice,detailed route,,,,,36300,,second of eight rounds: 36300 violatio
 r39,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851c945; slice survivors bank 0 group 3 write enable stuck at 1 (2-induction with invariants 2.6 min; no byte spacing) and source_row[0] inverted (piece_timing PDR 20.4 min and source_row 1.1 min on the byte spacing; new RTL spacing assertion checked by the bench); top proofs pass (port_reset 2.5 min; station_request_gate 1 s; slice_request_fields 3.1 min after its clear index fix); every bad task fails
 r39,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 100% branches 99.35% mutants 28/30 20/20; survivors 11 and 26 are the two proved in r39; lock not applicable in the worktree
 r39,dmx_top,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 99.34% branches 98.34% mutants 28/30 20/20; survivors 16 and 23 are the two proved in r32 and r39; lock not applicable in the worktree
+ci13,all,ci,,,,,,,10 of 10 steps passed in 763 s (12.7 min) on a clean clone of 4ac1c22 with an empty home on the new machine beside one light proof run; an earlier try on e195b7f was stopped after the kernel killed its mutant runs for memory beside the slice's detailed route

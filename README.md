@@ -197,9 +197,10 @@ passes and the setup repair after legalization (`PLACE_OPTIMIZE=0`), because its
 constraints, macros, supplies and the floorplan rules, and that work took 27 of the global placement's
 29 minutes and 8 of the legal placement's 12 (r36). The full flow keeps it, and the setting is kept in a
 stamp, so a later full-flow make in the same build folder places the slice again. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
-On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 25.3 minutes with the
-machine loaded by other runs (ci12, load 20 to 28), and in 38.9 minutes in ci11 (load 13 to 38),
-against the aim of 20 minutes and 70.7 minutes in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
+On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 12.7 minutes on a faster
+machine beside one light proof run (ci13, commit 4ac1c22), against the aim of 20 minutes; on the
+earlier machine it took 25.3 minutes loaded by other runs (ci12, load 20 to 28), 38.9 in ci11 and
+70.7 in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
 time, and the slice's flow took 36.6 (r36).
 
 Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`,
