@@ -148,7 +148,7 @@ r35,demux_slice,eco trial on the global route,-7.2,-17.6,0.4,97,,,on a copy of r
 r35,dmx_top,eco function checks,,,,,,,design bench coverage mutants pass (lines 99.38% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's); 25/30 at the commit before S6 covered every context
 r34,slot_switch,route repair,13.1,,-5.2,,,,edits only: 529 delay cells; hold 14.8 at SS and -5.2 at FF on the old wires; 40 inputs short of setup slack; 956 nets to route; detailed route not run (first pass needs 11.5 to 14.5 GB); stage left off
 ci12,all,ci,,,,,,,10 of 10 steps passed in 25.3 min on a clean clone of 012d478 (main with the CI placement change the switch closure and the late change) at a machine load of 20 to 28 beside the slice's detailed route
-r35,demux_slice,eco function checks,,,,,,,reduced late change: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 27/30 20/20; new survivor ring_residue[26] inverted at the odd-word residue multiplexer, no direct alarm on ring 13 in S6); S6 271719 cycles 17630 ODU-AIS words 111 reads
+r35,demux_slice,eco function checks,,,,,,,reduced late change: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 27/30 20/20; new survivor ring_residue[26] inverted at the odd-word residue multiplexer; no direct alarm on ring 13 in S6); S6 271719 cycles 17630 ODU-AIS words 111 reads
 r35,dmx_top,eco function checks,,,,,,,reduced late change: design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's)
 e02,demux_slice,eco function checks,,,,,,,S6 over five multiframes with direct and nested alarms that end after a good JC and a TS in alarm on every ring of slice 0: slice design bench coverage mutants pass (lines 100% branches 99.39% mutants 29/30 20/20; survivor the frozen bank write enable); 28/30 at c53f08b with ring_residue[26] surviving (lane 10 ring 2); S6 321719 cycles 60030 ODU-AIS words 4681 words of data after ODU-AIS 152 reads; bench runs 71 s
 e02,dmx_top,eco function checks,,,,,,,design bench coverage mutants pass (lines 99.39% branches 98.40% mutants 28/30 20/20; the two survivors the frozen design's); bench runs 71 s; make eco-bench 31 min 35 s at a load of about 14
