@@ -101,7 +101,10 @@ Result and what is open
 
 The repair stage now hands its global route to a detailed route of its own session, keeps the
 route stage's guides for the nets it does not touch, and removes every signal wire; on the switch
-that route came within 4 ps of the edits' hold figures and kept their one slew pin. It still costs setup at
+that route came within 4 ps of the edits' hold figures and kept their one slew pin. No sign-off
+routing check has run on a route of the separate session, since runs 3 to 5 stopped on the setup
+rule; in run 5's rejected database net ``_00000_`` runs on M2 pieces of 0.4 to 0.5 um where run 2's
+climbed through stacked cuts, which suggests but does not show that the minimum-area faults are gone. It still costs setup at
 inputs where stacked delay cells sit at the end of a long wire, so ``ROUTE_REPAIR_LEVELS`` stays
 empty and the switch's sign-off figures stay those of its unrepaired route. Not done: the hold
 passes do not yet account for the wire's slew at the new cell, and run 2's minimum-area faults were

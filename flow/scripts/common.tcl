@@ -69,6 +69,19 @@ proc fail_on_unconnected_supply {} {
   }
 }
 
+# fill and decap of every flavour, with the supplies joined again
+proc place_fill {} {
+  global flavour_tags
+  set fill_cells {}
+  foreach tag $flavour_tags {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
+      DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
+  }
+  filler_placement $fill_cells
+  global_connect
+  fail_on_unconnected_supply
+}
+
 # ports in the given order, spread evenly over an edge span, north to south or west to east
 proc place_pin_row {ports edge from to} {
   global die_width die_height

@@ -761,11 +761,6 @@ puts $report [format "cells: %d added, %.2f%% of the frozen %d, none removed" $a
 # and fill goes in before detailed routing, so the router sees its shapes. A start that is not yet
 # routed, a trial before the frozen database exists, gets a global route of the whole slice only and
 # ends there.
-set fill_cells {}
-foreach tag $flavour_tags {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
-    DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
-}
 if {!$routed} {
   if {![info exists route_adjustment]} {
     set route_adjustment 0.15
@@ -788,9 +783,7 @@ foreach net $changed_nets {
   }
 }
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
-filler_placement $fill_cells
-global_connect
-fail_on_unconnected_supply
+place_fill
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set droute_end_iter $::env(DROUTE_END_ITER)
 }

@@ -63,8 +63,8 @@ puts $handle $setup_before
 close $handle
 
 # the routed state, and an incremental global route that records it
-# pin access comes first, as in the route stage: without it the global route's guides missed pins of
-# 2,828 nets in the detailed route (r38)
+# pin access comes first, as in the route stage: in a run without it, which also kept the old wires,
+# the guides missed pins of 2,828 nets in the detailed route (r38)
 set masters [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -434,7 +434,7 @@ note "changes: $moved cells new, moved or of another master, [dict size $touched
 # guides for the changed nets, and no wires
 # the untouched nets keep their guides, so the detailed route follows the old one; every signal wire
 # is removed, since with the old wires kept the router's first pass counted 485,000 to 783,000
-# violations and then crashed (r34, r38), and a fresh global route moved setup by 33 ps (r38)
+# violations and then crashed (r34, r38), and a fresh global route moved slack by about 30 ps (r38)
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -17,14 +17,7 @@ set setup_before [string trim [read $handle]]
 close $handle
 
 # fill before the detailed route, as in the route stage
-set fill_cells {}
-foreach tag $flavour_tags {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
-    DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-global_connect
-fail_on_unconnected_supply
+place_fill
 
 # detailed route
 # a session of its own, as after the route stage: in the session of the repair's global route the

@@ -67,14 +67,7 @@ if {[info exists groute_repair]} {
 check_placement -verbose
 
 # fill before detailed routing, so the router sees the fill's own shapes
-set fill_cells {}
-foreach tag $flavour_tags {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
-    DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-global_connect
-fail_on_unconnected_supply
+place_fill
 
 set_case_analysis 0 [get_ports $free_test_controls]
 estimate_parasitics -global_routing
