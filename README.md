@@ -90,7 +90,7 @@ placement or global-route estimates.
 | global-route overflow | none | slice 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r40, r37, r30, r34, r26, r25 | d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
 | detailed routing violations | none | slice 97,294 after the first of eight rounds and 36,300 after the second at the freeze outline, the third killed for memory (r40; 100,780 after the first in r37), 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r34, r25), top none after seven (r25) | r40, r37, r26, r34, r25 | d43014d, 49e7a32, 98fd0fb, 2118fe2, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
-| cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure | r30, r27, r26 | 49e7a32, 98fd0fb |
+| cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
 | SLVT share of cells | at most 28% | placed 5.8% slice, 8.5% switch, 1.5% top own; final 5.3% slice, 6.8% switch | r10, r25 | 8cea900, e65ebef |
