@@ -165,3 +165,4 @@ r39,all,mutant proofs,,,,,,,make -k -j 3 mutant-proofs 8 of 8 in 20.5 min at 851
 r39,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 100% branches 99.35% mutants 28/30 20/20; survivors 11 and 26 are the two proved in r39; lock not applicable in the worktree
 r39,dmx_top,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 99.34% branches 98.34% mutants 28/30 20/20; survivors 16 and 23 are the two proved in r32 and r39; lock not applicable in the worktree
 ci13,all,ci,,,,,,,10 of 10 steps passed in 763 s (12.7 min) on a clean clone of 4ac1c22 with an empty home on the new machine beside one light proof run; an earlier try on e195b7f was stopped after the kernel killed its mutant runs for memory beside the slice's detailed route
+ci14,all,ci,,,,,,,10 of 10 steps passed in 720 s (12.0 min) on a clean clone of 8fb74f1 (place_fill in common.tcl) with an empty home
