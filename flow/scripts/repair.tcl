@@ -72,10 +72,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-if {![info exists route_adjustment]} {
-  set route_adjustment 0.15
-}
-set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+set_route_adjustments
 pin_access
 global_route -start_incremental
 
@@ -327,9 +324,14 @@ report_repair_figures slew
 # hold by delay cells at the failing inputs
 # every input that misses hold at either corner, in either mode, gets a delay cell in front of it,
 # beside its pin, pass after pass, while its setup slack can pay for the cell; the cell is picked by
-# the miss, or is the largest that the setup slack can pay for, so that later passes add to it. the
+# the miss, or is the largest that the setup slack can pay for by the cost table, or the smallest,
+# and the setup check after the pass decides, stepping down to a plain buffer for the last few ps,
+# so that later passes add to it. the
 # loads that a cell takes off a routed net are not taken off its extracted wire, so the passes see the
-# net's own delay a little pessimistically
+# net's own delay a little pessimistically. a cell's input is not a node of the extracted wire, so the
+# timer would give it the driver's slew: the first cell on a wired net takes the slews that the pin had
+# at the wire's end, and a cell that leaves its input below the setup margin gives way to a smaller one
+# or is taken out again (r38: a first cell at 130 ps took 146 ps where the table says 45)
 # a path end's slack comes in seconds, and is turned into the kit's picoseconds, since the miss picks
 # the delay cell
 proc hold_endpoints {margin} {
@@ -348,8 +350,24 @@ proc hold_endpoints {margin} {
   return $found
 }
 
+proc remove_cell {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 set delay_cells 0
+set delay_cells_removed 0
+set delay_cells_smaller 0
 set short_endpoints {}
+set refused {}
 for {set pass 0} {$pass < $route_repair_hold_passes} {incr pass} {
   set endpoints [hold_endpoints $route_repair_hold_margin]
   set setup_slacks {}
@@ -359,9 +377,10 @@ for {set pass 0} {$pass < $route_repair_hold_passes} {incr pass} {
   }
   unset_case_analysis [get_ports $free_test_controls]
   set inserted 0
+  set placed_cells {}
   dict for {name entry} $endpoints {
     lassign $entry pin slack
-    if {[$pin is_top_level_port]} continue
+    if {[$pin is_top_level_port] || [dict exists $refused $name]} continue
     set miss [expr {$route_repair_hold_margin - $slack}]
     set wanted [expr {$miss > 24 ? 2 : ($miss > 12 ? 1 : 0)}]
     set cell ""
@@ -372,10 +391,8 @@ for {set pass 0} {$pass < $route_repair_hold_passes} {incr pass} {
       }
     }
     if {$cell eq ""} {
-      dict set short_endpoints $name [list $slack [dict get $setup_slacks $name]]
-      continue
+      set cell HB1xp67_ASAP7_75t_L
     }
-    dict unset short_endpoints $name
     set db_pin [sta::sta_to_db_pin $pin]
     set inst [$db_pin getInst]
     set box [$db_pin getBBox]
@@ -383,12 +400,41 @@ for {set pass 0} {$pass < $route_repair_hold_passes} {incr pass} {
     if {[[$inst getMaster] isBlock]} {
       set x [expr {[micron_of [[$inst getBBox] xMin]] - 1.5}]
     }
-    insert_cell $cell repair_hold_[incr delay_cells] [$db_pin getNet] [list $db_pin] $x [micron_of [$box yMin]]
+    set wired [expr {[[$db_pin getNet] getWire] ne "NULL"}]
+    set slew_max [get_property $pin slew_max]
+    set slew_min [get_property $pin slew_min]
+    set new_cell [insert_cell $cell repair_hold_[incr delay_cells] [$db_pin getNet] [list $db_pin] $x [micron_of [$box yMin]]]
+    if {$wired} {
+      set input [get_pins [$new_cell getName]/A]
+      set_assigned_transition -scene SS $slew_max $input
+      set_assigned_transition -scene FF $slew_min $input
+    }
+    dict set placed_cells $name $new_cell
     incr inserted
   }
   if {$inserted == 0} break
+
+  # setup after the pass, with the cells' real input slews
+  set_case_analysis 0 [get_ports $free_test_controls]
+  dict for {name inst} $placed_cells {
+    lassign [dict get $endpoints $name] pin hold_slack
+    while {[get_property $pin slack_max] < $route_repair_setup_margin} {
+      set smaller [dict get {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L \
+        HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L {}} [[$inst getMaster] getName]]
+      if {$smaller eq ""} {
+        remove_cell $inst
+        incr delay_cells_removed
+        dict set refused $name 1
+        dict set short_endpoints $name [list $hold_slack [get_property $pin slack_max]]
+        break
+      }
+      swap_master $inst $smaller
+      incr delay_cells_smaller
+    }
+  }
+  unset_case_analysis [get_ports $free_test_controls]
 }
-note "hold: $delay_cells delay cells, [dict size $short_endpoints] inputs left without one for lack of setup slack"
+note "hold: [expr {$delay_cells - $delay_cells_removed}] delay cells ($delay_cells_smaller made smaller and $delay_cells_removed taken out for setup), [dict size $short_endpoints] inputs left short for lack of setup slack"
 set handle [open $out/reports/repair_hold_short.txt w]
 dict for {name slacks} $short_endpoints {
   puts $handle [format "%-60s hold %7.1f ps  setup %7.1f ps" $name {*}$slacks]

@@ -27,10 +27,7 @@ foreach net [$block getNets] {
 # overflow that 15 extra rounds leave is passed on to detailed routing, which clears small amounts;
 # the switch still had some after 100 rounds at an adjustment of 0.2, and each round of the slice
 # took about 100 s
-if {![info exists route_adjustment]} {
-  set route_adjustment 0.15
-}
-set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+set_route_adjustments
 
 # the global router counts a hardened block's whole outline as blocked up to its own layers, and it
 # takes most of the highest routing layer over the block as well; a guard layer above it at no capacity
