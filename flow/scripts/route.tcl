@@ -45,22 +45,29 @@ global_route -congestion_report_file $out/reports/route_congestion.rpt -congesti
 # it the first one stopped with GRT-0232 and the setup repair after it ran for three hours (r37); their
 # congestion goes into the full route's report, route_congestion.rpt
 if {[info exists groute_repair]} {
+  set design_options {}
+  if {[info exists repair_slew_margin]} {
+    set design_options [list -slew_margin $repair_slew_margin]
+  }
+  set hold_options {}
+  if {[info exists groute_hold_margin]} {
+    set hold_options [list -hold_margin $groute_hold_margin]
+  }
   estimate_parasitics -global_routing
-  repair_design
+  repair_design {*}$design_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 0 -max_passes 50
-  repair_timing -hold -max_buffer_percent 10
+  repair_timing -hold -max_buffer_percent 10 {*}$hold_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
 }
 
-# levels without that repair
-# hold repair on the switch's global-route parasitics spent over an hour on its first endpoint, so the
-# other levels repair hold on placement parasitics after the tree and this stage only reports
+# levels without that repair hold repair on placement parasitics after the tree, and this stage only
+# reports for them
 check_placement -verbose
 
 # fill before detailed routing, so the router sees the fill's own shapes
