@@ -216,11 +216,14 @@ Power grid
 
 Each partition has M1 and M2 rails on every row, M5 straps (0.12 um) and M6 straps (0.288 um,
 5.376 um pitch) over the whole block, and its supply pins on the M6 straps. The M6 pitch is 84
-tracks, so the straps stay clear of the bands kept for the top. The M5 straps are 5.4 um apart in both
-partitions, and one more pair runs just outside the halo on each side of every macro column, since the
-rows stop at the halo. Each strap crossing of a rail carries a via stack from M2 to M5 that takes M3
-tracks, so a denser pitch costs routing (the slice's 2.7 um of r20 to r40 held a third of its router's
-markers under the straps, r25), and the drop limit of 1.0% leaves room for 5.4 um. Over
+tracks, so the straps stay clear of the bands kept for the top. The M5 straps are 2.7 um apart in the
+slice and 5.4 um apart in the switch, whose vertical layers are the more congested, and one more pair
+runs just outside the halo on each side of every macro column, since the rows stop at the halo. Each
+strap crossing of a rail carries a via stack from M2 to M5 that takes M3 tracks, and a third of the
+slice's router markers lay under its strap pairs (r25). The slice was built with 5.4 um as well, which
+the drop limit of 1.0% allows, but its global route then overflowed 41,945 edges in the north-west
+corner of the logic against 92 at 2.7 um on the same RTL and settings, for reasons not yet found
+(r42), so the slice keeps 2.7 um. Over
 every SRAM, M5 straps of 0.216 um cross the macro's M4 supply stripes and connect to them, 1.2 um
 apart over the 64x21 banks and 2.4 um apart over the 128x64 pages, because a bank draws about four
 times the current per area of a page. After routing, each M6 supply pin is cut into boxes of about

@@ -33,9 +33,9 @@ set egress_room 12.960
 set late_change_room 10.800
 
 # power grid
-# m5 straps every 5.4 um over the rows, as in the switch, since each strap's via stacks from the m2 rails
-# take m3 tracks where a third of the router's markers lay at 2.7 um (r25)
-set core_strap_pitch 5.4
+# m5 straps every 2.7 um over the rows, since most of the static drop was in the rails between straps;
+# at 5.4 um the global route overflowed 41,945 edges in the north-west corner, against 92 (r42)
+set core_strap_pitch 2.7
 
 # placement
 # scan port bits of this level's own chains
