@@ -67,10 +67,8 @@ set free_test_controls {scan_en}
 
 # global route
 # setup and hold are repaired on global-route parasitics, since the routed tree clocks the input
-# registers up to 45 ps later against the reference register than placement's estimate did; hold
-# keeps 15 ps, since the routed hold read up to 8.4 ps below the global route's (r41)
+# registers up to 45 ps later against the reference register than placement's estimate did (r41)
 set groute_repair 1
-set groute_hold_margin 15
 
 # route repair
 # setup takes SLVT on its failing paths up to a fifth of the cells, against the specification's 28%;

@@ -166,3 +166,7 @@ r39,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage 
 r39,dmx_top,function checks,,,,,,,signoff --only lock design bench coverage mutants at 851c945 with the spacing assertion: pass; lines 99.34% branches 98.34% mutants 28/30 20/20; survivors 16 and 23 are the two proved in r32 and r39; lock not applicable in the worktree
 ci13,all,ci,,,,,,,10 of 10 steps passed in 763 s (12.7 min) on a clean clone of 4ac1c22 with an empty home on the new machine beside one light proof run; an earlier try on e195b7f was stopped after the kernel killed its mutant runs for memory beside the slice's detailed route
 ci14,all,ci,,,,,,,10 of 10 steps passed in 720 s (12.0 min) on a clean clone of 8fb74f1 (place_fill in common.tcl) with an empty home
+r41,slot_switch,route repair,-113.6,,-21.2,,0,,hold passes with the first delay cell given the wire-end slews and cells stepped down or taken out for setup: edits read setup +10.7 hold -4.4 FF; separate-session route 0 violations but setup -113.6 at 227 endpoints (a first HB2 at 192 ps slew took 159 ps); stopped by FLW-0076
+r41,slot_switch,signoff,5.8,,-8.4,,0,,groute_repair (slew setup hold on global-route parasitics no margins): SIGNOFF OPEN 25 passed; open slack (hold -2.4 SS 1 endpoint; -5.6 TT 5; -8.4 FF 41) clocks (port skew 47.4 ps 2 of 1103) electrical (25 slew pins worst 0.38 ns); was -37.6 FF 319 endpoints and 57.2 ps in r38
+r42,demux_slice,global route,-184.7,-1377.6,-11.6,41945,,,M5 straps every 5.4 um (commit d8b00b2 8 threads): 41945 overflowed edges nearly all in the north-west corner; demand 2843933 wirelength 1966184 um; route stage 2 h 23 min; figures after the stage's repair; no detailed route
+r42,demux_slice,global route,-69.0,-3346.6,-70.1,92,,,same commit with the straps back at 2.7 um (side build and scratch global route without the repair): 92 overflowed edges; demand 1928014 wirelength 1352686 um; pitch set back in adeced9

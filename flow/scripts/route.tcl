@@ -46,8 +46,8 @@ global_route -congestion_report_file $out/reports/route_congestion.rpt -congesti
 # congestion goes into the full route's report, route_congestion.rpt
 if {[info exists groute_repair]} {
   set design_options {}
-  if {[info exists repair_slew_margin]} {
-    set design_options [list -slew_margin $repair_slew_margin]
+  if {[info exists groute_slew_margin]} {
+    set design_options [list -slew_margin $groute_slew_margin]
   }
   set hold_options {}
   if {[info exists groute_hold_margin]} {

@@ -33,7 +33,9 @@ rows), and the route stage's repair on global-route parasitics leaves 6 congesti
 +0.6 ps and hold -12.7 ps there (r40). Its detailed route left 97,294 violations after the first of
 its eight rounds (100,780 in r37), two thirds of them on M2 at the cells' pins, and 36,300 after
 the second, at a peak of 40.6 GB; the third round was killed for memory, and the slice has no
-finished detailed route since the restructure. Sign-off's rtl check
+finished detailed route since the restructure. Built with its M5 straps every 5.4 um instead of
+2.7 um, it overflowed 41,945 edges at global route, nearly all in the north-west corner of the logic,
+where the same commit at 2.7 um overflowed 92, so the slice keeps 2.7 um (r42). Sign-off's rtl check
 passes on its floorplan netlist (r31). The top was not rebuilt on the slice's new views, so the
 figures below for the slice's routed layout, timing and stream, and all of the top's, are those of
 r25.
@@ -42,7 +44,12 @@ In run r34 the switch was built again with its configuration decode ahead of the
 its SRAM clock pins on buffers of their own, its clock leaves regrouped and its clock gates on the
 register tree, and put through a whole `signoff run`. Rebuilt at 8 threads in r38, it routes clean
 and ends OPEN with 26 checks passed: setup, routing, DRC and IR pass, while hold at its input ports
-(-37.6 ps at FF), port skew at SS (57.2 ps against 47 ps) and 24 slew pins stay open. In run r25
+(-37.6 ps at FF), port skew at SS (57.2 ps against 47 ps) and 24 slew pins stay open. The routed tree
+clocks its input registers about 45 ps later against the reference register than placement's estimate
+did, so in r41 its route stage repairs slew, setup and hold on global-route parasitics, as the
+slice's does: hold then misses by 8.4 ps at FF (41 endpoints) and 2.4 ps at SS (1), its port
+registers lie within 47.4 ps of the mean (2 of 1,103 over 47.05 ps) and 25 pins break the slew
+limit, with setup met (+5.8 ps), and it ends OPEN with 25 checks passed. In run r25
 every level was built again from an empty build folder at the freeze RTL (commit e65ebef) and put
 through a whole `signoff run`. The slice's router leaves
 62,511 violations after two rounds, so it ends OPEN with 20 passed and its routing, stream, LVS,
@@ -77,17 +84,17 @@ placement or global-route estimates.
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
-| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | setup met; hold missed at input ports, -37.6 ps at FF (319 endpoints) and -31.5 ps at SS (19) (r38; -38.0 ps and -32.9 ps in r34, setup +16.0 ps); -94.9 ps setup and -47.7 ps hold in r25 | r38, r34, r25 | 54c562d, 2118fe2, e65ebef |
+| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | setup met (+5.8 ps); hold missed, -8.4 ps at FF (41 endpoints), -5.6 ps at TT (5) and -2.4 ps at SS (1) with the repair on global-route parasitics (r41); -37.6 ps at FF (319) and -31.5 ps at SS (19) without it (r38; -38.0 ps and -32.9 ps in r34); -94.9 ps setup and -47.7 ps hold in r25 | r41, r38, r34, r25 | 53cd973, 54c562d, 2118fe2, e65ebef |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 26 checks passed, with slack, clocks and electrical open (r38; 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r38, r34, r25 | 54c562d, 2118fe2, e65ebef |
+| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 25 checks passed, with hold, port skew and slew open (r41; 26 in r38, 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r41, r38, r34, r25 | 53cd973, 54c562d, 2118fe2, e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW (r25), switch 118.98 mW (r34) (runs/signoff.csv) | r34, r25 | 2118fe2, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.408% (r34; VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r34, r25 | 2118fe2, e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
-| global-route overflow | none | slice 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r40, r37, r30, r34, r26, r25 | d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
+| global-route overflow | none | slice 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r42, r40, r37, r30, r34, r26, r25 | d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
 | detailed routing violations | none | slice 97,294 after the first of eight rounds and 36,300 after the second at the freeze outline, the third killed for memory (r40; 100,780 after the first in r37), 74,298 after two rounds (r26; 62,511 in r25, 28,849 in r14), switch none after seven (r34, r25), top none after seven (r25) | r40, r37, r26, r34, r25 | d43014d, 49e7a32, 98fd0fb, 2118fe2, e65ebef |
 | shorts in the stream (sign-off lvs) | none | slice 1,594 (r25; 1,473 in r15); switch none; top one, VDD to VSS, not yet placed | r25 | e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
@@ -129,16 +136,23 @@ floorplan settings in CI.
   room for nothing heavy beside it; one attempt was killed when the switch's repair ran beside it,
   and the next in its third round, when a proof run took the last free memory (r40). One site of legalization padding
   was tried and not taken (more congestion after repair, r40). No detailed route of the
-  restructured slice has finished, so it has no routed figures.
-- Timing. Routed, the switch meets setup and misses hold only at its input ports, by 37.6 ps at FF
-  (319 endpoints), and by 31.5 ps at SS at the configuration request inputs (r38). The slice's
+  restructured slice has finished, so it has no routed figures. The grid was tried with the M5
+  straps 5.4 um apart, which the drop limit allows and which halves the via stacks under them, but
+  the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um on the same
+  commit), for a reason not found, and its route stage took 2 h 23 min (r42).
+- Timing. Routed, the switch meets setup and misses hold only at its input ports, by 8.4 ps at FF
+  (41 endpoints, the configuration request data and a few input data registers) and by 2.4 ps at SS
+  (one), with the repair on global-route parasitics (r41; 37.6 ps at FF without it, r38). Margins on
+  that repair (40% slew, 15 ps hold) made hold, port skew and routing worse and were taken out (r41). The slice's
   routed timing carries its routing violations. The flow's repair stage on the routed database
   (flow/scripts/repair.tcl and repair_route.tcl) is off for every level. On the switch its round now
   routes clean in a session of its own on the route stage's guides and reaches hold +15.6 ps at SS
   and -1.7 ps at FF with one slew pin, but costs setup (-64.2 ps at 21 input registers), where
   stacked delay cells sit at the end of long input wires and the first takes a 130 ps slew that the
-  edits' timing on the old wires did not see (r38). Its port-skew edit (a buffer ahead of early
-  leaves) has run on the edits only.
+  edits' timing on the old wires did not see (r38). Given those slews, and with cells stepped down
+  or taken out for setup, the edits read setup +10.7 ps and hold -4.4 ps at FF, but the new route
+  made the first cell's wire slower still (192 ps) and setup fell to -113.6 ps (r41). Its port-skew
+  edit (a buffer ahead of early leaves) has run on the edits only.
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
@@ -146,8 +160,8 @@ floorplan settings in CI.
   routed setup miss (-171.8 ps, r25) lay on the scan pins' functional budget of 50 ps, which is
   gone, since no level checks setup at its scan pins in functional mode (document Port budgets,
   section Scan pins). The top has not been timed since.
-- Clocks, slew and IR. Port registers lie up to 57.2 ps (switch, r34 and r38), 121.2 ps (slice) and
-  84.4 ps (top) from the mean arrival against 47 ps; 24 (switch, r38), 2,690 (slice) and 42 (top)
+- Clocks, slew and IR. Port registers lie up to 47.4 ps (switch, 2 of 1,103, r41), 121.2 ps (slice) and
+  84.4 ps (top) from the mean arrival against 47.05 ps; 25 (switch, r41), 2,690 (slice) and 42 (top)
   pins break the slew limit at SS. The static drop (switch 0.408%, r34; slice 0.523%, top 1.388%, r25) is
   within the limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
