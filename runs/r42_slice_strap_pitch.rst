@@ -68,5 +68,5 @@ With fewer resources on every layer it routes with 92 overflowed edges and a thi
 r40 did. The two placements have much the same cell area in the north-west bins (52 to 74% at 5.4 um,
 37 to 80% at 2.7 um), so the difference lies in the global route on the wider grid, whose cause was
 not found: the overflow report names mostly signal nets, with the gated clocks' leaf nets third.
-Commit of this record sets the slice back to 2.7 um; the 5.4 um grid's effect on the detailed
+Commit adeced9 sets the slice back to 2.7 um; the 5.4 um grid's effect on the detailed
 router's markers under the straps is not known.
