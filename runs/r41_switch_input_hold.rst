@@ -89,8 +89,13 @@ found 467 endpoints below its margin, inserted 3 buffers and stopped (RSZ-0064);
 then read setup -2.1 ps and hold +5.1 ps. The detailed route kept one M2 spacing violation at a map
 macro's pin through its last seven rounds, and sign-off ended::
 
-    SIGNOFF OPEN slot_switch: ... routing 5 of 6 ... slew 3 pins (worst 0.3225 ns at SS) ...
-    hold -22.4 ps at SS (5 endpoints), -19.5 ps at FF (92), port registers 69.8 ps from the mean (65)
+    SIGNOFF FAIL slot_switch (not signed off): 23 passed; failed: routing, ir; open: slack, clocks, electrical
+
+with slew at 3 pins (worst 0.3225 ns at SS), hold -22.4 ps at SS (5 endpoints) and -19.5 ps at FF
+(92), and port registers up to 69.8 ps from the mean (65 of 1,103). Its IR check did not run to the
+end: its OpenROAD process was stopped by a kill aimed at the next build of the switch, so that check
+says nothing about this layout (the first build's passed). runs/signoff.csv keeps the first build's
+figures.
 
 Slew came within 2.5 ps of the limit, but hold, port skew and routing were worse than without the
 margins, with the lane 1 output registers' clocks now 70 ps after the mean. The margins

@@ -170,3 +170,4 @@ r41,slot_switch,route repair,-113.6,,-21.2,,0,,hold passes with the first delay 
 r41,slot_switch,signoff,5.8,,-8.4,,0,,groute_repair (slew setup hold on global-route parasitics no margins): SIGNOFF OPEN 25 passed; open slack (hold -2.4 SS 1 endpoint; -5.6 TT 5; -8.4 FF 41) clocks (port skew 47.4 ps 2 of 1103) electrical (25 slew pins worst 0.38 ns); was -37.6 FF 319 endpoints and 57.2 ps in r38
 r42,demux_slice,global route,-184.7,-1377.6,-11.6,41945,,,M5 straps every 5.4 um (commit d8b00b2 8 threads): 41945 overflowed edges nearly all in the north-west corner; demand 2843933 wirelength 1966184 um; route stage 2 h 23 min; figures after the stage's repair; no detailed route
 r42,demux_slice,global route,-69.0,-3346.6,-70.1,92,,,same commit with the straps back at 2.7 um (side build and scratch global route without the repair): 92 overflowed edges; demand 1928014 wirelength 1352686 um; pitch set back in adeced9
+r41,slot_switch,signoff,10.6,,-19.5,,1,,groute_repair with a 40% slew and a 15 ps hold margin: SIGNOFF FAIL 23 passed; routing failed on one M2 spacing violation at a map macro pin and ir did not run to the end (its openroad killed by a command aimed at the next build); hold -22.4 SS 5 endpoints and -19.5 FF 92; port skew 69.8 ps 65 registers; 3 slew pins worst 0.3225 ns; not taken
