@@ -171,3 +171,4 @@ r41,slot_switch,signoff,5.8,,-8.4,,0,,groute_repair (slew setup hold on global-r
 r42,demux_slice,global route,-184.7,-1377.6,-11.6,41945,,,M5 straps every 5.4 um (commit d8b00b2 8 threads): 41945 overflowed edges nearly all in the north-west corner; demand 2843933 wirelength 1966184 um; route stage 2 h 23 min; figures after the stage's repair; no detailed route
 r42,demux_slice,global route,-69.0,-3346.6,-70.1,92,,,same commit with the straps back at 2.7 um (side build and scratch global route without the repair): 92 overflowed edges; demand 1928014 wirelength 1352686 um; pitch set back in adeced9
 r41,slot_switch,signoff,10.6,,-19.5,,1,,groute_repair with a 40% slew and a 15 ps hold margin: SIGNOFF FAIL 23 passed; routing failed on one M2 spacing violation at a map macro pin and ir did not run to the end (its openroad killed by a command aimed at the next build); hold -22.4 SS 5 endpoints and -19.5 FF 92; port skew 69.8 ps 65 registers; 3 slew pins worst 0.3225 ns; not taken
+ci16,all,ci,,,,,,,10 of 10 steps passed in 1150 s (19.2 min) on a clean clone of c0813a8 with an empty home beside the switch's builds and sign-off runs
