@@ -68,5 +68,9 @@ With fewer resources on every layer it routes with 92 overflowed edges and a thi
 r40 did. The two placements have much the same cell area in the north-west bins (52 to 74% at 5.4 um,
 37 to 80% at 2.7 um), so the difference lies in the global route on the wider grid, whose cause was
 not found: the overflow report names mostly signal nets, with the gated clocks' leaf nets third.
+The same scratch global route on the 5.4 um build's tree database with an adjustment of 0.16 in
+place of 0.15 overflowed 44,166 edges (demand 2,846,452, wirelength 1,969,717 um), so the result is
+not a chance outcome of the router's rounds. The two grids' special wiring has the shapes and via
+stacks expected (half the M2 to M5 stacks at 5.4 um, the same in the north-west corner as elsewhere).
 Commit adeced9 sets the slice back to 2.7 um; the 5.4 um grid's effect on the detailed
 router's markers under the straps is not known.
