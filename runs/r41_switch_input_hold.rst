@@ -102,6 +102,21 @@ margins, with the lane 1 output registers' clocks now 70 ps after the mean. The 
 were taken out again: the route stage keeps the first build's repair, with a slew margin only where a
 level sets ``groute_slew_margin`` (none does).
 
+A third build took smaller margins (20% slew, 5 ps hold, by a working-tree setting that is not
+committed). The slew repair added 70 buffers on 42 nets; the hold repair again found 150 endpoints
+below its margin, inserted one buffer and stopped (RSZ-0064). The detailed route ended with 0
+violations, and sign-off (without ``--record``) ended::
+
+    SIGNOFF FAIL slot_switch (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Port skew passed at every corner, and clocks failed only because the pending row for port skew had
+nothing left to cover. Slew fell to 3 pins (worst 0.3334 ns), but setup now missed by 7.9 ps at one
+input register and hold by 10.3 ps at FF (36 endpoints), 5.2 ps at TT and 1.5 ps at SS. A new setup
+miss for no closed hold check, so this setting was not taken either. In both builds with a hold margin
+the resizer stopped after one to three buffers, which suggests that its hold repair gives up on the
+endpoints whose setup slack cannot pay for the margin rather than skipping them; that was not
+examined further.
+
 Early run
 ---------
 
