@@ -99,8 +99,7 @@ figures.
 
 Slew came within 2.5 ps of the limit, but hold, port skew and routing were worse than without the
 margins, with the lane 1 output registers' clocks now 70 ps after the mean. The margins
-were taken out again: the route stage keeps the first build's repair, with a slew margin only where a
-level sets ``groute_slew_margin`` (none does).
+were taken out again, and the route stage keeps the first build's repair without margins.
 
 A third build took smaller margins (20% slew, 5 ps hold, by a working-tree setting that is not
 committed). The slew repair added 70 buffers on 42 nets; the hold repair again found 150 endpoints

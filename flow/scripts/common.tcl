@@ -69,19 +69,13 @@ proc fail_on_unconnected_supply {} {
   }
 }
 
-# global-route capacity adjustments: one figure for every routing layer (route_adjustment, 0.15 unless
-# the level sets it), then each layer that the level names in route_layer_adjustments
-proc set_route_adjustments {} {
-  global route_adjustment route_layer_adjustments top_routing_layer
+# global-route capacity adjustment on every routing layer, 0.15 unless the level sets route_adjustment
+proc set_route_adjustment {} {
+  global route_adjustment top_routing_layer
   if {![info exists route_adjustment]} {
     set route_adjustment 0.15
   }
   set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
-  if {[info exists route_layer_adjustments]} {
-    dict for {layer value} $route_layer_adjustments {
-      set_global_routing_layer_adjustment $layer $value
-    }
-  }
 }
 
 # fill and decap of every flavour, with the supplies joined again

@@ -762,7 +762,7 @@ puts $report [format "cells: %d added, %.2f%% of the frozen %d, none removed" $a
 # routed, a trial before the frozen database exists, gets a global route of the whole slice only and
 # ends there.
 if {!$routed} {
-  set_route_adjustments
+  set_route_adjustment
   pin_access
   global_route -congestion_report_file $out/reports/eco_congestion.rpt -congestion_iterations 15 -allow_congestion
   set_case_analysis 0 [get_ports $free_test_controls]

@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
-set_route_adjustments
+set_route_adjustment
 pin_access
 global_route -start_incremental
 

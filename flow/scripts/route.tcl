@@ -27,7 +27,7 @@ foreach net [$block getNets] {
 # overflow that 15 extra rounds leave is passed on to detailed routing, which clears small amounts;
 # the switch still had some after 100 rounds at an adjustment of 0.2, and each round of the slice
 # took about 100 s
-set_route_adjustments
+set_route_adjustment
 
 # the global router counts a hardened block's whole outline as blocked up to its own layers, and it
 # takes most of the highest routing layer over the block as well; a guard layer above it at no capacity
@@ -45,29 +45,21 @@ global_route -congestion_report_file $out/reports/route_congestion.rpt -congesti
 # it the first one stopped with GRT-0232 and the setup repair after it ran for three hours (r37); their
 # congestion goes into the full route's report, route_congestion.rpt
 if {[info exists groute_repair]} {
-  set design_options {}
-  if {[info exists groute_slew_margin]} {
-    set design_options [list -slew_margin $groute_slew_margin]
-  }
-  set hold_options {}
-  if {[info exists groute_hold_margin]} {
-    set hold_options [list -hold_margin $groute_hold_margin]
-  }
   estimate_parasitics -global_routing
-  repair_design {*}$design_options
+  repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 0 -max_passes 50
-  repair_timing -hold -max_buffer_percent 10 {*}$hold_options
+  repair_timing -hold -max_buffer_percent 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
 }
 
-# levels without that repair hold repair on placement parasitics after the tree, and this stage only
-# reports for them
+# levels without that repair
+# they repair hold on placement parasitics after the tree, and this stage only reports for them
 check_placement -verbose
 
 # fill before detailed routing, so the router sees the fill's own shapes
