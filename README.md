@@ -143,7 +143,9 @@ floorplan settings in CI.
 - Timing. Routed, the switch meets setup and misses hold only at its input ports, by 8.4 ps at FF
   (41 endpoints, the configuration request data and a few input data registers) and by 2.4 ps at SS
   (one), with the repair on global-route parasitics (r41; 37.6 ps at FF without it, r38). Margins on
-  that repair (40% slew, 15 ps hold) made hold, port skew and routing worse and were taken out (r41). The slice's
+  that repair (40% slew, 15 ps hold) made hold, port skew and routing worse; smaller ones (20% slew,
+  5 ps hold) passed port skew and left 3 slew pins but missed setup by 7.9 ps and hold by 10.3 ps at
+  FF, and neither was taken (r41). The slice's
   routed timing carries its routing violations. The flow's repair stage on the routed database
   (flow/scripts/repair.tcl and repair_route.tcl) is off for every level. On the switch its round now
   routes clean in a session of its own on the route stage's guides and reaches hold +15.6 ps at SS
