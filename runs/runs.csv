@@ -174,3 +174,4 @@ r41,slot_switch,signoff,10.6,,-19.5,,1,,groute_repair with a 40% slew and a 15 p
 ci16,all,ci,,,,,,,10 of 10 steps passed in 1150 s (19.2 min) on a clean clone of c0813a8 with an empty home beside the switch's builds and sign-off runs
 r42,demux_slice,global route,,,,44166,,,scratch global route of the 5.4 um tree database at adjustment 0.16: 44166 overflowed edges demand 2846452 wirelength 1969717 um; not a chance outcome
 r41,slot_switch,signoff,-7.9,,-10.3,,0,,groute_repair with a 20% slew and a 5 ps hold margin (working-tree setting not committed): SIGNOFF FAIL 26 passed; clocks failed only on a stale pending row (port skew passed at every corner); setup -7.9 SS 1 endpoint; hold -10.3 FF 36 -5.2 TT -1.5 SS; 3 slew pins worst 0.3334 ns; not taken
+ci17,all,ci,,,,,,,10 of 10 steps passed in 1108 s (18.5 min) on a clean clone of 6dc12e8 with an empty home
