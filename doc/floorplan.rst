@@ -262,9 +262,14 @@ On the switch, which is 35 um wide and 581 um tall, the tree builder left some r
 so those leaves came up to 90 ps after the registers' mean. The switch therefore regroups its leaves
 once the tree is built. A register more than 20 um from its leaf buffer moves to the nearest leaf
 within 20 um that has fewer than 14 registers, or else to a new BUFx8 leaf beside it. Every leaf
-buffer then joins the nearest driver of the tree level that feeds most leaves, at most 16 leaves to
-a driver, so that every leaf hangs at the same depth on a short wire, and a repeater left without
-loads is removed.
+buffer then joins a driver of the tree level that feeds most leaves, at most 16 leaves to a driver,
+so that every leaf hangs at the same depth, and a repeater left without loads is removed. Leaves and
+drivers are paired in order of distance over all pairs, and each driver then moves to the median of
+its leaves' pins; two rounds of both precede the last pairing. Taking the leaves one by one, each to
+the nearest driver with room, had filled the near drivers first and left the last leaves on drivers
+up to 78 um away, and one such leaf clocked the input registers 91 ps after the reference register at
+FF once routed (r41); with the pairing in order of distance the farthest leaf is 53 um from its
+driver, and the routed port registers lie within 42.6 ps of the mean (r43).
 
 The tree builder feeds the clock gates through a tree of their own, a chain of delay buffers with
 little wire. On the switch that chain matched the registers on placement estimates, but its gated

@@ -123,28 +123,57 @@ if {[info exists clock_leaf_reach]} {
       dict unset feeds $feed_name
     }
   }
-  set rehomed 0
-  set previous_feeds {}
+  # leaves are taken in order of distance over all pairs, so that no leaf is left to a far feed because
+  # a nearer one filled first, and each feed buffer then moves to the median of its leaves; two rounds
+  # of both, then a last assignment
+  set leaf_pins {}
   dict for {name leaf} $leaf_buffers {
-    set buffer [$block findInst $name]
-    set pin_box [[$buffer findITerm A] getBBox]
-    set best ""
-    set best_distance 1e30
-    dict for {feed_name feed} $feeds {
-      lassign $feed net x y loads
-      if {$loads >= $clock_feed_limit} continue
-      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-      if {$distance < $best_distance} {
-        set best $feed_name
-        set best_distance $distance
+    set pin_box [[[$block findInst $name] findITerm A] getBBox]
+    dict set leaf_pins $name [list [$pin_box xMin] [$pin_box yMin]]
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set pairs {}
+    dict for {name pin} $leaf_pins {
+      lassign $pin px py
+      dict for {feed_name feed} $feeds {
+        lassign $feed net x y
+        lappend pairs [list [expr {abs($x - $px) + abs($y - $py)}] $name $feed_name]
       }
     }
+    set choice {}
+    set loads {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance name feed_name
+      if {[dict exists $choice $name] || ([dict exists $loads $feed_name] && [dict get $loads $feed_name] >= $clock_feed_limit)} continue
+      dict set choice $name $feed_name
+      dict incr loads $feed_name
+    }
+    if {$round == 2} break
+    dict for {feed_name feed} $feeds {
+      if {![dict exists $loads $feed_name]} continue
+      set xs {}
+      set ys {}
+      dict for {name picked} $choice {
+        if {$picked ne $feed_name} continue
+        lappend xs [lindex [dict get $leaf_pins $name] 0]
+        lappend ys [lindex [dict get $leaf_pins $name] 1]
+      }
+      set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+      set driver [[lindex $feed 0] getFirstOutput]
+      [$driver getInst] setLocation $x $y
+      dict set feeds $feed_name [lreplace $feed 1 2 $x $y]
+    }
+  }
+  set rehomed 0
+  set previous_feeds {}
+  dict for {name picked} $choice {
+    set buffer [$block findInst $name]
     set input [[$buffer findITerm A] getNet]
-    dict set feeds $best [lreplace [dict get $feeds $best] 3 3 [expr {[lindex [dict get $feeds $best] 3] + 1}]]
-    if {$best eq [$input getName]} continue
+    if {$picked eq [$input getName]} continue
     lappend previous_feeds $input
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex [dict get $feeds $best] 0]
+    [$buffer findITerm A] connect [lindex [dict get $feeds $picked] 0]
     incr rehomed
   }
   set removed 0
