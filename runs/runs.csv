@@ -175,3 +175,6 @@ ci16,all,ci,,,,,,,10 of 10 steps passed in 1150 s (19.2 min) on a clean clone of
 r42,demux_slice,global route,,,,44166,,,scratch global route of the 5.4 um tree database at adjustment 0.16: 44166 overflowed edges demand 2846452 wirelength 1969717 um; not a chance outcome
 r41,slot_switch,signoff,-7.9,,-10.3,,0,,groute_repair with a 20% slew and a 5 ps hold margin (working-tree setting not committed): SIGNOFF FAIL 26 passed; clocks failed only on a stale pending row (port skew passed at every corner); setup -7.9 SS 1 endpoint; hold -10.3 FF 36 -5.2 TT -1.5 SS; 3 slew pins worst 0.3334 ns; not taken
 ci17,all,ci,,,,,,,10 of 10 steps passed in 1108 s (18.5 min) on a clean clone of 6dc12e8 with an empty home
+r43,slot_switch,cts,,,,,,,leaves paired with level-5 drivers in order of distance and drivers moved to their leaves' median (two rounds): farthest load from a level-5 driver 52.6 um (was 78.1) 2 of 32 nets past 45 um (was 19 of 31) none at the 16-leaf limit (was 7); register mean 419.1 ps at SS
+r43,slot_switch,route,0.1,,0.3,598,0,,route stage global route 598 overflowed edges (M3 M5); repair on global-route parasitics 16 slew and 26 hold buffers; detailed route 0 violations at round 17 (9359 after the first)
+r43,slot_switch,signoff,21.2,,-12.5,,0,,SIGNOFF FAIL 25 passed; clocks failed only on the stale pending row (port skew 42.6 ps passes); hold -6.2 SS 4 endpoints -9.4 TT 4 -12.5 FF 9 (config_request_data into u_config.shadow_data and row_valid registers); 13 slew pins at SS worst 0.3562 ns and 2 at TT; IR 0.446%; taken

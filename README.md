@@ -20,7 +20,7 @@ doc/images/demux_slice_placed.png shows the restructured slice at its freeze out
 placement with each bank in the middle of its row (the build of r40, drawn by the commands of
 `make picture-demux_slice`), coloured by unit: orange configuration, green front end, red egress
 reader, purple bank writer, blue cells without a unit name, the 32 banks dark in eight rows.
-doc/images/slot_switch_routed.png (r38) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
+doc/images/slot_switch_routed.png (r43) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
 top with the partitions' streams in place (r25).
 
 ## Status
@@ -49,7 +49,12 @@ clocks its input registers about 45 ps later against the reference register than
 did, so in r41 its route stage repairs slew, setup and hold on global-route parasitics, as the
 slice's does: hold then misses by 8.4 ps at FF (41 endpoints) and 2.4 ps at SS (1), its port
 registers lie within 47.4 ps of the mean (2 of 1,103 over 47.05 ps) and 25 pins break the slew
-limit, with setup met (+5.8 ps), and it ends OPEN with 25 checks passed. In run r25
+limit, with setup met (+5.8 ps), and it ends OPEN with 25 checks passed. In r43 the tree stage pairs
+clock leaves with their feed drivers in order of distance and moves each driver to its leaves, which
+shortens the longest level-5 net from 78 um to 53 um: port skew passes (42.6 ps), 13 pins break the
+slew limit at SS (worst 0.3562 ns), setup is +21.2 ps, and hold misses by 12.5 ps at FF on 9
+endpoints (configuration request data into the shadow data registers, and a lane's row-valid
+registers). In run r25
 every level was built again from an empty build folder at the freeze RTL (commit e65ebef) and put
 through a whole `signoff run`. The slice's router leaves
 62,511 violations after two rounds, so it ends OPEN with 20 passed and its routing, stream, LVS,
@@ -84,10 +89,10 @@ placement or global-route estimates.
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
-| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | setup met (+5.8 ps); hold missed, -8.4 ps at FF (41 endpoints), -5.6 ps at TT (5) and -2.4 ps at SS (1) with the repair on global-route parasitics (r41); -37.6 ps at FF (319) and -31.5 ps at SS (19) without it (r38; -38.0 ps and -32.9 ps in r34); -94.9 ps setup and -47.7 ps hold in r25 | r41, r38, r34, r25 | 53cd973, 54c562d, 2118fe2, e65ebef |
+| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | setup met (+21.2 ps); hold missed, -12.5 ps at FF (9 endpoints), -9.4 ps at TT (4) and -6.2 ps at SS (4), with leaves paired to feed drivers by distance (r43); -8.4 ps at FF (41 endpoints) with the repair on global-route parasitics alone (r41); -37.6 ps at FF (319) and -31.5 ps at SS (19) without it (r38; -38.0 ps and -32.9 ps in r34); -94.9 ps setup and -47.7 ps hold in r25 | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 25 checks passed, with hold, port skew and slew open (r41; 26 in r38, 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r41, r38, r34, r25 | 53cd973, 54c562d, 2118fe2, e65ebef |
+| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 25 checks passed, with hold and slew open and clocks failing only on its stale pending row, since removed (r43; 25 with port skew open in r41, 26 in r38, 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW (r25), switch 118.98 mW (r34) (runs/signoff.csv) | r34, r25 | 2118fe2, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.408% (r34; VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r34, r25 | 2118fe2, e65ebef |
@@ -140,9 +145,10 @@ floorplan settings in CI.
   straps 5.4 um apart, which the drop limit allows and which halves the via stacks under them, but
   the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um on the same
   commit), for a reason not found, and its route stage took 2 h 23 min (r42).
-- Timing. Routed, the switch meets setup and misses hold only at its input ports, by 8.4 ps at FF
-  (41 endpoints, the configuration request data and a few input data registers) and by 2.4 ps at SS
-  (one), with the repair on global-route parasitics (r41; 37.6 ps at FF without it, r38). Margins on
+- Timing. Routed, the switch meets setup and misses hold only at its input ports, by 12.5 ps at FF
+  (9 endpoints, the configuration request data and a lane's row-valid registers) and by 6.2 ps at SS
+  (4), with the repair on global-route parasitics and leaves paired to feed drivers by distance
+  (r43; 8.4 ps at FF on 41 endpoints before the pairing, r41; 37.6 ps at FF without the repair, r38). Margins on
   that repair (40% slew, 15 ps hold) made hold, port skew and routing worse; smaller ones (20% slew,
   5 ps hold) passed port skew and left 3 slew pins but missed setup by 7.9 ps and hold by 10.3 ps at
   FF, and neither was taken (r41). The slice's
@@ -162,9 +168,9 @@ floorplan settings in CI.
   routed setup miss (-171.8 ps, r25) lay on the scan pins' functional budget of 50 ps, which is
   gone, since no level checks setup at its scan pins in functional mode (document Port budgets,
   section Scan pins). The top has not been timed since.
-- Clocks, slew and IR. Port registers lie up to 47.4 ps (switch, 2 of 1,103, r41), 121.2 ps (slice) and
-  84.4 ps (top) from the mean arrival against 47.05 ps; 25 (switch, r41), 2,690 (slice) and 42 (top)
-  pins break the slew limit at SS. The static drop (switch 0.408%, r34; slice 0.523%, top 1.388%, r25) is
+- Clocks, slew and IR. Port registers lie up to 42.6 ps (switch, r43, which passes), 121.2 ps (slice)
+  and 84.4 ps (top) from the mean arrival against 47.05 ps; 13 (switch, r43), 2,690 (slice) and 42
+  (top) pins break the slew limit at SS. The static drop (switch 0.446%, r43; slice 0.523%, top 1.388%, r25) is
   within the limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
