@@ -44,8 +44,8 @@ The register mean latency at SS on placement estimates was 419.1 ps (421.8 ps be
 Build
 -----
 
-The build reused the placement of the same commit (the stages up to placement are unchanged) and
-ran ``make final-slot_switch views-slot_switch FLOW_THREADS=8``. The route stage's global route
+The build reused the placement of commit 783126b (the stages up to placement are unchanged; the
+change is commit e29c4b4) and ran ``make final-slot_switch views-slot_switch FLOW_THREADS=8``. The route stage's global route
 overflowed 598 edges, on M3 and M5 (r38: 653), and its repair on global-route parasitics inserted
 16 slew buffers and 26 hold buffers and read setup +0.1 ps and hold +0.3 ps. The detailed route
 reached 0 violations in its seventeenth round (9,359 after the first). Then
@@ -81,3 +81,33 @@ global-route parasitics.
 The change was taken: port skew passes, slew pins fall by half and setup gains 15 ps, while the worst
 hold miss grows by 4 ps on fewer endpoints. The routed picture doc/images/slot_switch_routed.png is
 drawn from this build (``make picture-routed-slot_switch``).
+
+Hold pads on global-route parasitics (r44, not taken)
+-----------------------------------------------------
+
+A working-tree change (not committed) added to the route stage's repair on global-route parasitics a
+delay cell ahead of each register whose hold slack there was below 15 ps and whose setup slack paid
+for it (HB1 from 100 ps of setup slack, HB2 from 200 ps), on top of the r43 tree. The stage logged
+``[INFO FLW-0095] 226 hold pads below 15.0 ps of hold slack`` and read setup -0.7 ps and hold
++0.3 ps on global-route parasitics. The detailed route kept one violation from its seventh round to
+its last (the 24th). ``signoff run signoff/slot_switch.toml --only slack,clocks,electrical,routing``
+then read:
+
+==============================  ==========================  ==========================
+sign-off figure                 r43                         r44 (hold pads)
+==============================  ==========================  ==========================
+setup, worst                    +21.2 ps                    +22.7 ps
+port registers from the mean    42.6 ps                     42.2 ps
+hold SS                         -6.2 ps (4)                 -4.2 ps (3)
+hold TT                         -9.4 ps (4)                 -7.6 ps (4)
+hold FF                         -12.5 ps (9)                -11.3 ps (5)
+slew pins at SS, TT             13, 2                       12, 1
+routing                         passes                      fails: 1 M2 spacing at ``u_map.g_map[0].u_map.memory``
+==============================  ==========================  ==========================
+
+The worst path, ``config_request_data[10]`` into ``u_config.shadow_data[10]``, took no pad: the
+configuration inputs' setup slack on global-route parasitics lies below the 100 ps the rule asks,
+so the pads went to registers that did not need them at sign-off. The gain is 1.2 ps, and the
+routing check fails, as in r41's second build, at a map macro's pin, so the change was not taken.
+The miss at the configuration inputs is their register's clock, 42 ps after the reference register
+at FF at the north end of the tree, and stays the thing to fix.

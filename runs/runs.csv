@@ -178,3 +178,7 @@ ci17,all,ci,,,,,,,10 of 10 steps passed in 1108 s (18.5 min) on a clean clone of
 r43,slot_switch,cts,,,,,,,leaves paired with level-5 drivers in order of distance and drivers moved to their leaves' median (two rounds): farthest load from a level-5 driver 52.6 um (was 78.1) 2 of 32 nets past 45 um (was 19 of 31) none at the 16-leaf limit (was 7); register mean 419.1 ps at SS
 r43,slot_switch,route,0.1,,0.3,598,0,,route stage global route 598 overflowed edges (M3 M5); repair on global-route parasitics 16 slew and 26 hold buffers; detailed route 0 violations at round 17 (9359 after the first)
 r43,slot_switch,signoff,21.2,,-12.5,,0,,SIGNOFF FAIL 25 passed; clocks failed only on the stale pending row (port skew 42.6 ps passes); hold -6.2 SS 4 endpoints -9.4 TT 4 -12.5 FF 9 (config_request_data into u_config.shadow_data and row_valid registers); 13 slew pins at SS worst 0.3562 ns and 2 at TT; IR 0.446%; taken
+r44,demux_slice,route,1.6,0.0,-7.6,92,,,rebuilt from an empty build folder at 783126b (8 threads) to the route stage: 92 overflowed edges demand 1928014 wirelength 1352686 um as in r42's side build (same figures to the unit); repair on global-route parasitics 118 slew buffers 608 hold buffers; synthesis to tree 49 min and route stage 71 min beside the switch's builds; detailed route not run (it needs about 40 GB alone and more rounds than the session had left)
+e03,demux_slice,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=4 at 783126b (first run since the bank writer's spacing assertion): design bench coverage mutants pass; lines 100% branches 99.40%; mutants 29/30 and 20/20 (the survivor the frozen design's bank write enable); bench runs 97 s against the 40 s figure
+e03,dmx_top,eco function checks,,,,,,,same run: design bench coverage mutants pass; lines 99.39% branches 98.42%; mutants 28/30 and 20/20 (survivors the frozen design's station request gate test enable and port reset first stage); bench runs 94 s; make eco-bench 44.9 min beside the switch's builds
+r44,slot_switch,signoff,,,-11.3,,1,,hold pads on global-route parasitics (working-tree change not committed; 226 delay cells where hold slack < 15 ps and setup slack >= 100 ps) on the r43 tree: signoff --only slack clocks electrical routing: hold -4.2 SS 3 endpoints -7.6 TT 4 -11.3 FF 5 (config_request_data[10] took no pad); 12 slew pins at SS 1 at TT; routing fails on 1 M2 spacing at a map macro pin (24 rounds); not taken
