@@ -92,7 +92,7 @@ placement or global-route estimates.
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | setup met (+21.2 ps); hold missed, -12.5 ps at FF (9 endpoints), -9.4 ps at TT (4) and -6.2 ps at SS (4), with leaves paired to feed drivers by distance (r43); -8.4 ps at FF (41 endpoints) with the repair on global-route parasitics alone (r41); -37.6 ps at FF (319) and -31.5 ps at SS (19) without it (r38; -38.0 ps and -32.9 ps in r34); -94.9 ps setup and -47.7 ps hold in r25 | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | OPEN at the switch, 25 checks passed, with hold and slew open and clocks failing only on its stale pending row, since removed (r43; 25 with port skew open in r41, 26 in r38, 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
+| whole sign-off run, partitions | SIGNOFF PASS | FAIL at the switch, 25 checks passed, with hold and slew open and clocks failing only on its stale port-skew pending row, since removed; run without --record (r43; 25 with port skew open in r41, 26 in r38, 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW (r25), switch 118.98 mW (r34) (runs/signoff.csv) | r34, r25 | 2118fe2, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.408% (r34; VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r34, r25 | 2118fe2, e65ebef |
