@@ -94,7 +94,7 @@ Ports of dmx_top
      - 128
      - east
      - word of lane K, 0 in an idle slot; not cleared by reset, so it may hold a word with valid 0
-       in the cycles around a reset
+       from the fall of ``rst_n`` until the first ``egressK_calendar_start`` after it
      - output delay 470 ps
    * - ``egressK_valid``
      - out
@@ -173,7 +173,8 @@ Ports of demux_slice
      - 1
      - north
      - reset from the top's stations, active low
-     - synchronous
+     - synchronous, registered once inside, so the slice enters and leaves reset one cycle after
+       the pin, low for at least two cycles
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -400,10 +401,11 @@ it otherwise.
 ``calendar_sync`` reaches the partitions two cycles after the generator's count 0, so
 ``egressK_calendar_start`` is 1 at the generator's count 14.
 
-A commit packet taken at the top waits for the generator's next count 0 and leaves with that
-``calendar_sync``, and ``config_in_ready`` is 1 again 160 cycles after that count 0. The slices then
-read every slot of the period with the new calendar, and the switch routes the same words with the
-new map, so every word from cycle 6 on runs under the new connections. After a commit the slice's
+A commit packet taken at the top waits for the first count 0 that comes two or more cycles after its
+header is taken and leaves with that ``calendar_sync``, and ``config_in_ready`` is 1 again 160
+cycles after that count 0. The slices then read every slot of the period with the new calendar, and
+the switch routes the same words with the new map, so every word from cycle 6 on runs under the new
+connections. After a commit the slice's
 shadow calendar equals its new active calendar, and the switch's shadow map equals its new active
 map from cycle 86 on.
 
@@ -469,8 +471,8 @@ register.
 ``config_in_ready`` is 0 in the following cases and 1 otherwise.
 
 * During reset and for INIT_CYCLES = 160 cycles after the top's reset ends.
-* From the cycle after a read header is taken until its response has been taken on ``config_out``,
-  so one read is outstanding at a time.
+* From the cycle after a read header is taken until the cycle after its response has been taken on
+  ``config_out``, so one read is outstanding at a time.
 * From the cycle after a commit header is taken until 160 cycles after the generator's count 0 that
   sent the commit, so no commit, shadow write or read overlaps the switch's shadow copy.
 
@@ -542,7 +544,8 @@ Slice registers (targets 0 to 3)
    * - 0x0300 + t
      - TS status
      - RO
-     - [14] cm_valid, [13:0] active Cm
+     - [14] cm_valid, [13:0] active Cm, a Cm above P is read as P, Cm free while cm_valid is 0, a
+       member reads its ODU2's cm_valid and Cm, an unused TS a free value
      - cm_valid 0, Cm kept
    * - 0x0400 + t
      - last JC of TS t + 1
@@ -558,11 +561,12 @@ Slice registers (targets 0 to 3)
      - context status
      - RO
      - [16] in_frame, [15:8] last MFAS, [7:0] frame loss count, saturating at 255
-     - in_frame 0, count 0, MFAS kept
+     - in_frame 0, count 0, MFAS 0
    * - 0x0640 + 8c + k
      - nested TS status
      - RO, bit 15 RC
-     - [15] ODU-AIS alarm bit (late change, 0 in the frozen design), [14] cm_valid, [13:0] active Cm
+     - [15] ODU-AIS alarm bit (late change, 0 in the frozen design), [14] cm_valid, [13:0] active
+       Cm, a Cm above P is read as P, Cm free while cm_valid is 0
      - alarm 0, cm_valid 0, Cm kept
    * - 0x0700, 0x0701, 0x0702
      - ODU-AIS alarm bits (late change)
@@ -636,7 +640,8 @@ Switch registers (target 4)
 
 Each 10-bit lane field holds [9] enable, [8:7] input lane (slice) and [6:0] page row. Map row r
 serves calendar slot r. Rows 80 to 127 of the shadow can be written and read but are never used, and
-a field naming page row 80 or more writes a row that is never read, so those words are lost.
+a commit leaves their content free. A field naming page row 80 or more writes a row that is never
+read, so those words are lost.
 
 Top registers (target 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,6 +716,10 @@ order is free, either outcome may occur and a test must accept both.
      - Not accepted, since ``config_in_ready`` is 0 for INIT_CYCLES.
    * - Reset during a packet
      - The rest of the old packet is discarded and counted until a header arrives.
+   * - Reset and a commit in flight
+     - The commit may or may not be made, so the kept fields of the active calendars are free.
+   * - Reset and a write in flight
+     - The kept fields of its entry may or may not change.
    * - Slot-table write and a JC of the same TS in the same cycle
      - The clear of the write wins, and the JC is not used.
    * - FIFO clear and an egress read of the same FIFO

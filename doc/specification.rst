@@ -162,8 +162,8 @@ Reset clears control state, FIFO pointers and partial pieces, and the kind, enab
 of every table, so every slot-table kind becomes 0 and every calendar and nested enable becomes 0.
 The shadow calendar is cleared whole, fifo fields included, so that a read of a slot not written
 since reset returns 0.
-It also clears ``cm_valid``, the contexts' in-frame state, every counter and every status bit. It
-keeps the other table payload fields, Cm values, the last-JC fields, MFAS and SRAM contents, which
+It also clears ``cm_valid``, the contexts' in-frame state and MFAS, every counter and every status
+bit. It keeps the other table payload fields, Cm values, the last-JC fields and SRAM contents, which
 are undefined after power-up until written or received. Traffic in the FIFOs and pages at the time
 of a reset is lost, and after it no tributary is demultiplexed and every egress slot is idle until
 configuration provisions the tributaries and commits a calendar and a map.
@@ -178,8 +178,9 @@ configuration provisions the tributaries and commits a calendar and a map.
        INIT_CYCLES = 160 cycles, and after that the decoder discards words until one has bit 31 set.
        ``config_out_valid`` is 0 in the first cycle.
    * - Slice
-     - Words are processed from the first ``multiframe_start`` on, which may come in the first cycle.
-       Configuration requests are accepted from the first cycle.
+     - The slice registers its ``rst_n`` pin once, so its first cycle is the second after the pin
+       rises. Words are processed from the first ``multiframe_start`` on, which may come in the first
+       cycle. Configuration requests are accepted from the first cycle.
    * - Switch
      - An initialization walk writes zero (disabled) to rows 0 to 127 of both map macros in 128
        cycles. Page row valid bits are already clear, so every output slot is idle.
@@ -196,7 +197,8 @@ Rows are numbered 0 to 3 (G.709 numbers them 1 to 4) and columns 1 to 3824. A ro
 exactly 239 words, and a frame is four rows (956 words). ``frame_start`` marks word 0 of row 0 of
 every frame, and ``multiframe_start``, together with ``frame_start``, marks frame 0 of the 80-frame
 OPU4 multiframe. Words count only when ``ingress_valid`` is 1, and nothing is processed before the
-first ``multiframe_start`` after reset.
+first ``multiframe_start`` after reset. Every ``frame_start`` or ``multiframe_start`` with
+``ingress_valid`` realigns the count, and a ``multiframe_start`` starts a new multiframe.
 
 Word 0 of a row holds columns 1 to 16, the overhead and the justification overhead. Words 1 to 237
 and lanes 0 to 7 of word 238 hold the 3800 tributary-slot columns 17 to 3816, and lanes 8 to 15 of
@@ -293,7 +295,7 @@ next round.
 
 At the nominal Cm of 14,528 a multiframe has 672 stuff rounds, the first of them rounds 1, 23, 46,
 68 and 91. Round 15,200 always carries data. Cm 0 carries no data, and a Cm of P or more (the field
-reaches 16,383) marks every round as data, as the rule gives.
+reaches 16,383) marks every round as data, as the rule gives. A Cm above P is held as P.
 
 ODU2 contexts
 ~~~~~~~~~~~~~
@@ -302,8 +304,9 @@ Each of the ``NESTED_CONTEXTS`` contexts rebuilds one ODU2 from the data entitie
 member TS, at most one entity a round. Its ODU2 frame has 4 rows of 3824 bytes (15,296 bytes) with
 the frame alignment signal (FAS) F6 F6 F6 28 28 28 in columns 1 to 6 of row 0 and the MFAS in column
 7. Out of frame, the context looks for the FAS at every byte offset and goes in frame on the first
-match. In frame, it checks the FAS at each expected position and leaves frame after two consecutive
-mismatches, adding one to its frame loss count.
+match. The MFAS and JC of the frame in which the context finds its FAS are taken. In frame, it
+checks the FAS at each expected position and leaves frame after two consecutive mismatches, adding
+one to its frame loss count.
 
 The OPU2 carries eight TS of 1.25G. Columns 17 to 3824 of each row are payload, and column c carries
 OPU2 TS ((c - 17) mod 8) + 1, so every row starts at TS 1. A level-2 round is eight payload bytes,
@@ -312,8 +315,8 @@ rounds. The frame with MFAS mod 8 = k carries the JC of OPU2 TS k + 1 in column 
 column 15 (JC4 to JC6) of rows 0 to 2, in the layout above. A nested ODU0 (ODTU2.1) has data in
 round j exactly when (j x Cm) mod 15,232 < Cm, its next Cm becomes active at the next OPU2
 multiframe start, and its nominal Cm is 15,296 x 237/239 = 15,168. At that value the first stuff
-rounds are 1, 239 and 477, and a multiframe has 64 of them. A context produces nested data only
-while in frame.
+rounds are 1, 239 and 477, and a multiframe has 64 of them. A context produces nested data from the
+first OPU2 multiframe start after it goes in frame until it leaves frame.
 
 A context decides the events of a pair (the FAS checks, the MFAS and multiframe start, the JC rows
 and the GMP update) in the cycle in which it takes the pair, a cycle before the aligned pair register
@@ -479,7 +482,8 @@ FIFO depth
 A word is committed, and can be read, when all eight of its pieces have been written. A FIFO holds
 at most three words, counting committed words not yet read, a word whose pieces are still being
 written and the word receiving bytes. A row is in use from the word's first byte until the word is
-read, and a byte that arrives when three rows are in use is dropped and sets ``fifo_overflow``.
+read, and a byte that would begin a word while the FIFO holds three words is dropped and sets
+``fifo_overflow``.
 
 Three rows suffice while the FIFO's calendar slot stays put. A word's last piece is written at most
 27 cycles after its last byte, and the word commits in the next cycle. Since the schedule repeats
@@ -558,8 +562,9 @@ rearrangement is hitless when no byte of a connection that stays is lost, duplic
   one commit, and the same FIFO is not moved later again within 256 calendar periods (19.3 us),
   which lets the extra read delay drain at the highest Cm.
 * A move to another residue needs another FIFO index. The slot-table entry is written again, which
-  clears the new FIFO and the TS's GMP state. The words left in the old FIFO are lost, and so are
-  the bytes that arrive before the next good JC takes effect, so such a move is not hitless.
+  clears the new FIFO and the TS's GMP state. The words left in the old FIFO are lost to the
+  connection, and a slot that still reads the old FIFO may deliver them. The bytes that arrive
+  before the next good JC takes effect are lost too, so such a move is not hitless.
 
 The switch is rearrangeably non-blocking for point-to-point connections. Every set of connections
 has a valid assignment of residues, because the 4 x 4 connection multigraph between slices and lanes
