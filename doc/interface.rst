@@ -720,8 +720,16 @@ order is free, either outcome may occur and a test must accept both.
      - The commit may or may not be made, so the kept fields of the active calendars are free.
    * - Reset and a write in flight
      - The kept fields of its entry may or may not change.
-   * - Slot-table write and a JC of the same TS in the same cycle
+   * - Slot-table write and a JC of the same TS in the same cycle inside the slice
      - The clear of the write wins, and the JC is not used.
+   * - Slot-table write at the slice's port after a good JC of its TS
+     - The JC waits for the next touch of its TS and is written at the touch after. Counted in valid
+       ingress words after the word that carries JC3, a write at the port with word k or earlier
+       lets the JC count, and a later write discards it. For a direct ODU0, k is 10 for TS 1 to 16,
+       6 for TS 17 to 32, 7 for TS 33 to 48, 8 for TS 49 to 64 and 9 for TS 65 to 80. For the
+       members of an ODU2, whose JC is written at every member touch of the eight words that follow
+       the learning touch of its rank-7 TS, a write with word 5 or earlier lets the JC count, one
+       with word 13 or later discards it, and in between the outcome depends on the member TS.
    * - FIFO clear and an egress read of the same FIFO
      - Whether a word whose read began in the last 6 cycles is delivered is free. After the clear
        the FIFO holds no word.
@@ -737,5 +745,16 @@ order is free, either outcome may occur and a test must accept both.
      - A tributary that enters alarm is read as 0 and its bit is set afterwards. A tributary whose
        alarm ends is read as 1 and its bit is cleared. A bit read while its tributary stays in alarm
        stays set.
+   * - Read of an alarm bit near the start or end of an alarm, at the slice's port (late change)
+     - Counted in cycles from the ingress word that carries ``multiframe_start``, a read of a direct
+       ODU0's bit at cycle 0 or later returns 1 when the alarm starts there, and one at cycle -1 or
+       later finds an alarm that ends there ended, so it returns 1 and clears the bit. A read one
+       cycle earlier returns the old state. For a nested ODU0 the count starts at the ingress word
+       that completes the OPU2 entity holding the MFAS byte of the multiframe start (for an ODU2
+       frame at an odd byte of the pairs whose MFAS is the entity's last byte, the next entity). A
+       read at cycle 9 or later returns the new state at the start and at cycle 8 or later at the
+       end, a read at cycle 4 or earlier (3 at the end) the old state, and in between the cycle
+       depends on the MFAS byte's place in its entity and in the ingress word, so either value may
+       be returned.
    * - ``config_out_ready`` held low
      - The response holds, and ``config_in_ready`` stays 0.

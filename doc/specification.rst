@@ -332,9 +332,15 @@ Data bytes reach the bank writer on 16 + 2 ``NESTED_CONTEXTS`` byte lanes, each 
 FIFO index and a byte. Lanes 0 to 15 carry the direct ODU0 bytes of the ingress word's lanes after a
 fixed delay, and lanes 16 + 2c and 17 + 2c carry the nested bytes of context c. The bytes of one
 FIFO appear in stream order, at most one in any five cycles. Direct tributaries meet this because a
-TS gets one byte a round. Each context's elastic buffer meets it by sending every byte of an entity
-at a fixed offset from the entity's arrival instead of packing the data bytes together, since
-entities arrive at least five cycles apart and two lanes empty an entity in four cycles. The
+TS gets one byte a round. Each context's elastic buffer meets it by sending the bytes of an entity
+as four pairs in consecutive cycles instead of packing the data bytes together, since entities
+arrive at least five cycles apart and two lanes empty an entity in four cycles. Bytes 2q and 2q + 1
+of an entity (q = 0 to 3) are on lanes 16 + 2c and 17 + 2c in cycle e + 7 + q, where e is the cycle
+in which the ingress word that carries the entity's last byte (rank 7) is on the slice's port, and
+in cycle e + 8 + q when that byte is in lanes 8 to 15 of an odd row. When the ODU2 frame starts at
+an odd byte of the pairs, lane 16 + 2c carries byte 2q - 1 and lane 17 + 2c byte 2q in that cycle,
+and the entity's last byte is held and leaves with the next entity's first byte, so its delay
+depends on the next entity. The
 bank-write bounds below rest on this spacing, and an assertion in the bank writer checks it at every
 FIFO, counting again from each FIFO clear. Two tributaries on one FIFO break the spacing, so a
 simulation of that case stops at the assertion. The lane registers hold the FIFO index n decoded, so
