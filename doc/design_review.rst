@@ -183,8 +183,8 @@ test plan of the Specification.
      - Cm changes at a multiframe start, Cm 0, 1 and above P, and nested ODU0s at up to 1.6 bytes a
        cycle a context could bring two bytes of one FIFO closer than 5 cycles. A direct TS has one
        byte a round, and a round spans at least five words. Each nested TS stays on one of its
-       context's two lanes at a fixed offset from its entity, and entities come at least 5 cycles
-       apart.
+       context's two lanes at a fixed offset from its entity (for the entity's last byte at an odd
+       pair alignment, from the next entity), and entities come at least 5 cycles apart.
      - none, the design holds
      - none needed
      - ``odu2_errors`` (Cm changes at both levels, nested ODU0s in both contexts of every slice, odd
