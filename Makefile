@@ -17,7 +17,7 @@ common := flow/scripts/stage.tcl flow/scripts/kit.tcl flow/scripts/common.tcl fl
 views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef \
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
-.PHONY: all ci ci-flow-demux_slice signoff xprop mutant-proofs FORCE handoff handoff-collect eco-tree eco-bench \
+.PHONY: all ci ci-flow-demux_slice signoff xprop mutant-proofs FORCE handoff handoff-collect handoff-sdc eco-tree eco-bench \
 	eco-demux_slice eco-dmx_top eco-unchanged eco-handoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
@@ -296,13 +296,31 @@ handoff-collect:
 		done; \
 		cp build/flow/$$level/6_final.gds $(HANDOFF_OUT)/$$level/$$level.gds; \
 		cp build/flow/$$level/6_final.v $(HANDOFF_OUT)/$$level/$$level.v; \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_OUT)/$$level/; \
 	done
 	for level in $(PARTITIONS); do \
 		cp build/flow/$$level/$$level.lef $(foreach corner,$(CORNERS),build/flow/$$level/$${level}_$(corner).lib) \
 			$(HANDOFF_OUT)/$$level/; \
 	done
+	$(MAKE) --no-print-directory handoff-sdc
 	ls -l $(HANDOFF_OUT)/*
+
+# the constraints of each mode as plain figures, written by OpenSTA from a session of the level's hand-off
+# netlist, parasitics and timing views at every corner, and read back in a plain session without the flow
+# or the sign-off installation, which must give the same constraints and slack
+HANDOFF_MODES := func shift
+HANDOFF_SDC_LEVELS ?= $(LEVELS)
+handoff_sta = LEVEL=$(1) MODE=$(2) HANDOFF_OUT=$(HANDOFF_OUT) sta -no_init -no_splash -threads 2 -exit \
+	scripts/handoff_sdc/$(3).tcl > $(HANDOFF_OUT)/$(1)/sdc_$(2)_$(3).log 2>&1 \
+	|| { grep -v '^Warning' $(HANDOFF_OUT)/$(1)/sdc_$(2)_$(3).log | tail -n 5; exit 1; }
+
+handoff-sdc:
+	for level in $(HANDOFF_SDC_LEVELS); do \
+		for mode in $(HANDOFF_MODES); do \
+			$(call handoff_sta,$${level},$${mode},write_sdc); \
+			$(call handoff_sta,$${level},$${mode},check_sdc); \
+			tail -n 1 $(HANDOFF_OUT)/$$level/sdc_$${mode}_check_sdc.log; \
+		done; \
+	done
 
 # late change
 # the frozen tree stays as it is, so make rebuilds its database. The change's patches are applied to a copy

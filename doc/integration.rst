@@ -25,9 +25,10 @@ Views
 in ``build/handoff/LEVEL``, for ``demux_slice``, ``slot_switch`` and ``dmx_top``. ``make
 handoff-collect`` collects them from the final stages as they stand, without running the flow. All
 of them come from committed scripts: the final stage writes the stream, the netlist and the DEF,
-the partitions' views stage writes their abstracts and timing models, and
+the partitions' views stage writes their abstracts and timing models,
 ``flow/scripts/handoff.tcl`` extracts the parasitics of every level and writes the top's own
-abstract and timing models, one corner a session.
+abstract and timing models, one corner a session, and ``scripts/handoff_sdc/`` writes and checks
+the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +47,32 @@ abstract and timing models, one corner a session.
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics extracted from the final database
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode, as plain SDC written by OpenSTA
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
+
+The project's constraints in ``constraints/`` are not handed off, since they need the flow and the
+sign-off installation: each port delay there is set through a procedure of the sign-off command
+that finds the register nearest the mean clock arrival of the design in the session. The hand-off
+SDC of each mode is instead written by OpenSTA's ``write_sdc`` from a session of its own for the
+level (``scripts/handoff_sdc/write_sdc.tcl``), which reads the hand-off netlist, the three SPEF
+files and the timing views, the partitions' among them for the top, with all three corners at once,
+and then the project's constraints. It holds only plain constraints with figures in ps and fF.
+Every port delay names its clock and, as ``-reference_pin``, the clock pin of the register of this
+layout that lies nearest the mean clock arrival at all three corners, which the project's
+constraints chose in that session. The clock is propagated, and the outputs' 10 fF loads and the
+inputs' BUFx2 drivers are included.
+
+``scripts/handoff_sdc/check_sdc.tcl`` then reads each written file back in a plain ``sta``
+session on the same hand-off files, without the sign-off installation's helper, in which a
+``source`` command stops the read. The check fails when the file holds any command other than a
+constraint (a ``source``, a call of the sign-off helper, a variable or a Tcl command), when the
+constraints written again from that session differ from the file, or when the worst and total
+slack of either side at any corner, or the worst slack through any port, differs from that of the
+session that wrote the file. ``make handoff-collect`` stops at the first level and mode that fails.
+Both scripts have run only on the switch's clock tree database with parasitics estimated from
+placement (run f07), since no level had a final database then.
+
 The top's constraints give every input a driving cell, and ``write_timing_model`` would count that
 cell into every arc of the model, the clock's too (about 25 ps), so the top's models are written
 with ideal input drive and the chip's own drivers come on top. The SRAM macros ``fakeram7_64x21`` and
@@ -56,7 +80,8 @@ with ideal input drive and the chip's own drivers come on top. The SRAM macros `
 the real memories' layout in their cells.
 
 The design with the late change is built from the same scripts in a patched copy (section Late
-change), and ``make eco-handoff`` collects its views in ``build/eco/out/handoff``.
+change), and ``make eco-handoff`` collects its views in ``build/eco/out/handoff``, with its
+constraints written from the patched constraints and checked in the same way.
 
 Clock and reset
 ---------------

@@ -241,7 +241,8 @@ proofs of the mutant survivors (`make mutant-proofs`).
 
 `make handoff` builds every level to its final stage and collects its hand-off views in
 `build/handoff/LEVEL`: stream, abstract, netlist, Liberty and SPEF for each corner, and the SDC of each
-mode (document Integration notes, section Views). The late change is an ECO: `make eco-tree` applies the
+mode, which OpenSTA writes as plain constraints and which must read back in a plain `sta` session with
+the same constraints and slack (`make handoff-sdc`, document Integration notes, section Views). The late change is an ECO: `make eco-tree` applies the
 patches in eco/ to a copy of the committed tree in `build/eco/tree`, `make eco-bench` runs the
 function checks of the changed RTL (bench, coverage and mutants) with its case S6, `make
 eco-demux_slice` and `make eco-dmx_top` build the ECO on the frozen slice's final database, hold its
