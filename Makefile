@@ -18,7 +18,7 @@ views_dmx_top := $(foreach block,$(PARTITIONS),build/flow/$(block)/$(block).lef 
 	$(foreach corner,$(CORNERS),build/flow/$(block)/$(block)_$(corner).lib))
 
 .PHONY: all ci ci-flow-demux_slice signoff xprop mutant-proofs FORCE handoff handoff-collect handoff-sdc eco-tree eco-bench \
-	eco-demux_slice eco-dmx_top eco-unchanged eco-handoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
+	eco-demux_slice eco-dmx_top eco-unchanged eco-handoff eco-xprop $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) global-$(level) place-$(level) estimate-$(level) cts-$(level) groute-$(level) route-$(level) repair-$(level) final-$(level) scan-shift-$(level)) \
 	$(foreach level,$(PARTITIONS),views-$(level))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -65,8 +65,8 @@ ci-synth-%:
 
 # sign-off
 # every level to its layout stream, the partitions first, then a whole sign-off run of each level and the
-# project's own checks, and last the late change's ECO and its sign-off runs. Every step runs and leaves a
-# mark, and the last line gives the count.
+# project's own checks, and last the late change's ECO, its sign-off runs and the project's own checks of
+# the changed design. Every step runs and leaves a mark, and the last line gives the count.
 signoff_out := build/signoff
 signoff_step = $(call step,$(signoff_out),$(1),$(2))
 
@@ -92,6 +92,14 @@ signoff:
 	@for level in demux_slice dmx_top; do \
 		$(call signoff_step,$$level.eco_signoff,$(MAKE) --no-print-directory eco-signoff-$$level); \
 	done
+	@for session in func_SS func_FF shift_SS shift_FF; do \
+		$(call signoff_step,eco_flat_timing.$$session,$(MAKE) --no-print-directory eco-flat-timing-$$session); \
+	done
+	@for level in demux_slice dmx_top; do \
+		$(call signoff_step,$$level.eco_targets,$(MAKE) --no-print-directory eco-targets-$$level); \
+		$(call signoff_step,$$level.eco_scan_shift,$(MAKE) --no-print-directory eco-scan-shift-$$level); \
+	done
+	@$(call signoff_step,eco_xprop,$(MAKE) --no-print-directory eco-xprop)
 	@$(call step_count,$(signoff_out))
 
 # stages
@@ -258,11 +266,13 @@ build/flow/dmx_top/floorplan.digest: $(foreach block,$(PARTITIONS),build/flow/$(
 scan-shift-dmx_top: scan-shift-demux_slice scan-shift-slot_switch
 
 # flat timing reads each level's final netlist and the parasitics of its sign-off run, one corner a session
+# SIGNOFF_RUNS gives pairs of a level and its sign-off run's folder where that is not build/signoff/LEVEL
 flat-timing-%:
-	CORNER=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+	CORNER=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) SIGNOFF_RUNS="$(SIGNOFF_RUNS)" \
+		sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
 targets-%:
-	openroad -python -no_splash -exit scripts/check_targets.py $* $(if $(TARGETS_DB),$(TARGETS_DB))
+	SIGNOFF_RUNS="$(SIGNOFF_RUNS)" openroad -python -no_splash -exit scripts/check_targets.py $* $(if $(TARGETS_DB),$(TARGETS_DB))
 
 xprop:
 	python3 scripts/xprop/xprop.py
@@ -389,6 +399,27 @@ eco-handoff:
 
 eco-signoff-%:
 	cd $(eco_tree) && signoff run signoff/$*_eco.toml -j $(SIGNOFF_JOBS)
+
+# the project's own checks of the changed design run in the copy, where build/flow holds the changed
+# slice, the top and the switch, and the constraints are the patched ones. The changed levels' sign-off
+# runs are named after their own configurations, and the switch, which the change leaves alone, keeps
+# the frozen run.
+eco_signoff_runs := demux_slice build/signoff/demux_slice_eco dmx_top build/signoff/dmx_top_eco \
+	slot_switch $(CURDIR)/build/signoff/slot_switch
+
+eco-flat-timing-%:
+	$(eco_make) flat-timing-$* SIGNOFF_RUNS="$(eco_signoff_runs)"
+
+eco-targets-%:
+	$(eco_make) targets-$* SIGNOFF_RUNS="$(eco_signoff_runs)"
+
+# the top's scan shift runs the slice's and the switch's first, in the copy
+eco-scan-shift-%:
+	$(eco_make) scan-shift-$*
+
+# the four-state run on the patched RTL
+eco-xprop:
+	$(eco_make) xprop
 
 # formal proofs of the survivors of the mutant check, one sby script each; sby exits with an error
 # unless its proof passes, so a failed, undecided or timed out proof fails the target

@@ -51,9 +51,15 @@ def read_settings(name, names):
     return found
 
 
+# sign-off run of each level where it is not build/signoff/LEVEL, as for the late change, in pairs of
+# level and folder
+run_words = os.environ.get("SIGNOFF_RUNS", "").split()
+runs = dict(zip(run_words[0::2], run_words[1::2]))
+
+
 # a sign-off report counts only if it was made on this layout
 def read_report(name, layout):
-    path = pathlib.Path(f"build/signoff/{name}/report.json")
+    path = pathlib.Path(runs.get(name, f"build/signoff/{name}")) / "report.json"
     if not path.exists():
         raise FileNotFoundError(f"{path} is missing")
     report = json.loads(path.read_text())

@@ -12,13 +12,18 @@ source flow/scripts/kit.tcl
 file mkdir $out
 set failures {}
 
+# sign-off run of each level, whose parasitics are read
+# SIGNOFF_RUNS names a level's run folder where it is not build/signoff/LEVEL, as for the late change
+set runs [expr {[info exists ::env(SIGNOFF_RUNS)] ? $::env(SIGNOFF_RUNS) : {}}]
+
 # level instances
 # the four slice instances share one slice netlist, and the slice parasitics are read once for each
 set instances {u_slice0 demux_slice u_slice1 demux_slice u_slice2 demux_slice u_slice3 demux_slice u_switch slot_switch}
 foreach level {dmx_top demux_slice slot_switch} {
   if {$stage eq "final"} {
+    set run [expr {[dict exists $runs $level] ? [dict get $runs $level] : "build/signoff/$level"}]
     set netlist($level) build/flow/$level/6_final.v
-    set parasitics($level) build/signoff/$level/parasitics/$corner.spef
+    set parasitics($level) $run/parasitics/$corner.spef
   } else {
     set netlist($level) build/targets/placed/$level/$level.v
     set parasitics($level) build/targets/placed/$level/$level.spef
