@@ -210,6 +210,18 @@ and its case S6).
    * - ``make eco-signoff-demux_slice``, ``make eco-signoff-dmx_top``
      - sign-off of the changed levels with their own configurations, which include the same limits
        and hold the outline, pins and frozen cells to the frozen database
+   * - ``make eco-flat-timing-MODE_CORNER``
+     - flat timing of the changed design (``scripts/flat_timing.tcl`` in the copy), with the changed
+       slice's netlist, the parasitics of the changed levels' sign-off runs and of the frozen switch's
+       run, and the patched top constraints
+   * - ``make eco-targets-demux_slice``, ``make eco-targets-dmx_top``
+     - the target checks (``scripts/check_targets.py``) of the changed levels, against their own
+       sign-off runs and the changed design's flat timing
+   * - ``make eco-scan-shift-demux_slice``, ``make eco-scan-shift-dmx_top``
+     - the scan shift through every chain of the changed slice and, for the top, of the switch and
+       the top too
+   * - ``make eco-xprop``
+     - the four-state run on the patched RTL
    * - ``make eco-handoff``
      - the hand-off views of the changed design
 
@@ -219,14 +231,18 @@ the frozen signals that they read, and the cells that drive the lanes stand at t
 trial with every cell in the room put a multiplexer and a long wire on each lane's path into the bank
 writer (run e01). The top's database is not changed. The change adds the alarm bits 17 to 30 of the
 slice's configuration responses, which the frozen design tied low, and the design patch lets the
-top's constraints time them.
+top's constraints time them. The changed top's sign-off times these paths only through the slice's
+timing model, so flat timing of the changed design is their reference. The ECO's new flops join one
+chain of each slice, which grows by about a quarter, and the scan shift takes as many cycles as the
+longest chain needs.
 
 The late change is not signed off. No routed slice exists yet, so the ECO has run only on a copy of
 the slice's global-route database of run r30, as far as placement, repair and a global route of the
 whole slice (run r35). It added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
 every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of setup and
 -71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and sign-off at either
-level have not run. That run took the change's earlier form, which added 5.13% to the slice's cells
+level have not run, and neither have flat timing, the target checks or the scan shift of the changed
+design, whose targets fail while the changed levels' databases and sign-off runs are missing. That run took the change's earlier form, which added 5.13% to the slice's cells
 by the size check. The present form adds 4.66%, within the limit of 5% (specification, section Late
 change), and its ECO has not run.
 
@@ -235,7 +251,8 @@ Estimates and open items
 
 The SRAM views are typical-only and carry a 10% derate, so every timing and power figure that rests
 on them is an estimate. The top is timed on its partitions' timing models, which leave out the paths
-inside them, so flat timing across both levels (``make flat-timing-MODE_CORNER``) is the reference.
+inside them, so flat timing across both levels (``make flat-timing-MODE_CORNER``, and ``make
+eco-flat-timing-MODE_CORNER`` for the changed design) is the reference.
 In run r25 it failed in all four sessions (setup -360.2 ps inside the slice, hold -163.5 ps at the slices'
 inputs). The following is open, each with its figures in signoff/pending.
 

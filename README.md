@@ -204,7 +204,9 @@ floorplan settings in CI.
   has run only in the change's earlier form (5.13% by the size check) on a copy of the slice's
   global-route database of r30, since no routed slice exists: 4,262 cells added (4.76% of 89,603),
   outline, pins and macros unchanged, setup -169.5 ps and hold -71.6 ps on global-route parasitics.
-  The present form's ECO, its detailed route, stream, views and sign-off have not run.
+  The present form's ECO, its detailed route, stream, views and sign-off have not run, and neither
+  have flat timing, the target checks and the scan shift of the changed design, which fail while the
+  changed slice has no final database (signoff/pending).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
@@ -248,7 +250,10 @@ function checks of the changed RTL (bench, coverage and mutants) with its case S
 eco-demux_slice` and `make eco-dmx_top` build the ECO on the frozen slice's final database, hold its
 outline, pins and macros to the frozen ones (`make eco-unchanged`) and stream the top again, and
 `make eco-signoff-LEVEL` runs the ECO's own sign-off configurations (document Integration notes, section
-Late change). `make signoff` ends with these steps.
+Late change). `make signoff` ends with these steps and the project's own checks of the changed design in
+the copy: flat timing in four sessions with the patched top constraints (`make eco-flat-timing-MODE_CORNER`),
+the target checks and the scan shift of the changed slice and the top (`make eco-targets-LEVEL`, `make
+eco-scan-shift-LEVEL`) and the four-state run on the patched RTL (`make eco-xprop`).
 
 Tools used where they are installed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, SymbiYosys with ABC's PDR and Yices (the mutant proofs), OpenROAD and OpenSTA, Verilator, Icarus
