@@ -242,7 +242,8 @@ whole slice (run r35). It added 4,262 cells, 4.76% of the frozen slice's 89,603,
 every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of setup and
 -71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and sign-off at either
 level have not run, and neither have flat timing, the target checks or the scan shift of the changed
-design, whose targets fail while the changed levels' databases and sign-off runs are missing. That run took the change's earlier form, which added 5.13% to the slice's cells
+design, whose targets fail while the changed levels' databases and sign-off runs are missing. The
+four-state run on the patched RTL passes, with no control output unknown in 1,478 cycles (run f07). That run took the change's earlier form, which added 5.13% to the slice's cells
 by the size check. The present form adds 4.66%, within the limit of 5% (specification, section Late
 change), and its ECO has not run.
 

@@ -112,7 +112,7 @@ placement or global-route estimates.
 | flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
 | flat timing, final netlists | met | func SS setup -360.2 ps (inside the slice), hold -163.5 ps at SS and -112.6 ps at FF (ingress stations into slice 0); shift the same hold; all four sessions fail | r25 | e65ebef |
 | scan chains | 8, 8 and 4 chains, shift through every chain | all 44 chains of the top shift on the final databases, through the slices' 8 x 2,408 and the switch's 8 chains (r25); 44 on the placed databases (r09) | r25, r09 | e65ebef, 8cea900 |
-| control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r25 | e65ebef |
+| control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles; with the late change's patched RTL (`make eco-xprop`) none unknown in 1,478 cycles either | r25, f07 | e65ebef, cffdafc |
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
@@ -206,7 +206,8 @@ floorplan settings in CI.
   outline, pins and macros unchanged, setup -169.5 ps and hold -71.6 ps on global-route parasitics.
   The present form's ECO, its detailed route, stream, views and sign-off have not run, and neither
   have flat timing, the target checks and the scan shift of the changed design, which fail while the
-  changed slice has no final database (signoff/pending).
+  changed slice has no final database (signoff/pending). The four-state run passes on the patched RTL
+  (f07).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
