@@ -25,9 +25,10 @@ Views
 in ``build/handoff/LEVEL``, for ``demux_slice``, ``slot_switch`` and ``dmx_top``. ``make
 handoff-collect`` collects them from the final stages as they stand, without running the flow. All
 of them come from committed scripts: the final stage writes the stream, the netlist and the DEF,
-the partitions' views stage writes their abstracts and timing models, and
+the partitions' views stage writes their abstracts and timing models,
 ``flow/scripts/handoff.tcl`` extracts the parasitics of every level and writes the top's own
-abstract and timing models, one corner a session.
+abstract and timing models, one corner a session, and ``scripts/handoff_sdc/`` writes and checks
+the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +47,32 @@ abstract and timing models, one corner a session.
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics extracted from the final database
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode, as plain SDC written by OpenSTA
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
+
+The project's constraints in ``constraints/`` are not handed off, since they need the flow and the
+sign-off installation: each port delay there is set through a procedure of the sign-off command
+that finds the register nearest the mean clock arrival of the design in the session. The hand-off
+SDC of each mode is instead written by OpenSTA's ``write_sdc`` from a session of its own for the
+level (``scripts/handoff_sdc/write_sdc.tcl``), which reads the hand-off netlist, the three SPEF
+files and the timing views, the partitions' among them for the top, with all three corners at once,
+and then the project's constraints. It holds only plain constraints with figures in ps and fF.
+Every port delay names its clock and, as ``-reference_pin``, the clock pin of the register of this
+layout that lies nearest the mean clock arrival at all three corners, which the project's
+constraints chose in that session. The clock is propagated, and the outputs' 10 fF loads and the
+inputs' BUFx2 drivers are included.
+
+``scripts/handoff_sdc/check_sdc.tcl`` then reads each written file back in a plain ``sta``
+session on the same hand-off files, without the sign-off installation's helper, in which a
+``source`` command stops the read. The check fails when the file holds any command other than a
+constraint (a ``source``, a call of the sign-off helper, a variable or a Tcl command), when the
+constraints written again from that session differ from the file, or when the worst and total
+slack of either side at any corner, or the worst slack through any port, differs from that of the
+session that wrote the file. ``make handoff-collect`` stops at the first level and mode that fails.
+Both scripts have run only on the switch's clock tree database with parasitics estimated from
+placement (run f07), since no level had a final database then.
+
 The top's constraints give every input a driving cell, and ``write_timing_model`` would count that
 cell into every arc of the model, the clock's too (about 25 ps), so the top's models are written
 with ideal input drive and the chip's own drivers come on top. The SRAM macros ``fakeram7_64x21`` and
@@ -56,7 +80,8 @@ with ideal input drive and the chip's own drivers come on top. The SRAM macros `
 the real memories' layout in their cells.
 
 The design with the late change is built from the same scripts in a patched copy (section Late
-change), and ``make eco-handoff`` collects its views in ``build/eco/out/handoff``.
+change), and ``make eco-handoff`` collects its views in ``build/eco/out/handoff``, with its
+constraints written from the patched constraints and checked in the same way.
 
 Clock and reset
 ---------------
@@ -185,6 +210,18 @@ and its case S6).
    * - ``make eco-signoff-demux_slice``, ``make eco-signoff-dmx_top``
      - sign-off of the changed levels with their own configurations, which include the same limits
        and hold the outline, pins and frozen cells to the frozen database
+   * - ``make eco-flat-timing-MODE_CORNER``
+     - flat timing of the changed design (``scripts/flat_timing.tcl`` in the copy), with the changed
+       slice's netlist, the parasitics of the changed levels' sign-off runs and of the frozen switch's
+       run, and the patched top constraints
+   * - ``make eco-targets-demux_slice``, ``make eco-targets-dmx_top``
+     - the target checks (``scripts/check_targets.py``) of the changed levels, against their own
+       sign-off runs and the changed design's flat timing
+   * - ``make eco-scan-shift-demux_slice``, ``make eco-scan-shift-dmx_top``
+     - the scan shift through every chain of the changed slice and, for the top, of the switch and
+       the top too
+   * - ``make eco-xprop``
+     - the four-state run on the patched RTL
    * - ``make eco-handoff``
      - the hand-off views of the changed design
 
@@ -194,14 +231,19 @@ the frozen signals that they read, and the cells that drive the lanes stand at t
 trial with every cell in the room put a multiplexer and a long wire on each lane's path into the bank
 writer (run e01). The top's database is not changed. The change adds the alarm bits 17 to 30 of the
 slice's configuration responses, which the frozen design tied low, and the design patch lets the
-top's constraints time them.
+top's constraints time them. The changed top's sign-off times these paths only through the slice's
+timing model, so flat timing of the changed design is their reference. The ECO's new flops join one
+chain of each slice, which grows by about a quarter, and the scan shift takes as many cycles as the
+longest chain needs.
 
 The late change is not signed off. No routed slice exists yet, so the ECO has run only on a copy of
 the slice's global-route database of run r30, as far as placement, repair and a global route of the
 whole slice (run r35). It added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
 every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of setup and
 -71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and sign-off at either
-level have not run. That run took the change's earlier form, which added 5.13% to the slice's cells
+level have not run, and neither have flat timing, the target checks or the scan shift of the changed
+design, whose targets fail while the changed levels' databases and sign-off runs are missing. The
+four-state run on the patched RTL passes, with no control output unknown in 1,478 cycles (run f07). That run took the change's earlier form, which added 5.13% to the slice's cells
 by the size check. The present form adds 4.66%, within the limit of 5% (specification, section Late
 change), and its ECO has not run.
 
@@ -210,7 +252,8 @@ Estimates and open items
 
 The SRAM views are typical-only and carry a 10% derate, so every timing and power figure that rests
 on them is an estimate. The top is timed on its partitions' timing models, which leave out the paths
-inside them, so flat timing across both levels (``make flat-timing-MODE_CORNER``) is the reference.
+inside them, so flat timing across both levels (``make flat-timing-MODE_CORNER``, and ``make
+eco-flat-timing-MODE_CORNER`` for the changed design) is the reference.
 In run r25 it failed in all four sessions (setup -360.2 ps inside the slice, hold -163.5 ps at the slices'
 inputs). The following is open, each with its figures in signoff/pending.
 

@@ -112,7 +112,7 @@ placement or global-route estimates.
 | flat timing, placed | met | func SS +2.7 ps setup, FF hold -13.7 ps at the switch's SRAM inputs before hold repair | r10 | 8cea900 |
 | flat timing, final netlists | met | func SS setup -360.2 ps (inside the slice), hold -163.5 ps at SS and -112.6 ps at FF (ingress stations into slice 0); shift the same hold; all four sessions fail | r25 | e65ebef |
 | scan chains | 8, 8 and 4 chains, shift through every chain | all 44 chains of the top shift on the final databases, through the slices' 8 x 2,408 and the switch's 8 chains (r25); 44 on the placed databases (r09) | r25, r09 | e65ebef, 8cea900 |
-| control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles | r25 | e65ebef |
+| control outputs after reset, four-state | never unknown | none unknown in 1,478 cycles; with the late change's patched RTL (`make eco-xprop`) none unknown in 1,478 cycles either | r25, f07 | e65ebef, cffdafc |
 | ingress words per cycle | at least 1.0 | 1.0 | ci05 | e238bc3 |
 | switch words per cycle | at least 4.0 | 4.0 | ci05 | e238bc3 |
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
@@ -204,7 +204,10 @@ floorplan settings in CI.
   has run only in the change's earlier form (5.13% by the size check) on a copy of the slice's
   global-route database of r30, since no routed slice exists: 4,262 cells added (4.76% of 89,603),
   outline, pins and macros unchanged, setup -169.5 ps and hold -71.6 ps on global-route parasitics.
-  The present form's ECO, its detailed route, stream, views and sign-off have not run.
+  The present form's ECO, its detailed route, stream, views and sign-off have not run, and neither
+  have flat timing, the target checks and the scan shift of the changed design, which fail while the
+  changed slice has no final database (signoff/pending). The four-state run passes on the patched RTL
+  (f07).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
 
@@ -241,13 +244,17 @@ proofs of the mutant survivors (`make mutant-proofs`).
 
 `make handoff` builds every level to its final stage and collects its hand-off views in
 `build/handoff/LEVEL`: stream, abstract, netlist, Liberty and SPEF for each corner, and the SDC of each
-mode (document Integration notes, section Views). The late change is an ECO: `make eco-tree` applies the
+mode, which OpenSTA writes as plain constraints and which must read back in a plain `sta` session with
+the same constraints and slack (`make handoff-sdc`, document Integration notes, section Views). The late change is an ECO: `make eco-tree` applies the
 patches in eco/ to a copy of the committed tree in `build/eco/tree`, `make eco-bench` runs the
 function checks of the changed RTL (bench, coverage and mutants) with its case S6, `make
 eco-demux_slice` and `make eco-dmx_top` build the ECO on the frozen slice's final database, hold its
 outline, pins and macros to the frozen ones (`make eco-unchanged`) and stream the top again, and
 `make eco-signoff-LEVEL` runs the ECO's own sign-off configurations (document Integration notes, section
-Late change). `make signoff` ends with these steps.
+Late change). `make signoff` ends with these steps and the project's own checks of the changed design in
+the copy: flat timing in four sessions with the patched top constraints (`make eco-flat-timing-MODE_CORNER`),
+the target checks and the scan shift of the changed slice and the top (`make eco-targets-LEVEL`, `make
+eco-scan-shift-LEVEL`) and the four-state run on the patched RTL (`make eco-xprop`).
 
 Tools used where they are installed: the `signoff` command (the project's sign-off), Yosys with
 read_slang, SymbiYosys with ABC's PDR and Yices (the mutant proofs), OpenROAD and OpenSTA, Verilator, Icarus
