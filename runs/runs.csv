@@ -182,3 +182,7 @@ r44,demux_slice,route,1.6,0.0,-7.6,92,,,rebuilt from an empty build folder at 78
 e03,demux_slice,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=4 at 783126b (first run since the bank writer's spacing assertion): design bench coverage mutants pass; lines 100% branches 99.40%; mutants 29/30 and 20/20 (the survivor the frozen design's bank write enable); bench runs 97 s against the 40 s figure
 e03,dmx_top,eco function checks,,,,,,,same run: design bench coverage mutants pass; lines 99.39% branches 98.42%; mutants 28/30 and 20/20 (survivors the frozen design's station request gate test enable and port reset first stage); bench runs 94 s; make eco-bench 44.9 min beside the switch's builds
 r44,slot_switch,signoff,,,-11.3,,1,,hold pads on global-route parasitics (working-tree change not committed; 226 delay cells where hold slack < 15 ps and setup slack >= 100 ps) on the r43 tree: signoff --only slack clocks electrical routing: hold -4.2 SS 3 endpoints -7.6 TT 4 -11.3 FF 5 (config_request_data[10] took no pad); 12 slew pins at SS 1 at TT; routing fails on 1 M2 spacing at a map macro pin (24 rounds); not taken
+f07,slot_switch,hand-off constraints,35.0,,-0.6,,,,make handoff-sdc on the 5_cts database with placement parasitics at 7d2cdee: func and shift written and read back with the same constraints and slack; the committed constraints fail (16 foreign commands and the read stops at the helper's source) and so does one output delay raised by 100 ps
+f07,slot_switch,scan shift with a longer chain,,,,,,,scratch copy of the 5_cts database with chain 0 at 500 flops and chain 1 at 301: SCAN SHIFT PASS over 756 cycles
+f07,dmx_top,eco four-state run,,,,,,,make eco-xprop on the patched RTL of cffdafc: XPROP PASS in 1478 cycles with 14 configuration responses in 207 s
+f07,all,eco own checks,,,,,,,eco-flat-timing eco-targets and eco-scan-shift fail on the missing changed databases netlists and parasitics
