@@ -49,7 +49,8 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=odu2_errors"
+      "+test=odu2_errors",
+      "+test=resets"
     ],
     "data": [
       "tests/cases"

@@ -30,6 +30,7 @@ RESET = 0x0A
 WINDOW = 0x0B
 GUARD = 0x0C
 HOLD_OUTPUT = 0x0D
+PULSE = 0x0E
 END = 0x0F
 
 # bounds in cycles, from the interface document
@@ -192,6 +193,13 @@ class Builder:
         self.words_elapse(bound // 2 + 2)
         return value
 
+    def read_expected(self, target, address, value, mask):
+        """A read whose answer the case states, outside the reference model."""
+        self.emit((READ << 56) | (target << 48) | (address << 32) | READ_BOUND)
+        self.emit((mask << 32) | value)
+        self.reads += 1
+        self.words_elapse(READ_BOUND // 2 + 2)
+
     def send(self, word, expect_bound=None):
         """A raw word; a read header among them gets its expected response."""
         self.emit((SEND << 56) | word)
@@ -224,8 +232,18 @@ class Builder:
         self.emit((WAIT_PHASE << 56) | phase)
         self.now += 80
 
-    def reset(self, cycles):
-        self.emit((RESET << 56) | cycles)
+    def reset(self, cycles, aligned_count=None):
+        """With aligned_count, every stream restarts with multiframe_start in that count of the top's
+        calendar."""
+        aligned = 0 if aligned_count is None else (1 << 16) | (aligned_count << 17)
+        self.emit((RESET << 56) | aligned | cycles)
+        self.reset_state(cycles)
+
+    def pulse(self, width_ps, high_phase):
+        self.emit((PULSE << 56) | (int(high_phase) << 16) | width_ps)
+        self.reset_state(0)
+
+    def reset_state(self, cycles):
         if self.resets > 0:
             self.finish_era()
             self.era += 1
@@ -1074,7 +1092,58 @@ def odu2_errors():
     return b
 
 
-BUILDERS = {"workload": workload, "odu2_errors": odu2_errors}
+def connect_all(b):
+    """Every TS of every slice direct, every FIFO in the calendar and every output slot mapped."""
+    for i in range(SLICES):
+        provision_all_direct(b, i)
+    b.guard()
+    b.start_data(2)
+    for i in range(SLICES):
+        program_calendars(b, i)
+    program_map(b, b.full_map())
+    b.commit()
+
+
+def resets():
+    """Short resets and the first cycles after a reset.
+
+    TS 0 to 3 of slice 0 carry a CRC-8 error in multiframe 0, so their counts show whether a slice
+    processed that multiframe after a reset, whatever the registers held before it.
+    """
+    b = Builder("resets", seed=37, leads=(1100, 1117, 1141, 1173))
+    opening(b)
+    for i in range(SLICES):
+        for ts in range(odu.SLOTS):
+            entries = nominal_entries(2, cnd_seed=ts + 80 * i)
+            if i == 0 and ts < 4:
+                entries[0] = (entries[0][0], entries[0][1], 0x0100, 0)
+            b.direct_traffic(i, ts, entries)
+
+    # a 60 ps pulse in the high phase of clk and one in the low phase, each while the connections
+    # carry data and three cycles before an egress calendar_start
+    for high_phase in (True, False):
+        connect_all(b)
+        b.wait_words(b.multiframe_word(0, 1) + 1500)
+        b.wait_phase(75 if high_phase else 76)
+        b.pulse(60, high_phase)
+
+    # a one-cycle reset four cycles after a read header is taken, so the read is in flight at the slice
+    b.read(0, 0x0180)
+    b.wait_cycles(3)
+    b.reset(1)
+    b.read(TOP, 0x0000)
+
+    # a long reset with multiframe_start in count 0 of the top's first calendar, then in count 1
+    for count in (0, 1):
+        b.reset(20, aligned_count=count)
+        b.wait_cycles(3600)
+        for ts in range(4):
+            b.read_expected(0, 0x0500 + ts, 1, (1 << 31) | 0xFF)
+    b.end()
+    return b
+
+
+BUILDERS = {"workload": workload, "odu2_errors": odu2_errors, "resets": resets}
 
 
 def main(names):

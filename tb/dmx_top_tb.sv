@@ -18,10 +18,11 @@ module dmx_top_tb;
   localparam int ODU2_MAX = 16;
   localparam int EPOCH_MAX = 96;
   localparam int CODES = 1024;
-  localparam int ERAS = 4;
+  localparam int ERAS = 8;
   localparam int ERROR_STOP = 40;
   localparam int STUCK_CYCLES = 4000;
   localparam int CALENDAR_PHASE = 14;
+  localparam int INIT_CYCLES = 160;
 
   localparam logic [63:0] CASE_MAGIC = 64'h0000_0000_0D4D_CA5E;
 
@@ -41,6 +42,7 @@ module dmx_top_tb;
   localparam int COMMAND_WINDOW = 'h0B;
   localparam int COMMAND_GUARD = 'h0C;
   localparam int COMMAND_HOLD_OUTPUT = 'h0D;
+  localparam int COMMAND_PULSE = 'h0E;
   localparam int COMMAND_END = 'h0F;
 
   // check groups
@@ -363,12 +365,16 @@ module dmx_top_tb;
     load_tributaries();
   endtask
 
-  // stream start: every slice begins in the lead-in before multiframe 0
+  // stream start: every slice begins in the lead-in before multiframe 0, after aligned_lead words
+  // where that is set
+  int aligned_lead = 0;
+  longint stream_start_cycle = -1;
+
   task automatic start_streams();
     int position;
     stream_cycle = 0;
     for (int s = 0; s < SLICES; s++) begin
-      position = WORDS_PER_MULTIFRAME - lead[s];
+      position = WORDS_PER_MULTIFRAME - (aligned_lead > 0 ? aligned_lead : lead[s]);
       words_sent[s] = 0;
       multiframe[s] = -1;
       frame[s] = position / (WORDS_PER_ROW * ROWS);
@@ -585,6 +591,10 @@ module dmx_top_tb;
     logic [127:0] word;
     logic frame_start;
     logic multiframe_start;
+    if (cycle == stream_start_cycle) begin
+      start_streams();
+      stream_start_cycle = -1;
+    end
     for (int s = 0; s < SLICES; s++) begin
       if (streams_running && (gap_modulus[s] == 0 || (stream_cycle + longint'(3 * s)) % longint'(gap_modulus[s]) != 0)) begin
         generate_word(s, word, frame_start, multiframe_start);
@@ -684,8 +694,8 @@ module dmx_top_tb;
       end
       code = int'(record[9:0]);
       if (record[63:56] == 8'h01) begin
-        first_byte[record[13:12]][code] = 32'(record[37:16]);
-        minimum_words[record[13:12]][code] = 32'(record[55:40]);
+        first_byte[record[14:12]][code] = 32'(record[37:16]);
+        minimum_words[record[14:12]][code] = 32'(record[55:40]);
       end else begin
         window_rate[code] = record[47:16];
       end
@@ -728,6 +738,13 @@ module dmx_top_tb;
   // the east stations at count 14 of the same calendar
   longint ready_rise = -1;
   longint early_start = -1;
+
+  // the data register of an egress station has no reset, so after a reset shorter than the settle
+  // time an idle lane may still show a word from before it
+  longint idle_data_from = 0;
+
+  // cycles from the rise of rst_n to the top's first cycle after reset, as the last reset showed
+  longint top_start_offset = -1;
 
   task automatic check_calendar_phase(input longint start);
     longint phase;
@@ -894,7 +911,7 @@ module dmx_top_tb;
       if (egress_calendar_start[0] === 1'b1) begin
         if (ready_seen_after_reset && ready_rise > reset_rise) begin
           check_calendar_phase(cycle);
-        end else begin
+        end else if (early_start <= reset_rise) begin
           early_start = cycle;
         end
         if (slot_of_lane >= 0) begin
@@ -939,7 +956,7 @@ module dmx_top_tb;
           end
         end else if (egress_valid[lane] !== 1'b0) begin
           fail(GROUP_EGRESS, $sformatf("lane %0d: valid is %b", lane, egress_valid[lane]));
-        end else if (egress_data[lane] !== '0) begin
+        end else if (egress_data[lane] !== '0 && cycle >= idle_data_from) begin
           fail(GROUP_EGRESS, $sformatf("lane %0d: idle word %032h is not 0", lane, egress_data[lane]));
         end
       end
@@ -1007,6 +1024,7 @@ module dmx_top_tb;
       if (config_in_ready === 1'b1) begin
         ready_seen_after_reset = 1'b1;
         ready_rise = cycle;
+        top_start_offset = ready_rise - longint'(INIT_CYCLES) - reset_rise;
         if (early_start > reset_rise) begin
           check_calendar_phase(early_start);
         end
@@ -1154,16 +1172,15 @@ module dmx_top_tb;
     return {1'b1, 2'(opcode), 3'(target), 10'd0, 16'(address)};
   endfunction
 
-  task automatic apply_reset(input int duration);
-    reset_edge = rst_n;
-    rst_n = 1'b0;
-    reset_fall = cycle;
-    egress_checking = 1'b0;
+  task automatic discard_configuration();
     read_outstanding = 1'b0;
     response_first = -1;
     commit_accepted = -1;
     expect_head = expect_tail;
-    repeat (reset_settle) next_cycle();
+  endtask
+
+  // the empty connection table of a reset, judged from the cycle after the egress valid fell
+  task automatic start_reset_epoch();
     epoch_sent++;
     if (epoch_sent >= epoch_count) begin
       fail(GROUP_BENCH, "more resets than the test case has connection tables");
@@ -1179,16 +1196,81 @@ module dmx_top_tb;
     if (era_started) begin
       progress_checks();
     end
-    repeat (duration - reset_settle) next_cycle();
-    rst_n = 1'b1;
-    reset_rise = cycle;
+  endtask
+
+  // an aligned start puts multiframe_start of every stream in the top's count given, counted from
+  // the top's first cycle after reset as the previous reset showed it
+  task automatic restart_streams(input logic aligned, input int count);
     ready_seen_after_reset = 1'b0;
     if (era_started) begin
       era++;
       restart_tributaries();
     end
     era_started = 1'b1;
-    start_streams();
+    aligned_lead = 0;
+    if (!aligned) begin
+      start_streams();
+      return;
+    end
+    if (top_start_offset < 0 || top_start_offset + longint'(count) < 2) begin
+      fail(GROUP_BENCH, "no earlier reset gives the top's first cycle for an aligned stream");
+      finished = 1'b1;
+      $finish;
+    end
+    aligned_lead = int'(top_start_offset) + count - 1;
+    stream_start_cycle = cycle + 1;
+  endtask
+
+  task automatic apply_reset(input int duration, input logic aligned, input int count);
+    reset_edge = rst_n;
+    rst_n = 1'b0;
+    reset_fall = cycle;
+    discard_configuration();
+    if (duration < reset_settle) begin
+      repeat (duration) next_cycle();
+      rst_n = 1'b1;
+      reset_rise = cycle;
+      idle_data_from = cycle + longint'(reset_settle);
+      start_reset_epoch();
+      restart_streams(aligned, count);
+      return;
+    end
+    egress_checking = 1'b0;
+    repeat (reset_settle) next_cycle();
+    start_reset_epoch();
+    repeat (duration - reset_settle) next_cycle();
+    rst_n = 1'b1;
+    reset_rise = cycle;
+    restart_streams(aligned, count);
+  endtask
+
+  // rst_n low for width_ps a quarter period into the high or low phase of clk. the words of the
+  // cycle of the pulse are still judged under the connections from before it
+  task automatic apply_pulse(input int width_ps, input logic high_phase);
+    longint pulse_cycle;
+    if (high_phase) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    reset_edge = 1'b1;
+    rst_n = 1'b0;
+    reset_fall = cycle;
+    pulse_cycle = cycle;
+    #(real'(width_ps) / 1000.0);
+    rst_n = 1'b1;
+    discard_configuration();
+    @(posedge clk);
+    @(negedge clk);
+    reset_rise = pulse_cycle;
+    idle_data_from = pulse_cycle + longint'(reset_settle);
+    checks[GROUP_RESET]++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (egress_valid[lane] !== 1'b0 || egress_calendar_start[lane] !== 1'b0) begin
+        fail(GROUP_RESET, $sformatf("egress%0d valid or calendar_start is not low after the first edge of a pulse", lane));
+      end
+    end
+    start_reset_epoch();
+    restart_streams(1'b0, 0);
   endtask
 
   // sequencer
@@ -1269,7 +1351,10 @@ module dmx_top_tb;
           end while (slot_of_lane != int'(command[7:0]));
         end
         COMMAND_RESET: begin
-          apply_reset(int'(command[15:0]));
+          apply_reset(int'(command[15:0]), command[16], int'(command[19:17]));
+        end
+        COMMAND_PULSE: begin
+          apply_pulse(int'(command[15:0]), command[16]);
         end
         COMMAND_WINDOW: begin
           if (command[0]) begin
