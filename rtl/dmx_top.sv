@@ -54,6 +54,8 @@ module dmx_top (
   logic rst_sync_n;
   logic port_rst_sync_n;
   logic partition_reset_n;
+  logic [2:0] top_release;
+  logic top_rst_n;
 
   logic [SLICES-1:0][WORD_BITS-1:0] ingress_data;
   logic [SLICES-1:0]                ingress_valid;
@@ -119,6 +121,19 @@ module dmx_top (
     partition_reset_n <= rst_sync_n;
   end
 
+  // the top's own reset users enter reset at once but leave it three edges after the synchronized
+  // reset, with the logic of every partition, so that no partition output from before a reset is
+  // passed on after it
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      top_release <= '0;
+    end else begin
+      top_release <= {top_release[1:0], 1'b1};
+    end
+  end
+
+  assign top_rst_n = rst_sync_n && top_release[2];
+
   // ingress stations beside the west pins
   assign ingress_data = {ingress3_data, ingress2_data, ingress1_data, ingress0_data};
   assign ingress_valid = {ingress3_valid, ingress2_valid, ingress1_valid, ingress0_valid};
@@ -128,7 +143,7 @@ module dmx_top (
   for (genvar k = 0; k < SLICES; k++) begin : g_ingress
     ingress_station u_station (
       .clk                      (clk),
-      .rst_n                    (rst_sync_n),
+      .rst_n                    (top_rst_n),
       .ingress_data             (ingress_data[k]),
       .ingress_valid            (ingress_valid[k]),
       .ingress_frame_start      (ingress_frame_start[k]),
@@ -143,7 +158,7 @@ module dmx_top (
   // calendar and configuration
   calendar_generator u_calendar (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (top_rst_n),
     .commit_request  (commit_request),
     .calendar_sync   (calendar_sync),
     .calendar_commit (calendar_commit),
@@ -152,7 +167,7 @@ module dmx_top (
 
   config_decoder u_decoder (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (top_rst_n),
     .port_rst_n       (port_rst_sync_n),
     .scan_en          (scan_en),
     .config_in_data   (config_in_data),
@@ -173,13 +188,13 @@ module dmx_top (
   );
 
   // one station per partition beside its north pins
-  // the switch registers its reset once more inside, so its station skips the shared stage
+  // every partition registers its reset once more inside, so all five take the shared stage
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_partition
     partition_station u_station (
       .clk                    (clk),
-      .rst_n                  (rst_sync_n),
+      .rst_n                  (top_rst_n),
       .scan_en                (scan_en),
-      .reset_in_n             (k == SWITCH ? rst_sync_n : partition_reset_n),
+      .reset_in_n             (partition_reset_n),
       .partition_rst_n        (partition_rst_n[k]),
       .calendar_sync_in       (calendar_sync),
       .calendar_commit_in     (calendar_commit),
@@ -349,7 +364,7 @@ module dmx_top (
   for (genvar k = 0; k < LANES; k++) begin : g_egress
     egress_station u_station (
       .clk                   (clk),
-      .rst_n                 (rst_sync_n),
+      .rst_n                 (top_rst_n),
       .switch_data           (switch_out_data[k]),
       .switch_valid          (switch_out_valid[k]),
       .switch_calendar_start (switch_out_calendar_start[k]),
