@@ -13,24 +13,24 @@ index e7e382c..81a4ffe 100644
      "data": [
        "tests/cases"
 diff --git a/designs/dmx_top.json b/designs/dmx_top.json
-index fd3b487..eea57ee 100644
+index da6550d..1f558fc 100644
 --- a/designs/dmx_top.json
 +++ b/designs/dmx_top.json
-@@ -53,7 +53,8 @@
-     "inc": [],
+@@ -54,7 +54,8 @@
      "plusargs": [
        "+test=workload",
--      "+test=odu2_errors"
-+      "+test=odu2_errors",
+       "+test=odu2_errors",
+-      "+test=resets"
++      "+test=resets",
 +      "+test=late_change"
      ],
      "data": [
        "tests/cases"
 diff --git a/model/cases.py b/model/cases.py
-index 7e2292c..76656e2 100644
+index b01b64a..2e615e2 100644
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -127,6 +127,10 @@ class Builder:
+@@ -128,6 +128,10 @@ class Builder:
          self.reads = 0
          self.cycle_base = 0
          self.data_end = None
@@ -41,7 +41,7 @@ index 7e2292c..76656e2 100644
  
      # timing of the ingress streams
      def valid_cycle(self, slice_index, cycle):
-@@ -241,6 +245,7 @@ class Builder:
+@@ -259,6 +263,7 @@ class Builder:
          self.receivers = None
          self.fifo_info = {}
          self.crc8_read = {}
@@ -49,7 +49,7 @@ index 7e2292c..76656e2 100644
          self.now = INIT_MAX
          self.sure_now = 0
  
-@@ -342,6 +347,10 @@ class Builder:
+@@ -360,6 +365,10 @@ class Builder:
          known = config.table_read(address)
          if known is not None:
              return known[0], known[1], 0x7FFFFFFF
@@ -60,7 +60,7 @@ index 7e2292c..76656e2 100644
          if self.receivers is None:
              raise ValueError("status read before the traffic is defined")
          if self.sure_now < self.now:
-@@ -374,9 +383,51 @@ class Builder:
+@@ -392,9 +401,51 @@ class Builder:
          if 0x640 <= address < 0x6A0:
              context, k = divmod(address - 0x640, 8)
              valid, cm = registers.value(word, ("nested_status", context, k), (False, 0), margin=300)
@@ -113,7 +113,7 @@ index 7e2292c..76656e2 100644
      def unread_fifos(self, slice_index):
          """Byte arrival words of every FIFO with data that no enabled calendar slot reads."""
          config = self.configs[slice_index]
-@@ -469,7 +520,11 @@ class Builder:
+@@ -487,7 +538,11 @@ class Builder:
              for context in self.context_odu2[i]:
                  for k in range(8):
                      nested[(context, k)] = config.nested_entry(context, k)
@@ -126,7 +126,7 @@ index 7e2292c..76656e2 100644
              self.receivers.append(receiver)
          self.identify_streams()
  
-@@ -488,7 +543,23 @@ class Builder:
+@@ -506,7 +561,23 @@ class Builder:
                  if data.size == 0:
                      self.fifo_info[code] = (i, fifo, None, words)
                      continue
@@ -151,7 +151,7 @@ index 7e2292c..76656e2 100644
                  self.fifo_info[code] = (i, fifo, first, words)
  
      def find_first(self, code, data):
-@@ -517,6 +588,14 @@ class Builder:
+@@ -535,6 +606,14 @@ class Builder:
              least = max(0, complete - 2) if code in seen else 0
              record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
              self.tributary_records.append(record)
@@ -166,7 +166,7 @@ index 7e2292c..76656e2 100644
  
      def close_data(self):
          """Ends the part of the era that the progress checks count, before connections are removed."""
-@@ -624,9 +703,13 @@ def program_map(builder, table, skip=()):
+@@ -642,9 +721,13 @@ def program_map(builder, table, skip=()):
  
  def opening(builder):
      """The first reset, with a header already offered and the ingress running from the first cycle after it."""
@@ -182,11 +182,10 @@ index 7e2292c..76656e2 100644
      error, data, mask = builder.decoder.word(word)[0]
      builder.emit((EXPECT << 56) | READ_BOUND)
      builder.emit((FULL_MASK << 32) | (error << 31) | data)
-@@ -1074,7 +1157,180 @@ def odu2_errors():
+@@ -1092,6 +1175,179 @@ def odu2_errors():
      return b
  
  
--BUILDERS = {"workload": workload, "odu2_errors": odu2_errors}
 +def late_change():
 +    """Case S6: ODU0s whose JCs fail CRC-8 in two multiframes in a row receive ODU-AIS from the next."""
 +    b = Builder("late_change", seed=31, leads=(1400, 1417, 1441, 1473), gaps=(0, 0, 67, 0))
@@ -360,7 +359,15 @@ index 7e2292c..76656e2 100644
 +    return b
 +
 +
-+BUILDERS = {"workload": workload, "odu2_errors": odu2_errors, "late_change": late_change}
+ def connect_all(b):
+     """Every TS of every slice direct, every FIFO in the calendar and every output slot mapped."""
+     for i in range(SLICES):
+@@ -1143,7 +1399,7 @@ def resets():
+     return b
+ 
+ 
+-BUILDERS = {"workload": workload, "odu2_errors": odu2_errors, "resets": resets}
++BUILDERS = {"workload": workload, "odu2_errors": odu2_errors, "resets": resets, "late_change": late_change}
  
  
  def main(names):
@@ -646,7 +653,7 @@ index c529989..be1fa5f 100644
              return None
          return 1, 0
 diff --git a/tb/dmx_top_tb.sv b/tb/dmx_top_tb.sv
-index 957599e..3255fa6 100644
+index 963eb9b..13cc963 100644
 --- a/tb/dmx_top_tb.sv
 +++ b/tb/dmx_top_tb.sv
 @@ -13,6 +13,7 @@ module dmx_top_tb;
@@ -657,7 +664,7 @@ index 957599e..3255fa6 100644
    localparam int CASE_WORDS = 32768;
    localparam int TABLE_ENTRIES = 8;
    localparam int ODU2_MAX = 16;
-@@ -207,16 +208,30 @@ module dmx_top_tb;
+@@ -209,16 +210,30 @@ module dmx_top_tb;
      return {field, check8, sent_cnd[9:5], 3'b000, sent_cnd[4:0], 3'b000, check5, 3'b000};
    endfunction
  
@@ -695,7 +702,7 @@ index 957599e..3255fa6 100644
    // check bookkeeping
    int errors [GROUPS];
    longint checks [GROUPS];
-@@ -473,6 +488,10 @@ module dmx_top_tb;
+@@ -479,6 +494,10 @@ module dmx_top_tb;
    task automatic note_ingress(input int code, input longint byte_index);
      longint position;
      position = byte_index - longint'(first_byte[era][code]);
@@ -706,7 +713,7 @@ index 957599e..3255fa6 100644
      if (position >= 0 && position % 16 == 15) begin
        word_ingress[code][(position / 16) % 8] = cycle;
        word_ingress_index[code][(position / 16) % 8] = int'(position / 16);
-@@ -657,6 +676,10 @@ module dmx_top_tb;
+@@ -667,6 +686,10 @@ module dmx_top_tb;
  
    // tributaries
    int unsigned first_byte [ERAS][CODES];
@@ -717,7 +724,7 @@ index 957599e..3255fa6 100644
    int unsigned minimum_words [ERAS][CODES];
    int unsigned window_rate [CODES];
    int next_word [CODES];
-@@ -664,6 +687,25 @@ module dmx_top_tb;
+@@ -674,6 +697,25 @@ module dmx_top_tb;
    int timed_slot [CODES];
    longint timed_period [CODES];
  
@@ -743,7 +750,7 @@ index 957599e..3255fa6 100644
    task automatic load_tributaries();
      logic [63:0] record;
      int pointer;
-@@ -671,6 +713,10 @@ module dmx_top_tb;
+@@ -681,6 +723,10 @@ module dmx_top_tb;
      for (int i = 0; i < CODES; i++) begin
        for (int r = 0; r < ERAS; r++) begin
          first_byte[r][i] = 0;
@@ -754,20 +761,20 @@ index 957599e..3255fa6 100644
          minimum_words[r][i] = 0;
        end
        window_rate[i] = 0;
-@@ -686,6 +732,12 @@ module dmx_top_tb;
+@@ -696,6 +742,12 @@ module dmx_top_tb;
        if (record[63:56] == 8'h01) begin
-         first_byte[record[13:12]][code] = 32'(record[37:16]);
-         minimum_words[record[13:12]][code] = 32'(record[55:40]);
+         first_byte[record[14:12]][code] = 32'(record[37:16]);
+         minimum_words[record[14:12]][code] = 32'(record[55:40]);
 +      end else if (record[63:56] == 8'h03) begin
-+        ais_at[record[13:12]][code] = 32'(record[37:16]);
-+        ais_first[record[13:12]][code] = 32'(record[55:38]);
++        ais_at[record[14:12]][code] = 32'(record[37:16]);
++        ais_first[record[14:12]][code] = 32'(record[55:38]);
 +      end else if (record[63:56] == 8'h04) begin
-+        resume_at[record[13:12]][code] = 32'(record[37:16]);
-+        resume_first[record[13:12]][code] = 32'(record[55:38]);
++        resume_at[record[14:12]][code] = 32'(record[37:16]);
++        resume_first[record[14:12]][code] = 32'(record[55:38]);
        end else begin
          window_rate[code] = record[47:16];
        end
-@@ -723,6 +775,8 @@ module dmx_top_tb;
+@@ -733,6 +785,8 @@ module dmx_top_tb;
    longint window_ingress [SLICES];
    longint egress_words_checked = 0;
    longint nested_words_checked = 0;
@@ -776,7 +783,7 @@ index 957599e..3255fa6 100644
  
    // config_in_ready first rises at calendar count 0 after a reset, and every calendar_start leaves
    // the east stations at count 14 of the same calendar
-@@ -833,7 +887,7 @@ module dmx_top_tb;
+@@ -850,7 +904,7 @@ module dmx_top_tb;
          expected_code = code;
          expected_index = index;
        end
@@ -785,7 +792,7 @@ index 957599e..3255fa6 100644
          matched = 1'b1;
          for (int n = seen_epoch[stream] + 1; n <= e; n++) begin
            if (epoch_map[n][stream] != epoch_map[n - 1][stream] && period < new_first[n]) begin
-@@ -856,6 +910,13 @@ module dmx_top_tb;
+@@ -873,6 +927,13 @@ module dmx_top_tb;
          if (code % 256 >= 128) begin
            nested_words_checked++;
          end
@@ -799,7 +806,7 @@ index 957599e..3255fa6 100644
          if (in_window) begin
            window_stream_words[stream]++;
            window_stream_code[stream] = code;
-@@ -873,8 +934,7 @@ module dmx_top_tb;
+@@ -890,8 +951,7 @@ module dmx_top_tb;
        end else begin
          fail(GROUP_EGRESS, $sformatf("%s period %0d: got %032h, expected tributary %0d word %0d = %032h",
                                       stream_name(lane, slot_of_lane), period, data, expected_code,
@@ -809,7 +816,7 @@ index 957599e..3255fa6 100644
        end
      end
    endtask
-@@ -1396,8 +1456,9 @@ module dmx_top_tb;
+@@ -1481,8 +1541,9 @@ module dmx_top_tb;
        $display("model valid_words_per_cycle %0.4f over a window of %0d cycles", real'(model_valid_ppm) / 1.0e6,
                 window_cycles);
      end
