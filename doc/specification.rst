@@ -118,18 +118,58 @@ late through its buffer tree. Both instances see the same pin and release
 in the same cycle. Where metastability separates them by a cycle no port sees it, since the
 registers behind both gates stay at 0 through the decoder's initialization. The synchronized reset is
 pipelined through stations to the five partitions and used synchronously there, because no ASAP7
-scan flop has an asynchronous reset. All five partitions leave reset in the same cycle, the reset
-stations to a slice have the same depth as its ingress station, and every partition leaves reset
-before the first ``calendar_sync`` reaches it.
+scan flop has an asynchronous reset. All five partitions and the top's own reset users leave reset
+in the same cycle, the reset stations to a slice have the same depth as its ingress station, and
+every partition leaves reset before the first ``calendar_sync`` reaches it.
 
-Every reset flop is two pipeline flops after the synchronizer. A slice gets its reset through a
-stage shared by the four slices and then through the reset flop of its partition station. The
-switch's station takes the synchronized reset directly, and inside the switch the ``rst_n`` pin
-drives only one flop for each region that holds reset flops. Each region's reset flops use that
-region's copy, so the logic of the switch follows its ``rst_n`` pin one cycle late. The pin then
-drives six flops instead of every reset flop of the 581 um tall block, and each copy has a whole
-cycle to reach its region. The pipeline flops and the copies have no reset of their own, and the
-copies are kept as separate flops through synthesis.
+Every reset flop of a partition is three pipeline flops after the synchronizer. Each partition gets
+its reset through a stage shared by the five partitions and then through the reset flop of its
+partition station, and registers its ``rst_n`` pin once more inside. In a slice that register is
+``slice_rst_n``. Inside the switch the ``rst_n`` pin drives only one flop for each region that holds
+reset flops, and each region's reset flops use that region's copy. The pin then drives six flops
+instead of every reset flop of the 581 um tall block, and each copy has a whole cycle to reach its
+region. The pipeline flops and the copies have no reset of their own, and the copies are kept as
+separate flops through synthesis.
+
+The top's own reset users are the ingress and egress stations, the valid flops of the partition
+stations, the calendar generator and the configuration decoder. They take ``top_rst_n``, the AND of
+the synchronized reset and the last of the three flops of ``top_release``, which the synchronized
+reset clears. The top's users therefore enter reset at the first rising edge after the pin falls and
+leave it with the partitions' logic, so that no response or egress word that a partition gave before
+a reset passes a station after it, and a word that the top takes in its first cycle after reset
+reaches a slice whose logic runs. The flops of ``top_release`` are plain flops, as the pipeline
+flops are, and become scan flops. When ``test_mode`` is 1 the pin, through the bypass, resets the
+top's users and clears these flops at the next rising edge. The table counts rising edges of
+``clk`` from the pin's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset users
+     - Flops from the pin to the users' reset
+     - Reset acts from edge, after the pin falls
+     - Reset ends at edge, after the pin rises
+   * - Gates of ``config_in_ready`` and ``config_out_valid``
+     - 2 (the second synchronizer)
+     - at once
+     - 2
+   * - Top's own users (``top_rst_n``)
+     - 5 (synchronizer, ``top_release``)
+     - 1
+     - 5
+   * - Switch logic (region copies)
+     - 5 (synchronizer, shared stage, station, copy)
+     - 4
+     - 5
+   * - Slice logic (``slice_rst_n``)
+     - 5 (synchronizer, shared stage, station, ``slice_rst_n``)
+     - 4
+     - 5
+
+Every reset user thus runs again from the sixth rising edge after the pin rises, and the top's first
+cycle after reset is the one after the fifth. A pulse at the pin shorter than a period holds the
+synchronized reset across two rising edges, so the top's users are in reset at edges 1 to 5 and the
+partitions' logic at edges 4 and 5 after it (run f04).
 
 .. list-table::
    :header-rows: 1
@@ -914,6 +954,13 @@ failing test, named in its commit and added below.
      - The formal proof that the survivor ``source_row[0]`` inverted of the mutant check is
        equivalent rests on the spacing, which no check covered. Synthesis ignores assertions, and
        the bank writer elaborates to the same 18,564 cells with them ignored.
+   * - The top's own reset users take ``top_rst_n``, which ``top_release`` releases three edges
+       after the synchronized reset, and the switch's station takes the stage shared by the slices
+       (run f04)
+     - The bench's run resets failed. After a pulse the top ran again before the partitions' logic
+       had entered reset and passed on a response and egress words from before it, and after
+       a long reset a ``multiframe_start`` in the top's counts 0 and 1 reached slices still in
+       reset. The switch's logic left reset a cycle before the slices' logic.
 
 .. list-table::
    :header-rows: 1
