@@ -61,6 +61,16 @@ lock,design,bench,coverage,mutants -j 3``):
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        6 of 6 items passed, 116 s
    PASS  coverage     3 of 3 items passed, 134 s
+   PASS  mutants      2 of 2 items passed, 1151 s
+           note: survivor 16 (all): ... u_request_gate.scan_en stuck at 1 at pin SE of g_partition[3] ...
+           note: survivor 23 (all): rtl/reset_synchronizer.sv:12: u_port_reset.first_stage is never reset
+
+Lines 99.35% and branches 98.35%, mutants 28 of 30 and 20 of 20, with the two survivors that the
+mutant proofs already show equivalent (runs r32, r39). No mutant of the draw fell in ``top_release``.
+The four-state simulation (``make xprop``) passes, with 1,484 cycles judged. ``make
+ci-synth-dmx_top`` synthesizes the top to 3,716 cells, with the three ``top_release`` flops as plain
+flops, and its early check passes sdc, constrained and exceptions with the constraints unchanged. The
+bench checks of ``demux_slice`` and ``slot_switch`` (``--only lock,design,bench``) pass.
 
 Run ``resets`` takes 166,122 cycles and 15.6 to 16.8 s, most of it the two multiframes of alignment that
 each pulse needs before data flows, so the three runs take about 36 s together against 19 s for the
@@ -69,5 +79,6 @@ two before (the bench check's time grew from 70 s to 83 s on a loaded machine).
 Not run
 -------
 
-The function checks of ``demux_slice`` and ``slot_switch``, which read the top's RTL and bench, and
-``make eco-bench``. The partitions' benches do not include run ``resets``.
+Coverage and mutants of ``demux_slice`` and ``slot_switch``, which read the top's RTL and bench,
+and ``make eco-bench``. ``make eco-tree`` applies both late-change patches and writes the cases,
+but the changed design's bench was not run. The partitions' benches do not include run ``resets``.
