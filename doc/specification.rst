@@ -1118,10 +1118,10 @@ Test plan
 
 The self-checking top-level testbench is written from this specification and checks every egress
 word and every read response against the Python reference model, which also generates its test
-cases (``python3 -m model.cases``). It has two runs, listed below with the identifiers of the
-document Design review. Both begin with a reset while a read header is offered, with the ingress
-running from the first cycle after the reset, and both read the slice status to check that no
-``pending_overflow`` or ``fifo_overflow`` occurred.
+cases (``python3 -m model.cases``). It has three runs, listed below with the identifiers of the
+document Design review. ``workload`` and ``odu2_errors`` begin with a reset while a read header is
+offered, with the ingress running from the first cycle after the reset, and both read the slice
+status to check that no ``pending_overflow`` or ``fifo_overflow`` occurred.
 
 .. list-table::
    :header-rows: 1
@@ -1166,6 +1166,15 @@ running from the first cycle after the reset, and both read the slice status to 
        slot-table entry written again in mid-traffic, a read of the last JC and CRC-8 count of every
        tributary slot, and a reset in the middle of configuration with recovery (S5). The run ends
        with a commit that removes every connection.
+   * - ``resets``
+     - Resets at the pin of every length (S5). Two pulses of 60 ps, one in each phase of ``clk``,
+       come while all 320 tributaries carry data and every output slot is mapped, three cycles
+       before an egress ``calendar_start``. After each, every egress lane must be idle under the
+       empty tables of a reset, and the first ``calendar_start`` must come at count 14 of the new
+       calendar. A one-cycle reset comes four cycles after a read header is taken, and no response
+       may follow until a read is taken after it. Two resets of 20 cycles restart the streams with
+       ``multiframe_start`` in count 0 and in count 1 of the top's first calendar, and CRC-8 errors
+       in multiframe 0 must be counted.
 
 .. list-table::
    :header-rows: 1
@@ -1187,7 +1196,7 @@ The second review's case of 20 FIFOs aligned on one bank (S1) is covered by the 
 analysis above (aligned pieces) and by the lockstep traffic of ``workload``, and the RTL asserts that
 no fourth pending slot fills. R7 and R8 are covered by runs of the flow.
 
-The late change's case (S6) is a third run, ``late_change``, which the late change's bench patch
+The late change's case (S6) is a fourth run, ``late_change``, which the late change's bench patch
 adds to the changed design. It runs over five OPU4 multiframes, and every slice carries direct ODU0s
 at nominal Cm. The JCs of TS 1, 2, 5, 8, 10, 12, 15, 22, 35, 39, 41, 43, 62 and 80 of slice 0, TS 14
 and 31 of slice 1, TS 48 of slice 2, which has ingress gaps, and TS 14 and 39 of slice 3 fail CRC-8
@@ -1228,7 +1237,7 @@ which every alarm word and the nested status words read 0. On the frozen RTL the
 first alarm read that expects a set bit, and by its stop at 40 mismatches on 12 reads and 28 egress
 words (run e02). S6 does not cover a write of a nested entry during insertion.
 
-In both runs every egress calendar start after a reset is checked at calendar count 14, which
+In every run every egress calendar start after a reset is checked at calendar count 14, which
 fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it
 leaves. Its last byte reaches its FIFO 5 cycles after it is on the top's ingress pins, and its last
 piece is written 1 to 27 cycles after that. The word must be read in the first period whose lookup of

@@ -186,3 +186,5 @@ f07,slot_switch,hand-off constraints,35.0,,-0.6,,,,make handoff-sdc on the 5_cts
 f07,slot_switch,scan shift with a longer chain,,,,,,,scratch copy of the 5_cts database with chain 0 at 500 flops and chain 1 at 301: SCAN SHIFT PASS over 756 cycles
 f07,dmx_top,eco four-state run,,,,,,,make eco-xprop on the patched RTL of cffdafc: XPROP PASS in 1478 cycles with 14 configuration responses in 207 s
 f07,all,eco own checks,,,,,,,eco-flat-timing eco-targets and eco-scan-shift fail on the missing changed databases netlists and parasitics
+f04,dmx_top,function checks,,,,,,,run resets (60 ps pulses in both phases during traffic; one-cycle reset with a read in flight; multiframe_start at counts 0 and 1): fails on 7d2cdee with 20 mismatches and passes at 7fb4085; design bench coverage mutants pass (lines 99.35% branches 98.35% mutants 28/30 20/20 with the two proved survivors); three runs 34.6 s
+f04,dmx_top,synthesis,,,,,,600.5,3716 cells with top_release as plain flops; early check passes; xprop passes (1484 cycles)

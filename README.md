@@ -118,7 +118,7 @@ placement or global-route estimates.
 | valid words per cycle | model 3.7992 | 3.7992 | ci05 | e238bc3 |
 | line and branch coverage | 90% each | top 99.3%, 98.3%; slice 100%, 99.3% (r33); switch 97.4%, 95.9% (r26) | r33, r26 | db12c2c, 58ab190 |
 | mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 90.0%, 100% and top 93.3%, 100% (r33), with three survivors in the slice and two in the top; the top's two and two of the slice's are proved equivalent (r39, r32), the slice's third is argued | r39, r33, r32, r26 | db12c2c, fdb612c, 58ab190 |
-| testbench time, both runs | under 40 s together | 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | r33, r26 | db12c2c, 98fd0fb, 58ab190 |
+| testbench time, every run | under 40 s together | 34.6 s of simulation for the three runs at the top, with ``resets`` 15.6 to 16.8 s of it, and the bench check 83 s on a loaded machine (f04); before ``resets``, 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | f04, r33, r26 | 7fb4085, db12c2c, 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
 | late change, cells added to the slice | at most 5% | 4.66% by the size check (75,221 against 71,873); 4.76% of the placed slice's 89,603 cells in the ECO of the earlier form (5.13% by the size check) on the global-route database | r35 | 0ed4228, 3376c1d |
 | late change, function | S6 passes and fails on the frozen RTL | S6 passes at both levels with coverage and mutants (slice 29 of 30, top 28 of 30, the survivors the frozen design's; 27 of 30 at the slice in r35), with alarms that end after a good JC and bits cleared by reads at both levels; fails on the frozen RTL | e02, r35 | 0ed4228, 3b97809 |
