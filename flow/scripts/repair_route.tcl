@@ -20,9 +20,7 @@ close $handle
 place_fill
 
 # detailed route
-# a session of its own, as after the route stage: in the session of the repair's global route the
-# router ended the switch at 0 violations, and sign-off's check then found 8,668 minimum-area and
-# 1,961 corner-spacing faults in it (r38)
+# a session of its own, as after the route stage
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set droute_end_iter $::env(DROUTE_END_ITER)
 }
@@ -34,6 +32,12 @@ check_antennas -report_file $out/reports/repair_antennas.txt
 if {![design_is_routed]} {
   utl::error FLW 72 "$level has unrouted nets after the route repair"
 }
+
+# the route is written before extraction, which drops the router's minimum-area and corner patches
+# from the database: written after it, the switch's route of 0 violations failed sign-off's routing
+# check on 6,513 M2 minimum-area and 2,041 corner-spacing faults (r45, and r38 before)
+set routed $out/5_3_repair_routed.odb
+write_db $routed
 
 # figures on the new route
 read_flow_constraints $level
@@ -50,7 +54,7 @@ report_checks -path_delay min -group_path_count 30 -corner FF -digits 1 > $out/r
 # the round must not cost setup, so a new route that misses setup by more than the route it started
 # from is kept aside for its reports, and the stage stops
 if {$setup_after < 0 && $setup_after < $setup_before} {
-  write_db $out/repair_rejected.odb
+  file rename -force $routed $out/repair_rejected.odb
   utl::error FLW 76 [format "the route repair made setup worse: %.1f ps after, %.1f ps before" $setup_after $setup_before]
 }
-write_db $out/5_3_repair.odb
+file rename -force $routed $out/5_3_repair.odb
