@@ -188,3 +188,6 @@ f07,dmx_top,eco four-state run,,,,,,,make eco-xprop on the patched RTL of cffdaf
 f07,all,eco own checks,,,,,,,eco-flat-timing eco-targets and eco-scan-shift fail on the missing changed databases netlists and parasitics
 f04,dmx_top,function checks,,,,,,,run resets (60 ps pulses in both phases during traffic; one-cycle reset with a read in flight; multiframe_start at counts 0 and 1): fails on 7d2cdee with 20 mismatches and passes at 7fb4085; design bench coverage mutants pass (lines 99.35% branches 98.35% mutants 28/30 20/20 with the two proved survivors); three runs 34.6 s
 f04,dmx_top,synthesis,,,,,,600.5,3716 cells with top_release as plain flops; early check passes; xprop passes (1484 cycles)
+r45,slot_switch,signoff slack,21.2,,-12.5,598,0,,rebuild of r43 from an empty build folder at 7d2cdee and 8 threads: the same figures to 0.1 ps (13 slew pins at SS)
+r45,slot_switch,route repair,16.3,,4.0,,8569,,repair stage on the routed database: 22 delay cells and 34 resized drivers; slack and electrical pass but the routing check fails on 6513 M2 minimum-area and 2041 corner-spacing faults since the database was written after extraction
+r46,slot_switch,signoff,16.3,,4.0,,0,20331.8,repair stage writing its route before extraction (7fe589c): SIGNOFF PASS with 27 passed; port skew 39.8 ps; IR 0.444%; 118.98 mW
