@@ -914,6 +914,14 @@ failing test, named in its commit and added below.
      - The formal proof that the survivor ``source_row[0]`` inverted of the mutant check is
        equivalent rests on the spacing, which no check covered. Synthesis ignores assertions, and
        the bank writer elaborates to the same 18,564 cells with them ignored.
+   * - The bank writer applies a FIFO clear two cycles after its request instead of one, and keeps
+       the FIFO out of the reader's view from the request on (run f05)
+     - A slot-table write in mid-multiframe let the byte of its TS that the engine decided in the
+       cycle of the clear request, under the old ``cm_valid``, into the cleared FIFO after the clear,
+       so every later word of the tributary came one byte late (``workload``, run f05). With the
+       write's request at the slice port in cycle c, the clear now discards the bytes that reach
+       the FIFO in cycle c + 4, which are those of the ingress word at the port in cycle c, and the
+       FIFO is empty from cycle c + 5. Its ready state is low from cycle c + 2, as before.
 
 .. list-table::
    :header-rows: 1

@@ -27,21 +27,20 @@ index fd3b487..eea57ee 100644
      "data": [
        "tests/cases"
 diff --git a/model/cases.py b/model/cases.py
-index 7e2292c..76656e2 100644
+index 13a6ce9..d4d4742 100644
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -127,6 +127,10 @@ class Builder:
-         self.reads = 0
-         self.cycle_base = 0
+@@ -129,6 +129,9 @@ class Builder:
          self.data_end = None
-+        self.planned_writes = [[] for _ in range(SLICES)]
+         self.planned_writes = [[] for _ in range(SLICES)]
+         self.restart_records = {}
 +        self.ais_records = {}
 +        self.resume_records = {}
 +        self.alarm_reads = {}
  
      # timing of the ingress streams
      def valid_cycle(self, slice_index, cycle):
-@@ -241,6 +245,7 @@ class Builder:
+@@ -243,6 +246,7 @@ class Builder:
          self.receivers = None
          self.fifo_info = {}
          self.crc8_read = {}
@@ -49,7 +48,7 @@ index 7e2292c..76656e2 100644
          self.now = INIT_MAX
          self.sure_now = 0
  
-@@ -342,6 +347,10 @@ class Builder:
+@@ -344,6 +348,10 @@ class Builder:
          known = config.table_read(address)
          if known is not None:
              return known[0], known[1], 0x7FFFFFFF
@@ -60,7 +59,7 @@ index 7e2292c..76656e2 100644
          if self.receivers is None:
              raise ValueError("status read before the traffic is defined")
          if self.sure_now < self.now:
-@@ -374,9 +383,51 @@ class Builder:
+@@ -376,9 +384,36 @@ class Builder:
          if 0x640 <= address < 0x6A0:
              context, k = divmod(address - 0x640, 8)
              valid, cm = registers.value(word, ("nested_status", context, k), (False, 0), margin=300)
@@ -95,66 +94,61 @@ index 7e2292c..76656e2 100644
 +        raised = any(level for when, level in registers.events.get(key, []) if previous < when < word)
 +        return int(bool(held or active or raised))
 +
-+    def plan_slot_write(self, slice_index, t, entry, word):
-+        """A slot-table entry written again while the traffic runs, at a slice-0 word fixed beforehand."""
-+        if self.receivers is not None:
-+            raise ValueError("a write in mid-traffic is planned before the traffic is defined")
-+        self.planned_writes[slice_index].append((word, slice_index, t, entry))
-+
-+    def planned_write(self, slice_index, t):
-+        """Issues a planned write at its word."""
-+        for word, i, ts, entry in self.planned_writes[slice_index]:
-+            if ts == t:
-+                self.wait_words(word)
-+                self.write(slice_index, t, entry)
-+                return
-+        raise ValueError("no write planned for slice %d TS %d" % (slice_index, t))
-+
-     def unread_fifos(self, slice_index):
-         """Byte arrival words of every FIFO with data that no enabled calendar slot reads."""
-         config = self.configs[slice_index]
-@@ -469,7 +520,11 @@ class Builder:
-             for context in self.context_odu2[i]:
-                 for k in range(8):
-                     nested[(context, k)] = config.nested_entry(context, k)
--            receiver = SliceReceiver(i, slots, nested).run(words, multiframe_start)
-+            writes = []
-+            for word, _, t, entry in self.planned_writes[i]:
-+                when = self.word_at_cycle(i, self.cycle_of_word(0, word))
-+                writes.append((when, t, (entry & 3, (entry >> 2) & 0xF, (entry >> 6) & 7, (entry >> 9) & 0x7F)))
-+            receiver = SliceReceiver(i, slots, nested, writes).run(words, multiframe_start)
-             self.receivers.append(receiver)
-         self.identify_streams()
- 
-@@ -488,7 +543,23 @@ class Builder:
-                 if data.size == 0:
-                     self.fifo_info[code] = (i, fifo, None, words)
+     def plan_slot_write(self, slice_index, t, entry, word):
+         """A slot-table entry written again while the traffic runs, at a slice-0 word fixed beforehand."""
+         if self.receivers is not None:
+@@ -509,12 +544,12 @@ class Builder:
+             pieces = []
+             for fifo in range(odu.SLOTS):
+                 code = owners[i].get(fifo)
+-                for data, words, t in receiver.pieces[fifo]:
+-                    pieces.append((fifo, code, data, words, False))
++                for data, words, t, segments in receiver.pieces[fifo]:
++                    pieces.append((fifo, code, data, words, segments, False))
+                     code = odu.direct_code(i, t)
+                 data, words = receiver.fifo_stream(fifo)
+-                pieces.append((fifo, code, data, words, bool(receiver.pieces[fifo])))
+-            for fifo, code, data, words, restarted in sorted(pieces, key=lambda piece: piece[4]):
++                pieces.append((fifo, code, data, words, receiver.segments[fifo], bool(receiver.pieces[fifo])))
++            for fifo, code, data, words, segments, restarted in sorted(pieces, key=lambda piece: piece[5]):
+                 if code is None:
+                     if data.size:
+                         raise ValueError("slice %d FIFO %d has data but no tributary" % (i, fifo))
+@@ -522,9 +557,29 @@ class Builder:
+                 # a clear before the tributary's first data is no restart
+                 restarted = restarted and code in self.fifo_info and self.fifo_info[code][2] is not None
+                 if not restarted:
+-                    first = self.find_first(code, data) if data.size else None
++                    if data.size == 0:
++                        self.fifo_info[code] = (i, fifo, None, words)
++                        continue
++                    # the testbench follows a stream of data, odu-ais and data again, each part optional
++                    parts = "".join("D" if position is None else "A" for at, position in segments)
++                    if parts not in ("D", "A", "DA", "AD", "DAD"):
++                        raise ValueError("%s: more than one odu-ais part, which no test case has" % odu.describe_code(code))
++                    ais = [(at, position) for at, position in segments if position is not None]
++                    data_end = ais[0][0] if ais else data.size
++                    first = self.find_first(code, data[:data_end]) if data_end else 0
++                    if ais:
++                        at, position = ais[0]
++                        resume = segments[-1][0] if parts.endswith("AD") else data.size
++                        expected = odu.ais_array(position + np.arange(resume - at))
++                        if not np.array_equal(expected, data[at:resume]):
++                            raise ValueError("%s: odu-ais stream departs from the generator" % odu.describe_code(code))
++                        self.ais_records[(self.era, code)] = (at, position)
++                        if resume < data.size:
++                            self.resume_records[(self.era, code)] = (resume, self.find_first(code, data[resume:]))
+                     self.fifo_info[code] = (i, fifo, first, words)
                      continue
--                first = self.find_first(code, data)
-+                # the testbench follows a stream of data, odu-ais and data again, each part optional
-+                segments = receiver.segments[fifo]
-+                parts = "".join("D" if position is None else "A" for at, position in segments)
-+                if parts not in ("D", "A", "DA", "AD", "DAD"):
-+                    raise ValueError("%s: more than one odu-ais part, which no test case has" % odu.describe_code(code))
-+                ais = [(at, position) for at, position in segments if position is not None]
-+                data_end = ais[0][0] if ais else data.size
-+                first = self.find_first(code, data[:data_end]) if data_end else 0
-+                if ais:
-+                    at, position = ais[0]
-+                    resume = segments[-1][0] if parts.endswith("AD") else data.size
-+                    expected = odu.ais_array(position + np.arange(resume - at))
-+                    if not np.array_equal(expected, data[at:resume]):
-+                        raise ValueError("%s: odu-ais stream departs from the generator" % odu.describe_code(code))
-+                    self.ais_records[(self.era, code)] = (at, position)
-+                    if resume < data.size:
-+                        self.resume_records[(self.era, code)] = (resume, self.find_first(code, data[resume:]))
-                 self.fifo_info[code] = (i, fifo, first, words)
- 
-     def find_first(self, code, data):
-@@ -517,6 +588,14 @@ class Builder:
-             least = max(0, complete - 2) if code in seen else 0
-             record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
-             self.tributary_records.append(record)
++                if any(position is not None for at, position in segments):
++                    raise ValueError("%s: odu-ais after a FIFO clear, which no test case has" % odu.describe_code(code))
+                 if (self.era, code) in self.restart_records:
+                     raise ValueError("%s: two restarts, which no test case has" % odu.describe_code(code))
+                 first = self.fifo_info[code][2] if code in self.fifo_info else None
+@@ -561,6 +616,14 @@ class Builder:
+             if (self.era, code) in self.restart_records:
+                 record = (0x05 << 56) | (self.restart_records[(self.era, code)] << 16) | (self.era << 12) | code
+                 self.tributary_records.append(record)
 +            if (self.era, code) in self.ais_records:
 +                at, position = self.ais_records[(self.era, code)]
 +                record = (0x03 << 56) | (position << 38) | (at << 16) | (self.era << 12) | code
@@ -166,7 +160,7 @@ index 7e2292c..76656e2 100644
  
      def close_data(self):
          """Ends the part of the era that the progress checks count, before connections are removed."""
-@@ -624,9 +703,13 @@ def program_map(builder, table, skip=()):
+@@ -668,9 +731,13 @@ def program_map(builder, table, skip=()):
  
  def opening(builder):
      """The first reset, with a header already offered and the ingress running from the first cycle after it."""
@@ -182,7 +176,7 @@ index 7e2292c..76656e2 100644
      error, data, mask = builder.decoder.word(word)[0]
      builder.emit((EXPECT << 56) | READ_BOUND)
      builder.emit((FULL_MASK << 32) | (error << 31) | data)
-@@ -1074,7 +1157,180 @@ def odu2_errors():
+@@ -1158,7 +1225,191 @@ def odu2_errors():
      return b
  
  
@@ -214,6 +208,11 @@ index 7e2292c..76656e2 100644
 +    special[(0, 5)] = entries((0, 1, 0))
 +    special[(0, 6)] = entries((1, 0, 0))
 +    special[(0, 69)] = entries((1, 1, 0))
++    # in alarm from multiframe 2, with a good JC in it, and written again with their own entries while
++    # odu-ais flows: one TS in each word of a round, two cycles apart, so that one write meets an odu-ais
++    # byte of its TS at the slice port, and each starts again from its own data in multiframe 3
++    rewritten = [2 + 16 * j for j in range(5)]
++    special.update({(3, t): entries((1, 1, 0)) for t in rewritten})
 +
 +    # an ODU2 whose level-1 JC fails in both multiframes: its members are not covered
 +    odu2_slots = list(range(16, 24))
@@ -271,6 +270,8 @@ index 7e2292c..76656e2 100644
 +    third = b.multiframe_word(0, 2)
 +    b.plan_slot_write(0, 69, b.configs[0].slot[69], first + 3000)
 +    b.plan_slot_write(0, 12, 0, third + 9000)
++    for t in rewritten:
++        b.plan_slot_write(3, t, b.configs[3].slot[t], third + 300)
 +    b.start_data(multiframes)
 +    for i in range(SLICES):
 +        program_calendars(b, i)
@@ -286,6 +287,10 @@ index 7e2292c..76656e2 100644
 +    for i in (0, 2, 3):
 +        for address in (0x0700, 0x0701, 0x0702):
 +            b.read(i, address)
++
++    # multiframe 2: the entries of slice 3's rewritten TS clear their FIFOs while odu-ais flows
++    for t in rewritten:
++        b.planned_write(3, t)
 +
 +    # multiframe 2: the bits are set while odu-ais flows, and a read leaves them set
 +    b.wait_words(third + 3000)
@@ -392,7 +397,7 @@ index 96344a7..aa3ae74 100644
      """True where round j (1-based) carries data."""
      j = np.asarray(rounds, dtype=np.int64)
 diff --git a/model/slice.py b/model/slice.py
-index c529989..be1fa5f 100644
+index 5e37d11..600e6ed 100644
 --- a/model/slice.py
 +++ b/model/slice.py
 @@ -31,10 +31,11 @@ class Registers:
@@ -473,21 +478,13 @@ index c529989..be1fa5f 100644
          cm = self.active_cm[k]
          if (rounds * cm) % odu.OPU2_ROUNDS < cm:
              self.emit(k, byte, word)
-@@ -121,27 +144,49 @@ class Odu2Receiver:
- class SliceReceiver:
-     """The slice from its ingress port to its FIFOs, with its status registers."""
- 
--    def __init__(self, slice_index, slot_entries, nested_entries):
-+    def __init__(self, slice_index, slot_entries, nested_entries, slot_writes=()):
-         # slot_entries[t] = (kind, context, rank, fifo); nested_entries[(c, k)] = (enable, fifo)
-+        # slot_writes: (word, t, entry) of direct entries written again while the traffic runs
-         self.slice_index = slice_index
--        self.slots = slot_entries
-+        self.slots = list(slot_entries)
-         self.nested = nested_entries
-+        self.slot_writes = sorted(slot_writes)
+@@ -130,22 +153,42 @@ class SliceReceiver:
+         self.slot_writes = sorted(slot_writes)
          self.registers = Registers()
          self.fifos = {n: ([], []) for n in range(odu.SLOTS)}
+-        # pieces[n]: (data, words, ts of the write that cleared the FIFO after them) of every FIFO clear
++        # pieces[n]: (data, words, ts of the write that cleared the FIFO after them, segments) of every FIFO clear
+         self.pieces = {n: [] for n in range(odu.SLOTS)}
 +        # segments[n]: (first byte in the fifo, None for data or the generator position of odu-ais)
 +        self.segments = {n: [] for n in range(odu.SLOTS)}
          self.contexts = {}
@@ -529,7 +526,18 @@ index c529989..be1fa5f 100644
      def owner(self, t):
          """TS whose JC frame carries the tributary of TS t."""
          kind, context, rank, fifo = self.slots[t]
-@@ -157,7 +202,29 @@ class SliceReceiver:
+@@ -156,8 +199,9 @@ class SliceReceiver:
+     def clear_fifo(self, fifo, t):
+         """A FIFO clear by the write of TS t's entry: the bytes so far end a piece of the FIFO's stream."""
+         data, words = self.fifos[fifo]
+-        self.pieces[fifo].append((np.array(data, dtype=np.uint8), np.array(words, dtype=np.int64), t))
++        self.pieces[fifo].append((np.array(data, dtype=np.uint8), np.array(words, dtype=np.int64), t, self.segments[fifo]))
+         self.fifos[fifo] = ([], [])
++        self.segments[fifo] = []
+ 
+     def run(self, words, multiframe_start):
+         starts = np.nonzero(multiframe_start)[0]
+@@ -167,7 +211,12 @@ class SliceReceiver:
          active_cm = [0] * odu.SLOTS
          cm_valid = [False] * odu.SLOTS
          crc8_count = [0] * odu.SLOTS
@@ -539,31 +547,26 @@ index c529989..be1fa5f 100644
          rounds = np.arange(1, odu.ROUNDS + 1)
 +        nominal = odu.gmp_data(rounds, odu.ODU0_NOMINAL_CM, odu.ROUNDS)
 +        ais_position = 0
-+        writes = list(self.slot_writes)
-+
-+        def apply_write(word, t, entry):
-+            kind, context, rank, fifo = entry
-+            if kind == MEMBER or self.slots[t][0] == MEMBER:
-+                raise ValueError("slice %d TS %d: only direct entries are written in mid-traffic" % (self.slice_index, t))
-+            if kind == DIRECT and self.fifos[fifo][0]:
-+                raise ValueError("slice %d FIFO %d: a write that clears a FIFO with data" % (self.slice_index, fifo))
-+            self.slots[t] = entry
-+            good[t] = False
-+            cm_valid[t] = False
+         writes = list(self.slot_writes)
+ 
+         def apply_write(word, t, entry):
+@@ -177,6 +226,11 @@ class SliceReceiver:
+             self.slots[t] = entry
+             good[t] = False
+             cm_valid[t] = False
 +            failed[t] = False
 +            failed_before[t] = False
 +            if alarm[t]:
 +                alarm[t] = False
 +                self.registers.set(word, ("alarm", t), 0)
-+
-         for start in starts:
-             if start + odu.WORDS_PER_MULTIFRAME > words.shape[0]:
-                 break
-@@ -166,15 +233,32 @@ class SliceReceiver:
+             if kind == DIRECT:
+                 self.clear_fifo(fifo, t)
+ 
+@@ -188,7 +242,13 @@ class SliceReceiver:
                  cm_valid[t] = good[t]
                  self.registers.set(start, ("ts_status", t), (cm_valid[t], active_cm[t]))
  
--            # data of this multiframe
+-            # data of this multiframe, up to a write of the entry
 +            # alarm after two failed multiframes, from this multiframe start
 +            for t in range(odu.SLOTS):
 +                alarm[t] = failed[t] and failed_before[t]
@@ -571,23 +574,22 @@ index c529989..be1fa5f 100644
 +                self.registers.set(start, ("alarm", t), int(alarm[t]))
 +
 +            # data of this multiframe, up to a write of the entry; odu-ais in place of a tributary in alarm
-+            end = start + odu.WORDS_PER_MULTIFRAME
-+            cutoff = {}
-+            for word, t, entry in writes:
-+                if start <= word < end:
-+                    cutoff.setdefault(t, word)
+             end = start + odu.WORDS_PER_MULTIFRAME
+             cutoff = {}
+             for word, t, entry in writes:
+@@ -196,13 +256,18 @@ class SliceReceiver:
+                     cutoff.setdefault(t, word)
              for t in range(odu.SLOTS):
                  kind, context, rank, fifo = self.slots[t]
 -                if kind != DIRECT or not cm_valid[t]:
 +                if kind != DIRECT or not (cm_valid[t] or alarm[t]):
                      continue
 -                is_data = odu.gmp_data(rounds, active_cm[t], odu.ROUNDS)
--                positions = odu.LEVEL1_POSITION[is_data, t] + start * odu.WORD_BYTES
--                self.fifos[fifo][0].extend(flat[positions].tolist())
--                self.fifos[fifo][1].extend((positions // odu.WORD_BYTES).tolist())
 +                is_data = nominal if alarm[t] else odu.gmp_data(rounds, active_cm[t], odu.ROUNDS)
-+                positions = odu.LEVEL1_POSITION[:, t] + start * odu.WORD_BYTES
-+                kept = is_data & (positions // odu.WORD_BYTES < cutoff.get(t, end))
+                 positions = odu.LEVEL1_POSITION[:, t] + start * odu.WORD_BYTES
+                 kept = is_data & (positions // odu.WORD_BYTES < cutoff.get(t, end))
+-                self.fifos[fifo][0].extend(flat[positions[kept]].tolist())
+-                self.fifos[fifo][1].extend((positions[kept] // odu.WORD_BYTES).tolist())
 +                if alarm[t]:
 +                    offsets = np.cumsum(nominal) - 1
 +                    generator = ais_position + offsets[kept]
@@ -598,23 +600,7 @@ index c529989..be1fa5f 100644
              for context, members in self.contexts.items():
                  members = sorted(members)
                  highest = max(ts for r, ts in members)
-@@ -185,7 +269,7 @@ class SliceReceiver:
-                 positions = np.stack(columns, axis=1).reshape(-1)
-                 self.receivers[context].feed(flat[positions], positions // odu.WORD_BYTES)
- 
--            # justification control of each frame
-+            # justification control of each frame, and the entries written before it
-             for frame in range(odu.FRAMES_PER_MULTIFRAME):
-                 word = start + frame * odu.WORDS_PER_FRAME
-                 jc = [int(words[word + row * odu.WORDS_PER_ROW, 15]) for row in range(3)]
-@@ -193,16 +277,21 @@ class SliceReceiver:
-                 cm, crc8_ok, cnd, crc5_ok = odu.jc_decode(jc)
-                 t = frame
-                 when = word + 2 * odu.WORDS_PER_ROW
-+                while writes and writes[0][0] < when:
-+                    apply_write(*writes.pop(0))
-                 self.registers.set(when, ("last_jc", t), (not crc8_ok, cnd, not crc5_ok))
-                 if not crc8_ok:
+@@ -228,6 +293,7 @@ class SliceReceiver:
                      crc8_count[t] = min(crc8_count[t] + 1, 255)
                  self.registers.set(when, ("crc8_count", t), crc8_count[t])
                  kind, context, rank, fifo = self.slots[t]
@@ -622,14 +608,7 @@ index c529989..be1fa5f 100644
                  if kind == UNUSED or self.owner(t) != t:
                      continue
                  if crc8_ok:
-                     next_cm[t] = cm
-                     good[t] = True
-+            while writes and writes[0][0] < end:
-+                apply_write(*writes.pop(0))
-         return self
- 
-     def fifo_stream(self, fifo):
-@@ -260,14 +349,13 @@ class SliceConfig:
+@@ -292,14 +358,13 @@ class SliceConfig:
              return 0, self.active[address - 0x180]
          if 0x200 <= address < 0x200 + 8 * self.contexts:
              return 0, self.nested[address - 0x200]
@@ -646,7 +625,7 @@ index c529989..be1fa5f 100644
              return None
          return 1, 0
 diff --git a/tb/dmx_top_tb.sv b/tb/dmx_top_tb.sv
-index 957599e..3255fa6 100644
+index 1fac930..a23fb6c 100644
 --- a/tb/dmx_top_tb.sv
 +++ b/tb/dmx_top_tb.sv
 @@ -13,6 +13,7 @@ module dmx_top_tb;
@@ -703,13 +682,13 @@ index 957599e..3255fa6 100644
 +    if (resume_at[era][code] != 32'hFFFF_FFFF && byte_index >= longint'(resume_first[era][code])) begin
 +      position = byte_index - longint'(resume_first[era][code]) + longint'(resume_at[era][code]);
 +    end
-     if (position >= 0 && position % 16 == 15) begin
-       word_ingress[code][(position / 16) % 8] = cycle;
-       word_ingress_index[code][(position / 16) % 8] = int'(position / 16);
-@@ -657,6 +676,10 @@ module dmx_top_tb;
- 
+     // a tributary whose fifo a slot-table write cleared starts again from a later byte
+     if (restart_first[era][code] != 32'hFFFF_FFFF && byte_index >= longint'(restart_first[era][code])) begin
+       position = byte_index - longint'(restart_first[era][code]);
+@@ -662,6 +681,10 @@ module dmx_top_tb;
    // tributaries
    int unsigned first_byte [ERAS][CODES];
+   int unsigned restart_first [ERAS][CODES];
 +  int unsigned ais_at [ERAS][CODES];
 +  int unsigned ais_first [ERAS][CODES];
 +  int unsigned resume_at [ERAS][CODES];
@@ -717,7 +696,7 @@ index 957599e..3255fa6 100644
    int unsigned minimum_words [ERAS][CODES];
    int unsigned window_rate [CODES];
    int next_word [CODES];
-@@ -664,6 +687,25 @@ module dmx_top_tb;
+@@ -669,6 +692,34 @@ module dmx_top_tb;
    int timed_slot [CODES];
    longint timed_period [CODES];
  
@@ -740,13 +719,22 @@ index 957599e..3255fa6 100644
 +    return word;
 +  endfunction
 +
++  // the pattern of a tributary from byte first, where its stream starts again after a fifo clear
++  function automatic logic [127:0] pattern_word(input int code, input int unsigned first);
++    logic [127:0] word;
++    for (int b = 0; b < 16; b++) begin
++      word[127 - 8 * b -: 8] = pattern(code, first + b);
++    end
++    return word;
++  endfunction
++
    task automatic load_tributaries();
      logic [63:0] record;
      int pointer;
-@@ -671,6 +713,10 @@ module dmx_top_tb;
-     for (int i = 0; i < CODES; i++) begin
+@@ -677,6 +728,10 @@ module dmx_top_tb;
        for (int r = 0; r < ERAS; r++) begin
          first_byte[r][i] = 0;
+         restart_first[r][i] = 32'hFFFF_FFFF;
 +        ais_at[r][i] = 32'hFFFF_FFFF;
 +        ais_first[r][i] = 0;
 +        resume_at[r][i] = 32'hFFFF_FFFF;
@@ -754,10 +742,10 @@ index 957599e..3255fa6 100644
          minimum_words[r][i] = 0;
        end
        window_rate[i] = 0;
-@@ -686,6 +732,12 @@ module dmx_top_tb;
-       if (record[63:56] == 8'h01) begin
-         first_byte[record[13:12]][code] = 32'(record[37:16]);
+@@ -694,6 +749,12 @@ module dmx_top_tb;
          minimum_words[record[13:12]][code] = 32'(record[55:40]);
+       end else if (record[63:56] == 8'h05) begin
+         restart_first[record[13:12]][code] = 32'(record[37:16]);
 +      end else if (record[63:56] == 8'h03) begin
 +        ais_at[record[13:12]][code] = 32'(record[37:16]);
 +        ais_first[record[13:12]][code] = 32'(record[55:38]);
@@ -767,25 +755,37 @@ index 957599e..3255fa6 100644
        end else begin
          window_rate[code] = record[47:16];
        end
-@@ -723,6 +775,8 @@ module dmx_top_tb;
-   longint window_ingress [SLICES];
+@@ -732,6 +793,8 @@ module dmx_top_tb;
    longint egress_words_checked = 0;
    longint nested_words_checked = 0;
+   int restarts_seen = 0;
 +  longint ais_words_checked = 0;
 +  longint resumed_words_checked = 0;
  
    // config_in_ready first rises at calendar count 0 after a reset, and every calendar_start leaves
    // the east stations at count 14 of the same calendar
-@@ -833,7 +887,7 @@ module dmx_top_tb;
-         expected_code = code;
+@@ -843,16 +906,18 @@ module dmx_top_tb;
          expected_index = index;
+       end
+       // the first word after a fifo clear starts the tributary's stream again at its restart byte
+-      if (restart_first[era][code] != 32'hFFFF_FFFF && data == stream_word(code, restart_first[era][code], 0)) begin
++      if (restart_first[era][code] != 32'hFFFF_FFFF && data == pattern_word(code, restart_first[era][code])) begin
+         first_byte[era][code] = restart_first[era][code];
+         restart_first[era][code] = 32'hFFFF_FFFF;
++        ais_at[era][code] = 32'hFFFF_FFFF;
++        resume_at[era][code] = 32'hFFFF_FFFF;
+         next_word[code] = 0;
+         last_period[code] = -1;
+         timed_slot[code] = -1;
+         index = 0;
+         restarts_seen++;
        end
 -      if (index >= 0 && data == stream_word(code, first_byte[era][code], index)) begin
 +      if (index >= 0 && data == stream_word(code, era, index)) begin
          matched = 1'b1;
          for (int n = seen_epoch[stream] + 1; n <= e; n++) begin
            if (epoch_map[n][stream] != epoch_map[n - 1][stream] && period < new_first[n]) begin
-@@ -856,6 +910,13 @@ module dmx_top_tb;
+@@ -875,6 +940,13 @@ module dmx_top_tb;
          if (code % 256 >= 128) begin
            nested_words_checked++;
          end
@@ -799,7 +799,7 @@ index 957599e..3255fa6 100644
          if (in_window) begin
            window_stream_words[stream]++;
            window_stream_code[stream] = code;
-@@ -873,8 +934,7 @@ module dmx_top_tb;
+@@ -892,8 +964,7 @@ module dmx_top_tb;
        end else begin
          fail(GROUP_EGRESS, $sformatf("%s period %0d: got %032h, expected tributary %0d word %0d = %032h",
                                       stream_name(lane, slot_of_lane), period, data, expected_code,
@@ -809,7 +809,7 @@ index 957599e..3255fa6 100644
        end
      end
    endtask
-@@ -1396,8 +1456,9 @@ module dmx_top_tb;
+@@ -1419,8 +1490,9 @@ module dmx_top_tb;
        $display("model valid_words_per_cycle %0.4f over a window of %0d cycles", real'(model_valid_ppm) / 1.0e6,
                 window_cycles);
      end
@@ -818,6 +818,6 @@ index 957599e..3255fa6 100644
 +    $display("egress words checked %0d, of nested ODU0s %0d, of ODU-AIS %0d, of data after ODU-AIS %0d",
 +             egress_words_checked, nested_words_checked, ais_words_checked, resumed_words_checked);
 +    $display("configuration reads %0d", reads_checked);
+     $display("tributaries started again after a fifo clear %0d", restarts_seen);
      $display("direct words timed %0d, not timed %0d, delay %0d to %0d, bounds %0d and %0d", words_timed,
               words_untimed, delay_least, delay_most, egress_earliest, egress_certain + longint'(SLOTS) - 1);
-     $display("FIGURE cycles %0d", cycle);

@@ -127,6 +127,8 @@ class Builder:
         self.reads = 0
         self.cycle_base = 0
         self.data_end = None
+        self.planned_writes = [[] for _ in range(SLICES)]
+        self.restart_records = {}
 
     # timing of the ingress streams
     def valid_cycle(self, slice_index, cycle):
@@ -377,6 +379,23 @@ class Builder:
             return 0, (int(valid) << 14) | cm, 0x7FFF if valid else 0x4000
         raise ValueError("no model for slice address %04x" % address)
 
+    def plan_slot_write(self, slice_index, t, entry, word):
+        """A slot-table entry written again while the traffic runs, at a slice-0 word fixed beforehand."""
+        if self.receivers is not None:
+            raise ValueError("a write in mid-traffic is planned before the traffic is defined")
+        self.planned_writes[slice_index].append((word, slice_index, t, entry))
+
+    def planned_write(self, slice_index, t):
+        """Issues a planned write at its word."""
+        for word, i, ts, entry in self.planned_writes[slice_index]:
+            if ts == t:
+                if self.now > word + 40:
+                    raise ValueError("slice %d TS %d: the write planned at word %d comes at %d" % (slice_index, t, word, self.now))
+                self.wait_words(word)
+                self.write(slice_index, t, entry)
+                return
+        raise ValueError("no write planned for slice %d TS %d" % (slice_index, t))
+
     def unread_fifos(self, slice_index):
         """Byte arrival words of every FIFO with data that no enabled calendar slot reads."""
         config = self.configs[slice_index]
@@ -469,26 +488,48 @@ class Builder:
             for context in self.context_odu2[i]:
                 for k in range(8):
                     nested[(context, k)] = config.nested_entry(context, k)
-            receiver = SliceReceiver(i, slots, nested).run(words, multiframe_start)
+            writes = []
+            for word, _, t, entry in self.planned_writes[i]:
+                when = self.word_at_cycle(i, self.cycle_of_word(0, word))
+                writes.append((when, t, (entry & 3, (entry >> 2) & 0xF, (entry >> 6) & 7, (entry >> 9) & 0x7F)))
+            receiver = SliceReceiver(i, slots, nested, writes).run(words, multiframe_start)
             self.receivers.append(receiver)
         self.identify_streams()
 
     def identify_streams(self):
-        """First byte of every FIFO's tributary, checked against the reference slice's output."""
+        """First byte of every FIFO's tributary, checked against the reference slice's output.
+
+        A write of a direct entry in mid-traffic clears the FIFO it names, and the tributary of that entry
+        starts again there from the first byte after the clear.
+        """
         owners = self.owners()
         self.fifo_info = {}
+        self.restart_records = {}
         for i, receiver in enumerate(self.receivers):
+            pieces = []
             for fifo in range(odu.SLOTS):
-                data, words = receiver.fifo_stream(fifo)
                 code = owners[i].get(fifo)
+                for data, words, t in receiver.pieces[fifo]:
+                    pieces.append((fifo, code, data, words, False))
+                    code = odu.direct_code(i, t)
+                data, words = receiver.fifo_stream(fifo)
+                pieces.append((fifo, code, data, words, bool(receiver.pieces[fifo])))
+            for fifo, code, data, words, restarted in sorted(pieces, key=lambda piece: piece[4]):
                 if code is None:
                     if data.size:
                         raise ValueError("slice %d FIFO %d has data but no tributary" % (i, fifo))
                     continue
-                if data.size == 0:
-                    self.fifo_info[code] = (i, fifo, None, words)
+                # a clear before the tributary's first data is no restart
+                restarted = restarted and code in self.fifo_info and self.fifo_info[code][2] is not None
+                if not restarted:
+                    first = self.find_first(code, data) if data.size else None
+                    self.fifo_info[code] = (i, fifo, first, words)
                     continue
-                first = self.find_first(code, data)
+                if (self.era, code) in self.restart_records:
+                    raise ValueError("%s: two restarts, which no test case has" % odu.describe_code(code))
+                first = self.fifo_info[code][2] if code in self.fifo_info else None
+                if data.size:
+                    self.restart_records[(self.era, code)] = self.find_first(code, data)
                 self.fifo_info[code] = (i, fifo, first, words)
 
     def find_first(self, code, data):
@@ -517,6 +558,9 @@ class Builder:
             least = max(0, complete - 2) if code in seen else 0
             record = (0x01 << 56) | (least << 40) | (first << 16) | (self.era << 12) | code
             self.tributary_records.append(record)
+            if (self.era, code) in self.restart_records:
+                record = (0x05 << 56) | (self.restart_records[(self.era, code)] << 16) | (self.era << 12) | code
+                self.tributary_records.append(record)
 
     def close_data(self):
         """Ends the part of the era that the progress checks count, before connections are removed."""
@@ -642,10 +686,12 @@ def workload():
             b.direct_traffic(i, ts, nominal_entries(2, cnd_seed=ts + 80 * i))
 
     # only the slot tables must be written before the first JC, the rest follows in multiframe 0
+    fifos = []
     for i in range(SLICES):
-        provision_all_direct(b, i)
+        fifos.append(provision_all_direct(b, i))
     b.guard()
-    b.start_data(2)
+    clears = plan_fifo_clears(b, fifos[0])
+    b.start_data(3)
     for i in range(SLICES):
         program_calendars(b, i)
     program_map(b, b.full_map())
@@ -674,13 +720,51 @@ def workload():
     b.valid_ppm = int(round(rate * 320 / 80 * 1e6))
     b.valid_tolerance_ppm = 40_000
 
+    fifo_clears(b, clears)
     configuration_cases(b)
+    b.wait_words(b.multiframe_word(0, 2) + 1600)
     for i in range(SLICES):
         b.read(i, 0x0800)
     b.read(SWITCH, 0x0200)
     reset_in_traffic(b)
     b.end()
     return b
+
+
+# fifo clears by slot-table writes in mid-traffic, in multiframe 1 of slice 0 after the window and before
+# the JCs of the TS written. TS 10, 26, 42, 58 and 74 (one in each word of a round, in either row
+# alignment) are written again with their own entries two cycles apart, so that one write meets a byte
+# of its TS in the ingress word at the slice port whatever the latency of the configuration path, and TS
+# 12, 28, 44, 60 and 76 move in the same way to FIFOs of another residue, which five other TS give up.
+CLEAR_WRITES = 6300
+MOVE_WRITES = 6700
+RELEASE_WRITES = 5900
+
+
+def plan_fifo_clears(b, fifos):
+    start = b.multiframe_word(0, 1)
+    same = [9 + 16 * j for j in range(5)]
+    moved = [11 + 16 * j for j in range(5)]
+    released = []
+    for t in moved:
+        u = next(u for u in range(odu.SLOTS) if u not in same + moved + released and fifos[u] % 4 != fifos[t] % 4)
+        released.append(u)
+    for u in released:
+        b.plan_slot_write(0, u, 0, start + RELEASE_WRITES)
+    for t in same:
+        b.plan_slot_write(0, t, (fifos[t] << 9) | DIRECT, start + CLEAR_WRITES)
+    for t, u in zip(moved, released):
+        b.plan_slot_write(0, t, (fifos[u] << 9) | DIRECT, start + MOVE_WRITES)
+    return same, moved, released
+
+
+def fifo_clears(b, clears):
+    """The writes planned by plan_fifo_clears; the tributaries start again in multiframe 2, from their
+    first byte on a word boundary, and each moved one in the slot of its new FIFO after a commit."""
+    same, moved, released = clears
+    for t in released + same + moved:
+        b.planned_write(0, t)
+    b.commit()
 
 
 def configuration_cases(b):

@@ -121,13 +121,17 @@ class Odu2Receiver:
 class SliceReceiver:
     """The slice from its ingress port to its FIFOs, with its status registers."""
 
-    def __init__(self, slice_index, slot_entries, nested_entries):
+    def __init__(self, slice_index, slot_entries, nested_entries, slot_writes=()):
         # slot_entries[t] = (kind, context, rank, fifo); nested_entries[(c, k)] = (enable, fifo)
+        # slot_writes: (word, t, entry) of entries written again while the traffic runs
         self.slice_index = slice_index
-        self.slots = slot_entries
+        self.slots = list(slot_entries)
         self.nested = nested_entries
+        self.slot_writes = sorted(slot_writes)
         self.registers = Registers()
         self.fifos = {n: ([], []) for n in range(odu.SLOTS)}
+        # pieces[n]: (data, words, ts of the write that cleared the FIFO after them) of every FIFO clear
+        self.pieces = {n: [] for n in range(odu.SLOTS)}
         self.contexts = {}
         for t, (kind, context, rank, fifo) in enumerate(slot_entries):
             if kind == MEMBER:
@@ -149,6 +153,12 @@ class SliceReceiver:
             return max(ts for r, ts in self.contexts[context])
         return t
 
+    def clear_fifo(self, fifo, t):
+        """A FIFO clear by the write of TS t's entry: the bytes so far end a piece of the FIFO's stream."""
+        data, words = self.fifos[fifo]
+        self.pieces[fifo].append((np.array(data, dtype=np.uint8), np.array(words, dtype=np.int64), t))
+        self.fifos[fifo] = ([], [])
+
     def run(self, words, multiframe_start):
         starts = np.nonzero(multiframe_start)[0]
         flat = words.reshape(-1)
@@ -158,6 +168,18 @@ class SliceReceiver:
         cm_valid = [False] * odu.SLOTS
         crc8_count = [0] * odu.SLOTS
         rounds = np.arange(1, odu.ROUNDS + 1)
+        writes = list(self.slot_writes)
+
+        def apply_write(word, t, entry):
+            kind, context, rank, fifo = entry
+            if kind == MEMBER or self.slots[t][0] == MEMBER:
+                raise ValueError("slice %d TS %d: only direct entries are written in mid-traffic" % (self.slice_index, t))
+            self.slots[t] = entry
+            good[t] = False
+            cm_valid[t] = False
+            if kind == DIRECT:
+                self.clear_fifo(fifo, t)
+
         for start in starts:
             if start + odu.WORDS_PER_MULTIFRAME > words.shape[0]:
                 break
@@ -166,15 +188,21 @@ class SliceReceiver:
                 cm_valid[t] = good[t]
                 self.registers.set(start, ("ts_status", t), (cm_valid[t], active_cm[t]))
 
-            # data of this multiframe
+            # data of this multiframe, up to a write of the entry
+            end = start + odu.WORDS_PER_MULTIFRAME
+            cutoff = {}
+            for word, t, entry in writes:
+                if start <= word < end:
+                    cutoff.setdefault(t, word)
             for t in range(odu.SLOTS):
                 kind, context, rank, fifo = self.slots[t]
                 if kind != DIRECT or not cm_valid[t]:
                     continue
                 is_data = odu.gmp_data(rounds, active_cm[t], odu.ROUNDS)
-                positions = odu.LEVEL1_POSITION[is_data, t] + start * odu.WORD_BYTES
-                self.fifos[fifo][0].extend(flat[positions].tolist())
-                self.fifos[fifo][1].extend((positions // odu.WORD_BYTES).tolist())
+                positions = odu.LEVEL1_POSITION[:, t] + start * odu.WORD_BYTES
+                kept = is_data & (positions // odu.WORD_BYTES < cutoff.get(t, end))
+                self.fifos[fifo][0].extend(flat[positions[kept]].tolist())
+                self.fifos[fifo][1].extend((positions[kept] // odu.WORD_BYTES).tolist())
             for context, members in self.contexts.items():
                 members = sorted(members)
                 highest = max(ts for r, ts in members)
@@ -185,7 +213,7 @@ class SliceReceiver:
                 positions = np.stack(columns, axis=1).reshape(-1)
                 self.receivers[context].feed(flat[positions], positions // odu.WORD_BYTES)
 
-            # justification control of each frame
+            # justification control of each frame, and the entries written before it
             for frame in range(odu.FRAMES_PER_MULTIFRAME):
                 word = start + frame * odu.WORDS_PER_FRAME
                 jc = [int(words[word + row * odu.WORDS_PER_ROW, 15]) for row in range(3)]
@@ -193,6 +221,8 @@ class SliceReceiver:
                 cm, crc8_ok, cnd, crc5_ok = odu.jc_decode(jc)
                 t = frame
                 when = word + 2 * odu.WORDS_PER_ROW
+                while writes and writes[0][0] < when:
+                    apply_write(*writes.pop(0))
                 self.registers.set(when, ("last_jc", t), (not crc8_ok, cnd, not crc5_ok))
                 if not crc8_ok:
                     crc8_count[t] = min(crc8_count[t] + 1, 255)
@@ -203,6 +233,8 @@ class SliceReceiver:
                 if crc8_ok:
                     next_cm[t] = cm
                     good[t] = True
+            while writes and writes[0][0] < end:
+                apply_write(*writes.pop(0))
         return self
 
     def fifo_stream(self, fifo):

@@ -45,8 +45,12 @@ module bank_writer #(
 
   logic [LANES-1:0]  lane_in_group [GROUPS];
   logic [LANES-1:0]  lane_in_slot [SLOTS];
+  logic              held_clear_valid;
+  logic [6:0]        held_clear_index;
   logic              clear_valid;
   logic [6:0]        clear_index;
+  logic [GROUPS-1:0] held_in_group;
+  logic [SLOTS-1:0]  held_in_slot;
   logic [GROUPS-1:0] clear_in_group;
   logic [SLOTS-1:0]  clear_in_slot;
   logic [GROUPS-1:0] request_in_group;
@@ -80,16 +84,24 @@ module bank_writer #(
     end
   end
 
-  // fifo clear, registered like the bytes so that it keeps its order against them
+  // fifo clear, applied two cycles after its request
+  // the gmp state of the written ts is cleared at the end of the request's cycle, so a byte decided in
+  // that cycle under the old state reaches its fifo two cycles later, in the cycle in which the clear
+  // discards it
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      held_clear_valid <= 1'b0;
       clear_valid <= 1'b0;
-    else
-      clear_valid <= fifo_clear;
+    end else begin
+      held_clear_valid <= fifo_clear;
+      clear_valid <= held_clear_valid;
+    end
   end
 
-  always_ff @(posedge clk)
-    clear_index <= fifo_clear_index;
+  always_ff @(posedge clk) begin
+    held_clear_index <= fifo_clear_index;
+    clear_index <= held_clear_index;
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
@@ -98,13 +110,17 @@ module bank_writer #(
       clear_in_slot[m] = clear_index[6:2] == 5'(m);
   end
 
-  // a clear request still ahead of its register already takes the fifo out of the reader's view,
-  // so the clear stays within the two cycles of the interface although it is applied a cycle later
+  // a clear request and a held clear already take the fifo out of the reader's view, so no read
+  // starts after the request although the clear is applied two cycles later
   always_comb begin
-    for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++) begin
       request_in_group[g] = fifo_clear && fifo_clear_index[1:0] == 2'(g);
-    for (int m = 0; m < SLOTS; m++)
+      held_in_group[g] = held_clear_valid && held_clear_index[1:0] == 2'(g);
+    end
+    for (int m = 0; m < SLOTS; m++) begin
       request_in_slot[m] = fifo_clear_index[6:2] == 5'(m);
+      held_in_slot[m] = held_clear_index[6:2] == 5'(m);
+    end
   end
 
   // egress pop decode
@@ -273,7 +289,7 @@ module bank_writer #(
     assign fifo_fill_row[n] = fill_row;
     // a word committed in this cycle counts, so the reader can look a cycle ahead
     assign fifo_ready_next[n] = !clear && !(request_in_group[GROUP] && request_in_slot[SLOT]) &&
-                                (committed != 2'd0 || commit);
+                                !(held_in_group[GROUP] && held_in_slot[SLOT]) && (committed != 2'd0 || commit);
     assign fifo_read_row[2*n +: 2] = read_row;
   end
 

@@ -473,6 +473,10 @@ module dmx_top_tb;
   task automatic note_ingress(input int code, input longint byte_index);
     longint position;
     position = byte_index - longint'(first_byte[era][code]);
+    // a tributary whose fifo a slot-table write cleared starts again from a later byte
+    if (restart_first[era][code] != 32'hFFFF_FFFF && byte_index >= longint'(restart_first[era][code])) begin
+      position = byte_index - longint'(restart_first[era][code]);
+    end
     if (position >= 0 && position % 16 == 15) begin
       word_ingress[code][(position / 16) % 8] = cycle;
       word_ingress_index[code][(position / 16) % 8] = int'(position / 16);
@@ -657,6 +661,7 @@ module dmx_top_tb;
 
   // tributaries
   int unsigned first_byte [ERAS][CODES];
+  int unsigned restart_first [ERAS][CODES];
   int unsigned minimum_words [ERAS][CODES];
   int unsigned window_rate [CODES];
   int next_word [CODES];
@@ -671,6 +676,7 @@ module dmx_top_tb;
     for (int i = 0; i < CODES; i++) begin
       for (int r = 0; r < ERAS; r++) begin
         first_byte[r][i] = 0;
+        restart_first[r][i] = 32'hFFFF_FFFF;
         minimum_words[r][i] = 0;
       end
       window_rate[i] = 0;
@@ -686,6 +692,8 @@ module dmx_top_tb;
       if (record[63:56] == 8'h01) begin
         first_byte[record[13:12]][code] = 32'(record[37:16]);
         minimum_words[record[13:12]][code] = 32'(record[55:40]);
+      end else if (record[63:56] == 8'h05) begin
+        restart_first[record[13:12]][code] = 32'(record[37:16]);
       end else begin
         window_rate[code] = record[47:16];
       end
@@ -723,6 +731,7 @@ module dmx_top_tb;
   longint window_ingress [SLICES];
   longint egress_words_checked = 0;
   longint nested_words_checked = 0;
+  int restarts_seen = 0;
 
   // config_in_ready first rises at calendar count 0 after a reset, and every calendar_start leaves
   // the east stations at count 14 of the same calendar
@@ -832,6 +841,16 @@ module dmx_top_tb;
       if (expected_code < 0) begin
         expected_code = code;
         expected_index = index;
+      end
+      // the first word after a fifo clear starts the tributary's stream again at its restart byte
+      if (restart_first[era][code] != 32'hFFFF_FFFF && data == stream_word(code, restart_first[era][code], 0)) begin
+        first_byte[era][code] = restart_first[era][code];
+        restart_first[era][code] = 32'hFFFF_FFFF;
+        next_word[code] = 0;
+        last_period[code] = -1;
+        timed_slot[code] = -1;
+        index = 0;
+        restarts_seen++;
       end
       if (index >= 0 && data == stream_word(code, first_byte[era][code], index)) begin
         matched = 1'b1;
@@ -1314,6 +1333,10 @@ module dmx_top_tb;
   // every tributary of the era delivered at least the words the model expects
   task automatic progress_checks();
     for (int code = 0; code < CODES; code++) begin
+      if (restart_first[era][code] != 32'hFFFF_FFFF) begin
+        checks[GROUP_PROGRESS]++;
+        fail(GROUP_PROGRESS, $sformatf("tributary %0d never started again after its fifo clear", code));
+      end
       if (minimum_words[era][code] > 0) begin
         checks[GROUP_PROGRESS]++;
         if (next_word[code] < int'(minimum_words[era][code])) begin
@@ -1398,6 +1421,7 @@ module dmx_top_tb;
     end
     $display("egress words checked %0d, of nested ODU0s %0d, configuration reads %0d", egress_words_checked,
              nested_words_checked, reads_checked);
+    $display("tributaries started again after a fifo clear %0d", restarts_seen);
     $display("direct words timed %0d, not timed %0d, delay %0d to %0d, bounds %0d and %0d", words_timed,
              words_untimed, delay_least, delay_most, egress_earliest, egress_certain + longint'(SLOTS) - 1);
     $display("FIGURE cycles %0d", cycle);
