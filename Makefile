@@ -326,12 +326,14 @@ eco-tree:
 	cd $(eco_tree) && python3 -m model.cases
 
 # function checks of the changed RTL at both levels, coverage and mutants included, with the late change's own
-# bench run
+# bench run, and the bench of the changed slice at ten ODU2 contexts
 eco-bench: eco-tree
 	cd $(eco_tree) && signoff run signoff/demux_slice_eco.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_JOBS) --out build/signoff/demux_slice_eco.bench
 	cd $(eco_tree) && signoff run signoff/dmx_top_eco.toml --only lock,design,bench,coverage,mutants \
 		-j $(SIGNOFF_JOBS) --out build/signoff/dmx_top_eco.bench
+	cd $(eco_tree) && signoff run signoff/demux_slice_contexts_eco.toml --only lock,design,bench \
+		-j $(SIGNOFF_JOBS) --out build/signoff/demux_slice_contexts_eco.bench
 
 # the slice: the changed RTL synthesized whole for sign-off and by module for the ECO, the ECO on the
 # frozen database, and its stream and views

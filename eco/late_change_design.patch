@@ -363,10 +363,10 @@ index 0000000..2488f21
 +endmodule
 diff --git a/rtl/alarm_register.sv b/rtl/alarm_register.sv
 new file mode 100644
-index 0000000..672f88c
+index 0000000..1ef5ca7
 --- /dev/null
 +++ b/rtl/alarm_register.sv
-@@ -0,0 +1,113 @@
+@@ -0,0 +1,115 @@
 +module alarm_register #(
 +  parameter  int NESTED_CONTEXTS = 2,
 +  localparam int NESTED = 8 * NESTED_CONTEXTS
@@ -389,6 +389,7 @@ index 0000000..672f88c
 +  localparam int INDEX = $clog2(NESTED);
 +
 +  logic [WORDS-1:0]       word_hit;
++  logic [15:0]            status_offset;
 +  logic                   status_hit;
 +  logic [WORDS-1:0]       read_word;
 +  logic                   read_status;
@@ -421,11 +422,12 @@ index 0000000..672f88c
 +
 +  // read stages one and two, in step with the configuration block's read pipeline
 +  // the alarm words of the direct ts, and the nested ts status words, whose bit 15 the frozen design
-+  // leaves 0. 0x0640 has its low six bits clear, so for up to eight contexts the address's low bits give
-+  // the nested ts.
++  // leaves 0. The offset from 0x0640 gives the nested ts, since from nine contexts on the index is wider
++  // than the six low bits that 0x0640 leaves clear.
 +  always_comb begin
 +    for (int w = 0; w < WORDS; w++)
 +      word_hit[w] = request_valid && !request_write && request_address == 16'h0700 + 16'(w);
++    status_offset = request_address - 16'h0640;
 +    status_hit = request_valid && !request_write && request_address >= 16'h0640 &&
 +                 request_address < 16'h0640 + 16'(NESTED);
 +  end
@@ -433,7 +435,7 @@ index 0000000..672f88c
 +  always_ff @(posedge clk) begin
 +    read_word_inverted <= ~word_hit;
 +    read_status_inverted <= !status_hit;
-+    read_index_inverted <= ~request_address[INDEX-1:0];
++    read_index_inverted <= ~status_offset[INDEX-1:0];
 +    answer_word_inverted <= ~read_word;
 +    answer_status_inverted <= !read_status;
 +    answer_index_inverted <= ~read_index;
