@@ -766,6 +766,17 @@ def fifo_clears(b, clears):
         b.planned_write(0, t)
     b.commit()
 
+    # clears that name FIFOs 80 to 127, which hold no FIFO, by writes of a TS that no longer carries
+    # data, two cycles apart with the group of each clear in turn, so that some clear of every group is
+    # held while the reader looks up each FIFO of that group. Every word must still leave on time.
+    for wait in (1, 2, 3):
+        b.wait_cycles(wait)
+        for offset in range(4):
+            for k in range(40):
+                fifo = odu.SLOTS + 4 * (k % 12) + (offset + 2 * k) % 4
+                b.write(0, released[0], (fifo << 9) | DIRECT)
+    b.write(0, released[0], 0)
+
 
 def configuration_cases(b):
     """Review cases R2 to R5 and the second review's cases 2 to 4, while every connection carries data."""

@@ -177,7 +177,7 @@ class SliceReceiver:
             self.slots[t] = entry
             good[t] = False
             cm_valid[t] = False
-            if kind == DIRECT:
+            if kind == DIRECT and fifo < odu.SLOTS:
                 self.clear_fifo(fifo, t)
 
         for start in starts:
@@ -196,7 +196,7 @@ class SliceReceiver:
                     cutoff.setdefault(t, word)
             for t in range(odu.SLOTS):
                 kind, context, rank, fifo = self.slots[t]
-                if kind != DIRECT or not cm_valid[t]:
+                if kind != DIRECT or not cm_valid[t] or fifo >= odu.SLOTS:
                     continue
                 is_data = odu.gmp_data(rounds, active_cm[t], odu.ROUNDS)
                 positions = odu.LEVEL1_POSITION[:, t] + start * odu.WORD_BYTES
