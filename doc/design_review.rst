@@ -245,8 +245,8 @@ test plan of the Specification.
      - ``odu2_errors`` (FAS errors in every FAS column, frame loss by the fifth FAS byte, frames
        starting at different bytes of the entities)
    * - B11
-     - The FIFO clear now takes effect three cycles after the slot-table write at the slice port
-       instead of two. A slot-table write names FIFO n, which holds a committed word and is read
+     - The FIFO clear takes effect four cycles after the slot-table write at the slice port (three
+       before run f05, two before the byte stage). A slot-table write names FIFO n, which holds a committed word and is read
        by a calendar slot that is at the slice port one cycle after the write. The lookup still
        finds n ready, and the old word leaves the egress port 7 cycles after the write. The
        interface leaves free only a word whose read began in the 6 cycles before the clear, and
@@ -264,8 +264,9 @@ test plan of the Specification.
      - A clear of FIFO 0 with its bytes 5 cycles apart, the clear request in the cycle of byte 20
        on the lanes, the cycle before and the cycles after. A clear with a piece pending or a word
        committing, two clears of different FIFOs back to back, and resets in traffic with bytes in
-       the new byte stage. The clear is registered with the bytes, and the stage's arrive bit is
-       reset with the FIFO state, so no byte from before a reset reaches a FIFO.
+       the new byte stage. The clear is applied a cycle after the bytes of its request's cycle reach
+       the byte stage (run f05), and the stage's arrive bit is reset with the FIFO state, so no byte
+       from before a reset reaches a FIFO.
      - none, the design holds
      - none needed
      - ``workload`` and ``odu2_errors``. A bench of the bank writer and egress reader, not kept,
@@ -289,10 +290,10 @@ test plan of the Specification.
        requests, addresses, egress words or flags.
    * - B14
      - A slot-table write that clears FIFO n, followed at once by a commit that puts n in slot 0.
-       The top's stations bring the commit to the slice's reader at least 1 cycle after the clear
-       takes effect (2 cycles before the stage), so slot 0 is looked up after the clear and finds
-       the FIFO empty. With the commit in the cycle of the clear it still holds, and one cycle
-       earlier an old word leaves.
+       The top's stations bring the commit to the slice's reader no earlier than the cycle in which
+       the clear takes effect, and at least 2 cycles after the clear request has taken the FIFO out
+       of the reader's view, so slot 0 is looked up after the request and finds the FIFO empty.
+       The benches below ran before run f05 applied the clear a cycle later.
      - none, the design holds
      - none needed
      - nothing kept. A bench of the whole subsystem, not kept, sent the write and the commit back

@@ -390,9 +390,10 @@ m mod 4 and one-hot m div 4.
 Each FIFO selects its byte from the lanes and registers it with an arrive bit, so the lanes end in a
 flop at every FIFO and the FIFO's load enables start from that flop. A byte therefore reaches its
 FIFO one cycle after it is on the lanes. The direct bytes of a word on the slice's ingress port in cycle c are on
-the lanes in cycle c + 3 and reach their FIFOs in cycle c + 4. The FIFO clear of a slot-table write is registered with
-the bytes, so a byte on the lanes in the cycle of the clear is discarded, as without the stage. The
-bank-write bounds and the FIFO depth count from a byte's arrival at its FIFO, and the calendar has
+the lanes in cycle c + 3 and reach their FIFOs in cycle c + 4. The FIFO clear of a slot-table write
+whose request is at the slice's port in cycle c is applied in cycle c + 4, so it discards the bytes
+of the ingress word at the port in cycle c, which the engine decided under the entry and GMP state
+from before the write, and the FIFO is empty from cycle c + 5. The bank-write bounds and the FIFO depth count from a byte's arrival at its FIFO, and the calendar has
 no fixed phase to the bytes, so the stage changes neither.
 
 FIFOs and banks
@@ -1157,7 +1158,11 @@ status to check that no ``pending_overflow`` or ``fifo_overflow`` occurred.
        125, 126 and 127 are written in both maps before that reset and read back as 0 after it and
        after the next commit. After that reset every slot table, shadow and active calendar and nested
        table entry of slice 0 is read, and of the nested entries, which this run never writes, only the
-       enable bit is judged.
+       enable bit is judged. In mid-multiframe five running TS of slice 0 are written again with
+       their own entries and five more are moved to FIFOs of another residue, the writes of each
+       group two cycles apart so that one of them meets a byte of its TS at the slice's port, and
+       each tributary must start again on a word boundary after its next good JC (run f05). 480
+       writes that name FIFOs 80 to 127, which clear nothing, come at every calendar phase.
    * - ``odu2_errors``
      - ODU2s with nested ODU0s in both contexts of every slice
        beside direct ODU0s, with different Cm per TS and offset frame phases in each slice (R1).
@@ -1243,7 +1248,11 @@ and again after the fourth OPU2 multiframe starts, twice for those whose alarm h
 with a read of slice 0's alarm word offered so that the first cycle after the reset takes it, after
 which every alarm word and the nested status words read 0. On the frozen RTL the run fails at its
 first alarm read that expects a set bit, and by its stop at 40 mismatches on 12 reads and 28 egress
-words (run e02). S6 does not cover a write of a nested entry during insertion.
+words (run e02). Five TS of slice 3 in alarm are written again with their own entries, and each
+must start again with its own data on a word boundary (run f05). S6 does not cover a write of a
+nested entry during insertion. The nested alarm bits at 10 contexts are checked by a configuration
+of their own, ``demux_slice_contexts_eco``, whose bench drives a slice with ``NESTED_CONTEXTS`` = 10
+and reads bit 15 of 0x0647 and 0x068F before, during and after insertion (run f06).
 
 In every run every egress calendar start after a reset is checked at calendar count 14, which
 fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it

@@ -191,3 +191,7 @@ f04,dmx_top,synthesis,,,,,,600.5,3716 cells with top_release as plain flops; ear
 r45,slot_switch,signoff slack,21.2,,-12.5,598,0,,rebuild of r43 from an empty build folder at 7d2cdee and 8 threads: the same figures to 0.1 ps (13 slew pins at SS)
 r45,slot_switch,route repair,16.3,,4.0,,8569,,repair stage on the routed database: 22 delay cells and 34 resized drivers; slack and electrical pass but the routing check fails on 6513 M2 minimum-area and 2041 corner-spacing faults since the database was written after extraction
 r46,slot_switch,signoff,16.3,,4.0,,0,20331.8,repair stage writing its route before extraction (7fe589c): SIGNOFF PASS with 27 passed; port skew 39.8 ps; IR 0.444%; 118.98 mW
+f05,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage mutants -j 2 at b6bbdbd: pass; lines 100% branches 99.35%; mutants 28/30 20/20 (survivors 11 bank write enable and 26 source_row[0]); runs 25.3 s; workload 159365 cycles; before the bank writer fix workload fails on tributaries 41 and 11
+f05,dmx_top,function checks,,,,,,,same commit: pass; lines 99.35% branches 98.34%; mutants 28/30 20/20 (station request gate test enable and port reset first stage); runs 30.2 s
+f05,demux_slice,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=1 at b6bbdbd: pass; lines 100% branches 99.40%; mutants 29/30 20/20; runs 66.4 s; late_change fails before the fix on tributary 786
+f06,demux_slice,eco bench at ten contexts,,,,,,,signoff demux_slice_contexts_eco --only lock design bench -j 1: fails before the alarm index fix (8 of 16 reads) and passes after; 166572 cycles; bench 71 s
