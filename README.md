@@ -25,51 +25,33 @@ top with the partitions' streams in place (r25).
 
 ## Status
 
-The design is not signed off. The slice's RTL was restructured after the freeze (runs r27, r28 and
-r31: bank writer, read path, register arrays as flops) and is 71,873 cells by the size check. At its
-freeze outline of 250.56 x 140.40 um, with each bank in the middle of its row, it reaches global
-route with 75 overflowed edges spread over the bank block (102 in r37, clustered at the lowest
-rows), and the route stage's repair on global-route parasitics leaves 6 congestion markers, setup
-+0.6 ps and hold -12.7 ps there (r40). Its detailed route left 97,294 violations after the first of
-its eight rounds (100,780 in r37), two thirds of them on M2 at the cells' pins, and 36,300 after
-the second, at a peak of 40.6 GB; the third round was killed for memory, and the slice has no
-finished detailed route since the restructure. Built with its M5 straps every 5.4 um instead of
-2.7 um, it overflowed 41,945 edges at global route, nearly all in the north-west corner of the logic,
-where the same commit at 2.7 um overflowed 92, so the slice keeps 2.7 um (r42). Sign-off's rtl check
-passes on its floorplan netlist (r31). The top was not rebuilt on the slice's new views, so the
-figures below for the slice's routed layout, timing and stream, and all of the top's, are those of
-r25.
+The design is not signed off. `slot_switch` is: its whole `signoff run` ends SIGNOFF PASS with 27
+checks passed (run r46, commit 7fe589c). Its route stage repairs slew, setup and hold on
+global-route parasitics, and the repair stage on the routed database then gives the configuration
+inputs 22 delay cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no
+pin over the slew limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
 
-In run r34 the switch was built again with its configuration decode ahead of the request register,
-its SRAM clock pins on buffers of their own, its clock leaves regrouped and its clock gates on the
-register tree, and put through a whole `signoff run`. Rebuilt at 8 threads in r38, it routes clean
-and ends OPEN with 26 checks passed: setup, routing, DRC and IR pass, while hold at its input ports
-(-37.6 ps at FF), port skew at SS (57.2 ps against 47 ps) and 24 slew pins stay open. The routed tree
-clocks its input registers about 45 ps later against the reference register than placement's estimate
-did, so in r41 its route stage repairs slew, setup and hold on global-route parasitics, as the
-slice's does: hold then misses by 8.4 ps at FF (41 endpoints) and 2.4 ps at SS (1), its port
-registers lie within 47.4 ps of the mean (2 of 1,103 over 47.05 ps) and 25 pins break the slew
-limit, with setup met (+5.8 ps), and it ends OPEN with 25 checks passed. In r43 the tree stage pairs
-clock leaves with their feed drivers in order of distance and moves each driver to its leaves, which
-shortens the longest level-5 net from 78 um to 53 um: port skew passes (42.6 ps), 13 pins break the
-slew limit at SS (worst 0.3562 ns), setup is +21.2 ps, and hold misses by 12.5 ps at FF on 9
-endpoints (configuration request data into the shadow data registers, and a lane's row-valid
-registers). In run r25
-every level was built again from an empty build folder at the freeze RTL (commit e65ebef) and put
-through a whole `signoff run`. The slice's router leaves
-62,511 violations after two rounds, so it ends OPEN with 20 passed and its routing, stream, LVS,
-DRC, timing and electrical checks open, with its size (72,674 cells against 72,000) and its VSS drop
-(0.523% against the 0.5% of then; 1.0% now). A third of its router's markers lie under the M5 strap pairs, at the via stacks from the
-M2 rails (r25). The top was placed, given its tree and routed clean on both partitions' final views;
-its IR drop now passes (3.1% and 3.7% in r21), and its run fails on one VDD-to-VSS short in LVS,
-and on 10,560 DRC markers, mostly M4, of which those listed lie over the slices, with slack (setup -171.8 ps on a scan
-input's functional budget, hold -97.9 ps into scan inputs), clock skew and slew open. Flat timing across the
-hierarchy fails in all four sessions (setup -360.2 ps inside the slice, hold -163.5 ps from the
-ingress stations into slice 0, whose registers are clocked about 320 ps after the top's). A repair
-stage on the routed database is in the flow and off for every level, since its trials on the switch
-made setup worse or crashed (r25), its detailed route crashed again in r34, and in r38 its round
-routed clean but cost setup at the switch's input registers. What is open is listed under "Open items" below and in
-signoff/pending.
+`demux_slice` has no finished detailed route. Run r46 built it from an empty build folder with the
+bank writer's later FIFO clear (commit 5f72523): 93 overflowed edges at global route, setup +0.4 ps
+and hold -47.4 ps on global-route parasitics, where the hold repair stopped after 2 buffers
+(RSZ-0066) against 608 on the previous RTL (r45, hold -7.6 ps), and 98,490 violations after the
+first round of its detailed route, half of them on M2 at the cells' pins. SLICE_DR_RESULT The top
+was last routed in r25, on the frozen RTL and the slice of then, so the top's routed figures below
+are those of r25. Placed and given its tree on the switch of r46 and the slice views of r46's tree
+stage, it reads setup -26.1 ps and hold -34.0 ps on global-route parasitics with no overflow (r47);
+its detailed route was stopped for memory beside the slice's.
+
+Since the last layouts the RTL has changed in three places, each listed with its reason in the
+specification, section RTL freeze. The top's own reset users leave reset with the partitions'
+logic, so no partition output from before a reset passes a station after it (run f04). The bank
+writer applies a FIFO clear two cycles after its request, so a byte decided under the old state does
+not enter the cleared FIFO (f05). The late change's nested alarm bits are indexed by the offset from
+0x0640, which matters at 9 and 10 contexts (f06). The flow changed in two: the hand-off
+constraints are written by OpenSTA as plain figures and read back in a plain session (f07), and `make signoff` runs flat timing, the
+target checks, the scan shift and the four-state run on the changed design as well (f07). The
+function checks of every level pass on commit 4c51496, and those of the changed slice on the same
+RTL. The slice's layout of r46 holds the bank writer's change, and no layout holds the top's yet.
+What is open is listed under "Open items" below and in signoff/pending.
 
 ## Targets and results
 
@@ -89,13 +71,13 @@ placement or global-route estimates.
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
 | routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -360.2 ps (2,165 endpoints), hold -110.0 ps at FF (320 endpoints), missed; -360.0 ps and -78.9 ps in r21 | r25, r21 | e65ebef, 4478823 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
-| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | setup met (+21.2 ps); hold missed, -12.5 ps at FF (9 endpoints), -9.4 ps at TT (4) and -6.2 ps at SS (4), with leaves paired to feed drivers by distance (r43); -8.4 ps at FF (41 endpoints) with the repair on global-route parasitics alone (r41); -37.6 ps at FF (319) and -31.5 ps at SS (19) without it (r38; -38.0 ps and -32.9 ps in r34); -94.9 ps setup and -47.7 ps hold in r25 | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
+| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, +20.1 ps at SS and +12.1 ps at TT, after the repair stage on the routed database (r46); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r46, r45, r43 | 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | FAIL at the switch, 25 checks passed, with hold and slew open and clocks failing only on its stale port-skew pending row, since removed; run without --record (r43; 25 with port skew open in r41, 26 in r38, 24 in r34); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open; every failing check on the pending list | r43, r41, r38, r34, r25 | e29c4b4, 53cd973, 54c562d, 2118fe2, e65ebef |
+| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 27 checks passed (r46, in a second checkout without the lock, so lock reads N/A there); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open, the last whole run on a routed slice (r25) | r46, r25 | 7fe589c, e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
-| power at the workload | recorded | slice 157.24 mW (r25), switch 118.98 mW (r34) (runs/signoff.csv) | r34, r25 | 2118fe2, e65ebef |
-| static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.408% (r34; VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r34, r25 | 2118fe2, e65ebef |
+| power at the workload | recorded | slice 157.24 mW (r25), switch 118.98 mW (r46) (runs/signoff.csv) | r46, r25 | 7fe589c, e65ebef |
+| static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.444% (r46; 0.408% in r34, VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r46, r25 | 7fe589c, e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
@@ -145,22 +127,13 @@ floorplan settings in CI.
   straps 5.4 um apart, which the drop limit allows and which halves the via stacks under them, but
   the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um on the same
   commit), for a reason not found, and its route stage took 2 h 23 min (r42).
-- Timing. Routed, the switch meets setup and misses hold only at its input ports, by 12.5 ps at FF
-  (9 endpoints, the configuration request data and a lane's row-valid registers) and by 6.2 ps at SS
-  (4), with the repair on global-route parasitics and leaves paired to feed drivers by distance
-  (r43; 8.4 ps at FF on 41 endpoints before the pairing, r41; 37.6 ps at FF without the repair, r38). Margins on
-  that repair (40% slew, 15 ps hold) made hold, port skew and routing worse; smaller ones (20% slew,
-  5 ps hold) passed port skew and left 3 slew pins but missed setup by 7.9 ps and hold by 10.3 ps at
-  FF, and neither was taken (r41). The slice's
-  routed timing carries its routing violations. The flow's repair stage on the routed database
-  (flow/scripts/repair.tcl and repair_route.tcl) is off for every level. On the switch its round now
-  routes clean in a session of its own on the route stage's guides and reaches hold +15.6 ps at SS
-  and -1.7 ps at FF with one slew pin, but costs setup (-64.2 ps at 21 input registers), where
-  stacked delay cells sit at the end of long input wires and the first takes a 130 ps slew that the
-  edits' timing on the old wires did not see (r38). Given those slews, and with cells stepped down
-  or taken out for setup, the edits read setup +10.7 ps and hold -4.4 ps at FF, but the new route
-  made the first cell's wire slower still (192 ps) and setup fell to -113.6 ps (r41). Its port-skew
-  edit (a buffer ahead of early leaves) has run on the edits only.
+- Timing. The switch meets setup and hold at every corner with the repair stage on the routed
+  database (r46). The slice's routed timing is unknown: on global-route parasitics its hold misses
+  by 47.4 ps at FF, between the FIFO byte registers and their pending slots, whose gated clocks
+  arrive about 108 ps later, because the route stage's hold repair stopped after 2 buffers
+  (RSZ-0066, r46; 608 buffers and -7.6 ps on the previous RTL, r45). The repair stage on the routed
+  database, which closed the switch, routes every net again, which for the slice means a second
+  detailed route.
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
@@ -168,10 +141,11 @@ floorplan settings in CI.
   routed setup miss (-171.8 ps, r25) lay on the scan pins' functional budget of 50 ps, which is
   gone, since no level checks setup at its scan pins in functional mode (document Port budgets,
   section Scan pins). The top has not been timed since.
-- Clocks, slew and IR. Port registers lie up to 42.6 ps (switch, r43, which passes), 121.2 ps (slice)
-  and 84.4 ps (top) from the mean arrival against 47.05 ps; 13 (switch, r43), 2,690 (slice) and 42
-  (top) pins break the slew limit at SS. The static drop (switch 0.446%, r43; slice 0.523%, top 1.388%, r25) is
-  within the limits' present split of 1.0% for each partition and 1.5% for the top.
+- Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r46, which passes), 121.2 ps
+  (slice) and 84.4 ps (top) from the mean arrival against 47.05 ps; no pin of the switch (r46) and
+  2,690 of the slice and 42 of the top break the slew limit at SS (r25). The static drop (switch
+  0.444%, r46; slice 0.523%, top 1.388%, r25) is within the limits' present split of 1.0% for each
+  partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
   state, and the kit's scan flop has only an inverted output, which puts an inverter behind every
@@ -234,7 +208,7 @@ Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-LE
 results go to `build/flow/LEVEL/`. A stage is redone when the content of its inputs changes.
 `DROUTE_END_ITER_LEVEL=N` sets the number of the last detailed routing round for one run (r14 used
 1 for the slice, which gives two rounds, and 8 for the switch); every later make of that level or of
-the top needs the same setting, or the routing stage runs again. `ROUTE_REPAIR_LEVELS="LEVEL ..."` names the levels that take the repair stage (none by default; r25). `VIEW_STAGE=5_cts`, or `VIEW_STAGE_LEVEL=5_cts` for one
+the top needs the same setting, or the routing stage runs again. `ROUTE_REPAIR_LEVELS="LEVEL ..."` names the levels that take the repair stage (the switch by default, r45). `VIEW_STAGE=5_cts`, or `VIEW_STAGE_LEVEL=5_cts` for one
 partition, writes a partition's views for the top from its tree stage, as r21 did for the slice.
 `make picture-routed-LEVEL` draws a routed level's stream. `make signoff` builds every level to its GDS, partitions
 first, runs `signoff run` on each level, and then the project's own checks: flat timing in four
