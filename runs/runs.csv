@@ -195,3 +195,4 @@ f05,demux_slice,function checks,,,,,,,signoff --only lock design bench coverage 
 f05,dmx_top,function checks,,,,,,,same commit: pass; lines 99.35% branches 98.34%; mutants 28/30 20/20 (station request gate test enable and port reset first stage); runs 30.2 s
 f05,demux_slice,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=1 at b6bbdbd: pass; lines 100% branches 99.40%; mutants 29/30 20/20; runs 66.4 s; late_change fails before the fix on tributary 786
 f06,demux_slice,eco bench at ten contexts,,,,,,,signoff demux_slice_contexts_eco --only lock design bench -j 1: fails before the alarm index fix (8 of 16 reads) and passes after; 166572 cycles; bench 71 s
+ci18,all,continuous integration,,,,,,,clean clone of 96bba23 with an empty home: 10 of 10 steps in 14.6 min beside the slice's detailed route
