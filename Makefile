@@ -183,19 +183,14 @@ build/flow/%/route.digest: build/flow/%/5_cts.odb FORCE
 build/flow/%/5_1_groute.odb: build/flow/%/route.digest
 	$(openroad) -log $(@D)/route.log flow/scripts/route.tcl
 
-# DROUTE_END_ITER_LEVEL overrides a level's round limit of detailed routing for one run, and
-# DROUTE_RESUME_ITER_LEVEL gives the router that many more rounds on its own route while violations are
-# left; both are kept in a stamp so that a change reruns the stage
-DROUTE_RESUME_ITER_demux_slice ?= 16
+# DROUTE_END_ITER_LEVEL overrides a level's round limit of detailed routing for one run, and is kept
+# in a stamp so that a change reruns the stage
 build/flow/%/droute.digest: build/flow/%/5_1_groute.odb FORCE
-	@echo "$(DROUTE_END_ITER_$*)$(if $(DROUTE_RESUME_ITER_$*), resume $(DROUTE_RESUME_ITER_$*))" > $(@D)/droute.rounds
-	@$(digest) $@ flow/scripts/droute.tcl $(if $(DROUTE_RESUME_ITER_$*),flow/scripts/droute_resume.tcl) $(common) \
-		flow/$*.tcl $(@D)/5_1_groute.odb $(@D)/droute.rounds
+	@echo "$(DROUTE_END_ITER_$*)" > $(@D)/droute.rounds
+	@$(digest) $@ flow/scripts/droute.tcl $(common) flow/$*.tcl $(@D)/5_1_groute.odb $(@D)/droute.rounds
 
 build/flow/%/5_route.odb: build/flow/%/droute.digest
 	$(openroad) -log $(@D)/droute.log flow/scripts/droute.tcl
-	$(if $(DROUTE_RESUME_ITER_$*),DROUTE_RESUME_ITER=$(DROUTE_RESUME_ITER_$*) $(openroad) -log $(@D)/droute_resume.log \
-		flow/scripts/droute_resume.tcl)
 
 # repair on the routed database, an engineering change on its extracted timing, routed again from the guides
 # ROUTE_REPAIR_LEVELS names the levels that take it; the others pass their route on unchanged, and the
