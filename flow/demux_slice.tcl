@@ -41,8 +41,10 @@ set core_strap_pitch 2.7
 # scan port bits of this level's own chains
 set scan_bits {0 1 2 3 4 5 6 7}
 set top_routing_layer M6
-# detailed routing rounds: the slice's first round alone takes about an hour at 8 threads
-set droute_end_iter 8
+# detailed routing rounds: rounds 0 to 8 took 2 h 3 min at 8 threads and left 629 violations, falling
+# by about a third a round at about 3 minutes each (r46), and a second session on a finished route
+# stopped with DRT-1231
+set droute_end_iter 24
 set free_test_controls {scan_en}
 set place_density 0.65
 

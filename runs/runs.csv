@@ -196,3 +196,8 @@ f05,dmx_top,function checks,,,,,,,same commit: pass; lines 99.35% branches 98.34
 f05,demux_slice,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=1 at b6bbdbd: pass; lines 100% branches 99.40%; mutants 29/30 20/20; runs 66.4 s; late_change fails before the fix on tributary 786
 f06,demux_slice,eco bench at ten contexts,,,,,,,signoff demux_slice_contexts_eco --only lock design bench -j 1: fails before the alarm index fix (8 of 16 reads) and passes after; 166572 cycles; bench 71 s
 ci18,all,continuous integration,,,,,,,clean clone of 96bba23 with an empty home: 10 of 10 steps in 14.6 min beside the slice's detailed route
+r45,demux_slice,route stage,1.6,,-7.6,92,,,rebuild of 7d2cdee from an empty build folder: the global route of r44 to the unit; detailed route stopped in its first round for memory
+r46,demux_slice,route stage,0.4,,-47.4,93,,,5f72523 from an empty build folder at 8 threads: the hold repair on global-route parasitics leaves one endpoint (RSZ-0066)
+r46,demux_slice,detailed route,,,,,629,,9 rounds in 2 h 3 min at a peak of 40.4 GB: 98490 38861 34938 7228 3592 2063 1337 854 629; a resumed session stopped with DRT-1231
+r46,demux_slice,signoff,-45.6,,-36.6,,629,35179,SIGNOFF FAIL with 20 passed; goals failed on a stale pending row; routing drc lvs (93 shorts) slack clocks (116.7 ps) electrical (268 slew pins) open; IR passes
+r47,dmx_top,route,-34.7,,-28.2,0,0,,on the switch of r46 and the slice views of r46: no overflow; detailed route 0 violations in 16 rounds; not signed off

@@ -31,17 +31,22 @@ global-route parasitics, and the repair stage on the routed database then gives 
 inputs 22 delay cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no
 pin over the slew limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
 
-`demux_slice` has no finished detailed route. Run r46 built it from an empty build folder with the
-bank writer's later FIFO clear (commit 5f72523): 93 overflowed edges at global route, setup +0.4 ps
-and hold -47.4 ps on global-route parasitics, where the hold repair stopped after 2 buffers
-(RSZ-0066) against 608 on the previous RTL (r45, hold -7.6 ps), and 98,490 violations after the
-first round of its detailed route, half of them on M2 at the cells' pins. SLICE_DR_RESULT The top
-was last routed in r25, on the frozen RTL and the slice of then, so the top's routed figures below
-are those of r25. Placed and given its tree on the switch of r46 and the slice views of r46's tree
-stage, it reads setup -26.1 ps and hold -34.0 ps on global-route parasitics with no overflow (r47);
-its detailed route was stopped for memory beside the slice's.
+`demux_slice` was built in run r46 from an empty build folder with the bank writer's later FIFO
+clear (commit 5f72523): 93 overflowed edges at global route, setup +0.4 ps and hold -47.4 ps on
+global-route parasitics at one endpoint, which the route stage's hold repair leaves (RSZ-0066). Its
+detailed route, with nothing heavy beside it, is the first to finish since the restructure: it left
+629 violations after its 9 rounds in 2 h 3 min at a peak of 40.4 GB, falling slowly over the first
+three rounds (98,490, 38,861, 34,938) and fast after them, and 545 of the 629 lie in one region of
+the logic. A second session to resume the router on that route stopped with DRT-1231. Its
+whole `signoff run` ends FAIL with 20 checks passed (r46), its goals check failing only on a stale pending row, since removed: routed, setup misses by 45.6 ps at SS
+(114 endpoints) and hold by 36.6 ps at FF (3), its port registers lie up to 116.7 ps from the mean,
+268 pins break the slew limit, the stream has 93 shorts, and IR, equivalence, gate-level simulation
+and mutants pass. The slice's round limit is now 24 for the next build. The top was placed and
+routed on these two partitions in r47, with no global-route overflow and 0 detailed-route
+violations, setup -34.7 ps and hold -28.2 ps on global-route parasitics; no sign-off run has judged
+it, so the top's sign-off figures below are those of r25.
 
-Since the last layouts the RTL has changed in three places, each listed with its reason in the
+After the slice's restructure the RTL changed in three places, each listed with its reason in the
 specification, section RTL freeze. The top's own reset users leave reset with the partitions'
 logic, so no partition output from before a reset passes a station after it (run f04). The bank
 writer applies a FIFO clear two cycles after its request, so a byte decided under the old state does
@@ -50,7 +55,7 @@ not enter the cleared FIFO (f05). The late change's nested alarm bits are indexe
 constraints are written by OpenSTA as plain figures and read back in a plain session (f07), and `make signoff` runs flat timing, the
 target checks, the scan shift and the four-state run on the changed design as well (f07). The
 function checks of every level pass on commit 4c51496, and those of the changed slice on the same
-RTL. The slice's layout of r46 holds the bank writer's change, and no layout holds the top's yet.
+RTL. The layouts of r46 and r47 hold these changes.
 What is open is listed under "Open items" below and in signoff/pending.
 
 ## Targets and results
@@ -113,20 +118,13 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The restructured slice at its freeze outline, with each bank in the middle of its row,
-  overflows 75 edges at global route, spread over the bank block, and 6 congestion markers are left
-  after the route stage's repair (r40; 102 edges clustered at the lowest rows with the banks at
-  the bottom of their rows, r37). The first round of its detailed route left 97,294 violations
-  (r37: 100,780, r26: 149,828), two thirds of them on M2 at the cells' pins (end-of-line keep-out
-  25,553, shorts 10,881), so the count is set by pin access across the placed logic, not by the
-  overflow. The second round left 36,300. The router peaks at 40.6 GB at 8 threads and leaves
-  room for nothing heavy beside it; one attempt was killed when the switch's repair ran beside it,
-  and the next in its third round, when a proof run took the last free memory (r40). One site of legalization padding
-  was tried and not taken (more congestion after repair, r40). No detailed route of the
-  restructured slice has finished, so it has no routed figures. The grid was tried with the M5
-  straps 5.4 um apart, which the drop limit allows and which halves the via stacks under them, but
-  the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um on the same
-  commit), for a reason not found, and its route stage took 2 h 23 min (r42).
+- Routing. The slice's detailed route leaves 629 violations after 9 rounds, 545 of them in one
+  region between x 50 and 125 um and y 20 and 60 um, and its count still falls by about a third a
+  round (r46). A second session on the finished route stopped with DRT-1231 on a routed scan-enable
+  pin, so the slice's round limit is raised to 24 for one longer session. The region of the last
+  violations has not been looked at in the layout. The grid was tried with the M5 straps 5.4 um
+  apart, and the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um),
+  for a reason not found (r42).
 - Timing. The switch meets setup and hold at every corner with the repair stage on the routed
   database (r46). The slice's routed timing is unknown: on global-route parasitics its hold misses
   by 47.4 ps at FF, between the FIFO byte registers and their pending slots, whose gated clocks
