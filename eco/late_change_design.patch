@@ -422,7 +422,7 @@ index 0000000..1ef5ca7
 +
 +  // read stages one and two, in step with the configuration block's read pipeline
 +  // the alarm words of the direct ts, and the nested ts status words, whose bit 15 the frozen design
-+  // leaves 0. The offset from 0x0640 gives the nested ts, since from nine contexts on the index is wider
++  // leaves 0. the offset from 0x0640 gives the nested ts, since from nine contexts on the index is wider
 +  // than the six low bits that 0x0640 leaves clear.
 +  always_comb begin
 +    for (int w = 0; w < WORDS; w++)
