@@ -11,17 +11,17 @@ ports and registers in the interface document (doc/interface.rst).
 
 ![demux_slice after routing](doc/images/demux_slice_routed.png)
 
-The slice after two rounds of detailed routing (run r25, made by `make picture-routed-demux_slice`
-from scripts/gds_picture.py), with its routing metals M2 to M6 in colours of their own: blue M2,
-green M3, orange M4, red M5, purple M6, whose power straps and kept bands run east to west. The 32
-banks are the gaps in the east; their kit abstracts have no layout. The picture carries the 62,511
-routing violations that the router left, and shows the old RTL at the larger outline.
+The slice after its nine rounds of detailed routing (run r46, commit 5f72523, made by `make
+picture-routed-demux_slice` from scripts/gds_picture.py), with its routing metals M2 to M6 in
+colours of their own: blue M2, green M3, orange M4, red M5, purple M6, whose power straps and kept
+bands run east to west. The 32 banks are the gaps in the east; their kit abstracts have no layout.
+The route carries the 629 violations that the router left.
 doc/images/demux_slice_placed.png shows the restructured slice at its freeze outline after
 placement with each bank in the middle of its row (the build of r40, drawn by the commands of
 `make picture-demux_slice`), coloured by unit: orange configuration, green front end, red egress
 reader, purple bank writer, blue cells without a unit name, the 32 banks dark in eight rows.
 doc/images/slot_switch_routed.png (r43) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
-top with the partitions' streams in place (r25).
+top with the partitions' streams of r46 in place (r47).
 
 ## Status
 
