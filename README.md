@@ -20,7 +20,7 @@ doc/images/demux_slice_placed.png shows the restructured slice at its freeze out
 placement with each bank in the middle of its row (the build of r40, drawn by the commands of
 `make picture-demux_slice`), coloured by unit: orange configuration, green front end, red egress
 reader, purple bank writer, blue cells without a unit name, the 32 banks dark in eight rows.
-doc/images/slot_switch_routed.png (r43) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
+doc/images/slot_switch_routed.png (r46) and slot_switch_placed.png show the switch, and doc/images/dmx_top_routed.png the
 top with the partitions' streams of r46 in place (r47).
 
 ## Status
