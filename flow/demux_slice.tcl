@@ -47,6 +47,10 @@ set top_routing_layer M6
 set droute_end_iter 24
 set free_test_controls {scan_en}
 set place_density 0.65
+# the bank writer's byte-select muxes are AO222x2 cells, seven pins in twelve sites: 342 of the 629
+# violations that the detailed route left lay on them, where they are 26% of the logic cells of that
+# region (r46), so each keeps a free site on both sides in every detailed placement
+set placement_padding {AO222x2_ASAP7_75t_* 1}
 
 # global route
 # the slice's long nets are repaired on global-route parasitics, since the placement's estimates missed

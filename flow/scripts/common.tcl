@@ -172,3 +172,26 @@ proc check_macros {} {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# masters that a level names in placement_padding (a dict of name pattern and sites) keep that many free
+# sites on each side in every detailed placement of the stage, for pin access
+proc apply_placement_padding {} {
+  global placement_padding
+  if {![info exists placement_padding]} {
+    return
+  }
+  dict for {pattern sites} $placement_padding {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[string match $pattern [$master getName]]} {
+          lappend masters [$master getName]
+        }
+      }
+    }
+    if {![llength $masters]} {
+      utl::error FLW 95 "placement padding: no master matches $pattern"
+    }
+    set_placement_padding -masters $masters -left $sites -right $sites
+  }
+}

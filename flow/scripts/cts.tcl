@@ -3,6 +3,7 @@ source flow/scripts/corners.tcl
 
 read_corner_views {SS FF}
 read_db $out/4_place.odb
+apply_placement_padding
 read_flow_constraints $level
 set block [ord::get_db_block]
 

@@ -9,6 +9,7 @@ package require json
 # the whole slice synthesized from the changed RTL.
 read_corner_views {SS FF}
 read_db $::env(ECO_START)
+apply_placement_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]

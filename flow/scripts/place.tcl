@@ -2,6 +2,7 @@ source flow/scripts/stage.tcl
 
 read_views SS
 read_db $out/4_1_global.odb
+apply_placement_padding
 read_flow_constraints $level
 set block [ord::get_db_block]
 set db [ord::get_db]

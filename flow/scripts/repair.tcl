@@ -11,6 +11,7 @@ source flow/scripts/repair_figures.tcl
 # cells beside it. only new and resized cells move, and repair_route.tcl routes the level again.
 read_corner_views {SS FF}
 read_db $out/5_route.odb
+apply_placement_padding
 set block [ord::get_db_block]
 file mkdir $out/reports
 file delete -force $out/reports/repair_setup_before.txt

@@ -3,6 +3,7 @@ source flow/scripts/corners.tcl
 
 read_corner_views {SS FF}
 read_db $out/5_cts.odb
+apply_placement_padding
 
 # constraints
 # the port budgets take the register nearest the mean clock arrival, which needs the wires, so the
