@@ -312,6 +312,11 @@ but no hold check starts from them, because every sign-off mode holds them const
 Routing
 -------
 
+Global placement pads every cell by one site on both sides. The slice also keeps a free site on both
+sides of each AO222x2 in every detailed placement (``placement_padding``): these seven-pin cells of
+the bank writer's byte-select muxes carried 342 of the 629 violations that its detailed route left
+while they abutted (r46).
+
 Global routing uses a capacity adjustment of 0.15 on every routing layer and 15 extra rounds for
 overflow; what is left passes to detailed routing. The slice repairs slew, setup and hold on
 global-route parasitics (``groute_repair``), since the placement's estimate missed its long nets by
