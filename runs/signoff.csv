@@ -36,7 +36,7 @@ dmx_top,setup_slack_ns,-0.171771
 dmx_top,synth_cells,3708
 dmx_top,timed_endpoints,10219
 dmx_top,wire_length_um,157465
-slot_switch,bench_cycles,93717
+slot_switch,bench_cycles,159364
 slot_switch,bench_ingress_words_per_cycle,1
 slot_switch,bench_switch_words_per_cycle,4
 slot_switch,bench_valid_words_per_cycle,3.7992
@@ -49,7 +49,7 @@ slot_switch,excepted_endpoints,16
 slot_switch,exceptions,4
 slot_switch,hold_slack_ns,0.003961
 slot_switch,period_ns,0.941
-slot_switch,power_mw,118.985
+slot_switch,power_mw,123.926
 slot_switch,setup_slack_ns,0.016317
 slot_switch,synth_cells,12999
 slot_switch,timed_endpoints,16448
