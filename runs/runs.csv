@@ -201,3 +201,4 @@ r46,demux_slice,route stage,0.4,,-47.4,93,,,5f72523 from an empty build folder a
 r46,demux_slice,detailed route,,,,,629,,9 rounds in 2 h 3 min at a peak of 40.4 GB: 98490 38861 34938 7228 3592 2063 1337 854 629; a resumed session stopped with DRT-1231
 r46,demux_slice,signoff,-45.6,,-36.6,,629,35179,SIGNOFF FAIL with 20 passed; goals failed on a stale pending row; routing drc lvs (93 shorts) slack clocks (116.7 ps) electrical (268 slew pins) open; IR passes
 r47,dmx_top,route,-34.7,,-28.2,0,0,,on the switch of r46 and the slice views of r46: no overflow; detailed route 0 violations in 16 rounds; not signed off
+ci19,all,continuous integration,,,,,,,clean clone of f645e87 with an empty home: 10 of 10 steps in 16.6 min beside the slice's detailed route
