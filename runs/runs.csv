@@ -202,3 +202,9 @@ r46,demux_slice,detailed route,,,,,629,,9 rounds in 2 h 3 min at a peak of 40.4 
 r46,demux_slice,signoff,-45.6,,-36.6,,629,35179,SIGNOFF FAIL with 20 passed; goals failed on a stale pending row; routing drc lvs (93 shorts) slack clocks (116.7 ps) electrical (268 slew pins) open; IR passes
 r47,dmx_top,route,-34.7,,-28.2,0,0,,on the switch of r46 and the slice views of r46: no overflow; detailed route 0 violations in 16 rounds; not signed off
 ci19,all,continuous integration,,,,,,,clean clone of f645e87 with an empty home: 10 of 10 steps in 16.6 min beside the slice's detailed route
+r48,demux_slice,route stage,0.1,0.0,-6.2,76,,,c0ee08d from an empty build folder at 7 threads with placement padding at the AO222x2 byte-select muxes: 76 overflowed edges (M4 63) at the bank column x 217 to 220 um; wirelength 1321264 um; 762 hold buffers
+r48,demux_slice,detailed route,,,,,,,8 threads: 96978 38576 35055 after rounds 0 to 2; the machine was shut down in round 3
+r49,slot_switch,signoff,16.3,,4.0,,0,20331.8,rebuild of 0dd5b24 from an empty build folder at 7 threads in 45 min: SIGNOFF PASS with 29 passed and lock judged; 123.93 mW
+r49,demux_slice,route stage,0.1,0.0,-6.2,76,,,rebuild of 0dd5b24 (the flow of c0ee08d) from an empty build folder at 7 threads in 60 min: r48's figures to the unit (wirelength 1321264 um, 762 hold buffers)
+r49,demux_slice,detailed route,,,,,2,,25 rounds in 3 h 50 min at a peak of 40.3 GB: 96978 38576 35055 7183 3450 1807 1049 840 594 400 228 137 106 60 27 18 18 18 16 16 16 4 4 2 2; the two left on M3 at x 69.0 y 53.5 um (a spacing to VSS and a short to VDD); the repair stage passed the route on unchanged
+ci20,all,continuous integration,,,,,,,clean clone of 0dd5b24 with an empty home and SIGNOFF_JOBS=2: 10 of 10 steps in 38.3 min beside the slice's detailed route (40 GB) on a new machine
