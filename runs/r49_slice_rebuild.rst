@@ -92,3 +92,30 @@ route) read setup -85.7 ps and hold -22.7 ps placed, -26.1 ps and -34.0 ps after
 own registers' clock latency runs from 389.3 ps (partition 2's station request register) to
 929.7 ps (an egress station's data register) at SS; the worst hold after the tree was a shift path
 between two stations' response registers (station 0 at 665.3 ps to station 4 at 865.6 ps).
+
+Slice sign-off
+--------------
+
+``signoff run signoff/demux_slice.toml -j 4`` in the main checkout on the route of 2 violations, with
+the repair stage not taken, beside the top's build. When this record was written, 20 checks had
+ended, after 41 minutes: 16 pass (lock, size, placement, structure, design, grid, crossings, macros,
+equiv, parasitics, corners, bench, exceptions, constrained, sdc, gatesim) and 4 are open:
+
+- lvs: one short, VDD to ``_054527_``, the net of the router's last short.
+- slack: setup -62.5 ps at SS (109 of 41,039 endpoints, TNS -1,804 ps, worst the request data register
+  into a configuration load gate); hold -6.0 ps at FF in both modes (13 endpoints, worst
+  ``writer.g_fifo[39].inverted_byte[3]`` into its pending slot).
+- electrical: 320 pins over the 0.32 ns slew limit at SS (worst 0.596 ns at ``writer.load_gate_413``'s
+  enable), 186 at TT and 164 at FF.
+- clocks: port registers up to 114.0 ps from the mean at SS (52 of 317, the egress data registers),
+  clock slew 68.6 ps at 7 pins at TT.
+
+The rtl, coverage, drc, power, IR and mutants checks and the verdict had not ended, and are not
+recorded here.
+
+Top on the r49 partitions
+-------------------------
+
+``make final-dmx_top FLOW_THREADS=6`` on the r49 switch and slice views, beside the slice's sign-off
+run: setup -34.7 ps and hold -28.2 ps on global-route parasitics, as r47 on the partitions of r46. Its
+detailed route had not ended when this record was written.

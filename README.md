@@ -11,11 +11,11 @@ ports and registers in the interface document (doc/interface.rst).
 
 ![demux_slice after routing](doc/images/demux_slice_routed.png)
 
-The slice after its nine rounds of detailed routing (run r46, commit 5f72523, made by `make
+The slice after its 25 rounds of detailed routing (run r49, commit 0dd5b24, made by `make
 picture-routed-demux_slice` from scripts/gds_picture.py), with its routing metals M2 to M6 in
 colours of their own: blue M2, green M3, orange M4, red M5, purple M6, whose power straps and kept
 bands run east to west. The 32 banks are the gaps in the east; their kit abstracts have no layout.
-The route carries the 629 violations that the router left.
+The route carries the 2 violations that the router left.
 doc/images/demux_slice_placed.png shows the restructured slice at its freeze outline after
 placement with each bank in the middle of its row (the build of r40, drawn by the commands of
 `make picture-demux_slice`), coloured by unit: orange configuration, green front end, red egress
@@ -25,26 +25,30 @@ top with the partitions' streams of r46 in place (r47).
 
 ## Status
 
-The design is not signed off. `slot_switch` is: its whole `signoff run` ends SIGNOFF PASS with 27
-checks passed (run r46, commit 7fe589c). Its route stage repairs slew, setup and hold on
-global-route parasitics, and the repair stage on the routed database then gives the configuration
-inputs 22 delay cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no
-pin over the slew limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
+The design is not signed off. `slot_switch` is: its whole `signoff run` ends SIGNOFF PASS with 29
+checks passed, the lock among them (run r49, commit 0dd5b24, rebuilt from an empty build folder with
+the figures of r46 and r48). Its route stage repairs slew, setup and hold on global-route
+parasitics, and the repair stage on the routed database then gives the configuration inputs 22 delay
+cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no pin over the slew
+limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
 
-`demux_slice` was built in run r46 from an empty build folder with the bank writer's later FIFO
-clear (commit 5f72523): 93 overflowed edges at global route, setup +0.4 ps and hold -47.4 ps on
-global-route parasitics at one endpoint, which the route stage's hold repair leaves (RSZ-0066). Its
-detailed route, with nothing heavy beside it, is the first to finish since the restructure: it left
-629 violations after its 9 rounds in 2 h 3 min at a peak of 40.4 GB, falling slowly over the first
-three rounds (98,490, 38,861, 34,938) and fast after them, and 545 of the 629 lie in one region of
-the logic. A second session to resume the router on that route stopped with DRT-1231. Its
-whole `signoff run` ends FAIL with 20 checks passed (r46), its goals check failing only on a stale pending row, since removed: routed, setup misses by 45.6 ps at SS
-(114 endpoints) and hold by 36.6 ps at FF (3), its port registers lie up to 116.7 ps from the mean,
-268 pins break the slew limit, the stream has 93 shorts, and IR, equivalence, gate-level simulation
-and mutants pass. The slice's round limit is now 24 for the next build. The top was placed and
-routed on these two partitions in r47, with no global-route overflow and 0 detailed-route
-violations, setup -34.7 ps and hold -28.2 ps on global-route parasitics; no sign-off run has judged
-it, so the top's sign-off figures below are those of r25.
+`demux_slice` was rebuilt in r49 (commit 0dd5b24) with one free site on each side of its AO222x2
+byte-select muxes in detailed placement: 76 overflowed edges at global route, at a bank column,
+and setup +0.1 ps and hold -6.2 ps on global-route parasitics. Its detailed route of 25 rounds
+(round limit 24) took 3 h 50 min at a peak of 40.3 GB and leaves 2 violations, both on M3 at one
+spot, one a short to VDD (r46: 629 after 9 rounds). Since the route is not clean, the repair stage
+on the routed database passed it on unchanged. Its whole `signoff run` (r49, in this checkout with the lock) had
+judged 20 checks when these figures were written, and rtl, coverage, drc, power, IR, mutants and the
+closing checks had not ended: passing were lock, size, placement, structure, design, grid, crossings, macros, equiv,
+parasitics, corners, bench, exceptions, constrained, sdc and gatesim; open were lvs (one short, VDD
+to the net of the last violation), slack (setup -62.5 ps at SS on 109 endpoints, hold -6.0 ps at FF
+on 13), electrical (320 pins over the slew limit at SS) and clocks (port registers up to 114.0 ps
+from the mean, the egress data registers; clock slew 68.6 ps at 7 pins at TT).
+
+The top was built again on these partitions in r49 (setup -34.7 ps and hold -28.2 ps on
+global-route parasitics, as in r47 on the partitions of r46, where its detailed route left 0
+violations); its detailed route had not ended when these figures were written, and no sign-off run
+has judged a top since r25, so the top's sign-off figures below are those of r25.
 
 After the slice's restructure the RTL changed in three places, each listed with its reason in the
 specification, section RTL freeze. The top's own reset users leave reset with the partitions'
@@ -52,10 +56,11 @@ logic, so no partition output from before a reset passes a station after it (run
 writer applies a FIFO clear two cycles after its request, so a byte decided under the old state does
 not enter the cleared FIFO (f05). The late change's nested alarm bits are indexed by the offset from
 0x0640, which matters at 9 and 10 contexts (f06). The flow changed in two: the hand-off
-constraints are written by OpenSTA as plain figures and read back in a plain session (f07), and `make signoff` runs flat timing, the
-target checks, the scan shift and the four-state run on the changed design as well (f07). The
-function checks of every level pass on commit 4c51496, and those of the changed slice on the same
-RTL. The layouts of r46 and r47 hold these changes.
+constraints are written by OpenSTA as plain figures and read back in a plain session (f07), and
+`make signoff` runs flat timing, the target checks, the scan shift and the four-state run on the
+changed design as well (f07). The function checks of every level pass on commit 4c51496, and those
+of the changed slice on the same RTL. The layouts of r46, r47 and r49 hold these changes; the late
+change's ECO, flat timing and the changed design's own checks have not run on them.
 What is open is listed under "Open items" below and in signoff/pending.
 
 ## Targets and results
@@ -74,21 +79,21 @@ placement or global-route estimates.
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -45.6 ps (114 of 41,039 endpoints), hold -36.6 ps at FF (3 endpoints, one byte-register-to-pending-slot path), missed, on a route with 629 violations (r46); -360.2 ps and -110.0 ps in r25 | r46, r25 | 5f72523, e65ebef |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r49, r46 | 0dd5b24, 5f72523 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
-| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, +20.1 ps at SS and +12.1 ps at TT, after the repair stage on the routed database (r46); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r46, r45, r43 | 7fe589c, 7d2cdee, e29c4b4 |
+| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 27 checks passed (r46, in a second checkout without the lock, so lock reads N/A there); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open, the last whole run on a routed slice (r25) | r46, r25 | 7fe589c, e65ebef |
+| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 29 checks passed with the lock (r49; 27 in r46 in a second checkout without the lock); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open, the last whole run on a routed slice (r25) | r49, r46, r25 | 0dd5b24, 7fe589c, e65ebef |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
-| power at the workload | recorded | slice 157.24 mW (r25), switch 118.98 mW (r46) (runs/signoff.csv) | r46, r25 | 7fe589c, e65ebef |
+| power at the workload | recorded | slice 157.24 mW (r25), switch 123.93 mW (r49, at the bench's present workload; 118.98 mW in r46) (runs/signoff.csv) | r49, r25 | 0dd5b24, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.444% (r46; 0.408% in r34, VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r46, r25 | 7fe589c, e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
-| global-route overflow | none | slice 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r42, r40, r37, r30, r34, r26, r25 | d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 629 after 9 rounds (98,490 after the first, 38,861 after the second, r46; 62,511 after two rounds in r25), switch none (r45, r46), top none on the partitions of r46 (r47) | r46, r47, r25 | 5f72523, 491fb9a, e65ebef |
-| shorts in the stream (sign-off lvs) | none | slice 93, VDD among them (r46; 1,594 in r25); switch none (r46); top not judged since r25, when it had one VDD-to-VSS short | r46, r25 | 5f72523, e65ebef |
+| global-route overflow | none | slice 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r49, r42, r40, r37, r30, r34, r26, r25 | 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
+| detailed routing violations | none | slice 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r49, r46, r47 | 0dd5b24, 5f72523, 491fb9a |
+| shorts in the stream (sign-off lvs) | none | slice 1, VDD to a signal net at the route's last violation (r49; 93 in r46); switch none (r49); top not judged since r25, when it had one VDD-to-VSS short | r49, r46, r25 | 0dd5b24, 5f72523, e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
@@ -118,27 +123,29 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The slice's detailed route leaves 629 violations after 9 rounds, 545 of them in one
-  region between x 50 and 125 um and y 20 and 60 um, and its count still falls by about a third a
-  round (r46). A second session on the finished route stopped with DRT-1231 on a routed scan-enable
-  pin, so the slice's round limit is raised to 24 for one longer session. The region of the last
-  violations has not been looked at in the layout. The grid was tried with the M5 straps 5.4 um
-  apart, and the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um),
-  for a reason not found (r42).
+- Routing. The slice's detailed route leaves 2 violations after 25 rounds, on M3 at x 69.0 um, y
+  53.5 um: a spacing to VSS and a short to VDD (r49). Most of the violations of its middle rounds lie
+  in one region of the bank writer's byte-select muxes (x 50 to 125 um, y 20 to 60 um), 1,603 of
+  1,807 after round 5, where the cells are dense in pins though not in area (40.7%) and the global
+  route sees no overflow; one free site on each side of the AO222x2 cells did not change that (r49
+  against r46). The last two are to be mended by an engineering change on the routed database, as a
+  scripted stage, which does not exist yet; a second router session on r46's route stopped with
+  DRT-1231. The grid was tried with the M5 straps 5.4 um apart, and the global route then overflowed
+  41,945 edges in the north-west corner (92 at 2.7 um), for a reason not found (r42).
 - Timing. The switch meets setup and hold at every corner with the repair stage on the routed
-  database (r46). The slice's routed timing is unknown: on global-route parasitics its hold misses
-  by 47.4 ps at FF, between the FIFO byte registers and their pending slots, whose gated clocks
-  arrive about 108 ps later, because the route stage's hold repair stopped after 2 buffers
-  (RSZ-0066, r46; 608 buffers and -7.6 ps on the previous RTL, r45). The repair stage on the routed
-  database, which closed the switch, routes every net again, which for the slice means a second
-  detailed route.
+  database (r46, r49). The slice's route stage leaves hold -6.2 ps at one endpoint on global-route
+  parasitics (``writer.g_group[3].g_bank[7].inverted_piece[1]``, r48, r49). The repair stage on the
+  routed database, which closed the switch, takes a route only when it is clean, and it routes every
+  net again, which for the slice means a second detailed route as long as the first (3 h 50 min in r49).
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
   slices' own registers spread over 344 ps of it (r25). Its tree needs 9,157 hold buffers. Its
   routed setup miss (-171.8 ps, r25) lay on the scan pins' functional budget of 50 ps, which is
   gone, since no level checks setup at its scan pins in functional mode (document Port budgets,
-  section Scan pins). The top has not been timed since.
+  section Scan pins). The top has not been signed off since. In r49's build to its global route, its
+  own registers' clock latency ran from 389.3 ps (a partition station) to 929.7 ps (an egress
+  station) at SS after its tree; how far its port registers lie from their mean was not read.
 - Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r46, which passes), 121.2 ps
   (slice) and 84.4 ps (top) from the mean arrival against 47.05 ps; no pin of the switch (r46) and
   2,690 of the slice and 42 of the top break the slew limit at SS (r25). The static drop (switch
@@ -174,11 +181,11 @@ floorplan settings in CI.
   clear by a read, and the slice's only survivor is the frozen design's bank write enable (e02). By
   the size check it adds 4.66% to the slice's cells (75,221 against 71,873), within the limit of 5%. Its ECO
   has run only in the change's earlier form (5.13% by the size check) on a copy of the slice's
-  global-route database of r30, since no routed slice exists: 4,262 cells added (4.76% of 89,603),
+  global-route database of r30, before any slice was routed: 4,262 cells added (4.76% of 89,603),
   outline, pins and macros unchanged, setup -169.5 ps and hold -71.6 ps on global-route parasitics.
-  The present form's ECO, its detailed route, stream, views and sign-off have not run, and neither
-  have flat timing, the target checks and the scan shift of the changed design, which fail while the
-  changed slice has no final database (signoff/pending). The four-state run passes on the patched RTL
+  The present form's ECO, its detailed route, stream, views and sign-off have not run on the routed
+  slice of r49, and neither have flat timing, the target checks and the scan shift of the changed
+  design, which fail while the changed slice has no final database (signoff/pending). The four-state run passes on the patched RTL
   (f07).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
   place.tcl, cts.tcl and route.tcl each write the same block of timing reports.
@@ -195,7 +202,7 @@ constraints, macros, supplies and the floorplan rules, and that work took 27 of 
 29 minutes and 8 of the legal placement's 12 (r36). The full flow keeps it, and the setting is kept in a
 stamp, so a later full-flow make in the same build folder places the slice again. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
 On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 12.7 minutes on a faster
-machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), and in 18.5 minutes at commit 6dc12e8 (ci17), against the aim of 20 minutes; on the
+machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20); on the
 earlier machine it took 25.3 minutes loaded by other runs (ci12, load 20 to 28), 38.9 in ci11 and
 70.7 in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
 time, and the slice's flow took 36.6 (r36).
