@@ -110,8 +110,8 @@ equiv, parasitics, corners, bench, exceptions, constrained, sdc, gatesim) and 4 
 - clocks: port registers up to 114.0 ps from the mean at SS (52 of 317, the egress data registers),
   clock slew 68.6 ps at 7 pins at TT.
 
-The rtl, coverage, drc, power, IR and mutants checks and the verdict had not ended, and are not
-recorded here.
+After 51 minutes rtl, coverage and power had passed as well. The drc, IR and mutants checks and the
+verdict had not ended, and are not recorded here.
 
 Top on the r49 partitions
 -------------------------

@@ -38,8 +38,8 @@ and setup +0.1 ps and hold -6.2 ps on global-route parasitics. Its detailed rout
 (round limit 24) took 3 h 50 min at a peak of 40.3 GB and leaves 2 violations, both on M3 at one
 spot, one a short to VDD (r46: 629 after 9 rounds). Since the route is not clean, the repair stage
 on the routed database passed it on unchanged. Its whole `signoff run` (r49, in this checkout with the lock) had
-judged 20 checks when these figures were written, and rtl, coverage, drc, power, IR, mutants and the
-closing checks had not ended: passing were lock, size, placement, structure, design, grid, crossings, macros, equiv,
+judged 23 checks when these figures were written, and drc, IR, mutants and the closing checks had
+not ended: passing were rtl, coverage, power, lock, size, placement, structure, design, grid, crossings, macros, equiv,
 parasitics, corners, bench, exceptions, constrained, sdc and gatesim; open were lvs (one short, VDD
 to the net of the last violation), slack (setup -62.5 ps at SS on 109 endpoints, hold -6.0 ps at FF
 on 13), electrical (320 pins over the slew limit at SS) and clocks (port registers up to 114.0 ps
