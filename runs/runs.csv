@@ -208,5 +208,5 @@ r49,slot_switch,signoff,16.3,,4.0,,0,20331.8,rebuild of 0dd5b24 from an empty bu
 r49,demux_slice,route stage,0.1,0.0,-6.2,76,,,rebuild of 0dd5b24 (the flow of c0ee08d) from an empty build folder at 7 threads in 60 min: r48's figures to the unit (wirelength 1321264 um, 762 hold buffers)
 r49,demux_slice,detailed route,,,,,2,,25 rounds in 3 h 50 min at a peak of 40.3 GB: 96978 38576 35055 7183 3450 1807 1049 840 594 400 228 137 106 60 27 18 18 18 16 16 16 4 4 2 2; the two left on M3 at x 69.0 y 53.5 um (a spacing to VSS and a short to VDD); the repair stage passed the route on unchanged
 ci20,all,continuous integration,,,,,,,clean clone of 0dd5b24 with an empty home and SIGNOFF_JOBS=2: 10 of 10 steps in 38.3 min beside the slice's detailed route (40 GB) on a new machine
-r49,demux_slice,signoff,-62.5,-1804,-6.0,,2,,partial when recorded: 16 of 20 ended checks pass; lvs (1 short VDD to the net of the last violation) slack electrical (320 slew pins at SS) clocks (114.0 ps port skew) open; rtl coverage drc power ir mutants not ended; repair stage not taken
+r49,demux_slice,signoff,-62.5,-1804,-6.0,,2,,partial when recorded: 19 of 23 ended checks pass (rtl coverage power among them); lvs (1 short VDD to the net of the last violation) slack electrical (320 slew pins at SS) clocks (114.0 ps port skew) open; drc ir mutants not ended; repair stage not taken
 r49,dmx_top,route stage,-34.7,,-28.2,,,,on the r49 partitions at 6 threads: the global-route figures of r47; detailed route not ended when recorded
