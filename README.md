@@ -84,7 +84,7 @@ placement or global-route estimates.
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 29 checks passed with the lock (r49; 27 in r46 in a second checkout without the lock); OPEN at the slice, 20 passed, with size, routing, IR, DRC, LVS, slack, clocks and electrical open, the last whole run on a routed slice (r25) | r49, r46, r25 | 0dd5b24, 7fe589c, e65ebef |
+| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 29 checks passed with the lock (r49; 27 in r46 in a second checkout without the lock); not ended at the slice when recorded, 19 of 23 ended checks passing, with lvs, slack, clocks and electrical open and drc, IR, mutants and the verdict not ended (r49); FAIL with 20 passed in r46 | r49, r46 | 0dd5b24, 7fe589c |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW (r25), switch 123.93 mW (r49, at the bench's present workload; 118.98 mW in r46) (runs/signoff.csv) | r49, r25 | 0dd5b24, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.444% (r46; 0.408% in r34, VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r46, r25 | 7fe589c, e65ebef |
@@ -146,9 +146,9 @@ floorplan settings in CI.
   section Scan pins). The top has not been signed off since. In r49's build to its global route, its
   own registers' clock latency ran from 389.3 ps (a partition station) to 929.7 ps (an egress
   station) at SS after its tree; how far its port registers lie from their mean was not read.
-- Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r46, which passes), 121.2 ps
-  (slice) and 84.4 ps (top) from the mean arrival against 47.05 ps; no pin of the switch (r46) and
-  2,690 of the slice and 42 of the top break the slew limit at SS (r25). The static drop (switch
+- Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r49, which passes), 114.0 ps
+  (slice, r49) and 84.4 ps (top, r25) from the mean arrival against 47.05 ps; no pin of the switch
+  (r49), 320 of the slice (r49) and 42 of the top (r25) break the slew limit at SS. The static drop (switch
   0.444%, r46; slice 0.523%, top 1.388%, r25) is within the limits' present split of 1.0% for each
   partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
