@@ -200,7 +200,7 @@ route_repair = $(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),1,0)
 build/flow/%/repair.digest: build/flow/%/5_route.odb FORCE
 	@echo "$(call route_repair,$*)" > $(@D)/repair.enabled
 	@$(digest) $@ flow/scripts/repair.tcl flow/scripts/repair_route.tcl flow/scripts/repair_figures.tcl flow/scripts/corners.tcl \
-		$(common) flow/$*.tcl constraints/$*_func.sdc $(@D)/5_route.odb $(@D)/droute.rounds $(@D)/repair.enabled
+		$(common) flow/$*.tcl $(wildcard flow/$*_repair.tcl) constraints/$*_func.sdc $(@D)/5_route.odb $(@D)/droute.rounds $(@D)/repair.enabled
 
 # the detailed route of the repair runs in a session of its own, as after the route stage
 build/flow/%/5_3_repair.odb: build/flow/%/repair.digest

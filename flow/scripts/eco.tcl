@@ -758,8 +758,12 @@ puts $report [format "cells: %d added, %.2f%% of the frozen %d, none removed" $a
   [expr {100.0 * $added / $frozen_cells}] $frozen_cells]
 
 # routing
-# the changed nets lose their wires and are routed again from the incremental global route's guides,
-# and fill goes in before detailed routing, so the router sees its shapes. A start that is not yet
+# the changed nets take new guides from the incremental global route, the others keep theirs, and every
+# signal wire is removed, as in the route repair: a router session on a routed database computes pin
+# access again among the old wires, logs DRT-1231 for pins that they leave without an access point, and
+# then routes every net again from its guide all the same (r50, on the routed slice with the wires of
+# two nets removed, with and without -no_pin_access). Fill goes in before detailed routing, so the
+# router sees its shapes. A start that is not yet
 # routed, a trial before the frozen database exists, gets a global route of the whole slice only and
 # ends there.
 if {!$routed} {
@@ -775,8 +779,8 @@ if {!$routed} {
   write_db $out/eco_groute.odb
   exit
 }
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

@@ -1,6 +1,10 @@
 source flow/scripts/stage.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/repair_figures.tcl
+# a level may keep its repair settings in a file of their own, which only this stage reads
+if {[file exists flow/${level}_repair.tcl]} {
+  source flow/${level}_repair.tcl
+}
 
 # repair on the routed database
 # an engineering change round on the detailed route. timing is read on extracted parasitics, and every
@@ -28,8 +32,9 @@ if {!$::env(ROUTE_REPAIR)} {
   exit
 }
 
-# a route that the router left with violations is passed on unchanged: an engineering change routes in
-# the same windows as the violations and would start the router again from all of them
+# the violations that the detailed route left are counted into the summary; the round removes every
+# signal wire and routes the level again, so they do not stay, and the route of the repair is judged on
+# its own count (until r49 such a route was passed on unrepaired)
 set count_file $out/reports/route_violations.txt
 if {![file exists $count_file]} {
   utl::error FLW 73 "no violation count $count_file from the detailed route"
@@ -39,13 +44,6 @@ set route_violations [string trim [read $handle]]
 close $handle
 if {![string is integer -strict $route_violations]} {
   utl::error FLW 74 "unreadable violation count in $count_file: $route_violations"
-}
-if {$route_violations > 0} {
-  set handle [open $out/reports/repair_summary.txt w]
-  puts $handle "skipped: the detailed route left $route_violations violations"
-  close $handle
-  write_db $out/5_2_repair.odb
-  exit
 }
 
 # constraints as after the tree, on the extracted wires; the parasitics are read once more after the
@@ -58,6 +56,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $out/repair_before.spef
 }
 file delete -force $out/reports/repair_summary.txt
+note "route: $route_violations violations left by the detailed route"
 set setup_before [report_repair_figures before]
 set handle [open $out/reports/repair_setup_before.txt w]
 puts $handle $setup_before
@@ -227,6 +226,117 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 note [format "port skew: %d clock buffers ahead of early leaves, %d port registers late, window %.1f ps around %.1f ps" \
   $skew_buffers $late $window [mean_clock_arrival core_clk SS]]
+
+# late port leaves
+# a late leaf of port registers whose feed net also clocks srams leaves that feed for the net that
+# drives the feed. The srams' clock pins, about 25 fF each against a leaf buffer's 1 fF or so, make
+# such a feed slow: on the slice the egress data registers' leaves at the east edge arrived 60 ps after
+# their feed's output and up to 114 ps after the register mean (r49, r50). The new arrival is taken as
+# the feed's input arrival plus the leaf's own delay and, for the longer wire, the wire delay that the
+# feed's other, sram-free leaves show per micron; the move is made only where that lands inside the
+# window, and the figure is written down, since the extracted wires of the old route no longer hold
+set mean [mean_clock_arrival core_clk SS]
+set moved_leaves {}
+set late_leaves [dict create]
+foreach pin $port_clock_pins {
+  if {[clock_pin_latency $pin] <= $mean + $window} continue
+  set leaf_driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$leaf_driver ne "NULL"} {
+    dict set late_leaves [[$leaf_driver getInst] getName] [$leaf_driver getInst]
+  }
+}
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc point_distance {a b} {
+  return [micron_of [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+dict for {name leaf} $late_leaves {
+  set leaf_input [$leaf findITerm A]
+  if {$leaf_input eq "NULL"} continue
+  set feed_net [$leaf_input getNet]
+  set feed_output [$feed_net getFirstOutput]
+  if {$feed_output eq "NULL"} continue
+  set feed [$feed_output getInst]
+  set feed_input [$feed findITerm A]
+  if {$feed_input eq "NULL" || ![dict exists $clock_cells [$feed getName]]} continue
+  set srams 0
+  foreach iterm [$feed_net getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] getName] in $sram_names} {
+      incr srams
+    }
+  }
+  if {!$srams} continue
+  set upper_net [$feed_input getNet]
+  set upper_output [$upper_net getFirstOutput]
+  if {$upper_output eq "NULL"} continue
+  set leaf_name [$leaf getName]
+  set leaf_output [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set leaf_out_pin [get_pins $leaf_name/[[$leaf_output getMTerm] getName]]
+  set leaf_in_pin [get_pins $leaf_name/A]
+  set leaf_delay [expr {[clock_pin_latency $leaf_out_pin] - [clock_pin_latency $leaf_in_pin]}]
+  set latest 0.0
+  foreach iterm [[$leaf_output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set arrival [clock_pin_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  set leaf_wire [expr {$latest - [clock_pin_latency $leaf_out_pin]}]
+  # wire delay per micron from the upper driver, from the upper net's own loads
+  set upper_out_pin [get_pins [[$upper_output getInst] getName]/[[$upper_output getMTerm] getName]]
+  set upper_arrival [clock_pin_latency $upper_out_pin]
+  set rate 0.0
+  foreach iterm [$upper_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set distance [point_distance [pin_point $upper_output] [pin_point $iterm]]
+    if {$distance < 1.0} continue
+    set delay [expr {[clock_pin_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] - $upper_arrival}]
+    set rate [expr {max($rate, $delay / $distance)}]
+  }
+  set distance [point_distance [pin_point $upper_output] [pin_point $leaf_input]]
+  set predicted [expr {$upper_arrival + $rate * $distance + $leaf_delay + $leaf_wire}]
+  set verdict kept
+  if {$predicted >= $mean - $window && $predicted <= $mean + $window} {
+    $leaf_input disconnect
+    $leaf_input connect $upper_net
+    lappend moved_leaves $leaf_name
+    set verdict moved
+  }
+  note [format "  late leaf %s: latest register %.1f ps, feed %s with %d srams; on %s: %.1f + %.2f ps/um x %.1f um + %.1f + %.1f = %.1f ps, %s" \
+    $leaf_name $latest [$feed getName] $srams [$upper_net getName] $upper_arrival $rate $distance $leaf_delay $leaf_wire $predicted $verdict]
+}
+note "late port leaves: [llength $moved_leaves] moved to the net ahead of their sram-loaded feed"
+
+# clock pin slew
+# a leaf buffer whose register clock pins reach the level's clock slew limit at the slow corner
+# (route_repair_clock_slew_limit, in ps, set below the sign-off limit at the typical corner by the
+# slow corner's longer transitions) takes the tree's stronger buffer
+set clock_strong BUFx12f_ASAP7_75t_L
+set strengthened 0
+set worst_clock_slew 0.0
+if {[info exists route_repair_clock_slew_limit]} {
+  foreach name [dict keys $clock_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_L"} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew eq ""} continue
+      set worst [expr {max($worst, $slew)}]
+    }
+    set worst_clock_slew [expr {max($worst_clock_slew, $worst)}]
+    if {$worst >= $route_repair_clock_slew_limit} {
+      swap_master $inst $clock_strong
+      incr strengthened
+    }
+  }
+}
+note [format "clock slew: %d leaf buffers to %s, worst register clock pin slew %.1f ps at SS before" $strengthened $clock_strong $worst_clock_slew]
 report_repair_figures skew
 
 # setup by threshold flavour
@@ -318,8 +428,39 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   if {$changed == 0} break
 }
+
+# wire slew
+# a net whose loads are still over the limit once its driver is at its strongest, or buffered beside,
+# takes its slew from the wire, as on the slice, where 116 of 320 pins stayed over after four passes of
+# the above (r50); a buffer at the middle of the loads that are over takes them, so the wire is cut
+# where they are. the net's extracted wire no longer holds once its loads change, so there is one pass
+set wire_buffers 0
+set over [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_limit} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $clock_cells [[$driver getInst] getName]]} continue
+  dict lappend over [$net getName] $db_pin
+}
+dict for {name pins} $over {
+  set net [$block findNet $name]
+  set xs 0.0
+  set ys 0.0
+  foreach db_pin $pins {
+    set box [$db_pin getBBox]
+    set xs [expr {$xs + [micron_of [$box xMin]]}]
+    set ys [expr {$ys + [micron_of [$box yMin]]}]
+  }
+  set count [llength $pins]
+  insert_cell $route_repair_slew_buffer repair_wire_[incr wire_buffers] $net $pins [expr {$xs / $count}] [expr {$ys / $count}]
+}
 unset_case_analysis [get_ports $free_test_controls]
-note "slew: $resized drivers resized, $buffered buffers beside drivers"
+note "slew: $resized drivers resized, $buffered buffers beside drivers, $wire_buffers buffers among loads over the limit"
 report_repair_figures slew
 
 # hold by delay cells at the failing inputs

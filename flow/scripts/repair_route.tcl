@@ -1,6 +1,9 @@
 source flow/scripts/stage.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/repair_figures.tcl
+if {[file exists flow/${level}_repair.tcl]} {
+  source flow/${level}_repair.tcl
+}
 
 read_corner_views {SS FF}
 read_db $out/5_2_repair.odb
@@ -20,7 +23,11 @@ close $handle
 place_fill
 
 # detailed route
-# a session of its own, as after the route stage
+# a session of its own, as after the route stage; a level may give this route a round limit of its own
+# (repair_droute_end_iter), and a run's DROUTE_END_ITER overrides both
+if {[info exists repair_droute_end_iter]} {
+  set droute_end_iter $repair_droute_end_iter
+}
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set droute_end_iter $::env(DROUTE_END_ITER)
 }

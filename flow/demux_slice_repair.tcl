@@ -1,0 +1,26 @@
+# route repair of the slice
+# kept apart from demux_slice.tcl, which every stage of the level reads, so that a change here reruns
+# only the repair and the stages after it
+# the routed slice missed setup by 62.5 ps on 109 endpoints and hold by 6.0 ps on 13 at the fast
+# corner, with 320 pins over the slew limit at the slow corner, the worst a write load gate's enable
+# at 596 ps (r49 sign-off); the settings are the switch's: setup takes SLVT on its failing paths up to a
+# fifth of the cells, against the specification's 28%; slew is repaired to 10% below the kit's 320 ps,
+# and hold to 5 ps with delay cells whose slow-corner delay (about 25, 40 and 70 ps) the input's setup
+# slack must cover
+set route_repair_fast_share 0.20
+set route_repair_setup_margin 10
+set route_repair_slew_limit 320
+set route_repair_slew_margin 10
+set route_repair_slew_buffer BUFx4_ASAP7_75t_L
+set route_repair_hold_margin 5
+set route_repair_hold_passes 6
+set route_repair_hold_cost {HB1xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 45 HB4xp67_ASAP7_75t_L 75}
+# register clock pins over 60 ps at the typical corner (7 pins, worst 68.6 ps, r49 sign-off): leaf
+# buffers whose pins reach 70 ps at the slow corner take the stronger buffer, since the slow corner's
+# transitions are the longer
+set route_repair_clock_slew_limit 70
+# the route of the repair may take 30 rounds: the slice's route of 25 rounds went from 16 violations to 2
+# over its last four, at about 3 minutes a round (r49), and a second router session on a routed
+# database computes pin access again among the old wires, logs DRT-1231 and routes every net again,
+# so the rounds are the place to end the last violations
+set repair_droute_end_iter 30
