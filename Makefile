@@ -195,7 +195,7 @@ build/flow/%/5_route.odb: build/flow/%/droute.digest
 # repair on the routed database, an engineering change on its extracted timing, routed again from the guides
 # ROUTE_REPAIR_LEVELS names the levels that take it; the others pass their route on unchanged, and the
 # setting is kept in a stamp so that a change reruns the stage
-ROUTE_REPAIR_LEVELS ?= slot_switch demux_slice
+ROUTE_REPAIR_LEVELS ?= slot_switch demux_slice dmx_top
 route_repair = $(if $(filter $(1),$(ROUTE_REPAIR_LEVELS)),1,0)
 build/flow/%/repair.digest: build/flow/%/5_route.odb FORCE
 	@echo "$(call route_repair,$*)" > $(@D)/repair.enabled

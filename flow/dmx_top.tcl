@@ -40,6 +40,10 @@ set scan_bits {40 41 42 43}
 set top_routing_layer M7
 # global routing only
 set guard_layer M8
+# setup and hold are repaired on global-route parasitics, as at the partitions: the top's route stage
+# read setup -34.7 ps and hold -28.2 ps without it, and +27.0 ps and 0.0 ps with it, after 10 slew
+# buffers, 1 resize and 59 hold buffers (r50 trial to global route on the partitions' r49 views)
+set groute_repair 1
 # detailed routing rounds
 set droute_end_iter 24
 set free_test_controls {scan_en test_mode}

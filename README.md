@@ -213,7 +213,7 @@ Single stages are `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-LE
 results go to `build/flow/LEVEL/`. A stage is redone when the content of its inputs changes.
 `DROUTE_END_ITER_LEVEL=N` sets the number of the last detailed routing round for one run (r14 used
 1 for the slice, which gives two rounds, and 8 for the switch); every later make of that level or of
-the top needs the same setting, or the routing stage runs again. `ROUTE_REPAIR_LEVELS="LEVEL ..."` names the levels that take the repair stage (the switch and the slice by default). `VIEW_STAGE=5_cts`, or `VIEW_STAGE_LEVEL=5_cts` for one
+the top needs the same setting, or the routing stage runs again. `ROUTE_REPAIR_LEVELS="LEVEL ..."` names the levels that take the repair stage (all three by default). `VIEW_STAGE=5_cts`, or `VIEW_STAGE_LEVEL=5_cts` for one
 partition, writes a partition's views for the top from its tree stage, as r21 did for the slice.
 `make picture-routed-LEVEL` draws a routed level's stream. `make signoff` builds every level to its GDS, partitions
 first, runs `signoff run` on each level, and then the project's own checks: flat timing in four
