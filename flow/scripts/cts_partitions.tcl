@@ -57,6 +57,127 @@ proc block_latency {inst} {
   return [expr {[clock_pin_latency [get_pins [$inst getName]/$macro_clock_pin]] + [view_insertion_delay [[$inst getMaster] getName]]}]
 }
 
+# the top's register tree, balanced by subtree
+# the top's registers sit in strips beside the partitions, up to 300 um from the tree's root, and the
+# tree builder reaches the far ones through long-wire repeaters: the leaves of its port registers
+# spread from 546 to 747 ps at SS on global-route parasitics, and 281 of the 1,181 clock pins of port
+# registers and partitions lay outside the window of 5% of the period around the mean (r50 trial on
+# the partitions' r49 views). Each node of the tree (a clock buffer, repeater or gate) whose latest
+# register comes more than balance_tolerance ps before the latest register of its parent's subtree
+# gets delay buffers ahead of it for the difference, top down, so that the whole subtree moves and one
+# chain serves many leaves; the target is the latest register at the start, and each round counts a
+# BUFx4 as 25 ps, about its delay at SS, so that the rounds approach the target from below. In the
+# trial 304 buffers in four rounds left the registers between 646 and 773 ps on placement parasitics,
+# 3 port registers and the 5 partition pins outside the window, and the route stage's repair met setup
+# (+13.5 ps) and hold on global-route parasitics. A first version, which took each round's latest
+# register as its target at 15 ps a buffer, overshot and climbed to 1,061 ps with 769 buffers
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getName] ne $::clock_gate_cell && ([$master isSequential] || ![string match BUF* [$master getName]])} continue
+    lappend children $inst
+  }
+  return $children
+}
+proc node_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc node_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+# the latest register clock pin below each node, in ps
+proc subtree_latest {inst} {
+  global latest_below
+  set name [$inst getName]
+  if {[info exists latest_below($name)]} {
+    return $latest_below($name)
+  }
+  set latest 0.0
+  set net [node_output $inst]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] isSequential] && ![[$sink getMaster] isBlock] && [[$sink getMaster] getName] ne $::clock_gate_cell} {
+        set latest [expr {max($latest, [clock_pin_latency [get_pins [$sink getName]/[[$iterm getMTerm] getName]]])}]
+      }
+    }
+    foreach child [clock_children $net] {
+      set latest [expr {max($latest, [subtree_latest $child])}]
+    }
+  }
+  set latest_below($name) $latest
+  return $latest
+}
+set balance_tolerance 10.0
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 25.0
+set balance_added 0
+set register_root [lindex $block_clocks 0 1]
+set top_latest 0.0
+foreach child [clock_children $register_root] {
+  set top_latest [expr {max($top_latest, [subtree_latest $child])}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  array unset latest_below
+  set pending {}
+  foreach child [clock_children $register_root] {
+    lappend pending [list $child $top_latest]
+  }
+  set inserted 0
+  set worst_deficit 0.0
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] inst parent_latest
+    set pending [lrange $pending 1 end]
+    set latest [subtree_latest $inst]
+    if {$latest <= 0.0} continue
+    set deficit [expr {$parent_latest - $latest}]
+    set worst_deficit [expr {max($worst_deficit, $deficit)}]
+    if {$deficit > $balance_tolerance} {
+      set input [node_input $inst]
+      for {set k 0} {$k < int(round($deficit / $balance_step))} {incr k} {
+        set input [buffer_ahead [list $input] $balance_buffer clkbalance_[incr balance_added]]
+        incr inserted
+      }
+    }
+    set net [node_output $inst]
+    if {$net eq "NULL"} continue
+    foreach child [clock_children $net] {
+      lappend pending [list $child $latest]
+    }
+  }
+  estimate_parasitics -placement
+  lappend block_report [format "register tree balance round %d: target %.1f ps, worst deficit %.1f ps, %d delay buffers" $round $top_latest $worst_deficit $inserted]
+  if {$inserted == 0} break
+}
+array unset latest_below
+set spread_low 1e30
+set spread_high 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $clock_gate_cell} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set latency [clock_pin_latency [get_pins [$inst getName]/CLK]]
+  set spread_low [expr {min($spread_low, $latency)}]
+  set spread_high [expr {max($spread_high, $latency)}]
+}
+lappend block_report [format "register tree: %d balance buffers, registers from %.1f to %.1f ps" $balance_added $spread_low $spread_high]
+
 set unit [$block getDbUnitsPerMicron]
 set root_net [lindex $block_clocks 0 1]
 # every load of the clock port's net so far belongs to the register tree
