@@ -12,13 +12,15 @@ set route_repair_setup_margin 10
 set route_repair_slew_limit 320
 set route_repair_slew_margin 10
 set route_repair_slew_buffer BUFx4_ASAP7_75t_L
-set route_repair_hold_margin 5
+# hold to 20 ps: the route of r50 read hold -12.4 ps at FF on 16 endpoints that the repair had left at
+# +4.6 ps or more, below the leaves that it moved or made stronger, whose new wires it could not time
+set route_repair_hold_margin 20
 set route_repair_hold_passes 6
 set route_repair_hold_cost {HB1xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 45 HB4xp67_ASAP7_75t_L 75}
 # register clock pins over 60 ps at the typical corner (7 pins, worst 68.6 ps, r49 sign-off): leaf
-# buffers whose pins reach 70 ps at the slow corner take the stronger buffer, since the slow corner's
-# transitions are the longer
-set route_repair_clock_slew_limit 70
+# buffers whose pins reach 65 ps at the slow corner take the stronger buffer; the worst pin read 76.6 ps
+# at SS where sign-off read 68.6 ps at TT, so 60 ps at TT is about 67 ps at SS (r50 took 70 ps)
+set route_repair_clock_slew_limit 65
 # the route of the repair may take 30 rounds: the slice's route of 25 rounds went from 16 violations to 2
 # over its last four, at about 3 minutes a round (r49), and a second router session on a routed
 # database computes pin access again among the old wires, logs DRT-1231 and routes every net again,

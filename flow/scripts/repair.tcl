@@ -432,8 +432,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # wire slew
 # a net whose loads are still over the limit once its driver is at its strongest, or buffered beside,
 # takes its slew from the wire, as on the slice, where 116 of 320 pins stayed over after four passes of
-# the above (r50); a buffer at the middle of the loads that are over takes them, so the wire is cut
-# where they are. the net's extracted wire no longer holds once its loads change, so there is one pass
+# the above (r50); a buffer halfway between the driver and the middle of the loads that are over takes
+# them, so that the long wire is cut in two. In r50 the buffer stood at the middle of those loads, at
+# the far end of the wire, whose delay then stayed whole and reached the buffer with a slow slew: two
+# such buffers took 389 and 311 ps, 80 and 114 um from their drivers, and the route came out at -202.4
+# ps of setup. the net's extracted wire no longer holds once its loads change, so there is one pass
 set wire_buffers 0
 set over [dict create]
 foreach pin [get_pins -hierarchical *] {
@@ -457,7 +460,10 @@ dict for {name pins} $over {
     set ys [expr {$ys + [micron_of [$box yMin]]}]
   }
   set count [llength $pins]
-  insert_cell $route_repair_slew_buffer repair_wire_[incr wire_buffers] $net $pins [expr {$xs / $count}] [expr {$ys / $count}]
+  set driver_box [[$net getFirstOutput] getBBox]
+  set x [expr {([micron_of [$driver_box xMin]] + $xs / $count) / 2.0}]
+  set y [expr {([micron_of [$driver_box yMin]] + $ys / $count) / 2.0}]
+  insert_cell $route_repair_slew_buffer repair_wire_[incr wire_buffers] $net $pins $x $y
 }
 unset_case_analysis [get_ports $free_test_controls]
 note "slew: $resized drivers resized, $buffered buffers beside drivers, $wire_buffers buffers among loads over the limit"
