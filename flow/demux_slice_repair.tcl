@@ -12,6 +12,8 @@ set route_repair_setup_margin 10
 set route_repair_slew_limit 320
 set route_repair_slew_margin 10
 set route_repair_slew_buffer BUFx4_ASAP7_75t_L
+# nets still over the limit with their drivers at the strongest get a buffer halfway along the wire
+set route_repair_wire_slew 1
 # hold to 20 ps: the route of r50 read hold -12.4 ps at FF on 16 endpoints that the repair had left at
 # +4.6 ps or more, below the leaves that it moved or made stronger, whose new wires it could not time
 set route_repair_hold_margin 20

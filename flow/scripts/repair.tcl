@@ -436,37 +436,40 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # them, so that the long wire is cut in two. In r50 the buffer stood at the middle of those loads, at
 # the far end of the wire, whose delay then stayed whole and reached the buffer with a slow slew: two
 # such buffers took 389 and 311 ps, 80 and 114 um from their drivers, and the route came out at -202.4
-# ps of setup. the net's extracted wire no longer holds once its loads change, so there is one pass
+# ps of setup. the net's extracted wire no longer holds once its loads change, so there is one pass.
+# only a level that sets route_repair_wire_slew takes this step
 set wire_buffers 0
-set over [dict create]
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $slew_limit} continue
-  set db_pin [sta::sta_to_db_pin $pin]
-  set net [$db_pin getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [dict exists $clock_cells [[$driver getInst] getName]]} continue
-  dict lappend over [$net getName] $db_pin
-}
-dict for {name pins} $over {
-  set net [$block findNet $name]
-  set xs 0.0
-  set ys 0.0
-  foreach db_pin $pins {
-    set box [$db_pin getBBox]
-    set xs [expr {$xs + [micron_of [$box xMin]]}]
-    set ys [expr {$ys + [micron_of [$box yMin]]}]
+if {[info exists route_repair_wire_slew]} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $clock_cells [[$driver getInst] getName]]} continue
+    dict lappend over [$net getName] $db_pin
   }
-  set count [llength $pins]
-  set driver_box [[$net getFirstOutput] getBBox]
-  set x [expr {([micron_of [$driver_box xMin]] + $xs / $count) / 2.0}]
-  set y [expr {([micron_of [$driver_box yMin]] + $ys / $count) / 2.0}]
-  insert_cell $route_repair_slew_buffer repair_wire_[incr wire_buffers] $net $pins $x $y
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set xs 0.0
+    set ys 0.0
+    foreach db_pin $pins {
+      set box [$db_pin getBBox]
+      set xs [expr {$xs + [micron_of [$box xMin]]}]
+      set ys [expr {$ys + [micron_of [$box yMin]]}]
+    }
+    set count [llength $pins]
+    set driver_box [[$net getFirstOutput] getBBox]
+    set x [expr {([micron_of [$driver_box xMin]] + $xs / $count) / 2.0}]
+    set y [expr {([micron_of [$driver_box yMin]] + $ys / $count) / 2.0}]
+    insert_cell $route_repair_slew_buffer repair_wire_[incr wire_buffers] $net $pins $x $y
+  }
 }
 unset_case_analysis [get_ports $free_test_controls]
-note "slew: $resized drivers resized, $buffered buffers beside drivers, $wire_buffers buffers among loads over the limit"
+note "slew: $resized drivers resized, $buffered buffers beside drivers, $wire_buffers buffers along wires over the limit"
 report_repair_figures slew
 
 # hold by delay cells at the failing inputs
