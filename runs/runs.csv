@@ -210,3 +210,11 @@ r49,demux_slice,detailed route,,,,,2,,25 rounds in 3 h 50 min at a peak of 40.3 
 ci20,all,continuous integration,,,,,,,clean clone of 0dd5b24 with an empty home and SIGNOFF_JOBS=2: 10 of 10 steps in 38.3 min beside the slice's detailed route (40 GB) on a new machine
 r49,demux_slice,signoff,-62.5,-1804,-6.0,,2,,partial when recorded: 19 of 23 ended checks pass (rtl coverage power among them); lvs (1 short VDD to the net of the last violation) slack electrical (320 slew pins at SS) clocks (114.0 ps port skew) open; drc ir mutants not ended; repair stage not taken
 r49,dmx_top,route stage,-34.7,,-28.2,,,,on the r49 partitions at 6 threads: the global-route figures of r47; detailed route not ended when recorded
+r50,demux_slice,route trial,,,,,,,scratch script on r49's route: the wires of the two nets of the last violations removed and detailed_route run in a new session at 4 threads; pin access again logged DRT-1231 and round 0 took every net (18.5 GB at 10%) with and without -no_pin_access; stopped
+r50,demux_slice,repair stage (before its route),10.4,0.0,4.6,,,,commit 479ff23 on r49's route: 9 late egress leaves moved ahead of their sram-loaded feeds (predicted 417.4 to 447.9 ps against a mean of 418.9 ps); 2 leaf buffers to BUFx12f; 457 cells to SLVT; 246 drivers resized and 37 slew buffers (2 pins over left); 219 delay cells; figures on the old route's extracted wires; hold SS +9.3 ps
+r50,dmx_top,route stage trial,13.5,0.0,0.0,,,,second checkout on the partitions' r49 views with the route stage's repair (commit f67a234) and the register tree balanced by subtree (5dbf843): 304 balance buffers; registers 646 to 773 ps at SS on placement parasitics; 3 port registers and the 5 partition pins outside the window (281 of 1181 before); +27.0 ps and 0.0 ps with the repair alone
+ci21,all,continuous integration,,,,,,,clean clone of 5dbf843 with an empty home and SIGNOFF_JOBS=2: 10 of 10 steps in 22.0 min beside the slice's detailed route (41 GB)
+r50,slot_switch,own checks,,,,,,,scan shift through 8 chains of 400 and 401 flops and every target met (SLVT 7.5% IR 0.381% and 0.452% clock insertion 456 ps skew 75 ps) on r49's final database
+r50,demux_slice,repair stage route,-202.4,,-12.4,,1,,29 rounds in 3 h 13 min at a peak of 42.0 GB: 97757 37599 33924 5850 2753 1579 931 682 497 347 241 99 64 59 59 59 2 2 2 2 2 then 1 (M3 spacing to VSS at x 63.5 y 59.4 um); 2 setup endpoints behind wire-slew buffers at the far end of 80 and 114 um wires; 16 hold endpoints at FF; 39 slew pins; kept aside by FLW-0076 as repair_rejected.odb
+r50,demux_slice,signoff (route kept aside),-202.4,-217.4,-12.4,,1,,second checkout with repair_rejected.odb as the repair stage's result: lvs and drc pass their items; slack open (2 setup endpoints at SS; 16 hold at FF); electrical 39 pins at SS; clocks open on port skew 64.0 ps (17 of 317) with clock slew met; IR 0.30% and 0.78%; routing and closing checks not ended when recorded
+r50,slot_switch,repair stage again,10.1,,4.0,,0,,the repair stage's new sections at 7 threads: no late leaf and no clock slew setting; 5_3_repair.odb 6_final.odb gds netlist lef and SS view identical to r49's

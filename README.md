@@ -32,23 +32,32 @@ parasitics, and the repair stage on the routed database then gives the configura
 cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no pin over the slew
 limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
 
-`demux_slice` was rebuilt in r49 (commit 0dd5b24) with one free site on each side of its AO222x2
-byte-select muxes in detailed placement: 76 overflowed edges at global route, at a bank column,
-and setup +0.1 ps and hold -6.2 ps on global-route parasitics. Its detailed route of 25 rounds
-(round limit 24) took 3 h 50 min at a peak of 40.3 GB and leaves 2 violations, both on M3 at one
-spot, one a short to VDD (r46: 629 after 9 rounds). Since the route is not clean, the repair stage
-on the routed database passed it on unchanged. Its whole `signoff run` (r49, in this checkout with the lock) had
-judged 23 checks when these figures were written, and drc, IR, mutants and the closing checks had
-not ended: passing were rtl, coverage, power, lock, size, placement, structure, design, grid, crossings, macros, equiv,
-parasitics, corners, bench, exceptions, constrained, sdc and gatesim; open were lvs (one short, VDD
-to the net of the last violation), slack (setup -62.5 ps at SS on 109 endpoints, hold -6.0 ps at FF
-on 13), electrical (320 pins over the slew limit at SS) and clocks (port registers up to 114.0 ps
-from the mean, the egress data registers; clock slew 68.6 ps at 7 pins at TT).
+`demux_slice` holds the route of r49 (commit 0dd5b24): one free site on each side of its AO222x2
+byte-select muxes in detailed placement, 76 overflowed edges at global route, setup +0.1 ps and hold
+-6.2 ps on global-route parasitics, and a detailed route of 25 rounds (3 h 50 min, 40.3 GB) that
+leaves 2 violations on M3 at one spot, one a short to VDD. Its whole `signoff run` of r49 judged 23
+checks before drc, IR and mutants had ended: open were lvs (that short), slack (setup -62.5 ps at SS
+on 109 endpoints, hold -6.0 ps at FF on 13), electrical (320 pins over the slew limit at SS) and
+clocks (port registers up to 114.0 ps from the mean, the egress data registers; clock slew 68.6 ps at
+7 pins at TT); the other 19 passed.
 
-The top was built again on these partitions in r49 (setup -34.7 ps and hold -28.2 ps on
-global-route parasitics, as in r47 on the partitions of r46, where its detailed route left 0
-violations); its detailed route had not ended when these figures were written, and no sign-off run
-has judged a top since r25, so the top's sign-off figures below are those of r25.
+The repair stage on that route (r50, commit 479ff23) moved the nine late egress leaves to the net
+ahead of their feeds, which also clock srams, strengthened 2 leaf buffers, took 457 cells to SLVT,
+resized 246 drivers, added 37 slew buffers and 219 delay cells, and routed the slice again: 29 rounds
+in 3 h 13 min leave 1 violation (an M3 spacing to VSS). That route read setup -202.4 ps on 2
+endpoints, each behind a slew buffer that stood at the far end of a long wire, and hold -12.4 ps at
+FF on 16 endpoints, so the stage kept it aside and the slice's final database is still r49's. The
+flow now puts such buffers halfway along the wire and repairs the slice's hold to 20 ps (commits
+ae46875, 8ebb6a4); that repair has not run. A sign-off run of the kept-aside route, in a second
+checkout, is recorded in runs/r50_slice_route_repair.rst.
+
+The top was built again on the r49 partitions in r49 (setup -34.7 ps and hold -28.2 ps on
+global-route parasitics, as in r47, where its detailed route left 0 violations); its detailed route
+did not end. A trial build to its global route in r50 took the route stage's repair (setup +27.0 ps,
+hold 0.0 ps) and a register tree balanced by subtree delay (registers from 646 to 773 ps at SS where
+the port registers' leaves had spread from 546 to 747 ps; setup +13.5 ps, hold 0.0 ps), both now in
+the flow (commits f67a234, 5dbf843); no top has been routed with them, and no sign-off run has judged
+a top since r25, so the top's sign-off figures below are those of r25.
 
 After the slice's restructure the RTL changed in three places, each listed with its reason in the
 specification, section RTL freeze. The top's own reset users leave reset with the partitions'
@@ -79,7 +88,7 @@ placement or global-route estimates.
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r49, r46 | 0dd5b24, 5f72523 |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's route of r50 read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (its own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r50, r49, r46 | 0dd5b24, 5f72523 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
@@ -92,7 +101,7 @@ placement or global-route estimates.
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
 | global-route overflow | none | slice 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r49, r42, r40, r37, r30, r34, r26, r25 | 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r49, r46, r47 | 0dd5b24, 5f72523, 491fb9a |
+| detailed routing violations | none | slice 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r50, r49, r46, r47 | 0dd5b24, 5f72523, 491fb9a |
 | shorts in the stream (sign-off lvs) | none | slice 1, VDD to a signal net at the route's last violation (r49; 93 in r46); switch none (r49); top not judged since r25, when it had one VDD-to-VSS short | r49, r46, r25 | 0dd5b24, 5f72523, e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
@@ -123,34 +132,39 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The slice's detailed route leaves 2 violations after 25 rounds, on M3 at x 69.0 um, y
-  53.5 um: a spacing to VSS and a short to VDD (r49). Most of the violations of its middle rounds lie
-  in one region of the bank writer's byte-select muxes (x 50 to 125 um, y 20 to 60 um), 1,603 of
-  1,807 after round 5, where the cells are dense in pins though not in area (40.7%) and the global
+- Routing. The slice's routes leave 1 or 2 violations, M3 spacings or a short to the grid's VSS or
+  VDD inside the bank writer's byte-select mux region (x 50 to 125 um, y 20 to 60 um): 2 after 25
+  rounds (r49), 1 after 29 (r50). Most violations of the middle rounds lie there too, 1,603 of 1,807
+  after round 5 in r49, where the cells are dense in pins though not in area (40.7%) and the global
   route sees no overflow; one free site on each side of the AO222x2 cells did not change that (r49
-  against r46). The last two are to be mended by an engineering change on the routed database, as a
-  scripted stage, which does not exist yet; a second router session on r46's route stopped with
-  DRT-1231. The grid was tried with the M5 straps 5.4 um apart, and the global route then overflowed
-  41,945 edges in the north-west corner (92 at 2.7 um), for a reason not found (r42).
+  against r46). A router session on a routed database computes pin access again among the old wires,
+  logs DRT-1231 and routes every net again from its guide (r50, with and without -no_pin_access), so
+  no stage mends the last violations of a route on its database, and the ECO's route removes every
+  signal wire as the repair stage does; each such route of the slice takes over 3 hours. The grid was
+  tried with the M5 straps 5.4 um apart, and the global route then overflowed 41,945 edges in the
+  north-west corner (92 at 2.7 um), for a reason not found (r42).
 - Timing. The switch meets setup and hold at every corner with the repair stage on the routed
-  database (r46, r49). The slice's route stage leaves hold -6.2 ps at one endpoint on global-route
-  parasitics (``writer.g_group[3].g_bank[7].inverted_piece[1]``, r48, r49). The repair stage on the
-  routed database, which closed the switch, takes a route only when it is clean, and it routes every
-  net again, which for the slice means a second detailed route as long as the first (3 h 50 min in r49).
+  database (r46, r49). The slice's repair of r50 met setup (+10.4 ps) and hold (+4.6 ps at FF) on
+  the old route's wires and missed both on its own route (-202.4 ps and -12.4 ps, see Status); the
+  repair as now committed has not run. Its timing of the nets that it changes is ideal until they
+  are routed, which is where the r50 route's misses came from.
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
-  slices' own registers spread over 344 ps of it (r25). Its tree needs 9,157 hold buffers. Its
-  routed setup miss (-171.8 ps, r25) lay on the scan pins' functional budget of 50 ps, which is
-  gone, since no level checks setup at its scan pins in functional mode (document Port budgets,
-  section Scan pins). The top has not been signed off since. In r49's build to its global route, its
-  own registers' clock latency ran from 389.3 ps (a partition station) to 929.7 ps (an egress
-  station) at SS after its tree; how far its port registers lie from their mean was not read.
+  slices' own registers spread over 344 ps of it (r25). Its routed setup miss (-171.8 ps, r25) lay on
+  the scan pins' functional budget of 50 ps, which is gone, since no level checks setup at its scan
+  pins in functional mode (document Port budgets, section Scan pins). The top has not been signed off
+  since. The tree builder reaches its far registers through long-wire repeaters on paths that leave
+  the die's middle the other way first; the subtree balancing of r50 evens that out with 304 delay
+  buffers on placement estimates, and has not met a routed top yet.
 - Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r49, which passes), 114.0 ps
-  (slice, r49) and 84.4 ps (top, r25) from the mean arrival against 47.05 ps; no pin of the switch
-  (r49), 320 of the slice (r49) and 42 of the top (r25) break the slew limit at SS. The static drop (switch
-  0.444%, r46; slice 0.523%, top 1.388%, r25) is within the limits' present split of 1.0% for each
-  partition and 1.5% for the top.
+  (slice, r49) and 84.4 ps (top, r25) from the mean arrival against 47.05 ps. The slice's late ones
+  hang on leaf feeds that also clock srams, whose clock pins are 25 fF each; the switch gives each
+  sram clock pin a buffer of its own at its tree stage (`sram_clock_buffer`), the slice does not, and
+  adding it means building the slice again from its tree, so the repair stage moves those leaves
+  instead (r50). No pin of the switch (r49), 320 of the slice (r49) and 42 of the top (r25) break the
+  slew limit at SS. The static drop (switch 0.444%, r46; slice 0.523%, top 1.388%, r25) is within the
+  limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
   state, and the kit's scan flop has only an inverted output, which puts an inverter behind every
@@ -202,7 +216,7 @@ constraints, macros, supplies and the floorplan rules, and that work took 27 of 
 29 minutes and 8 of the legal placement's 12 (r36). The full flow keeps it, and the setting is kept in a
 stamp, so a later full-flow make in the same build folder places the slice again. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
 On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 12.7 minutes on a faster
-machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20); on the
+machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21); on the
 earlier machine it took 25.3 minutes loaded by other runs (ci12, load 20 to 28), 38.9 in ci11 and
 70.7 in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
 time, and the slice's flow took 36.6 (r36).
