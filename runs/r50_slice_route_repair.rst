@@ -169,7 +169,7 @@ worktree under /var/cache) took a hard-linked copy of the slice's build folder w
 ``repair_rejected.odb`` as its ``5_3_repair.odb``; ``make final-demux_slice views-demux_slice
 FLOW_THREADS=8`` there ran only the final stage, stream and views, and ``signoff run
 signoff/demux_slice.toml -j 8`` judged them (no lock there, so lock is not applicable). Beside it
-the switch's repair stage ran again (below). When recorded, after 46 minutes:
+the switch's repair stage ran again (below). After 46 minutes:
 
 ===========  ======  ==========================================================================
 check        result  figures
@@ -190,7 +190,10 @@ other        pass    size, structure, design, bench, placement, grid, equiv, cov
                      constrained, sdc, power
 ===========  ======  ==========================================================================
 
-The routing check and the closing checks had not ended. The egress registers left late are not
+The run ended SIGNOFF FAIL after 66 minutes: routing open on the one M3 spacing to VSS at x 63.5
+um, y 59.4 um; lvs and drc failed only on their pending rows, which find nothing on this route;
+record failed because setup (-202.4 ps) and hold (-12.4 ps) differ from the figures recorded in
+runs/signoff.csv, which this route kept aside does not replace; power read 161 mW. The egress registers left late are not
 those of the nine moved leaves: the upper nets that took the moved leaves' long wires came out
 slower, and with them the other leaves below them (not read further).
 

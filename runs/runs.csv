@@ -216,5 +216,6 @@ r50,dmx_top,route stage trial,13.5,0.0,0.0,,,,second checkout on the partitions'
 ci21,all,continuous integration,,,,,,,clean clone of 5dbf843 with an empty home and SIGNOFF_JOBS=2: 10 of 10 steps in 22.0 min beside the slice's detailed route (41 GB)
 r50,slot_switch,own checks,,,,,,,scan shift through 8 chains of 400 and 401 flops and every target met (SLVT 7.5% IR 0.381% and 0.452% clock insertion 456 ps skew 75 ps) on r49's final database
 r50,demux_slice,repair stage route,-202.4,,-12.4,,1,,29 rounds in 3 h 13 min at a peak of 42.0 GB: 97757 37599 33924 5850 2753 1579 931 682 497 347 241 99 64 59 59 59 2 2 2 2 2 then 1 (M3 spacing to VSS at x 63.5 y 59.4 um); 2 setup endpoints behind wire-slew buffers at the far end of 80 and 114 um wires; 16 hold endpoints at FF; 39 slew pins; kept aside by FLW-0076 as repair_rejected.odb
-r50,demux_slice,signoff (route kept aside),-202.4,-217.4,-12.4,,1,,second checkout with repair_rejected.odb as the repair stage's result: lvs and drc pass their items; slack open (2 setup endpoints at SS; 16 hold at FF); electrical 39 pins at SS; clocks open on port skew 64.0 ps (17 of 317) with clock slew met; IR 0.30% and 0.78%; routing and closing checks not ended when recorded
+r50,demux_slice,signoff (route kept aside),-202.4,-217.4,-12.4,,1,,second checkout with repair_rejected.odb as the repair stage's result: lvs and drc pass their items; slack open (2 setup endpoints at SS; 16 hold at FF); electrical 39 pins at SS; clocks open on port skew 64.0 ps (17 of 317) with clock slew met; IR 0.30% and 0.78%; power 161 mW; SIGNOFF FAIL: routing open on the 1 M3 spacing; lvs and drc fail only on their pending rows; record fails on the setup and hold figures (not recorded in signoff.csv)
 r50,slot_switch,repair stage again,10.1,,4.0,,0,,the repair stage's new sections at 7 threads: no late leaf and no clock slew setting; 5_3_repair.odb 6_final.odb gds netlist lef and SS view identical to r49's
+ci22,all,continuous integration,,,,,,,clean clone of 174ff2c with an empty home: 10 of 10 steps in 16.7 min
