@@ -88,7 +88,7 @@ placement or global-route estimates.
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's route of r50 read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (its own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r50, r49, r46 | 0dd5b24, 5f72523 |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's route of r50 read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (its own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r50, r49, r46 | 479ff23, 0dd5b24, 5f72523 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
@@ -101,7 +101,7 @@ placement or global-route estimates.
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
 | global-route overflow | none | slice 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r49, r42, r40, r37, r30, r34, r26, r25 | 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r50, r49, r46, r47 | 0dd5b24, 5f72523, 491fb9a |
+| detailed routing violations | none | slice 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r50, r49, r46, r47 | 479ff23, 0dd5b24, 5f72523, 491fb9a |
 | shorts in the stream (sign-off lvs) | none | slice 1, VDD to a signal net at the route's last violation (r49; 93 in r46); switch none (r49); top not judged since r25, when it had one VDD-to-VSS short | r49, r46, r25 | 0dd5b24, 5f72523, e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
