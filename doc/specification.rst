@@ -1,5 +1,6 @@
 Specification
-======
+=============
+
 Cuitzeo-DMX is the ODU4 demultiplexer and ODU0 slot switch of the OTN switch chip, which holds three
 of these subsystems, one for every four OTU4 lines. Four aligned ODU4 streams enter the subsystem.
 Each demultiplexer slice separates its ODU4 into ODU0 tributaries, including the eight ODU0s of an
@@ -972,7 +973,6 @@ failing test, named in its commit and added below.
        had entered reset and passed on a response and egress words from before it, and after
        a long reset a ``multiframe_start`` in the top's counts 0 and 1 reached slices still in
        reset. The switch's logic left reset a cycle before the slices' logic.
-=======
    * - The bank writer applies a FIFO clear two cycles after its request instead of one, and keeps
        the FIFO out of the reader's view from the request on (run f05)
      - A slot-table write in mid-multiframe let the byte of its TS that the engine decided in the
