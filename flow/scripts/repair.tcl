@@ -315,6 +315,7 @@ note "late port leaves: [llength $moved_leaves] moved to the net ahead of their 
 # slow corner's longer transitions) takes the tree's stronger buffer
 set clock_strong BUFx12f_ASAP7_75t_L
 set strengthened 0
+set strengthened_leaves {}
 set worst_clock_slew 0.0
 if {[info exists route_repair_clock_slew_limit]} {
   foreach name [dict keys $clock_cells] {
@@ -332,6 +333,7 @@ if {[info exists route_repair_clock_slew_limit]} {
     set worst_clock_slew [expr {max($worst_clock_slew, $worst)}]
     if {$worst >= $route_repair_clock_slew_limit} {
       swap_master $inst $clock_strong
+      lappend strengthened_leaves $name
       incr strengthened
     }
   }
@@ -514,13 +516,46 @@ proc remove_cell {inst} {
   odb::dbNet_destroy $output_net
 }
 
+# registers below a leaf that the round moved or made stronger have a clock wire or a drive that the
+# timer cannot see until the new route, so a level may give their inputs a hold margin of their own
+# (route_repair_edited_hold_margin, in ps); a uniform margin of 20 ps on the slice asked for 12,312
+# delay cells where 5 ps had asked for 219 (r51)
+set edited_registers {}
+set edited_margin $route_repair_hold_margin
+if {[info exists route_repair_edited_hold_margin]} {
+  set edited_margin [expr {max($route_repair_hold_margin, $route_repair_edited_hold_margin)}]
+  foreach name [concat $moved_leaves $strengthened_leaves] {
+    set output [[$block findInst $name] findITerm Y]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        dict set edited_registers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  note "hold: [dict size $edited_registers] registers below moved or stronger leaves, held to $edited_margin ps"
+}
+proc endpoint_hold_margin {pin} {
+  global edited_registers edited_margin route_repair_hold_margin
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL" && [dict exists $edited_registers [[$db_pin getInst] getName]]} {
+    return $edited_margin
+  }
+  return $route_repair_hold_margin
+}
+
 set delay_cells 0
 set delay_cells_removed 0
 set delay_cells_smaller 0
 set short_endpoints {}
 set refused {}
 for {set pass 0} {$pass < $route_repair_hold_passes} {incr pass} {
-  set endpoints [hold_endpoints $route_repair_hold_margin]
+  set endpoints {}
+  dict for {name entry} [hold_endpoints $edited_margin] {
+    lassign $entry pin slack
+    if {[$pin is_top_level_port] || $slack <= [endpoint_hold_margin $pin]} {
+      dict set endpoints $name $entry
+    }
+  }
   set setup_slacks {}
   set_case_analysis 0 [get_ports $free_test_controls]
   dict for {name entry} $endpoints {
@@ -532,7 +567,7 @@ for {set pass 0} {$pass < $route_repair_hold_passes} {incr pass} {
   dict for {name entry} $endpoints {
     lassign $entry pin slack
     if {[$pin is_top_level_port] || [dict exists $refused $name]} continue
-    set miss [expr {$route_repair_hold_margin - $slack}]
+    set miss [expr {[endpoint_hold_margin $pin] - $slack}]
     set wanted [expr {$miss > 24 ? 2 : ($miss > 12 ? 1 : 0)}]
     set cell ""
     foreach candidate [lreverse [lrange {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} 0 $wanted]] {
