@@ -191,10 +191,10 @@ index 0000000..701e661
 +endmodule
 diff --git a/rtl/ais_inserter.sv b/rtl/ais_inserter.sv
 new file mode 100644
-index 0000000..2488f21
+index 0000000..c363345
 --- /dev/null
 +++ b/rtl/ais_inserter.sv
-@@ -0,0 +1,166 @@
+@@ -0,0 +1,169 @@
 +module ais_inserter (
 +  input  logic         clk,
 +  input  logic         rst_n,
@@ -262,7 +262,9 @@ index 0000000..2488f21
 +
 +  // failure history and alarm of every ts
 +  // a failed crc-8 counts only for a direct odu0. The alarm follows two failed multiframes in a row
-+  // and, like a received cm, takes effect at the next multiframe start.
++  // and, like a received cm, takes effect at the next multiframe start. At the multiframe start
++  // failed takes the new alarm, so a multiframe without a jc of the ts, after a realign, neither
++  // fails nor ends an alarm.
 +  for (genvar ts = 0; ts < 80; ts++) begin : slots
 +    logic jc_here;
 +    logic direct;
@@ -281,7 +283,8 @@ index 0000000..2488f21
 +
 +    always_ff @(posedge clk) begin
 +      failed_inverted <= !(rst_n && !ts_clear[ts] &&
-+                           ((jc_here && jc_crc8_error && direct) || (!jc_here && failed)));
++                           ((jc_here && jc_crc8_error && direct) ||
++                            (!jc_here && failed && (!multiframe_load || failed_before))));
 +      failed_before_inverted <= !(rst_n && !ts_clear[ts] &&
 +                                  ((multiframe_load && failed) || (!multiframe_load && failed_before)));
 +      alarm_inverted <= !(rst_n && !ts_clear[ts] &&
@@ -540,10 +543,10 @@ index 082cd9a..194abd6 100644
  endmodule
 diff --git a/rtl/nested_ais_inserter.sv b/rtl/nested_ais_inserter.sv
 new file mode 100644
-index 0000000..2e1f83e
+index 0000000..1cffc10
 --- /dev/null
 +++ b/rtl/nested_ais_inserter.sv
-@@ -0,0 +1,112 @@
+@@ -0,0 +1,114 @@
 +module nested_ais_inserter (
 +  input  logic        clk,
 +  input  logic        rst_n,
@@ -585,7 +588,8 @@ index 0000000..2e1f83e
 +
 +  // failure history and alarm of every nested odu0
 +  // as on the direct lanes, on the opu2 multiframe: two failed jcs in a row start the alarm at the
-+  // next opu2 multiframe start, which is where the second failed cm would have applied
++  // next opu2 multiframe start, which is where the second failed cm would have applied, and a
++  // multiframe whose jc the context missed out of frame neither fails nor ends an alarm
 +  for (genvar k = 0; k < 8; k++) begin : slots
 +    logic jc_here;
 +    logic failed;
@@ -602,7 +606,8 @@ index 0000000..2e1f83e
 +
 +    always_ff @(posedge clk) begin
 +      failed_inverted <= !(rst_n && !nested_clear[k] &&
-+                           ((jc_here && jc_crc8_error && nested_enable[k]) || (!jc_here && failed)));
++                           ((jc_here && jc_crc8_error && nested_enable[k]) ||
++                            (!jc_here && failed && (!multiframe_load || failed_before))));
 +      failed_before_inverted <= !(rst_n && !nested_clear[k] &&
 +                                  ((multiframe_load && failed) || (!multiframe_load && failed_before)));
 +      alarm_inverted <= !(rst_n && !nested_clear[k] &&
