@@ -197,7 +197,7 @@ and its case S6).
        frozen levels.
    * - ``make eco-bench``
      - the function checks (lock, design, bench, coverage and mutants) of the changed RTL at the slice
-       and the top
+       and the top, and the design and bench checks of the changed slice at ten ODU2 contexts
    * - ``make eco-demux_slice``
      - synthesizes the changed slice whole for sign-off and the change's modules alone for the ECO,
        runs ``flow/scripts/eco.tcl`` on the frozen slice's final database, and streams the result and
@@ -244,8 +244,8 @@ every pin and every macro in place by ``scripts/check_unchanged.py``, and left -
 level have not run, and neither have flat timing, the target checks or the scan shift of the changed
 design, whose targets fail while the changed levels' databases and sign-off runs are missing. The
 four-state run on the patched RTL passes, with no control output unknown in 1,478 cycles (run f07). That run took the change's earlier form, which added 5.13% to the slice's cells
-by the size check. The present form adds 4.66%, within the limit of 5% (specification, section Late
-change), and its ECO has not run.
+by the size check. The present form adds 4.98% by the size check, within the limit of 5% by 11
+cells (specification, section Late change), and its ECO has not run.
 
 Estimates and open items
 ------------------------
@@ -267,5 +267,6 @@ inputs). The following is open, each with its figures in signoff/pending.
 * The late change has not been built on a routed slice, since none exists at this commit, so its
   detailed route, its stream and its sign-off have not run. Its script ran on a copy of the slice's
   global-route database as far as a global route (run r35), in its earlier form, which added 4.76%
-  on the database. By the size check the present form adds 4.66% to the slice's cells, within the
-  limit of 5% (75,221 cells against 71,873).
+  on the database. By the size check the present form adds 4.98% to the slice's cells, within the
+  limit of 5% by 11 cells (75,415 cells against 71,835, run f08), which is less than synthesis
+  varies from one run to the next.

@@ -1048,8 +1048,11 @@ ODU0 whose nested-table entry is enabled enters alarm when the JCs of its OPU2 T
 consecutive OPU2 multiframes of its context. Insertion starts at the next multiframe start of the
 same level, where the second failed Cm would have applied, and lasts at least that multiframe. The
 tributary leaves alarm at the multiframe start after a JC with a good CRC-8, so its own data, if its
-Cm is valid, follows from that multiframe start. A write of its slot-table entry, or of its nested
-entry, clears its history and ends its alarm at once. A JC of an ODU2's member TS is not counted.
+Cm is valid, follows from that multiframe start. A multiframe that brings no JC of the TS holds no
+failed JC and ends no alarm. This happens when a realign at the ingress ends the multiframe before
+the TS's JC frame, or when the context is out of frame over that frame. A write of its slot-table
+entry, or of its nested entry, clears its history and ends its alarm at once. A JC of an ODU2's
+member TS is not counted.
 
 Alarm bits
 ~~~~~~~~~~
@@ -1071,19 +1074,21 @@ Structure
 ~~~~~~~~~
 
 Each tributary keeps three bits: its JC failed in the current multiframe, its JC failed in the one
-before, and its alarm. The direct part sits on the 16 direct lanes, after the engine's lane
-registers and ahead of the bank writer's FIFO registers. The JC's TS is decoded once as its upper
-three and lower four bits, and each tributary's history takes one gate of the two. Beside the
-engine's lane registers the direct part keeps, for every lane, whether the lane's TS is in alarm and
-the residue n mod 4 of its FIFO, for each half of the lanes whether the generator advances, and the
-generator's byte. A lane in alarm then takes the group decoded from its residue, or no group when
-the generator does not advance, and the byte, in place of the engine's, and keeps the engine's slot
-index. In an odd row, rings 8 to 15 start a round one word after rings 0 to 7, so the direct
-generator holds the advance and byte of each ring group's current round. The nested part of each
-context sits on the context's two lanes in the same way, beside its FIFO index decoders and byte
-registers, and takes the context's pair registers, its multiframe start and its decoded JC. Its
-generator has one ring group and an 8-bit phase, starts a round at the pair of quarter 0 and holds
-the advance and byte for the round's other three pairs, and the lanes take that held byte directly.
+before, and its alarm. At every multiframe start the first bit takes the new alarm and not the last
+JC's result, so that a multiframe without a JC of the TS counts as failed while the alarm runs and
+as good otherwise. The direct part sits on the 16 direct lanes, after the engine's lane registers
+and ahead of the bank writer's FIFO registers. The JC's TS is decoded once as its upper three and
+lower four bits, and each tributary's history takes one gate of the two. Beside the engine's lane
+registers the direct part keeps, for every lane, whether the lane's TS is in alarm and the residue n
+mod 4 of its FIFO, for each half of the lanes whether the generator advances, and the generator's
+byte. A lane in alarm then takes the group decoded from its residue, or no group when the generator
+does not advance, and the byte, in place of the engine's, and keeps the engine's slot index. In an
+odd row, rings 8 to 15 start a round one word after rings 0 to 7, so the direct generator holds the
+advance and byte of each ring group's current round. The nested part of each context sits on the
+context's two lanes in the same way, beside its FIFO index decoders and byte registers, and takes
+the context's pair registers, its multiframe start and its decoded JC. Its generator has one ring
+group and an 8-bit phase, starts a round at the pair of quarter 0 and holds the advance and byte for
+the round's other three pairs, and the lanes take that held byte directly.
 
 The contexts keep a generator each, because their ODU2s are independent signals. Their rounds fall
 in different cycles and each generator steps only in the rounds of its own locked frame, so one
@@ -1095,23 +1100,23 @@ to 30, tied low in the frozen design, become registers. The change's registers t
 data and not as load enables, so that synthesis infers no clock gate for them, because a new gate
 would be a new branch of the frozen clock tree.
 
-The change's modules, synthesized alone as the ECO copies them, hold 640 flops and 3,397 cells
+The change's modules, synthesized alone as the ECO copies them, hold 640 flops and 3,550 cells
 without the buffers that ABC inserted, which the ECO leaves out: the direct inserter with its
-generator 2,020 cells and 364 flops, each context's inserter with its generator 477 cells and 82
-flops, and the alarm register 423 cells and 112 flops (run r35). The ECO adds 14 registers for
+generator 2,155 cells and 364 flops, each context's inserter with its generator 486 cells and 82
+flops, and the alarm register 423 cells and 112 flops (run f08). The ECO adds 14 registers for
 response bits 17 to 30 and the gates that join the alarm words to the response register. The
 inserters' and the alarm register's flops hold their values inverted, since every true output of
 the kit's scan flop needs an inverter.
 
-The limit is 5% of the frozen slice's cells. The size check counts 75,221 cells in the slice
-synthesized from the changed RTL against 71,873 for the frozen slice, 3,348 or 4.66% more, within
-the limit by 245 cells (run r35). Synthesis maps the frozen units slightly differently beside the
-change, 48 cells fewer in its report (bank writer -20, engine -37, configuration +21, ODU2 contexts
--12). Without nested ODU0s the change added 2,976 cells, 4.14%. On the frozen global-route
-database the ECO of the earlier form, with 3,633 cells in its modules, added 4,262 cells, 4.76% of
-its 89,603 cells beside fill, decap and taps, which is the figure that the ECO's sign-off goal
-judges (run r35). The ECO has not run on the present form. The change is built as an ECO on the
-frozen slice (document Integration notes, section Late change).
+The limit is 5% of the frozen slice's cells. The size check counts 75,415 cells in the slice
+synthesized from the changed RTL against 71,835 for the frozen slice synthesized by the same tools,
+3,580 or 4.98% more, within the limit by 11 cells (run f08). Synthesis maps the frozen units
+differently beside the change by up to 140 cells from one run to the next, mostly in the bank
+writer, so the margin is within that spread. Without nested ODU0s the change added 2,976 cells,
+4.14% (run r35). On the frozen global-route database the ECO of the earlier form, with 3,633 cells
+in its modules, added 4,262 cells, 4.76% of its 89,603 cells beside fill, decap and taps, which is
+the figure that the ECO's sign-off goal judges (run r35). The ECO has not run on the present form.
+The change is built as an ECO on the frozen slice (document Integration notes, section Late change).
 
 The multiplexers sit on the paths from the engine's and the contexts' lane registers into the bank
 writer's FIFO registers, and the direct lane registers take the ring's alarm and FIFO group through a
@@ -1252,7 +1257,13 @@ words (run e02). Five TS of slice 3 in alarm are written again with their own en
 must start again with its own data on a word boundary (run f05). S6 does not cover a write of a
 nested entry during insertion. The nested alarm bits at 10 contexts are checked by a configuration
 of their own, ``demux_slice_contexts_eco``, whose bench drives a slice with ``NESTED_CONTEXTS`` = 10
-and reads bit 15 of 0x0647 and 0x068F before, during and after insertion (run f06).
+and reads bit 15 of 0x0647 and 0x068F before, during and after insertion (run f06). The same bench
+covers multiframes without a JC (run f08). A realign ends OPU4 multiframe 2 at row 2, word 71 of
+frame 46, before the JC frames of TS 60, in alarm since multiframe 2, and of TS 80, whose JC failed
+in multiframe 1. Context 8 is out of frame over the JC of OPU2 TS 3 in the multiframe after that
+JC failed, and context 5 over the JC of OPU2 TS 8 in the multiframe after its alarm began. After
+these multiframes TS 80 and TS 3 of context 8 must read out of alarm, and TS 60 and TS 8 of context
+5 in alarm on two reads in a row.
 
 In every run every egress calendar start after a reset is checked at calendar count 14, which
 fixes the egress latency. Every word of a direct ODU0 is also checked for the period in which it
