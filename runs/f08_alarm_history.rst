@@ -150,9 +150,9 @@ The run takes 243,560 cycles and 9 s of simulation, against 166,572 cycles and 1
 Function checks
 ---------------
 
-In ``build/eco/tree`` at commit 1ce92f6, ``signoff run CONFIG --only lock,design,bench -j 2``, one
+In ``build/eco/tree`` at commit e576520, ``signoff run CONFIG --only lock,design,bench -j 2``, one
 configuration at a time. The lock check has nothing to compare in the patched copy, which has no
-``../shared/lock``.
+locked limits beside it, and is not applicable there.
 
 .. list-table::
    :header-rows: 1

@@ -221,4 +221,4 @@ r50,slot_switch,repair stage again,10.1,,4.0,,0,,the repair stage's new sections
 ci22,all,continuous integration,,,,,,,clean clone of 174ff2c with an empty home: 10 of 10 steps in 16.7 min
 f08,demux_slice,eco bench at ten contexts,,,,,,,signoff demux_slice_contexts_eco --only lock design bench -j 2: reads after multiframes without a JC (a realign and two contexts out of frame) fail before the alarm history fix (3 of 27 reads) and pass after; 243560 cycles; bench 52 s
 f08,demux_slice,eco size,,,,,,,size check with one set of tools: frozen 71835; changed 75402 before the fix (4.97%) and 75415 with it (4.98%; 11 cells within 5%); bank writer 40014 40064 39926 in the synthesis reports
-f08,all,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=2 at 1ce92f6 in 75.7 min beside the slice's route: slice mutants 29 of 30 and 20 of 20 (lines 100% branches 99.40%); top mutants 28 of 30 and 20 of 20 (lines 99.40% branches 98.43%); ten-context bench passes
+f08,all,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=2 at e576520 in 75.7 min beside the slice's route: slice mutants 29 of 30 and 20 of 20 (lines 100% branches 99.40%); top mutants 28 of 30 and 20 of 20 (lines 99.40% branches 98.43%); ten-context bench passes

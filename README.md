@@ -123,8 +123,8 @@ placement or global-route estimates.
 | mutants caught | 85% of 30, 70% of 20 in control | switch 100%, 100% (r26); slice 90.0%, 100% and top 93.3%, 100% (r33), with three survivors in the slice and two in the top; the top's two and two of the slice's are proved equivalent (r39, r32), the slice's third is argued | r39, r33, r32, r26 | db12c2c, fdb612c, 58ab190 |
 | testbench time, every run | under 40 s together | 34.6 s of simulation for the three runs at the top, with ``resets`` 15.6 to 16.8 s of it, and the bench check 83 s on a loaded machine (f04); before ``resets``, 34.8 s at the top and 44.4 s in the slice's check by sign-off's bench figure, with the machine at a load of about 15 (r33); 15.2 to 25.0 s (the runs side by side, more with the machine loaded) and 47 s before the slice's clock gates were inferred, on the same machine (r26), 98 to 101 s in ci05 | f04, r33, r26 | 7fb4085, db12c2c, 98fd0fb, 58ab190 |
 | bank write schedule | 3 pending pieces, 27 cycles | 3, 27 (`python3 -m model.banks`) | model | 52958e3 |
-| late change, cells added to the slice | at most 5% | 4.98% by the size check (75,415 against 71,835, 11 cells within the limit, less than synthesis varies from run to run); 4.76% of the placed slice's 89,603 cells in the ECO of the earlier form (5.13% by the size check) on the global-route database | f08, r35 | 1ce92f6, 0ed4228, 3376c1d |
-| late change, function | S6 passes and fails on the frozen RTL | S6 passes at both levels with coverage and mutants (slice 29 of 30, top 28 of 30, the survivors the frozen design's; 27 of 30 at the slice in r35), with alarms that end after a good JC and bits cleared by reads at both levels; fails on the frozen RTL; at ten contexts, reads after multiframes without a JC fail before the alarm history fix and pass after it | f08, e02, r35 | 1ce92f6, 0ed4228, 3b97809 |
+| late change, cells added to the slice | at most 5% | 4.98% by the size check (75,415 against 71,835, 11 cells within the limit, less than synthesis varies from run to run); 4.76% of the placed slice's 89,603 cells in the ECO of the earlier form (5.13% by the size check) on the global-route database | f08, r35 | e576520, 0ed4228, 3376c1d |
+| late change, function | S6 passes and fails on the frozen RTL | S6 passes at both levels with coverage and mutants (slice 29 of 30, top 28 of 30, the survivors the frozen design's; 27 of 30 at the slice in r35), with alarms that end after a good JC and bits cleared by reads at both levels; fails on the frozen RTL; at ten contexts, reads after multiframes without a JC fail before the alarm history fix and pass after it | f08, e02, r35 | e576520, 0ed4228, 3b97809 |
 | RTL freeze | declared with the outline | frozen at commit e65ebef (specification, section RTL freeze); outline of r05 not applied | r21, r22 | e65ebef |
 
 The top's whole sign-off run of r25 ended FAIL on its DRC and LVS, both now on the pending list.
