@@ -79,7 +79,7 @@ the ring came out with a reset that acts only with the enable, so its flops shar
 As flops, their reset overrides the enable, and they stay ungated (see below). The top's netlist is
 byte for byte the same with the option. ``signoff run signoff/demux_slice.toml --only
 lock,design,bench -j 4`` passes design (14 of 14) and bench (5 of 5, 105 s). Lock was not compared,
-since the worktree had no ``../shared/lock``.
+since the worktree had no locked limits beside it.
 
 Scan pins in functional mode
 ----------------------------
