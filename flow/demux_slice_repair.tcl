@@ -12,13 +12,16 @@ set route_repair_setup_margin 10
 set route_repair_slew_limit 320
 set route_repair_slew_margin 10
 set route_repair_slew_buffer BUFx4_ASAP7_75t_L
-# nets still over the limit with their drivers at the strongest get a buffer halfway along the wire
-set route_repair_wire_slew 1
-# hold to 5 ps, and to 25 ps below the leaves that the round moves or makes stronger: the route of r50
-# read hold -12.4 ps at FF on 16 endpoints there that the repair had left at +4.6 ps or more, since it
-# cannot time their new wires; 20 ps everywhere asked for 12,312 delay cells (r51)
+# no buffers along wires: on both routes that had them every setup miss lay behind one (r50, 2
+# endpoints at -202.4 ps; r51, the 30 worst paths, at up to -447.8 ps), a BUFx4 that drove every load
+# of a long net from one point, far from its driver at first and halfway along the wire after
+# hold to 5 ps, and to 50 ps below the leaves that the round moves or makes stronger and their feeds'
+# other leaves, since it cannot time their new wires: the route of r50 read hold -12.4 ps at FF on 16
+# endpoints there that the repair had left at +4.6 ps or more, and the route of r51, with 25 ps below
+# the edited leaves alone, -43.4 ps below a leaf that stayed on a moved leaf's old feed; 20 ps
+# everywhere asked for 12,312 delay cells (r51)
 set route_repair_hold_margin 5
-set route_repair_edited_hold_margin 25
+set route_repair_edited_hold_margin 50
 set route_repair_hold_passes 6
 set route_repair_hold_cost {HB1xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 45 HB4xp67_ASAP7_75t_L 75}
 # register clock pins over 60 ps at the typical corner (7 pins, worst 68.6 ps, r49 sign-off): leaf

@@ -237,6 +237,7 @@ note [format "port skew: %d clock buffers ahead of early leaves, %d port registe
 # window, and the figure is written down, since the extracted wires of the old route no longer hold
 set mean [mean_clock_arrival core_clk SS]
 set moved_leaves {}
+set edited_feed_nets {}
 set late_leaves [dict create]
 foreach pin $port_clock_pins {
   if {[clock_pin_latency $pin] <= $mean + $window} continue
@@ -302,6 +303,7 @@ dict for {name leaf} $late_leaves {
     $leaf_input disconnect
     $leaf_input connect $upper_net
     lappend moved_leaves $leaf_name
+    lappend edited_feed_nets $feed_net
     set verdict moved
   }
   note [format "  late leaf %s: latest register %.1f ps, feed %s with %d srams; on %s: %.1f + %.2f ps/um x %.1f um + %.1f + %.1f = %.1f ps, %s" \
@@ -334,6 +336,7 @@ if {[info exists route_repair_clock_slew_limit]} {
     if {$worst >= $route_repair_clock_slew_limit} {
       swap_master $inst $clock_strong
       lappend strengthened_leaves $name
+      lappend edited_feed_nets [[$inst findITerm A] getNet]
       incr strengthened
     }
   }
@@ -516,23 +519,38 @@ proc remove_cell {inst} {
   odb::dbNet_destroy $output_net
 }
 
-# registers below a leaf that the round moved or made stronger have a clock wire or a drive that the
-# timer cannot see until the new route, so a level may give their inputs a hold margin of their own
-# (route_repair_edited_hold_margin, in ps); a uniform margin of 20 ps on the slice asked for 12,312
-# delay cells where 5 ps had asked for 219 (r51)
+# registers below a leaf that the round moved or made stronger, or on the feed net that such a leaf
+# left or loads or below its other leaves, have a clock wire or a drive that the timer cannot see until the new
+# route, so a level may give their inputs a hold margin of their own (route_repair_edited_hold_margin,
+# in ps); a uniform margin of 20 ps on the slice asked for 12,312 delay cells where 5 ps had asked for
+# 219, and the route of r51 missed hold by 43.4 ps at FF below a leaf that stayed on a moved leaf's
+# old feed
 set edited_registers {}
 set edited_margin $route_repair_hold_margin
 if {[info exists route_repair_edited_hold_margin]} {
   set edited_margin [expr {max($route_repair_hold_margin, $route_repair_edited_hold_margin)}]
-  foreach name [concat $moved_leaves $strengthened_leaves] {
+  set edited_leaves [concat $moved_leaves $strengthened_leaves]
+  foreach net $edited_feed_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $clock_cells [$inst getName]]} {
+        lappend edited_leaves [$inst getName]
+      } elseif {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        dict set edited_registers [$inst getName] 1
+      }
+    }
+  }
+  foreach name [lsort -unique $edited_leaves] {
     set output [[$block findInst $name] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
         dict set edited_registers [[$iterm getInst] getName] 1
       }
     }
   }
-  note "hold: [dict size $edited_registers] registers below moved or stronger leaves, held to $edited_margin ps"
+  note "hold: [dict size $edited_registers] registers below moved or stronger leaves and their feeds' other leaves, held to $edited_margin ps"
 }
 proc endpoint_hold_margin {pin} {
   global edited_registers edited_margin route_repair_hold_margin
