@@ -222,3 +222,11 @@ ci22,all,continuous integration,,,,,,,clean clone of 174ff2c with an empty home:
 f08,demux_slice,eco bench at ten contexts,,,,,,,signoff demux_slice_contexts_eco --only lock design bench -j 2: reads after multiframes without a JC (a realign and two contexts out of frame) fail before the alarm history fix (3 of 27 reads) and pass after; 243560 cycles; bench 52 s
 f08,demux_slice,eco size,,,,,,,size check with one set of tools: frozen 71835; changed 75402 before the fix (4.97%) and 75415 with it (4.98%; 11 cells within 5%); bank writer 40014 40064 39926 in the synthesis reports
 f08,all,eco function checks,,,,,,,make eco-bench SIGNOFF_JOBS=2 at e576520 in 75.7 min beside the slice's route: slice mutants 29 of 30 and 20 of 20 (lines 100% branches 99.40%); top mutants 28 of 30 and 20 of 20 (lines 99.40% branches 98.43%); ten-context bench passes
+r51,demux_slice,repair stage (hold margin 20 ps),10.3,,4.6,,,,stopped before its route: 12312 delay cells for a uniform hold margin of 20 ps (219 at 5 ps in r50)
+r51,demux_slice,repair stage,10.4,,4.6,,,,commit 622cd29: 123 registers below moved or stronger leaves held to 25 ps and the rest to 5 ps; 303 delay cells; 26 wire-slew buffers halfway along their wires; on the old route's wires with changed nets ideal
+r51,demux_slice,repair stage route,-447.8,,-43.4,,0,,27 rounds in 3 h 52 min at a peak of 41.9 GB: 96524 37979 34110 6524 2651 1497 879 679 463 301 248 154 86 73 48 40 40 76 53 35 35 13 5 5 4 4 4 then 0; the 30 worst setup paths all behind wire-slew buffers; 15 hold paths at FF below a leaf left on a moved leaf's feed and two banks on it; 68 slew pins at SS; kept aside by FLW-0076 as repair_rejected.odb
+r51,slot_switch,repair session again,20.3,,5.2,,,,commit 622cd29 in a scratch folder at 4 and 8 threads: DEF and netlist byte for byte those of r49 (the database differs in the order of one table)
+r51,slot_switch,early run,,,,,,,signoff 1.6d on the synthesized netlist: exceptions open on the two setup false paths at the scan pins as in r38 r41 r48
+ci23,all,continuous integration,,,,,,,clean clone of 208991f with an empty home beside the slice's route: 9 of 10 steps in 17.1 min; dmx_top.function failed when the kernel stopped a Yosys process of its mutants check for lack of memory
+ci24,all,continuous integration,,,,,,,clean clone of 6f9f9cb with an empty home beside the last rounds of the slice's route: 10 of 10 steps in 15.2 min; the kernel stopped one Yosys process for lack of memory during the run and no step failed
+r51,demux_slice,repair session (no wire-slew buffers),10.4,,4.6,,,,commit 102c533 in a scratch folder on r49's route: 337 registers on or below the edited feeds held to 50 ps; 1040 delay cells; 116 slew pins left by resizing on the old wires; not routed

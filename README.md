@@ -41,15 +41,28 @@ on 109 endpoints, hold -6.0 ps at FF on 13), electrical (320 pins over the slew 
 clocks (port registers up to 114.0 ps from the mean, the egress data registers; clock slew 68.6 ps at
 7 pins at TT); the other 19 passed.
 
-The repair stage on that route (r50, commit 479ff23) moved the nine late egress leaves to the net
-ahead of their feeds, which also clock srams, strengthened 2 leaf buffers, took 457 cells to SLVT,
-resized 246 drivers, added 37 slew buffers and 219 delay cells, and routed the slice again: 29 rounds
-in 3 h 13 min leave 1 violation (an M3 spacing to VSS). That route read setup -202.4 ps on 2
-endpoints, each behind a slew buffer that stood at the far end of a long wire, and hold -12.4 ps at
-FF on 16 endpoints, so the stage kept it aside and the slice's final database is still r49's. The
-flow now puts such buffers halfway along the wire and repairs the slice's hold to 20 ps (commits
-ae46875, 8ebb6a4); that repair has not run. A sign-off run of the kept-aside route, in a second
-checkout, is recorded in runs/r50_slice_route_repair.rst.
+The repair stage on that route moves the late egress leaves to the net ahead of their feeds, which
+also clock srams, strengthens leaf buffers whose clock pins are slow, takes cells on failing paths to
+SLVT, resizes slow drivers and adds delay cells for hold; its route removes every signal wire and
+routes the slice again. Its two runs each left a route that the stage kept aside for its timing (the
+slice's final database is still r49's):
+
+- r50 (commit 479ff23): 29 rounds, 1 violation (an M3 spacing to VSS); setup -202.4 ps on 2
+  endpoints and hold -12.4 ps at FF on 16 (runs/r50_slice_route_repair.rst, with a sign-off run of
+  that route in a second checkout);
+- r51 (commit 622cd29): 303 delay cells, setup +10.4 ps and hold +4.6 ps at FF on the old route's
+  wires; 27 rounds (3 h 52 min, 41.9 GB) and no violation, the slice's first clean route, but setup
+  -447.8 ps on 52 endpoints and hold -43.4 ps at FF on 15 (runs/r51_slice_repair_route.rst).
+
+Every setup miss of both lay behind a buffer that the repair had put along a long wire, and every
+hold miss below a clock feed whose leaves it had moved or made stronger, which it times without
+wires. The slice's repair therefore adds no buffers along wires, and holds every register and bank
+on or below those feeds to 50 ps and the rest to 5 ps (commit 102c533); its repair session on r49's route
+in a scratch folder added 1,040 delay cells and read setup +10.4 ps, hold +4.6 ps at FF and 116 pins
+over the slew limit on the old wires, and its route has not run. A clean route by that repair still
+leaves the slice's clocks check open on port skew (64.0 ps against 47.05 ps on r50's route) and its
+electrical check on slew; the tree-stage fix of the port skew is the switch's `sram_clock_buffer`,
+which means building the slice again from its tree.
 
 The top was built again on the r49 partitions in r49 (setup -34.7 ps and hold -28.2 ps on
 global-route parasitics, as in r47, where its detailed route left 0 violations); its detailed route
@@ -90,7 +103,7 @@ placement or global-route estimates.
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's route of r50 read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (its own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r50, r49, r46 | 479ff23, 0dd5b24, 5f72523 |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's routes read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (r50) and -447.8 ps on 52 and -43.4 ps at FF on 15 (r51) (their own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r51, r50, r49, r46 | 622cd29, 479ff23, 0dd5b24, 5f72523 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
@@ -103,7 +116,7 @@ placement or global-route estimates.
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
 | global-route overflow | none | slice 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r49, r42, r40, r37, r30, r34, r26, r25 | 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r50, r49, r46, r47 | 479ff23, 0dd5b24, 5f72523, 491fb9a |
+| detailed routing violations | none | slice 0 after 27 rounds of the repair stage's route, kept aside for its timing (r51, 96,524 after the first), 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r51, r50, r49, r46, r47 | 622cd29, 479ff23, 0dd5b24, 5f72523, 491fb9a |
 | shorts in the stream (sign-off lvs) | none | slice 1, VDD to a signal net at the route's last violation (r49; 93 in r46); switch none (r49); top not judged since r25, when it had one VDD-to-VSS short | r49, r46, r25 | 0dd5b24, 5f72523, e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
@@ -134,7 +147,8 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The slice's routes leave 1 or 2 violations, M3 spacings or a short to the grid's VSS or
+- Routing. The repair stage's route of r51 left no violation after 27 rounds (kept aside for its
+  timing). The slice's other routes leave 1 or 2 violations, M3 spacings or a short to the grid's VSS or
   VDD inside the bank writer's byte-select mux region (x 50 to 125 um, y 20 to 60 um): 2 after 25
   rounds (r49), 1 after 29 (r50). Most violations of the middle rounds lie there too, 1,603 of 1,807
   after round 5 in r49, where the cells are dense in pins though not in area (40.7%) and the global
@@ -147,9 +161,12 @@ floorplan settings in CI.
   north-west corner (92 at 2.7 um), for a reason not found (r42).
 - Timing. The switch meets setup and hold at every corner with the repair stage on the routed
   database (r46, r49). The slice's repair of r50 met setup (+10.4 ps) and hold (+4.6 ps at FF) on
-  the old route's wires and missed both on its own route (-202.4 ps and -12.4 ps, see Status); the
-  repair as now committed has not run. Its timing of the nets that it changes is ideal until they
-  are routed, which is where the r50 route's misses came from.
+  the old route's wires and missed both on its own route (-202.4 ps and -12.4 ps, see Status). Its
+  timing of the nets that it changes is ideal until they are routed, which is where the r50 route's
+  misses came from, and of r51's route (hold -43.4 ps at FF below a leaf whose feed a moved leaf
+  left); the wire-slew buffers that it put along long nets cost the r50 and r51 routes their setup
+  (-202.4 and -447.8 ps), so the slice's repair no longer adds them, and its slew misses (320 pins at
+  SS on r49's route) have no repair that holds on a routed database.
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
