@@ -120,4 +120,6 @@ Other runs
   the commit.
 - ci24: a clean clone of 6f9f9cb with an empty home, beside the route's last rounds (36.5 GB): 10 of
   10 steps passed in 15.2 min. The kernel stopped one Yosys process for lack of memory during it,
-  and no step failed; no trial ran with the machine to itself.
+  and no step failed.
+- ci25: a clean clone of 21538fe with an empty home and the machine to itself: 10 of 10 steps
+  passed in 14.7 min.

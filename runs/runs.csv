@@ -230,3 +230,4 @@ r51,slot_switch,early run,,,,,,,signoff 1.6d on the synthesized netlist: excepti
 ci23,all,continuous integration,,,,,,,clean clone of 208991f with an empty home beside the slice's route: 9 of 10 steps in 17.1 min; dmx_top.function failed when the kernel stopped a Yosys process of its mutants check for lack of memory
 ci24,all,continuous integration,,,,,,,clean clone of 6f9f9cb with an empty home beside the last rounds of the slice's route: 10 of 10 steps in 15.2 min; the kernel stopped one Yosys process for lack of memory during the run and no step failed
 r51,demux_slice,repair session (no wire-slew buffers),10.4,,4.6,,,,commit 102c533 in a scratch folder on r49's route: 337 registers on or below the edited feeds held to 50 ps; 1040 delay cells; 116 slew pins left by resizing on the old wires; not routed
+ci25,all,continuous integration,,,,,,,clean clone of 21538fe with an empty home and the machine to itself: 10 of 10 steps in 14.7 min
