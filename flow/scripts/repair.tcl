@@ -434,47 +434,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {$changed == 0} break
 }
 
-# wire slew
-# a net whose loads are still over the limit once its driver is at its strongest, or buffered beside,
-# takes its slew from the wire, as on the slice, where 116 of 320 pins stayed over after four passes of
-# the above (r50); a buffer halfway between the driver and the middle of the loads that are over takes
-# them, so that the long wire is cut in two. In r50 the buffer stood at the middle of those loads, at
-# the far end of the wire, whose delay then stayed whole and reached the buffer with a slow slew: two
-# such buffers took 389 and 311 ps, 80 and 114 um from their drivers, and the route came out at -202.4
-# ps of setup. the net's extracted wire no longer holds once its loads change, so there is one pass.
-# only a level that sets route_repair_wire_slew takes this step
-set wire_buffers 0
-if {[info exists route_repair_wire_slew]} {
-  set over [dict create]
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $slew_limit} continue
-    set db_pin [sta::sta_to_db_pin $pin]
-    set net [$db_pin getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $clock_cells [[$driver getInst] getName]]} continue
-    dict lappend over [$net getName] $db_pin
-  }
-  dict for {name pins} $over {
-    set net [$block findNet $name]
-    set xs 0.0
-    set ys 0.0
-    foreach db_pin $pins {
-      set box [$db_pin getBBox]
-      set xs [expr {$xs + [micron_of [$box xMin]]}]
-      set ys [expr {$ys + [micron_of [$box yMin]]}]
-    }
-    set count [llength $pins]
-    set driver_box [[$net getFirstOutput] getBBox]
-    set x [expr {([micron_of [$driver_box xMin]] + $xs / $count) / 2.0}]
-    set y [expr {([micron_of [$driver_box yMin]] + $ys / $count) / 2.0}]
-    insert_cell $route_repair_slew_buffer repair_wire_[incr wire_buffers] $net $pins $x $y
-  }
-}
 unset_case_analysis [get_ports $free_test_controls]
-note "slew: $resized drivers resized, $buffered buffers beside drivers, $wire_buffers buffers along wires over the limit"
+note "slew: $resized drivers resized, $buffered buffers beside drivers"
 report_repair_figures slew
 
 # hold by delay cells at the failing inputs
@@ -519,12 +480,12 @@ proc remove_cell {inst} {
   odb::dbNet_destroy $output_net
 }
 
-# registers below a leaf that the round moved or made stronger, or on the feed net that such a leaf
-# left or loads or below its other leaves, have a clock wire or a drive that the timer cannot see until the new
-# route, so a level may give their inputs a hold margin of their own (route_repair_edited_hold_margin,
-# in ps); a uniform margin of 20 ps on the slice asked for 12,312 delay cells where 5 ps had asked for
-# 219, and the route of r51 missed hold by 43.4 ps at FF below a leaf that stayed on a moved leaf's
-# old feed
+# registers below a leaf that the round moved or made stronger, on the feed net that a moved leaf left
+# or a stronger leaf loads, or below that net's other leaves, have a clock wire or a drive that the
+# timer cannot see until the new route, so a level may give their inputs a hold margin of their own
+# (route_repair_edited_hold_margin, in ps); a uniform margin of 20 ps on the slice asked for 12,312
+# delay cells where 5 ps had asked for 219, and the route of r51 missed hold by 43.4 ps at FF below a
+# leaf that stayed on a moved leaf's old feed
 set edited_registers {}
 set edited_margin $route_repair_hold_margin
 if {[info exists route_repair_edited_hold_margin]} {
