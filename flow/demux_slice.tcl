@@ -37,7 +37,29 @@ set late_change_room 10.800
 # at 5.4 um the global route overflowed 41,945 edges in the north-west corner, against 92 (r42)
 set core_strap_pitch 2.7
 
+# clock tree
+# the tree builder's own tree clocked the slice's srams from 180 ps and its registers up to 525 ps at SS
+# (r49), and the sram clock pins loaded the feeds of the egress leaves, whose port registers sign-off
+# read up to 114 ps from the mean against 47.05 (r49); the slice takes the switch's tree: a register more
+# than 20 um from its leaf buffer moves to a nearer leaf of at most 14 registers, a net that feeds
+# leaves takes at most 16 of them, each clock gate hangs on the register tree at 0.5 ps per um from its
+# tap, and each sram clock pin has a buffer of its own, aimed 40 ps ahead of the registers' mean
+set clock_leaf_reach 20
+set clock_leaf_limit 14
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_feed_limit 16
+set clock_gate_tap_weight 0.5
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 40
+set sram_buffer_delay 30
+set sram_tap_weight 0.5
+
 # placement
+# repairs keep slew 40% below the limit and setup 30 ps above at the tree: the routed slice read 320
+# pins over the slew limit (worst a load gate's enable at 596 ps) and setup -62.5 ps on 109 endpoints,
+# where global-route parasitics had read +0.1 ps (r49)
+set repair_slew_margin 40
+set tree_setup_margin 30
 # scan port bits of this level's own chains
 set scan_bits {0 1 2 3 4 5 6 7}
 set top_routing_layer M6
@@ -56,3 +78,8 @@ set placement_padding {AO222x2_ASAP7_75t_* 1}
 # the slice's long nets are repaired on global-route parasitics, since the placement's estimates missed
 # them by several hundred picoseconds (r30)
 set groute_repair 1
+# with the same slew margin, a setup margin of 30 ps and a hold margin of 10 ps: the hold repair there
+# ended at +0.0 ps, the placement after it left -6.2 ps, and the route read -6.0 ps at FF (r49)
+set groute_slew_margin 40
+set groute_setup_margin 30
+set groute_hold_margin 10

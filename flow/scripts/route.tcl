@@ -45,15 +45,29 @@ global_route -congestion_report_file $out/reports/route_congestion.rpt -congesti
 # nets that detailed placement moves; they allow the congestion that the full route left, since without
 # it the first one stopped with GRT-0232 and the setup repair after it ran for three hours (r37); their
 # congestion goes into the full route's report, route_congestion.rpt
+# a level may give this repair a slew margin, a setup margin and a hold margin of its own, for what
+# the detailed route adds to the global route's estimates
 if {[info exists groute_repair]} {
+  set design_options {}
+  if {[info exists groute_slew_margin]} {
+    set design_options [list -slew_margin $groute_slew_margin]
+  }
+  set setup_options {}
+  if {[info exists groute_setup_margin]} {
+    set setup_options [list -setup_margin $groute_setup_margin]
+  }
+  set hold_options {}
+  if {[info exists groute_hold_margin]} {
+    set hold_options [list -hold_margin $groute_hold_margin]
+  }
   estimate_parasitics -global_routing
-  repair_design
+  repair_design {*}$design_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 0 -max_passes 50
-  repair_timing -hold -max_buffer_percent 10
+  repair_timing -setup -repair_tns 0 -max_passes 50 {*}$setup_options
+  repair_timing -hold -max_buffer_percent 10 {*}$hold_options
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
