@@ -350,10 +350,11 @@ if {[info exists clock_gate_tap_weight]} {
     }
   }
   estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk SS]
   foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
     utl::info FLW 63 [format "%s on %s, its registers at %.1f ps against the mean %.1f" [$gate getName] \
-      [[[$gate findITerm CLK] getNet] getName] [gated_mean $gate] [mean_clock_arrival core_clk SS]]
+      [[[$gate findITerm CLK] getNet] getName] [gated_mean $gate] $mean]
   }
   utl::info FLW 64 "$removed feed buffers of the clock gates removed"
 }
