@@ -39,16 +39,12 @@ set core_strap_pitch 2.7
 
 # clock tree
 # the tree builder's own tree clocked the slice's srams from 180 ps and its registers up to 525 ps at SS
-# (r49), and the sram clock pins loaded the feeds of the egress leaves, whose port registers sign-off
-# read up to 114 ps from the mean against 47.05 (r49); the slice takes the switch's tree: a register more
-# than 20 um from its leaf buffer moves to a nearer leaf of at most 14 registers, a net that feeds
-# leaves takes at most 16 of them, each clock gate hangs on the register tree at 0.5 ps per um from its
-# tap, and each sram clock pin has a buffer of its own, aimed 40 ps ahead of the registers' mean
-set clock_leaf_reach 20
-set clock_leaf_limit 14
-set clock_leaf_buffer BUFx8_ASAP7_75t_L
-set clock_feed_limit 16
-set clock_gate_tap_weight 0.5
+# (r49), and the sram clock pins, 25 fF each, loaded the feeds of the egress leaves, whose port
+# registers sign-off read up to 114 ps from the mean against 47.05 (r49); each sram clock pin therefore
+# has a buffer of its own, aimed 40 ps ahead of the registers' mean, as on the switch. the switch's
+# regrouped leaves and clock gates on the register tree spread the slice's port registers from 75 ps
+# ahead of the mean to 39 ps after it on placement estimates, where the builder's leaves held them
+# within 2 to 74 ps after it (r52), so the slice keeps the builder's leaves and gate branches
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 40
 set sram_buffer_delay 30
