@@ -269,7 +269,10 @@ its leaves' pins; two rounds of both precede the last pairing. Taking the leaves
 the nearest driver with room, had filled the near drivers first and left the last leaves on drivers
 up to 78 um away, and one such leaf clocked the input registers 91 ps after the reference register at
 FF once routed (r41); with the pairing in order of distance the farthest leaf is 53 um from its
-driver, and the routed port registers lie within 42.6 ps of the mean (r43).
+driver, and the routed port registers lie within 42.6 ps of the mean (r43). The slice keeps the
+tree builder's leaves: with the switch's regrouping and clock gates its port registers spread from
+74.6 ps ahead of the register mean to 39.6 ps after it on placement estimates, where the builder's
+leaves hold them within 22.9 ps ahead and 23.5 ps after it (r52, both with the SRAM buffers below).
 
 The tree builder feeds the clock gates through a tree of their own, a chain of delay buffers with
 little wire. On the switch that chain matched the registers on placement estimates, but its gated
@@ -280,7 +283,7 @@ therefore joins the register tree net whose latency plus the gated branch's own 
 to the register mean, at a cost of 0.5 ps per um from the net's driver. A second pass corrects each
 choice by the branch delay that the first one measured, and the feed buffers left without loads are
 removed. Gated and free registers then share the upper tree and its routed wires. No SRAM is hung
-on a net below a clock gate.
+on a net below a clock gate. The slice's clock gates keep the builder's branches.
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
 would otherwise put the SRAMs on a separate macro tree, clocked far from the registers that feed
@@ -288,10 +291,11 @@ them. Once the register tree exists, each SRAM clock pin joins the nearest tree 
 buffers, one buffer stage ahead of the registers around it. The SRAM is then clocked earlier than the
 registers that drive its inputs, which adds hold margin at its inputs (the SRAM views ask for about
 50 ps of hold) and setup margin on its read path. On the switch that hookup made the leaves below
-each SRAM up to 100 ps late, since an SRAM clock pin loads its net with 25 fF. Each of the switch's
-SRAM clock pins therefore has a BUFx8 of its own, which joins the tree net whose latency plus the
-buffer's delay comes nearest to 40 ps ahead of the register mean, and a second pass corrects each
-choice by the delay that the first one measured.
+each SRAM up to 100 ps late, since an SRAM clock pin loads its net with 25 fF, and on the slice the
+routed egress port registers below such feeds came 114.0 ps after the mean (r49). Each SRAM clock pin
+of the switch and of the slice therefore has a BUFx8 of its own, which joins the tree net whose
+latency plus the buffer's delay comes nearest to 40 ps ahead of the register mean, and a second pass
+corrects each choice by the delay that the first one measured.
 
 At the top, the partitions' clock pins leave the net as well, since the tree builder balanced the
 top's registers against the partitions' insertion delay and overshot. Each partition gets a trunk of
@@ -304,9 +308,11 @@ instances.
 
 After the tree, the constraints are read again, so the port budgets count from the mean clock
 arrival of the registers at each corner. Hold is repaired at SS and FF with a margin of 10 ps, with
-the HB delay cells allowed. The switch's repairs at placement and after the tree keep slew 40% below
-its limit and setup 30 ps above zero, since its routed wires read up to twice the slew that
-placement estimated. The test controls stay free in the flow so that shift paths are timed,
+the HB delay cells allowed. The switch's and the slice's repairs at placement and after the tree keep
+slew 40% below the limit and setup 30 ps above zero, since the switch's routed wires read up to twice
+the slew that placement estimated, and the slice's routed wires read 320 pins over the slew limit and
+setup -62.5 ps where global-route parasitics had read +0.1 ps (r49). The slice's repair on
+global-route parasitics keeps the same slew margin, setup 30 ps and hold 10 ps above zero. The test controls stay free in the flow so that shift paths are timed,
 but no hold check starts from them, because every sign-off mode holds them constant.
 
 Routing

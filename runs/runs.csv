@@ -205,7 +205,7 @@ ci19,all,continuous integration,,,,,,,clean clone of f645e87 with an empty home:
 r48,demux_slice,route stage,0.1,0.0,-6.2,76,,,c0ee08d from an empty build folder at 7 threads with placement padding at the AO222x2 byte-select muxes: 76 overflowed edges (M4 63) at the bank column x 217 to 220 um; wirelength 1321264 um; 762 hold buffers
 r48,demux_slice,detailed route,,,,,,,8 threads: 96978 38576 35055 after rounds 0 to 2; the machine was shut down in round 3
 r49,slot_switch,signoff,16.3,,4.0,,0,20331.8,rebuild of 0dd5b24 from an empty build folder at 7 threads in 45 min: SIGNOFF PASS with 29 passed and lock judged; 123.93 mW
-r49,demux_slice,route stage,0.1,0.0,-6.2,76,,,rebuild of 0dd5b24 (the flow of c0ee08d) from an empty build folder at 7 threads in 60 min: r48's figures to the unit (wirelength 1321264 um, 762 hold buffers)
+r49,demux_slice,route stage,0.1,0.0,-6.2,76,,,rebuild of 0dd5b24 (the flow of c0ee08d) from an empty build folder at 7 threads in 60 min: r48's figures to the unit (wirelength 1321264 um and 762 hold buffers)
 r49,demux_slice,detailed route,,,,,2,,25 rounds in 3 h 50 min at a peak of 40.3 GB: 96978 38576 35055 7183 3450 1807 1049 840 594 400 228 137 106 60 27 18 18 18 16 16 16 4 4 2 2; the two left on M3 at x 69.0 y 53.5 um (a spacing to VSS and a short to VDD); the repair stage passed the route on unchanged
 ci20,all,continuous integration,,,,,,,clean clone of 0dd5b24 with an empty home and SIGNOFF_JOBS=2: 10 of 10 steps in 38.3 min beside the slice's detailed route (40 GB) on a new machine
 r49,demux_slice,signoff,-62.5,-1804,-6.0,,2,,partial when recorded: 19 of 23 ended checks pass (rtl coverage power among them); lvs (1 short VDD to the net of the last violation) slack electrical (320 slew pins at SS) clocks (114.0 ps port skew) open; drc ir mutants not ended; repair stage not taken
@@ -231,3 +231,10 @@ ci23,all,continuous integration,,,,,,,clean clone of 208991f with an empty home 
 ci24,all,continuous integration,,,,,,,clean clone of 6f9f9cb with an empty home beside the last rounds of the slice's route: 10 of 10 steps in 15.2 min; the kernel stopped one Yosys process for lack of memory during the run and no step failed
 r51,demux_slice,repair session (no wire-slew buffers),10.4,,4.6,,,,commit 102c533 in a scratch folder on r49's route: 337 registers on or below the edited feeds held to 50 ps; 1040 delay cells; 116 slew pins left by resizing on the old wires; not routed
 ci25,all,continuous integration,,,,,,,clean clone of 21538fe with an empty home and the machine to itself: 10 of 10 steps in 14.7 min
+r52,demux_slice,tree (switch's leaves and gates),9.5,,-6.8,,,,commit 55b4cb7: the switch's regrouped leaves and gates on the register tree with sram buffers; 6733 hold buffers; port registers -74.6 to +39.6 ps from the mean on placement parasitics (157 of 324 outside 47.05 ps); stopped at its global route
+r52,demux_slice,tree,1.3,,2.7,,,,commit 5b6c6d1: builder's leaves and gate branches and a BUFx8 at each sram clock pin; 5244 hold buffers; port registers -22.9 to +23.5 ps from the mean on placement parasitics (r49's tree +2.1 to +73.5 ps)
+r52,demux_slice,global route,17.6,0.0,9.6,91,,,slew margin 40%: 612 violations and 1126 buffers in 573 nets; setup margin 30 ps: 807 cells resized; hold margin 10 ps: 453 buffers; 74 minutes
+r52,slot_switch,signoff,16.3,,4.0,,0,,built again from its global route at 7 threads (route.tcl changed) with r49's repair figures; SIGNOFF PASS with 28 checks passed with the lock in 10 minutes; figures recorded equal to r49's
+ci26,all,continuous integration,,,,,,,clean clone of 5b6c6d1 with an empty home beside the slice's global route: 10 of 10 steps in 15.1 min
+r52,demux_slice,detailed route,,,,,0,,12 threads in 2 h 9 min at a peak of 42.6 GB: 97888 38802 35587 7921 3300 1714 963 536 343 240 112 56 31 26 26 26 1 1 1 then 0 after round 19
+r52,demux_slice,routed figures (own extraction),-9.2,,1.5,,0,,scratch script on 5_route.odb: 8 setup endpoints at SS; hold +18.5 ps at SS; 130 pins over the slew limit at SS (worst a write load gate enable at 565.2 ps); port registers within 31.0 ps of the mean; 15 register clock pins over 65 ps at SS; not a sign-off run

@@ -25,44 +25,34 @@ top with the partitions' streams of r46 in place (r47).
 
 ## Status
 
-The design is not signed off. `slot_switch` is: its whole `signoff run` ends SIGNOFF PASS with 29
-checks passed, the lock among them (run r49, commit 0dd5b24, rebuilt from an empty build folder with
-the figures of r46 and r48). Its route stage repairs slew, setup and hold on global-route
+The design is not signed off. `slot_switch` is: its whole `signoff run` ends SIGNOFF PASS with 28
+checks passed, the lock among them (run r52, commit 5b6c6d1, built again from its global route with
+the figures of r49 and r46). Its route stage repairs slew, setup and hold on global-route
 parasitics, and the repair stage on the routed database then gives the configuration inputs 22 delay
 cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no pin over the slew
 limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
 
-`demux_slice` holds the route of r49 (commit 0dd5b24): one free site on each side of its AO222x2
-byte-select muxes in detailed placement, 76 overflowed edges at global route, setup +0.1 ps and hold
--6.2 ps on global-route parasitics, and a detailed route of 25 rounds (3 h 50 min, 40.3 GB) that
-leaves 2 violations on M3 at one spot, one a short to VDD. Its whole `signoff run` of r49 judged 23
-checks before drc, IR and mutants had ended: open were lvs (that short), slack (setup -62.5 ps at SS
-on 109 endpoints, hold -6.0 ps at FF on 13), electrical (320 pins over the slew limit at SS) and
-clocks (port registers up to 114.0 ps from the mean, the egress data registers; clock slew 68.6 ps at
-7 pins at TT); the other 19 passed.
+`demux_slice` was built again in r52 (commit 5b6c6d1). Each of its sram clock pins now has a buffer
+of its own at the tree stage, as the switch's do, and its repairs before routing keep margins: slew
+40% below the limit at placement, after the tree and on global-route parasitics, setup 30 ps above
+zero after the tree and on global-route parasitics, and hold 10 ps there. On placement parasitics its
+port registers lie from 23.7 ps ahead of the register mean to 22.2 ps after it, where r49's tree put
+the egress data registers up to 73.5 ps after it (114.0 ps by sign-off once routed, against 47.05 ps),
+and its global-route stage ends at setup +17.6 ps and hold +9.6 ps (r49: +0.1 and -6.2 ps, then setup
+-62.5 ps, hold -6.0 ps at FF and 320 pins over the slew limit once routed). Its detailed route leaves no violation after 19 rounds
+(2 h 9 min at 12 threads), and on its own extraction, read by a scratch script, misses setup by 9.2 ps
+on 8 endpoints at SS, meets hold (+1.5 ps at FF), keeps the port registers within 31.0 ps of the
+mean and has 130 pins over the slew limit at SS; its repair stage has not run. No sign-off
+run has judged a slice since r49, whose whole `signoff run` left lvs, slack, electrical and clocks
+open (signoff/pending).
 
-The repair stage on that route moves the late egress leaves to the net ahead of their feeds, which
-also clock srams, strengthens leaf buffers whose clock pins are slow, takes cells on failing paths to
-SLVT, resizes slow drivers and adds delay cells for hold; its route removes every signal wire and
-routes the slice again. Its two runs each left a route that the stage kept aside for its timing (the
-slice's final database is still r49's):
-
-- r50 (commit 479ff23): 29 rounds, 1 violation (an M3 spacing to VSS); setup -202.4 ps on 2
-  endpoints and hold -12.4 ps at FF on 16 (runs/r50_slice_route_repair.rst, with a sign-off run of
-  that route in a second checkout);
-- r51 (commit 622cd29): 303 delay cells, setup +10.4 ps and hold +4.6 ps at FF on the old route's
-  wires; 27 rounds (3 h 52 min, 41.9 GB) and no violation, the slice's first clean route, but setup
-  -447.8 ps on 52 endpoints and hold -43.4 ps at FF on 15 (runs/r51_slice_repair_route.rst).
-
-Every setup miss of both lay behind a buffer that the repair had put along a long wire, and every
-hold miss below a clock feed whose leaves it had moved or made stronger, which it times without
-wires. The slice's repair therefore adds no buffers along wires, and holds every register and bank
-on or below those feeds to 50 ps and the rest to 5 ps (commit 102c533); its repair session on r49's route
-in a scratch folder added 1,040 delay cells and read setup +10.4 ps, hold +4.6 ps at FF and 116 pins
-over the slew limit on the old wires, and its route has not run. A clean route by that repair still
-leaves the slice's clocks check open on port skew (64.0 ps against 47.05 ps on r50's route) and its
-electrical check on slew; the tree-stage fix of the port skew is the switch's `sram_clock_buffer`,
-which means building the slice again from its tree.
+The repair stage on a routed database moves late egress leaves to the net ahead of their feeds,
+strengthens slow leaf buffers, takes cells on failing paths to SLVT, resizes slow drivers and adds
+delay cells for hold; its route removes every signal wire and routes the level again. On the slice
+its routes of r50 and r51 were kept aside for their timing (setup -202.4 and -447.8 ps behind the
+buffers that it had put along long wires, which it no longer adds, and hold -12.4 and -43.4 ps at FF
+below clock feeds that it had edited, which it now holds to 50 ps; runs/r50_slice_route_repair.rst,
+runs/r51_slice_repair_route.rst). It has not run on r52's route.
 
 The top was built again on the r49 partitions in r49 (setup -34.7 ps and hold -28.2 ps on
 global-route parasitics, as in r47, where its detailed route left 0 violations); its detailed route
@@ -102,21 +92,21 @@ placement or global-route estimates.
 | placed setup slack, `slot_switch` | no worse than -47 ps | -0.1 ps | r25 | e65ebef |
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
-| setup and hold after the clock tree, `demux_slice` | met | -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r20, r18 | 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's routes read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (r50) and -447.8 ps on 52 and -43.4 ps at FF on 15 (r51) (their own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r51, r50, r49, r46 | 622cd29, 479ff23, 0dd5b24, 5f72523 |
+| setup and hold after the clock tree, `demux_slice` | met | +1.3 ps setup and +2.7 ps hold after 5,244 hold buffers, with a buffer at each sram clock pin and a setup margin of 30 ps (r52); -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r52, r20, r18 | 5b6c6d1, 4478823, f7581fe |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | not judged by sign-off since r49; on the route of r52 a scratch script's extraction reads setup -9.2 ps at SS (8 endpoints) and hold +1.5 ps at FF, before the repair stage (r52); func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's routes read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (r50) and -447.8 ps on 52 and -43.4 ps at FF on 15 (r51) (their own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r52, r51, r50, r49, r46 | 5b6c6d1, 622cd29, 479ff23, 0dd5b24, 5f72523 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 29 checks passed with the lock (r49; 27 in r46 in a second checkout without the lock); not ended at the slice when recorded, 19 of 23 ended checks passing, with lvs, slack, clocks and electrical open and drc, IR, mutants and the verdict not ended (r49); FAIL with 20 passed in r46 | r49, r46 | 0dd5b24, 7fe589c |
+| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 28 checks passed with the lock (r52, built again from its global route; 29 in r49, 27 in r46 in a second checkout without the lock); not ended at the slice when recorded, 19 of 23 ended checks passing, with lvs, slack, clocks and electrical open and drc, IR, mutants and the verdict not ended (r49); FAIL with 20 passed in r46 | r52, r49, r46 | 5b6c6d1, 0dd5b24, 7fe589c |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW (r25), switch 123.93 mW (r49, at the bench's present workload; 118.98 mW in r46) (runs/signoff.csv) | r49, r25 | 0dd5b24, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.444% (r46; 0.408% in r34, VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r46, r25 | 7fe589c, e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
-| setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r37, r30 | 49e7a32 |
-| global-route overflow | none | slice 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r49, r42, r40, r37, r30, r34, r26, r25 | 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 0 after 27 rounds of the repair stage's route, kept aside for its timing (r51, 96,524 after the first), 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r49, r46); top none on the partitions of r46 (r47) | r51, r50, r49, r46, r47 | 622cd29, 479ff23, 0dd5b24, 5f72523, 491fb9a |
+| setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +17.6 ps setup and +9.6 ps hold after the route stage's repair with a slew margin of 40%, a setup margin of 30 ps and a hold margin of 10 ps (r52); +0.1 ps setup, TNS 0, hold -6.2 ps without margins (r49); +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r52, r49, r37, r30 | 5b6c6d1, 0dd5b24, 49e7a32 |
+| global-route overflow | none | slice 91 edges (72 on M4) with a buffer at each sram clock pin and the repair margins (r52), 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r52, r49, r42, r40, r37, r30, r34, r26, r25 | 5b6c6d1, 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
+| detailed routing violations | none | slice 0 after 19 rounds of the route stage (r52, 97,888 after the first, 12 threads), 0 after 27 rounds of the repair stage's route, kept aside for its timing (r51, 96,524 after the first), 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r52, r49, r46); top none on the partitions of r46 (r47) | r52, r51, r50, r49, r46, r47 | 5b6c6d1, 622cd29, 479ff23, 0dd5b24, 5f72523, 491fb9a |
 | shorts in the stream (sign-off lvs) | none | slice 1, VDD to a signal net at the route's last violation (r49; 93 in r46); switch none (r49); top not judged since r25, when it had one VDD-to-VSS short | r49, r46, r25 | 0dd5b24, 5f72523, e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
@@ -147,26 +137,28 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The repair stage's route of r51 left no violation after 27 rounds (kept aside for its
-  timing). The slice's other routes leave 1 or 2 violations, M3 spacings or a short to the grid's VSS or
-  VDD inside the bank writer's byte-select mux region (x 50 to 125 um, y 20 to 60 um): 2 after 25
-  rounds (r49), 1 after 29 (r50). Most violations of the middle rounds lie there too, 1,603 of 1,807
-  after round 5 in r49, where the cells are dense in pins though not in area (40.7%) and the global
-  route sees no overflow; one free site on each side of the AO222x2 cells did not change that (r49
-  against r46). A router session on a routed database computes pin access again among the old wires,
-  logs DRT-1231 and routes every net again from its guide (r50, with and without -no_pin_access), so
-  no stage mends the last violations of a route on its database, and the ECO's route removes every
-  signal wire as the repair stage does; each such route of the slice takes over 3 hours. The grid was
-  tried with the M5 straps 5.4 um apart, and the global route then overflowed 41,945 edges in the
-  north-west corner (92 at 2.7 um), for a reason not found (r42).
+- Routing. The slice's route stage of r52 left no violation after 19 rounds (2 h 9 min at 12
+  threads, 42.6 GB), as did the repair stage's route of r51 after 27 (kept aside for its timing).
+  Its earlier routes left 1 or 2 violations, M3 spacings or a short to the grid's VSS or VDD inside
+  the bank writer's byte-select mux region (x 50 to 125 um, y 20 to 60 um): 2 after 25 rounds (r49),
+  1 after 29 (r50), where the cells are dense in pins though not in area (40.7%) and the global route
+  sees no overflow. A router session on a routed database computes pin access again among the old
+  wires, logs DRT-1231 and routes every net again from its guide (r50, with and without
+  -no_pin_access), so no stage mends the last violations of a route on its database, and the repair
+  stage's and the ECO's routes remove every signal wire; each such route of the slice takes about 2
+  hours at 12 threads and over 3 hours at 8. The grid was tried with the M5 straps 5.4 um apart, and
+  the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um), for a
+  reason not found (r42).
 - Timing. The switch meets setup and hold at every corner with the repair stage on the routed
-  database (r46, r49). The slice's repair of r50 met setup (+10.4 ps) and hold (+4.6 ps at FF) on
-  the old route's wires and missed both on its own route (-202.4 ps and -12.4 ps, see Status). Its
-  timing of the nets that it changes is ideal until they are routed, which is where the r50 route's
-  misses came from, and of r51's route (hold -43.4 ps at FF below a leaf whose feed a moved leaf
-  left); the wire-slew buffers that it put along long nets cost the r50 and r51 routes their setup
-  (-202.4 and -447.8 ps), so the slice's repair no longer adds them, and its slew misses (320 pins at
-  SS on r49's route) have no repair that holds on a routed database.
+  database (r46, r49, r52). The slice's route of r52, read on its extraction by a scratch script
+  and not yet by sign-off, misses setup by 9.2 ps at SS on 8 endpoints and meets hold (+1.5 ps at
+  FF), with 130 pins over the slew limit at SS (worst a write load gate's enable at 565.2 ps) on nets
+  that the global-route stage had held 40% below the limit on its estimates, and 15 register clock
+  pins over 65 ps of slew at SS. The repair stage is to mend these on the routed database; its own
+  timing of the nets that it changes is ideal until they are routed, which is where the misses of its
+  r50 and r51 routes came from (setup -202.4 and -447.8 ps behind buffers along long wires, which it
+  no longer adds, and hold -12.4 and -43.4 ps at FF below clock feeds that it had edited, which it
+  now holds to 50 ps).
 - Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
   and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
@@ -178,11 +170,11 @@ floorplan settings in CI.
   buffers on placement estimates, and has not met a routed top yet.
 - Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r49, which passes), 114.0 ps
   (slice, r49) and 84.4 ps (top, r25) from the mean arrival against 47.05 ps. The slice's late ones
-  hang on leaf feeds that also clock srams, whose clock pins are 25 fF each; the switch gives each
-  sram clock pin a buffer of its own at its tree stage (`sram_clock_buffer`), the slice does not, and
-  adding it means building the slice again from its tree, so the repair stage moves those leaves
-  instead (r50). No pin of the switch (r49), 320 of the slice (r49) and 42 of the top (r25) break the
-  slew limit at SS. The static drop (switch 0.444%, r46; slice 0.523%, top 1.388%, r25) is within the
+  hung on leaf feeds that also clocked srams, whose clock pins are 25 fF each; since r52 each sram
+  clock pin of the slice has a buffer of its own (`sram_clock_buffer`), as on the switch. The
+  switch's regrouped leaves and clock gates on the register tree spread the slice's port registers
+  over 114 ps on placement estimates (r52), so the slice keeps the tree builder's leaves. No pin of
+  the switch (r49), 320 of the slice (r49) and 42 of the top (r25) break the slew limit at SS. The static drop (switch 0.444%, r46; slice 0.523%, top 1.388%, r25) is within the
   limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
@@ -236,7 +228,7 @@ constraints, macros, supplies and the floorplan rules, and that work took 27 of 
 29 minutes and 8 of the legal placement's 12 (r36). The full flow keeps it, and the setting is kept in a
 stamp, so a later full-flow make in the same build folder places the slice again. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
 On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 12.7 minutes on a faster
-machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21) and 16.7 minutes at commit 174ff2c (ci22); on the
+machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21), 16.7 minutes at commit 174ff2c (ci22), 14.7 minutes at commit 21538fe with the machine to itself (ci25) and 15.1 minutes at commit 5b6c6d1 beside the slice's global route (ci26); on the
 earlier machine it took 25.3 minutes loaded by other runs (ci12, load 20 to 28), 38.9 in ci11 and
 70.7 in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
 time, and the slice's flow took 36.6 (r36).
