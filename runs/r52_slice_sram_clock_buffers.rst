@@ -104,7 +104,11 @@ enable free), with the port registers taken as above and the clock pins' slew re
 - 130 pins over the kit's slew limit of 320 ps at SS, the worst ``writer.load_gate_222``'s enable at
   565.2 ps, then pending-piece inputs of FIFOs 14, 11 and 30 near 500 ps and two more load gate
   enables; the global-route stage had repaired 612 nets with a margin of 40%, so these nets read far
-  more on their routed wires than on the global route's estimate, for a reason not yet read;
+  more on their routed wires than on the global route's estimate. A second scratch session on the
+  same extraction reads the worst as one AND3x1 (``writer.g_fifo[19].high_load[1]``) driving its one
+  load 58.6 um away, the next as a placement BUFx5 driving six pending-piece inputs over a box of 94.9
+  x 17.6 um, and load gate 165's enable as an AND3x1 driving two loads 54.3 um apart; why the
+  global-route repair left them has not been read;
 - the port registers within 31.0 ps of the register mean at SS (0 of 324 outside 47.05 ps; the worst
   ``reader.egress_data[119]``), against 114.0 ps by sign-off on r49's route;
 - register clock pins up to 79.2 ps of slew at SS, 15 of them over 65 ps (the repair stage's limit
