@@ -136,3 +136,6 @@ CI
 
 ci26: a clean clone of 5b6c6d1 with an empty home ran ``.ci/run`` beside the slice's global route: 10
 of 10 steps passed in 908 s.
+
+ci27: a clean clone of ebc129d with an empty home, the machine otherwise idle: 10 of 10 steps passed
+in 892 s.

@@ -238,3 +238,4 @@ r52,slot_switch,signoff,16.3,,4.0,,0,,built again from its global route at 7 thr
 ci26,all,continuous integration,,,,,,,clean clone of 5b6c6d1 with an empty home beside the slice's global route: 10 of 10 steps in 15.1 min
 r52,demux_slice,detailed route,,,,,0,,12 threads in 2 h 9 min at a peak of 42.6 GB: 97888 38802 35587 7921 3300 1714 963 536 343 240 112 56 31 26 26 26 1 1 1 then 0 after round 19
 r52,demux_slice,routed figures (own extraction),-9.2,,1.5,,0,,scratch script on 5_route.odb: 8 setup endpoints at SS; hold +18.5 ps at SS; 130 pins over the slew limit at SS (worst a write load gate enable at 565.2 ps); port registers within 31.0 ps of the mean; 15 register clock pins over 65 ps at SS; not a sign-off run
+ci27,all,continuous integration,,,,,,,clean clone of ebc129d with an empty home and the machine otherwise idle: 10 of 10 steps in 14.9 min

@@ -228,7 +228,7 @@ constraints, macros, supplies and the floorplan rules, and that work took 27 of 
 29 minutes and 8 of the legal placement's 12 (r36). The full flow keeps it, and the setting is kept in a
 stamp, so a later full-flow make in the same build folder places the slice again. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
 On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 12.7 minutes on a faster
-machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21), 16.7 minutes at commit 174ff2c (ci22), 14.7 minutes at commit 21538fe with the machine to itself (ci25) and 15.1 minutes at commit 5b6c6d1 beside the slice's global route (ci26); on the
+machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21), 16.7 minutes at commit 174ff2c (ci22), 14.7 minutes at commit 21538fe with the machine to itself (ci25) 15.1 minutes at commit 5b6c6d1 beside the slice's global route (ci26) and 14.9 minutes at commit ebc129d (ci27); on the
 earlier machine it took 25.3 minutes loaded by other runs (ci12, load 20 to 28), 38.9 in ci11 and
 70.7 in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
 time, and the slice's flow took 36.6 (r36).
