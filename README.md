@@ -153,7 +153,8 @@ floorplan settings in CI.
   database (r46, r49, r52). The slice's route of r52, read on its extraction by a scratch script
   and not yet by sign-off, misses setup by 9.2 ps at SS on 8 endpoints and meets hold (+1.5 ps at
   FF), with 130 pins over the slew limit at SS (worst a write load gate's enable at 565.2 ps) on nets
-  that the global-route stage had held 40% below the limit on its estimates, and 15 register clock
+  that the global-route stage had held 40% below the limit on its estimates (the worst three read
+  three to five times lower on the wire estimates than on the extraction), and 15 register clock
   pins over 65 ps of slew at SS. The repair stage is to mend these on the routed database; its own
   timing of the nets that it changes is ideal until they are routed, which is where the misses of its
   r50 and r51 routes came from (setup -202.4 and -447.8 ps behind buffers along long wires, which it
