@@ -308,12 +308,13 @@ instances.
 
 After the tree, the constraints are read again, so the port budgets count from the mean clock
 arrival of the registers at each corner. Hold is repaired at SS and FF with a margin of 10 ps, with
-the HB delay cells allowed. The switch's and the slice's repairs at placement and after the tree keep
-slew 40% below the limit and setup 30 ps above zero, since the switch's routed wires read up to twice
-the slew that placement estimated, and the slice's routed wires read 320 pins over the slew limit and
-setup -62.5 ps where global-route parasitics had read +0.1 ps (r49). The slice's repair on
-global-route parasitics keeps the same slew margin, setup 30 ps and hold 10 ps above zero. The test controls stay free in the flow so that shift paths are timed,
-but no hold check starts from them, because every sign-off mode holds them constant.
+the HB delay cells allowed. The switch's and the slice's repairs at placement and after the tree
+keep slew 40% below the limit and setup 30 ps above zero, since the switch's routed wires read up to
+twice the slew that placement estimated, and the slice's routed wires read 320 pins over the slew
+limit and setup -62.5 ps where global-route parasitics had read +0.1 ps (r49). The slice's repair on
+global-route parasitics keeps the same slew margin, setup 30 ps and hold 10 ps above zero. The test
+controls stay free in the flow so that shift paths are timed, but no hold check starts from them,
+because every sign-off mode holds them constant.
 
 Routing
 -------

@@ -111,7 +111,7 @@ enable free), with the port registers taken as above and the clock pins' slew re
   global-route database with the wires estimated from placement (the kit's RC per unit length; the
   cells sit where the route found them) the same pins read 176.4, 158.6 and 169.5 ps, under the
   margin's 192 ps, against 565.2, 499.0 and 483.1 ps on the extraction: on these nets the estimates
-  are three to five times below the extracted slew, so a margin of 40% on them cannot hold;
+  are 2.9 to 3.2 times below the extracted slew, so a margin of 40% on them cannot hold;
 - the port registers within 31.0 ps of the register mean at SS (0 of 324 outside 47.05 ps; the worst
   ``reader.egress_data[119]``), against 114.0 ps by sign-off on r49's route;
 - register clock pins up to 79.2 ps of slew at SS, 15 of them over 65 ps (the repair stage's limit

@@ -35,16 +35,16 @@ limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%
 `demux_slice` was built again in r52 (commit 5b6c6d1). Each of its sram clock pins now has a buffer
 of its own at the tree stage, as the switch's do, and its repairs before routing keep margins: slew
 40% below the limit at placement, after the tree and on global-route parasitics, setup 30 ps above
-zero after the tree and on global-route parasitics, and hold 10 ps there. On placement parasitics its
-port registers lie from 23.7 ps ahead of the register mean to 22.2 ps after it, where r49's tree put
-the egress data registers up to 73.5 ps after it (114.0 ps by sign-off once routed, against 47.05 ps),
-and its global-route stage ends at setup +17.6 ps and hold +9.6 ps (r49: +0.1 and -6.2 ps, then setup
--62.5 ps, hold -6.0 ps at FF and 320 pins over the slew limit once routed). Its detailed route leaves no violation after 19 rounds
-(2 h 9 min at 12 threads), and on its own extraction, read by a scratch script, misses setup by 9.2 ps
-on 8 endpoints at SS, meets hold (+1.5 ps at FF), keeps the port registers within 31.0 ps of the
-mean and has 130 pins over the slew limit at SS; its repair stage has not run. No sign-off
-run has judged a slice since r49, whose whole `signoff run` left lvs, slack, electrical and clocks
-open (signoff/pending).
+zero after the tree and on global-route parasitics, and hold 10 ps there. On placement parasitics
+its port registers lie from 23.7 ps ahead of the register mean to 22.2 ps after it, where r49's tree
+put the egress data registers up to 73.5 ps after it (114.0 ps by sign-off once routed, against
+47.05 ps), and its global-route stage ends at setup +17.6 ps and hold +9.6 ps (r49: +0.1 and -6.2
+ps, then setup -62.5 ps, hold -6.0 ps at FF and 320 pins over the slew limit once routed). Its
+detailed route leaves no violation after 19 rounds (2 h 9 min at 12 threads), and on its own
+extraction, read by a scratch script, misses setup by 9.2 ps on 8 endpoints at SS, meets hold (+1.5
+ps at FF), keeps the port registers within 31.0 ps of the mean and has 130 pins over the slew limit
+at SS; its repair stage has not run. No sign-off run has judged a slice since r49, whose whole
+`signoff run` left lvs, slack, electrical and clocks open (signoff/pending).
 
 The repair stage on a routed database moves late egress leaves to the net ahead of their feeds,
 strengthens slow leaf buffers, takes cells on failing paths to SLVT, resizes slow drivers and adds
@@ -154,7 +154,7 @@ floorplan settings in CI.
   and not yet by sign-off, misses setup by 9.2 ps at SS on 8 endpoints and meets hold (+1.5 ps at
   FF), with 130 pins over the slew limit at SS (worst a write load gate's enable at 565.2 ps) on nets
   that the global-route stage had held 40% below the limit on its estimates (the worst three read
-  three to five times lower on the wire estimates than on the extraction), and 15 register clock
+  2.9 to 3.2 times lower on the wire estimates than on the extraction), and 15 register clock
   pins over 65 ps of slew at SS. The repair stage is to mend these on the routed database; its own
   timing of the nets that it changes is ideal until they are routed, which is where the misses of its
   r50 and r51 routes came from (setup -202.4 and -447.8 ps behind buffers along long wires, which it
@@ -175,8 +175,9 @@ floorplan settings in CI.
   clock pin of the slice has a buffer of its own (`sram_clock_buffer`), as on the switch. The
   switch's regrouped leaves and clock gates on the register tree spread the slice's port registers
   over 114 ps on placement estimates (r52), so the slice keeps the tree builder's leaves. No pin of
-  the switch (r49), 320 of the slice (r49) and 42 of the top (r25) break the slew limit at SS. The static drop (switch 0.444%, r46; slice 0.523%, top 1.388%, r25) is within the
-  limits' present split of 1.0% for each partition and 1.5% for the top.
+  the switch (r49), 320 of the slice (r49) and 42 of the top (r25) break the slew limit at SS. The
+  static drop (switch 0.444%, r46; slice 0.523%, top 1.388%, r25) is within the limits' present
+  split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
   state, and the kit's scan flop has only an inverted output, which puts an inverter behind every
@@ -229,7 +230,7 @@ constraints, macros, supplies and the floorplan rules, and that work took 27 of 
 29 minutes and 8 of the legal placement's 12 (r36). The full flow keeps it, and the setting is kept in a
 stamp, so a later full-flow make in the same build folder places the slice again. The placement's route estimate is a target of its own (`estimate-LEVEL`) that no stage runs.
 On a clean clone with an empty home, `.ci/run` passed 10 of 10 steps in 12.7 minutes on a faster
-machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21), 16.7 minutes at commit 174ff2c (ci22), 14.7 minutes at commit 21538fe with the machine to itself (ci25) 15.1 minutes at commit 5b6c6d1 beside the slice's global route (ci26) and 14.9 minutes at commit ebc129d (ci27); on the
+machine beside one light proof run (ci13, commit 4ac1c22), in 12.0 minutes at commit 8fb74f1 (ci14), in 19.2 minutes at commit c0813a8 beside the switch's builds and sign-off runs (ci16), in 18.5 minutes at commit 6dc12e8 (ci17) and in 16.6 minutes at commit f645e87 beside the slice's detailed route (ci19), against the aim of 20 minutes, and in 38.3 minutes at commit 0dd5b24 with two sign-off jobs a step beside the slice's detailed route on a new machine (ci20), and in 22.0 minutes at commit 5dbf843 with two sign-off jobs a step beside the slice's detailed route (ci21), 16.7 minutes at commit 174ff2c (ci22), 14.7 minutes at commit 21538fe with the machine to itself (ci25), 15.1 minutes at commit 5b6c6d1 beside the slice's global route (ci26) and 14.9 minutes at commit ebc129d (ci27); on the
 earlier machine it took 25.3 minutes loaded by other runs (ci12, load 20 to 28), 38.9 in ci11 and
 70.7 in ci09. The top's function checks, whose mutant check ended 39 minutes after the step began, now set the
 time, and the slice's flow took 36.6 (r36).
