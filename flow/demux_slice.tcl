@@ -43,8 +43,8 @@ set core_strap_pitch 2.7
 # registers sign-off read up to 114 ps from the mean against 47.05 (r49); each sram clock pin therefore
 # has a buffer of its own, aimed 40 ps ahead of the registers' mean, as on the switch. the switch's
 # regrouped leaves and clock gates on the register tree spread the slice's port registers from 75 ps
-# ahead of the mean to 39 ps after it on placement estimates, where the builder's leaves held them
-# within 2 to 74 ps after it (r52), so the slice keeps the builder's leaves and gate branches
+# ahead of the mean to 39 ps after it on placement estimates, where the builder's leaves with the sram
+# buffers held them within 23.5 ps of it (r52), so the slice keeps the builder's leaves and gate branches
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 40
 set sram_buffer_delay 30
