@@ -70,8 +70,9 @@ constraint (a ``source``, a call of the sign-off helper, a variable or a Tcl com
 constraints written again from that session differ from the file, or when the worst and total
 slack of either side at any corner, or the worst slack through any port, differs from that of the
 session that wrote the file. ``make handoff-collect`` stops at the first level and mode that fails.
-Both scripts have run only on the switch's clock tree database with parasitics estimated from
-placement (run f07), since no level had a final database then.
+Both scripts have run on the switch's final, signed-off database, where each mode's file read back
+with the same constraints and slack (run r53). The slice and the top have no signed-off final
+database, so their files have not been written from one.
 
 The top's constraints give every input a driving cell, and ``write_timing_model`` would count that
 cell into every arc of the model, the clock's too (about 25 ps), so the top's models are written
@@ -236,9 +237,10 @@ timing model, so flat timing of the changed design is their reference. The ECO's
 chain of each slice, which grows by about a quarter, and the scan shift takes as many cycles as the
 longest chain needs.
 
-The late change is not signed off. No routed slice exists yet, so the ECO has run only on a copy of
-the slice's global-route database of run r30, as far as placement, repair and a global route of the
-whole slice (run r35). It added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
+The late change is not signed off. Its ECO has run only on a copy of the slice's global-route
+database of run r30, as far as placement, repair and a global route of the whole slice (run r35);
+the slice has been routed since (runs r49, r52), but none has passed sign-off, and
+the ECO has not run on one. It added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
 every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of setup and
 -71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and sign-off at either
 level have not run, and neither have flat timing, the target checks or the scan shift of the changed

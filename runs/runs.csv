@@ -239,3 +239,10 @@ ci26,all,continuous integration,,,,,,,clean clone of 5b6c6d1 with an empty home 
 r52,demux_slice,detailed route,,,,,0,,12 threads in 2 h 9 min at a peak of 42.6 GB: 97888 38802 35587 7921 3300 1714 963 536 343 240 112 56 31 26 26 26 1 1 1 then 0 after round 19
 r52,demux_slice,routed figures (own extraction),-9.2,,1.5,,0,,scratch script on 5_route.odb: 8 setup endpoints at SS; hold +18.5 ps at SS; 130 pins over the slew limit at SS (worst a write load gate enable at 565.2 ps); port registers within 31.0 ps of the mean; 15 register clock pins over 65 ps at SS; not a sign-off run
 ci27,all,continuous integration,,,,,,,clean clone of ebc129d with an empty home and the machine otherwise idle: 10 of 10 steps in 14.9 min
+r53,slot_switch,build,10.1,,4.0,,0,,"commit 57c11e9 rebuilt from synthesis at 6 threads in 63 min beside the slice: the repair stage's figures and edits equal to r52 (1 clock buffer, 34 resized drivers, 5 slew buffers, 22 delay cells); its route 21 min 21 s with 0 violations"
+r53,slot_switch,signoff,16.3,,4.0,,0,20331.8,SIGNOFF PASS with 28 passed and the lock; figures equal to r52's (runs/signoff.csv unchanged); 123.93 mW
+r53,slot_switch,hand-off constraints,15.5,,4.0,,,,make handoff-collect LEVELS=slot_switch: func and shift SDC written by write_sdc from the signed-off final database and read back in a plain session with the same constraints and slack
+r53,slot_switch,repair route trial (one session),,,,,,,scratch script: detailed route (0 violations in 23.6 min at 6 threads) then the repair and a second detailed_route in the same session: all 262864 guides read again; checkConnectivity break on an untouched net; ended on signal 11 after 35 min at 16.1 GB
+r53,slot_switch,repair route trial (old wires kept),,,,,,,scratch script: the repair's wires removed on its 94 touched nets only; a new detailed_route session at 4 threads stood at 1069322 violations at 80% of round 0 after 6.5 min (13.3 GB; the full route ends that round at 9745); stopped
+r53,demux_slice,global route,17.6,0.0,9.6,91,,,commit 57c11e9 rebuilt from synthesis at 8 threads: r52's figures to the unit (612 slew violations and 1126 buffers in 573 nets; 807 cells resized; 453 hold buffers); 2 h 1 min from synthesis beside the switch and the trials
+ci28,all,continuous integration,,,,,,,"clean clone of 57c11e9 with an empty home, beside the slice's global route and the switch's hand-off: 10 of 10 steps in 16.1 min"
