@@ -10,13 +10,14 @@ configured by in-band packets from the management ring on its north edge. Inside
 them. The specification describes the function, and the document Interface gives every port and
 register.
 
-The design is not signed off. No level has reached SIGNOFF PASS, and every check that fails stands
-in signoff/pending with its figure and cause. The largest misses are the slice's routing (the
-restructured slice at its freeze outline overflows 102 edges at global route in run r30 and has not
-been routed in detail, and the last detailed route left 74,298 violations in run r26), its LVS and
-DRC, which follow from them, and setup and hold at all three levels (section Estimates and open
-items). The views below are therefore those of the best routed databases, and every timing figure in
-them carries these misses. The late change is not signed off either (section Late change).
+The design is not signed off. The switch is: its whole sign-off run ends SIGNOFF PASS (run r53).
+The slice routes without a violation and passes sign-off's routing, LVS and DRC checks, but misses
+setup by 9.2 ps on 8 endpoints, the slew limit on 130 pins and the clock slew limit on 9 pins at
+its last finished layout, which has not taken the repair stage (r53). No top has been built on
+that slice, and the last top that sign-off judged (r25) failed on DRC and LVS. Every check that
+fails stands in signoff/pending with its figure and cause (section Estimates and open items). The
+views below are therefore those of the best routed databases, and every timing figure in them
+carries these misses. The late change is not signed off either (section Late change).
 
 Views
 -----
@@ -239,8 +240,8 @@ longest chain needs.
 
 The late change is not signed off. Its ECO has run only on a copy of the slice's global-route
 database of run r30, as far as placement, repair and a global route of the whole slice (run r35);
-the slice has been routed since (runs r49, r52), but none has passed sign-off, and
-the ECO has not run on one. It added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
+the slice has been routed since (runs r49, r52, r53), but none has passed sign-off, and the ECO
+has not run on one. The ECO of r35 added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
 every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of setup and
 -71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and sign-off at either
 level have not run, and neither have flat timing, the target checks or the scan shift of the changed
@@ -259,15 +260,14 @@ eco-flat-timing-MODE_CORNER`` for the changed design) is the reference.
 In run r25 it failed in all four sessions (setup -360.2 ps inside the slice, hold -163.5 ps at the slices'
 inputs). The following is open, each with its figures in signoff/pending.
 
-* Routing of the slice: the router leaves violations after its rounds, and the slice's LVS, DRC,
-  slew and timing misses follow from them.
-* Setup and hold at every level, port registers away from the mean clock arrival, and clock slew.
-* The top's LVS (one VDD-to-VSS short, which likely comes from the slice's stream) and its DRC
-  markers over the slices.
+* The slice's setup, slew and clock slew on its route before the repair stage (r53), and the top's
+  setup, hold, port registers and clock slew (r25).
+* The top's LVS (one VDD-to-VSS short in r25, when the slice's stream also shorted VDD to VSS; the
+  slice's stream of r53 has no short) and its DRC markers over the slices (r25).
 * The slice's size, 71,873 cells by the size check, within its sign-off bar of 72,000 but 1.5 times
   the limits' figure of 48,000 (run r30).
-* The late change has not been built on a routed slice, since none exists at this commit, so its
-  detailed route, its stream and its sign-off have not run. Its script ran on a copy of the slice's
+* The late change has not been built on a routed slice, so its detailed route, its stream and its
+  sign-off have not run. Its script ran on a copy of the slice's
   global-route database as far as a global route (run r35), in its earlier form, which added 4.76%
   on the database. By the size check the present form adds 4.98% to the slice's cells, within the
   limit of 5% by 11 cells (75,415 cells against 71,835, run f08), which is less than synthesis

@@ -63,3 +63,59 @@ the wires of the 94 touched nets were removed before ``global_route -end_increme
 
 Neither serves, so the repair stage keeps its full route (21 minutes on the switch, about 2 to 4
 hours on the slice).
+
+The slice
+---------
+
+The slice's build from synthesis to its global-route stage took 2 h 1 min at 8 threads beside the
+switch and the trials, and gave r52's figures to the unit: 612 slew violations repaired with 1,126
+buffers in 573 nets, 807 cells resized for setup, 453 hold buffers, 91 overflowed edges (72 on M4),
+and the stage's end at setup +17.6 ps, TNS 0 and hold +9.6 ps. ``make route-demux_slice
+FLOW_THREADS=12`` then routed it in 2 h 12 min 43 s at a peak of 42.6 GB with r52's count after
+every round::
+
+    97888 38802 35587 7921 3300 1714 963 536 343 240 112 56 31 26 26 26 1 1 1 0
+
+Rounds 0 and 1 took 24.9 and 27.6 minutes (r52: 22.3 and 23.0). The repair stage's full route
+(about 2 to 4 hours) and a whole sign-off run after it would not have ended inside this run, so
+the final database was made from this route with the repair stage skipped, ``make
+final-demux_slice ROUTE_REPAIR_LEVELS="slot_switch dmx_top" FLOW_THREADS=12`` (its summary reads
+``skipped: demux_slice is not named in ROUTE_REPAIR_LEVELS``), and judged by sign-off's layout and
+timing checks alone:
+
+::
+
+    signoff run signoff/demux_slice.toml -j 12 --out build/signoff-r53-slice \
+      --only placement,macros,grid,routing,lvs,drc,parasitics,corners,slack,clocks,electrical,equiv,structure
+
+In 19 minutes structure, placement, equiv, grid, macros, parasitics and corners passed, and
+routing, lvs and drc passed every item of their own and failed only on the pending rows of r49's
+route (``nothing fails under the pending row demux_slice:lvs: remove the row``, and the same for drc
+and routing; the rows were removed). Open:
+
+- slack: func SS setup -9.2 ps, 8 of 41,039 endpoints, 28.8 ps in all, worst
+  ``configuration.clear_index[1]`` into ``configuration.read_part[89]``; every other item, hold at
+  every corner among them, passed (hold +1.5 ps);
+- electrical: 130 pins over the 0.32 ns slew limit at SS, 74 at TT and 56 at FF, in both modes,
+  worst ``writer.load_gate_222/ENA`` at 0.565 ns and the pending pieces of FIFO 14 near 0.50 ns;
+- clocks: register clock slew up to 70.866 ps at TT against 60 ps on 9 of 19,454 pins (worst
+  ``writer.g_fifo[17].g_pending[3].piece[0]``), in both modes; the port registers' item passed.
+
+These are the figures that r52's scratch extraction had read (setup -9.2 ps on 8 endpoints, hold
++1.5 ps at FF, 130 slew pins at SS). A scratch OpenROAD script (not committed) read each input
+pin's slew at SS on the route's database twice, on the placement estimate (the kit's RC per unit
+length) and on an extraction with the kit's rules, with the scan enable held at 0. Over the 41,335
+input pins at 150 ps or more on the extraction, the extraction reads 1.21 times the estimate at
+the median, 1.52 at the 90th percentile and 6.13 at most. The 128 pins over 320 ps lie on 21 nets
+whose pins span 27 to 113 um (median 68 um), driven by BUFx2 (71 pins), BUFx5 (19), BUFx3 (13),
+BUFx6f (12), AND3x1 (5), BUFx16f (4), INVx1 (3) and AO21x2 (1); there the extraction reads 2.03
+to 5.58 times the estimate (median 2.63), and no such pin reads over the repairs' margin of 192 ps
+on the estimate. The same script on the switch's final database reads 1.14 times at the median,
+1.51 at the 90th percentile and 2.85 at most, with no pin over the limit after its repair stage.
+A second scratch script meant to read the routed length and layers of those 21 nets stopped on an
+error of its own and was not run again.
+
+``make picture-routed-demux_slice`` drew doc/images/demux_slice_routed.png from this final stream.
+
+A whole ``signoff run signoff/demux_slice.toml -j 14 --record`` was started on the same database
+once the pending rows above were brought to this route.

@@ -246,3 +246,6 @@ r53,slot_switch,repair route trial (one session),,,,,,,scratch script: detailed 
 r53,slot_switch,repair route trial (old wires kept),,,,,,,scratch script: the repair's wires removed on its 94 touched nets only; a new detailed_route session at 4 threads stood at 1069322 violations at 80% of round 0 after 6.5 min (13.3 GB; the full route ends that round at 9745); stopped
 r53,demux_slice,global route,17.6,0.0,9.6,91,,,commit 57c11e9 rebuilt from synthesis at 8 threads: r52's figures to the unit (612 slew violations and 1126 buffers in 573 nets; 807 cells resized; 453 hold buffers); 2 h 1 min from synthesis beside the switch and the trials
 ci28,all,continuous integration,,,,,,,"clean clone of 57c11e9 with an empty home, beside the slice's global route and the switch's hand-off: 10 of 10 steps in 16.1 min"
+r53,demux_slice,detailed route,,,,,0,,12 threads in 2 h 12 min 43 s at a peak of 42.6 GB: r52's count after every round (97888 38802 35587 7921 3300 1714 963 536 343 240 112 56 31 26 26 26 1 1 1 then 0 after round 19)
+r53,demux_slice,layout and timing checks (repair stage skipped),-9.2,-28.8,1.5,,0,,signoff run --only placement macros grid routing lvs drc parasitics corners slack clocks electrical equiv structure: routing lvs drc pass every own item (their r49 pending rows removed); slack open on 8 setup endpoints at SS; electrical 130 slew pins at SS 74 at TT 56 at FF; clocks 9 register clock pins up to 70.9 ps at TT; not a whole run
+r53,demux_slice,slew on estimates against extraction,,,,,,,scratch script on 5_route.odb at SS: extraction over placement estimate 1.21 median and 6.13 at most over 41335 pins; the 128 pins over 320 ps lie on 21 nets of 27 to 113 um at 2.03 to 5.58 times; switch final database 1.14 median and 2.85 at most

@@ -11,11 +11,11 @@ ports and registers in the interface document (doc/interface.rst).
 
 ![demux_slice after routing](doc/images/demux_slice_routed.png)
 
-The slice after its 25 rounds of detailed routing (run r49, commit 0dd5b24, made by `make
-picture-routed-demux_slice` from scripts/gds_picture.py), with its routing metals M2 to M6 in
-colours of their own: blue M2, green M3, orange M4, red M5, purple M6, whose power straps and kept
-bands run east to west. The 32 banks are the gaps in the east; their kit abstracts have no layout.
-The route carries the 2 violations that the router left.
+The slice after its 19 rounds of detailed routing, which left no violation, with the repair stage
+skipped (run r53, commit 57c11e9, made by `make picture-routed-demux_slice` from
+scripts/gds_picture.py), with its routing metals M2 to M6 in colours of their own: blue M2, green
+M3, orange M4, red M5, purple M6, whose power straps and kept bands run east to west. The 32 banks
+are the gaps in the east; their kit abstracts have no layout.
 doc/images/demux_slice_placed.png shows the restructured slice at its freeze outline after
 placement with each bank in the middle of its row (the build of r40, drawn by the commands of
 `make picture-demux_slice`), coloured by unit: orange configuration, green front end, red egress
@@ -26,33 +26,40 @@ top with the partitions' streams of r46 in place (r47).
 ## Status
 
 The design is not signed off. `slot_switch` is: its whole `signoff run` ends SIGNOFF PASS with 28
-checks passed, the lock among them (run r52, commit 5b6c6d1, built again from its global route with
-the figures of r49 and r46). Its route stage repairs slew, setup and hold on global-route
+checks passed, the lock among them (run r53, commit 57c11e9, built again from synthesis with the
+figures of r52, r49 and r46). Its route stage repairs slew, setup and hold on global-route
 parasitics, and the repair stage on the routed database then gives the configuration inputs 22 delay
 cells and resizes 34 drivers, which leaves setup +16.3 ps, hold +4.0 ps at FF, no pin over the slew
-limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%.
+limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%. Its hand-off
+constraints of both modes were written from that final database and read back in a plain session
+with the same constraints and slack (r53).
 
-`demux_slice` was built again in r52 (commit 5b6c6d1). Each of its sram clock pins now has a buffer
-of its own at the tree stage, as the switch's do, and its repairs before routing keep margins: slew
-40% below the limit at placement, after the tree and on global-route parasitics, setup 30 ps above
-zero after the tree and on global-route parasitics, and hold 10 ps there. On placement parasitics
-its port registers lie from 23.7 ps ahead of the register mean to 22.2 ps after it, where r49's tree
-put the egress data registers up to 73.5 ps after it (114.0 ps by sign-off once routed, against
-47.05 ps), and its global-route stage ends at setup +17.6 ps and hold +9.6 ps (r49: +0.1 and -6.2
-ps, then setup -62.5 ps, hold -6.0 ps at FF and 320 pins over the slew limit once routed). Its
-detailed route leaves no violation after 19 rounds (2 h 9 min at 12 threads), and on its own
-extraction, read by a scratch script, misses setup by 9.2 ps on 8 endpoints at SS, meets hold (+1.5
-ps at FF), keeps the port registers within 31.0 ps of the mean and has 130 pins over the slew limit
-at SS; its repair stage has not run. No sign-off run has judged a slice since r49, whose whole
-`signoff run` left lvs, slack, electrical and clocks open (signoff/pending).
+`demux_slice` was built again from synthesis in r53 (commit 57c11e9) with r52's figures to the
+unit. Each of its sram clock pins has a buffer of its own at the tree stage, as the switch's do, and
+its repairs before routing keep margins: slew 40% below the limit at placement, after the tree and
+on global-route parasitics, setup 30 ps above zero after the tree and on global-route parasitics,
+and hold 10 ps there. After the tree stage, on placement parasitics, its port registers lie from
+22.9 ps ahead of the register mean to 23.5 ps after it (read in r52), and its global-route stage
+ends at setup +17.6 ps and hold +9.6 ps with 91 overflowed edges. Its detailed route leaves no violation after 19 rounds (2 h 13 min at 12 threads). Its final
+database of r53 was made with the repair stage skipped, and sign-off's layout and timing checks
+(`signoff run --only`, not a whole run) judged it: routing, lvs, drc, grid, placement, macros,
+equiv, structure, parasitics and corners pass, and the port registers lie within the clocks
+check's window. Hold is met at every corner (+1.5 ps at FF); setup misses by 9.2 ps at SS on 8
+endpoints; 130 pins at SS (74 at TT, 56 at FF) are over the slew limit, on nets whose extracted
+slew is 2.0 to 5.6 times the placement estimate that the repairs before routing held 40% under the
+limit; and 9 register clock pins read up to 70.9 ps of slew at TT against 60 ps. The repair stage,
+which mends such misses on the extraction, has not run on this route.
 
 The repair stage on a routed database moves late egress leaves to the net ahead of their feeds,
 strengthens slow leaf buffers, takes cells on failing paths to SLVT, resizes slow drivers and adds
-delay cells for hold; its route removes every signal wire and routes the level again. On the slice
+delay cells for hold; its route removes every signal wire and routes the level again. Routing
+its edits alone failed on the switch both ways tried: a second detailed route in the route stage's
+own session ended on a crash, and a new session with the untouched nets' wires kept stood at over a
+million violations in its first round (r53, runs/r53_repair_route_trials.rst). On the slice
 its routes of r50 and r51 were kept aside for their timing (setup -202.4 and -447.8 ps behind the
 buffers that it had put along long wires, which it no longer adds, and hold -12.4 and -43.4 ps at FF
 below clock feeds that it had edited, which it now holds to 50 ps; runs/r50_slice_route_repair.rst,
-runs/r51_slice_repair_route.rst). It has not run on r52's route.
+runs/r51_slice_repair_route.rst). It has not run on the routes of r52 and r53.
 
 The top was built again on the r49 partitions in r49 (setup -34.7 ps and hold -28.2 ps on
 global-route parasitics, as in r47, where its detailed route left 0 violations); its detailed route
@@ -73,8 +80,22 @@ last CRC-8 failure, so one failed JC starts no ODU-AIS (f08). The flow changed i
 constraints are written by OpenSTA as plain figures and read back in a plain session (f07), and
 `make signoff` runs flat timing, the target checks, the scan shift and the four-state run on the
 changed design as well (f07). The function checks of every level pass on commit 4c51496, and those
-of the changed slice on the same RTL. The layouts of r46, r47 and r49 hold these changes; the late
-change's ECO, flat timing and the changed design's own checks have not run on them.
+of the changed slice on the same RTL.
+
+The last finished layout of each level, and what it lacks:
+
+- `slot_switch`: r53, commit 57c11e9, signed off; none of the changes above alters the switch, and
+  its hand-off constraints are written from it.
+- `demux_slice`: r53, commit 57c11e9, with the FIFO clear; routed without a violation, its repair
+  stage skipped, judged by sign-off's layout and timing checks only (above). It lacks the repair
+  stage's mends, a whole sign-off run and the late change's ECO, so neither the nested alarm index
+  nor the alarm history is in any layout.
+- `dmx_top`: r47, commit 491fb9a, with the top's reset distribution, on the partitions of r46
+  (whose slice route had left 629 violations); routed without a violation and not judged by
+  sign-off, whose last run on a top (r25, commit
+  e65ebef) holds neither the reset distribution nor the FIFO clear.
+- Flat timing last ran on r25's layouts, and no layout of the changed design exists, so the changed
+  design's flat timing, targets and scan shift have not run (signoff/pending).
 What is open is listed under "Open items" below and in signoff/pending.
 
 ## Targets and results
@@ -93,21 +114,21 @@ placement or global-route estimates.
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | +1.3 ps setup and +2.7 ps hold after 5,244 hold buffers, with a buffer at each sram clock pin and a setup margin of 30 ps (r52); -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r52, r20, r18 | 5b6c6d1, 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | not judged by sign-off since r49; on the route of r52 a scratch script's extraction reads setup -9.2 ps at SS (8 endpoints) and hold +1.5 ps at FF, before the repair stage (r52); func SS setup -62.5 ps (109 of 41,039 endpoints), hold -6.0 ps at FF (13 endpoints, FIFO byte registers into their pending slots), missed, on a route with 2 violations and without the repair stage (r49); the repair stage's routes read -202.4 ps on 2 endpoints and -12.4 ps at FF on 16 (r50) and -447.8 ps on 52 and -43.4 ps at FF on 15 (r51) (their own extraction, kept aside); -45.6 ps and -36.6 ps on the route of 629 violations (r46) | r52, r51, r50, r49, r46 | 5b6c6d1, 622cd29, 479ff23, 0dd5b24, 5f72523 |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | on the route of r53 without its repair stage, by sign-off's slack check in a run of its layout and timing checks: func SS setup -9.2 ps (8 of 41,039 endpoints), missed; hold met at every corner (+1.5 ps at FF); r49's whole run, on a route with 2 violations and without the repair stage: -62.5 ps (109 endpoints) and -6.0 ps at FF; the repair stage's routes of r50 and r51, kept aside: -202.4 and -447.8 ps, -12.4 and -43.4 ps at FF (their own extraction) | r53, r51, r50, r49 | 57c11e9, 622cd29, 479ff23, 0dd5b24 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
-| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r49, as r46, where hold read +20.1 ps at SS and +12.1 ps at TT); before it, setup +21.2 ps and hold -12.5 ps at FF on 9 input paths (r45, as r43) | r49, r46, r45, r43 | 0dd5b24, 7fe589c, 7d2cdee, e29c4b4 |
+| routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r53, built again from synthesis, as r52, r49 and r46); before it, setup +20.3 ps and hold -12.6 ps at FF (r53, by the repair stage's own extraction) | r53, r52, r49, r46 | 57c11e9, 5b6c6d1, 0dd5b24, 7fe589c |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 28 checks passed with the lock (r52, built again from its global route; 29 in r49, 27 in r46 in a second checkout without the lock); not ended at the slice when recorded, 19 of 23 ended checks passing, with lvs, slack, clocks and electrical open and drc, IR, mutants and the verdict not ended (r49); FAIL with 20 passed in r46 | r52, r49, r46 | 5b6c6d1, 0dd5b24, 7fe589c |
+| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 28 checks passed with the lock (r53, built again from synthesis, as r52 and r49); the slice's last whole run, on r49's route, did not end when recorded (19 of 23 ended checks passing, lvs, slack, clocks and electrical open); its layout and timing checks alone on r53's route without the repair stage: routing, lvs and drc pass, slack, clocks and electrical open (not a whole run) | r53, r49 | 57c11e9, 0dd5b24 |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
 | power at the workload | recorded | slice 157.24 mW (r25), switch 123.93 mW (r49, at the bench's present workload; 118.98 mW in r46) (runs/signoff.csv) | r49, r25 | 0dd5b24, e65ebef |
 | static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.444% (r46; 0.408% in r34, VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r46, r25 | 7fe589c, e65ebef |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
-| setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +17.6 ps setup and +9.6 ps hold after the route stage's repair with a slew margin of 40%, a setup margin of 30 ps and a hold margin of 10 ps (r52); +0.1 ps setup, TNS 0, hold -6.2 ps without margins (r49); +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r52, r49, r37, r30 | 5b6c6d1, 0dd5b24, 49e7a32 |
-| global-route overflow | none | slice 91 edges (72 on M4) with a buffer at each sram clock pin and the repair margins (r52), 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r52, r49, r42, r40, r37, r30, r34, r26, r25 | 5b6c6d1, 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
-| detailed routing violations | none | slice 0 after 19 rounds of the route stage (r52, 97,888 after the first, 12 threads), 0 after 27 rounds of the repair stage's route, kept aside for its timing (r51, 96,524 after the first), 1 after 29 rounds of the repair stage's route (r50, 97,757 after the first), 2 after 25 rounds (96,978 after the first, 38,576 after the second, r49), 629 after 9 rounds (r46); switch none (r52, r49, r46); top none on the partitions of r46 (r47) | r52, r51, r50, r49, r46, r47 | 5b6c6d1, 622cd29, 479ff23, 0dd5b24, 5f72523, 491fb9a |
-| shorts in the stream (sign-off lvs) | none | slice 1, VDD to a signal net at the route's last violation (r49; 93 in r46); switch none (r49); top not judged since r25, when it had one VDD-to-VSS short | r49, r46, r25 | 0dd5b24, 5f72523, e65ebef |
+| setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +17.6 ps setup and +9.6 ps hold after the route stage's repair with a slew margin of 40%, a setup margin of 30 ps and a hold margin of 10 ps (r53, as r52); +0.1 ps setup, TNS 0, hold -6.2 ps without margins (r49); +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r53, r52, r49, r37, r30 | 57c11e9, 5b6c6d1, 0dd5b24, 49e7a32 |
+| global-route overflow | none | slice 91 edges (72 on M4) with a buffer at each sram clock pin and the repair margins (r53, as r52), 76 edges with the AO222x2 cells padded (r49), 75 edges at the freeze outline with each bank in the middle of its row, and 6 congestion markers after the repair (r40), 92 at commit d8b00b2, and 41,945 there with the M5 straps 5.4 um apart (r42); 102 and 66 with the banks at the bottom of their rows (r37, r30; 1,729 with the bank block packed, 2,290 in r26 at the larger outline), switch 653 (r34; 712 in r25), top none with the M8 guard layer (r25) | r53, r52, r49, r42, r40, r37, r30, r34, r26, r25 | 57c11e9, 5b6c6d1, 0dd5b24, d8b00b2, d43014d, 49e7a32, fac66fd, 2118fe2, 98fd0fb, e65ebef |
+| detailed routing violations | none | slice 0 after 19 rounds of the route stage (r53 and r52, 97,888 after the first, 2 h 13 min and 2 h 9 min at 12 threads), 0 after 27 rounds of the repair stage's route, kept aside for its timing (r51), 1 after 29 rounds of the repair stage's route (r50), 2 after 25 rounds (r49); switch none (r53, r52, r49, r46); top none on the partitions of r46 (r47) | r53, r52, r51, r50, r49, r47 | 57c11e9, 5b6c6d1, 622cd29, 479ff23, 0dd5b24, 491fb9a |
+| shorts in the stream (sign-off lvs) | none | slice none on the route of r53 (1 in r49, VDD to a signal net at that route's last violation); switch none (r53); top not judged since r25, when it had one VDD-to-VSS short | r53, r49, r25 | 57c11e9, 0dd5b24, e65ebef |
 | cells, `demux_slice` (NESTED_CONTEXTS = 2) | limits' cells 48,000; sign-off size bar 72,000 | 78,771 in the synthesis report; 71,873 by the sign-off size check with the bank writer restructured and the read path registered (72,303 in r26, 72,674 in r20 and r25), within the bar and 1.5 times the limits' figure; signoff 1.6d's size check reads 78,771 at the same RTL and 78,908 with the bank writer's spacing assertion, which synthesis ignores but which moved the mapped netlist by 137 cells, and passes both | r30, r27, r26, r40 | 49e7a32, 98fd0fb, d43014d, 4ac1c22 |
 | cells, `slot_switch` | plan 18,000 | 12,999 with register arrays as flops (r34); 12,994 with the reset copies (12,982 before) | r34, r22 | 2118fe2, e65ebef |
 | cells, `dmx_top` own | plan 10,000 | 3,705 | r06 | 8cea900 |
@@ -137,31 +158,34 @@ floorplan settings in CI.
 
 ## Open items
 
-- Routing. The slice's route stage of r52 left no violation after 19 rounds (2 h 9 min at 12
-  threads, 42.6 GB), as did the repair stage's route of r51 after 27 (kept aside for its timing).
-  Its earlier routes left 1 or 2 violations, M3 spacings or a short to the grid's VSS or VDD inside
-  the bank writer's byte-select mux region (x 50 to 125 um, y 20 to 60 um): 2 after 25 rounds (r49),
-  1 after 29 (r50), where the cells are dense in pins though not in area (40.7%) and the global route
-  sees no overflow. A router session on a routed database computes pin access again among the old
-  wires, logs DRT-1231 and routes every net again from its guide (r50, with and without
-  -no_pin_access), so no stage mends the last violations of a route on its database, and the repair
-  stage's and the ECO's routes remove every signal wire; each such route of the slice takes about 2
-  hours at 12 threads and over 3 hours at 8. The grid was tried with the M5 straps 5.4 um apart, and
-  the global route then overflowed 41,945 edges in the north-west corner (92 at 2.7 um), for a
-  reason not found (r42).
+- Routing and run time. The slice's route stage leaves no violation after 19 rounds (r52, r53), and
+  sign-off's routing, lvs and drc checks pass on it (r53). A router session on a routed database
+  computes pin access again among the old wires, logs DRT-1231 and routes every net again from its
+  guide (r50, with and without -no_pin_access); on the switch, a second route in the route stage's
+  own session crashed and a new session with the untouched wires kept stood at 1,069,322 violations
+  at 80% of its first round (r53). So the repair stage's and the ECO's routes remove every signal
+  wire, and each route of the slice takes about 2 h 10 min at 12 threads (42.6 GB). From synthesis
+  to a repaired, signed-off slice this is about 7 hours, more than one working run: r52 and r53
+  built the slice from synthesis and stopped before its repair stage. The grid was tried with the M5
+  straps 5.4 um apart, and the global route then overflowed 41,945 edges in the north-west corner
+  (92 at 2.7 um), for a reason not found (r42).
 - Timing. The switch meets setup and hold at every corner with the repair stage on the routed
-  database (r46, r49, r52). The slice's route of r52, read on its extraction by a scratch script
-  and not yet by sign-off, misses setup by 9.2 ps at SS on 8 endpoints and meets hold (+1.5 ps at
-  FF), with 130 pins over the slew limit at SS (worst a write load gate's enable at 565.2 ps) on nets
-  that the global-route stage had held 40% below the limit on its estimates (the worst three read
-  2.9 to 3.2 times lower on the wire estimates than on the extraction), and 15 register clock
-  pins over 65 ps of slew at SS. The repair stage is to mend these on the routed database; its own
-  timing of the nets that it changes is ideal until they are routed, which is where the misses of its
-  r50 and r51 routes came from (setup -202.4 and -447.8 ps behind buffers along long wires, which it
-  no longer adds, and hold -12.4 and -43.4 ps at FF below clock feeds that it had edited, which it
-  now holds to 50 ps).
-- Top. Its LVS finds one VDD-to-VSS short, not yet placed; the slice's own stream shorts VDD to VSS,
-  and the top's trace reads through the partitions' metal. Flat timing misses hold by 163.5 ps at
+  database (r46 to r53). The slice's route of r53 misses setup by 9.2 ps at SS on 8 endpoints and
+  meets hold, with 130 pins over the slew limit at SS, before its repair stage (sign-off's slack and
+  electrical checks). The slew misses lie on 21 nets of 27 to 113 um whose extracted slew is 2.0 to
+  5.6 times the placement estimate (a scratch extraction of r53's route; the worst a write load
+  gate's enable at 565.2 ps, an AND3x1 driving one load about 60 um away), so the 40% margin that
+  the repairs before routing keep on the estimates does not hold them; on the switch's final
+  database the same comparison reads at most 2.85 times. The repair stage is to mend these on the
+  routed database by resizing; the structural mend, an estimate nearer the extraction on long nets
+  or a wire-length limit before routing, has not been tried. The repair stage's own timing of the
+  nets that it changes is ideal until they are routed, which is where the misses of its r50 and r51
+  routes came from (setup -202.4 and -447.8 ps behind buffers along long wires, which it no longer
+  adds, and hold -12.4 and -43.4 ps at FF below clock feeds that it had edited, which it now holds
+  to 50 ps).
+- Top. Its LVS found one VDD-to-VSS short in r25, not placed; the top's trace reads through the
+  partitions' metal, and the slice's stream of that time shorted VDD to VSS, where r53's has no
+  short. Flat timing misses hold by 163.5 ps at
   the slices' inputs: the top's tree counts each partition at its view's insertion delay, and the
   slices' own registers spread over 344 ps of it (r25). Its routed setup miss (-171.8 ps, r25) lay on
   the scan pins' functional budget of 50 ps, which is gone, since no level checks setup at its scan
@@ -169,15 +193,12 @@ floorplan settings in CI.
   since. The tree builder reaches its far registers through long-wire repeaters on paths that leave
   the die's middle the other way first; the subtree balancing of r50 evens that out with 304 delay
   buffers on placement estimates, and has not met a routed top yet.
-- Clocks, slew and IR. Port registers lie up to 39.8 ps (switch, r49, which passes), 114.0 ps
-  (slice, r49) and 84.4 ps (top, r25) from the mean arrival against 47.05 ps. The slice's late ones
-  hung on leaf feeds that also clocked srams, whose clock pins are 25 fF each; since r52 each sram
-  clock pin of the slice has a buffer of its own (`sram_clock_buffer`), as on the switch. The
-  switch's regrouped leaves and clock gates on the register tree spread the slice's port registers
-  over 114 ps on placement estimates (r52), so the slice keeps the tree builder's leaves. No pin of
-  the switch (r49), 320 of the slice (r49) and 42 of the top (r25) break the slew limit at SS. The
-  static drop (switch 0.444%, r46; slice 0.523%, top 1.388%, r25) is within the limits' present
-  split of 1.0% for each partition and 1.5% for the top.
+- Clocks, slew and IR. Port registers lie within the window of 47.05 ps around the mean arrival on
+  the switch (39.8 ps, r49) and on the slice's route of r53, where each sram clock pin has a buffer
+  of its own (`sram_clock_buffer`), and up to 84.4 ps from it on the top (r25). Nine register clock
+  pins of the slice read up to 70.9 ps of slew at TT against 60 ps (r53), and 42 pins of the top
+  break the slew limit at SS (r25). The static drop (switch 0.444%, r46; slice 0.523%, top 1.388%,
+  r25) is within the limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
   state, and the kit's scan flop has only an inverted output, which puts an inverter behind every
@@ -211,8 +232,8 @@ floorplan settings in CI.
   has run only in the change's earlier form (5.13% by the size check) on a copy of the slice's
   global-route database of r30, before any slice was routed: 4,262 cells added (4.76% of 89,603),
   outline, pins and macros unchanged, setup -169.5 ps and hold -71.6 ps on global-route parasitics.
-  The present form's ECO, its detailed route, stream, views and sign-off have not run on the routed
-  slice of r49, and neither have flat timing, the target checks and the scan shift of the changed
+  The present form's ECO, its detailed route, stream, views and sign-off have not run on a routed
+  slice, and neither have flat timing, the target checks and the scan shift of the changed
   design, which fail while the changed slice has no final database (signoff/pending). The four-state run passes on the patched RTL
   (f07).
 - scripts/xprop/xprop_tb.sv keeps a configuration send task of its own beside the bench's, and
