@@ -34,21 +34,22 @@ limit, its port registers within 39.8 ps of the mean and a static drop of 0.444%
 constraints of both modes were written from that final database and read back in a plain session
 with the same constraints and slack (r53).
 
-`demux_slice` was built again from synthesis in r53 (commit 57c11e9) with r52's figures to the
-unit. Each of its sram clock pins has a buffer of its own at the tree stage, as the switch's do, and
-its repairs before routing keep margins: slew 40% below the limit at placement, after the tree and
-on global-route parasitics, setup 30 ps above zero after the tree and on global-route parasitics,
-and hold 10 ps there. After the tree stage, on placement parasitics, its port registers lie from
-22.9 ps ahead of the register mean to 23.5 ps after it (read in r52), and its global-route stage
-ends at setup +17.6 ps and hold +9.6 ps with 91 overflowed edges. Its detailed route leaves no violation after 19 rounds (2 h 13 min at 12 threads). Its final
-database of r53 was made with the repair stage skipped, and sign-off's layout and timing checks
-(`signoff run --only`, not a whole run) judged it: routing, lvs, drc, grid, placement, macros,
-equiv, structure, parasitics and corners pass, and the port registers lie within the clocks
-check's window. Hold is met at every corner (+1.5 ps at FF); setup misses by 9.2 ps at SS on 8
-endpoints; 130 pins at SS (74 at TT, 56 at FF) are over the slew limit, on nets whose extracted
-slew is 2.0 to 5.6 times the placement estimate that the repairs before routing held 40% under the
-limit; and 9 register clock pins read up to 70.9 ps of slew at TT against 60 ps. The repair stage,
-which mends such misses on the extraction, has not run on this route.
+`demux_slice` was built again from synthesis in r53 (commit 57c11e9) with r52's figures to the unit.
+Each of its sram clock pins has a buffer of its own at the tree stage, as the switch's do, and its
+repairs before routing keep margins: slew 40% below the limit at placement, after the tree and on
+global-route parasitics, setup 30 ps above zero after the tree and on global-route parasitics, and
+hold 10 ps there. After the tree stage, on placement parasitics, its port registers lie from 22.9 ps
+ahead of the register mean to 23.5 ps after it (read in r52), and its global-route stage ends at
+setup +17.6 ps and hold +9.6 ps with 91 overflowed edges. Its detailed route leaves no violation
+after 19 rounds (2 h 13 min at 12 threads). Its final database of r53 was made with the repair stage
+skipped, and sign-off's layout and timing checks (`signoff run --only`, not a whole run) judged it:
+routing, lvs, drc, grid, placement, macros, equiv, structure, parasitics and corners pass, and the
+port registers lie within the clocks check's window. Hold is met at every corner (+1.5 ps at FF);
+setup misses by 9.2 ps at SS on 8 endpoints; 130 pins at SS (74 at TT, 56 at FF) are over the slew
+limit, on nets whose extracted slew is 2.0 to 5.6 times the placement estimate that the repairs
+before routing held 40% under the limit; and 9 register clock pins read up to 70.9 ps of slew at TT
+against 60 ps. The repair stage, which mends such misses on the extraction, has not run on this
+route.
 
 The repair stage on a routed database moves late egress leaves to the net ahead of their feeds,
 strengthens slow leaf buffers, takes cells on failing paths to SLVT, resizes slow drivers and adds
@@ -92,8 +93,8 @@ The last finished layout of each level, and what it lacks:
   nor the alarm history is in any layout.
 - `dmx_top`: r47, commit 491fb9a, with the top's reset distribution, on the partitions of r46
   (whose slice route had left 629 violations); routed without a violation and not judged by
-  sign-off, whose last run on a top (r25, commit
-  e65ebef) holds neither the reset distribution nor the FIFO clear.
+  sign-off, whose last run on a top (r25, commit e65ebef) holds neither the reset distribution nor
+  the FIFO clear.
 - Flat timing last ran on r25's layouts, and no layout of the changed design exists, so the changed
   design's flat timing, targets and scan shift have not run (signoff/pending).
 What is open is listed under "Open items" below and in signoff/pending.
