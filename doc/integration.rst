@@ -240,14 +240,15 @@ longest chain needs.
 
 The late change is not signed off. Its ECO has run only on a copy of the slice's global-route
 database of run r30, as far as placement, repair and a global route of the whole slice (run r35);
-the slice has been routed since (runs r49, r52, r53), but none has passed sign-off, and the ECO
-has not run on one. The ECO of r35 added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the outline,
-every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of setup and
--71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and sign-off at either
-level have not run, and neither have flat timing, the target checks or the scan shift of the changed
-design, whose targets fail while the changed levels' databases and sign-off runs are missing. The
-four-state run on the patched RTL passes, with no control output unknown in 1,478 cycles (run f07). That run took the change's earlier form, which added 5.13% to the slice's cells
-by the size check. The present form adds 4.98% by the size check, within the limit of 5% by 11
+the slice has been routed since (runs r49, r52, r53), but none has passed sign-off, and the ECO has
+not run on one. The ECO of r35 added 4,262 cells, 4.76% of the frozen slice's 89,603, kept the
+outline, every pin and every macro in place by ``scripts/check_unchanged.py``, and left -169.5 ps of
+setup and -71.6 ps of hold on global-route parasitics. Its detailed route, stream, views and
+sign-off at either level have not run, and neither have flat timing, the target checks or the scan
+shift of the changed design, whose targets fail while the changed levels' databases and sign-off
+runs are missing. The four-state run on the patched RTL passes, with no control output unknown in
+1,478 cycles (run f07). That run took the change's earlier form, which added 5.13% to the slice's
+cells by the size check. The present form adds 4.98% by the size check, within the limit of 5% by 11
 cells (specification, section Late change), and its ECO has not run.
 
 Estimates and open items
