@@ -117,5 +117,14 @@ error of its own and was not run again.
 
 ``make picture-routed-demux_slice`` drew doc/images/demux_slice_routed.png from this final stream.
 
-A whole ``signoff run signoff/demux_slice.toml -j 14 --record`` was started on the same database
-once the pending rows above were brought to this route.
+With the pending rows brought to this route, a whole ``signoff run signoff/demux_slice.toml -j 14
+--record`` on the same database ended in 32 minutes with
+
+::
+
+    SIGNOFF OPEN demux_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its slack, clocks and electrical items read as above; lvs, drc and routing pass, as do the
+function checks (design, bench, coverage, mutants, gatesim), size (78,805 cells), rtl, equiv,
+crossings, power (162.32 mW) and IR (VDD 0.234%, VSS 0.224%, against 1%). The figures it wrote to
+runs/signoff.csv replace those of r46's run (setup -45.6 ps, hold -36.6 ps).

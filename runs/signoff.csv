@@ -5,18 +5,18 @@ demux_slice,bench_switch_words_per_cycle,4
 demux_slice,bench_valid_words_per_cycle,3.7992
 demux_slice,bench_window_end_ns,78479
 demux_slice,bench_window_start_ns,73958
-demux_slice,cell_area_um2,15249.7
+demux_slice,cell_area_um2,15539.8
 demux_slice,core_area_um2,34338.8
 demux_slice,die_area_um2,35178.6
 demux_slice,excepted_endpoints,16
 demux_slice,exceptions,4
-demux_slice,hold_slack_ns,-0.036552
+demux_slice,hold_slack_ns,0.001537
 demux_slice,period_ns,0.941
-demux_slice,power_mw,161.863
-demux_slice,setup_slack_ns,-0.045647
+demux_slice,power_mw,162.32
+demux_slice,setup_slack_ns,-0.009181
 demux_slice,synth_cells,78805
 demux_slice,timed_endpoints,82392
-demux_slice,wire_length_um,1.1335e+06
+demux_slice,wire_length_um,1.1361e+06
 dmx_top,bench_cycles,89555
 dmx_top,bench_ingress_words_per_cycle,1
 dmx_top,bench_switch_words_per_cycle,4

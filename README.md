@@ -42,14 +42,14 @@ hold 10 ps there. After the tree stage, on placement parasitics, its port regist
 ahead of the register mean to 23.5 ps after it (read in r52), and its global-route stage ends at
 setup +17.6 ps and hold +9.6 ps with 91 overflowed edges. Its detailed route leaves no violation
 after 19 rounds (2 h 13 min at 12 threads). Its final database of r53 was made with the repair stage
-skipped, and sign-off's layout and timing checks (`signoff run --only`, not a whole run) judged it:
-routing, lvs, drc, grid, placement, macros, equiv, structure, parasitics and corners pass, and the
-port registers lie within the clocks check's window. Hold is met at every corner (+1.5 ps at FF);
-setup misses by 9.2 ps at SS on 8 endpoints; 130 pins at SS (74 at TT, 56 at FF) are over the slew
-limit, on nets whose extracted slew is 2.0 to 5.6 times the placement estimate that the repairs
-before routing held 40% under the limit; and 9 register clock pins read up to 70.9 ps of slew at TT
-against 60 ps. The repair stage, which mends such misses on the extraction, has not run on this
-route.
+skipped, and its whole `signoff run` ends SIGNOFF OPEN with 25 checks passed, routing, lvs, drc,
+rtl, gatesim, mutants, power (162.3 mW) and IR (0.234%) among them, and slack, clocks and electrical
+open; the port registers lie within the clocks check's window. Hold is met at every corner (+1.5 ps
+at FF); setup misses by 9.2 ps at SS on 8 endpoints; 130 pins at SS (74 at TT, 56 at FF) are over
+the slew limit, on nets whose extracted slew is 2.0 to 5.6 times the placement estimate that the
+repairs before routing held 40% under the limit; and 9 register clock pins read up to 70.9 ps of
+slew at TT against 60 ps. The repair stage, which mends such misses on the extraction, has not run
+on this route.
 
 The repair stage on a routed database moves late egress leaves to the net ahead of their feeds,
 strengthens slow leaf buffers, takes cells on failing paths to SLVT, resizes slow drivers and adds
@@ -88,9 +88,9 @@ The last finished layout of each level, and what it lacks:
 - `slot_switch`: r53, commit 57c11e9, signed off; none of the changes above alters the switch, and
   its hand-off constraints are written from it.
 - `demux_slice`: r53, commit 57c11e9, with the FIFO clear; routed without a violation, its repair
-  stage skipped, judged by sign-off's layout and timing checks only (above). It lacks the repair
-  stage's mends, a whole sign-off run and the late change's ECO, so neither the nested alarm index
-  nor the alarm history is in any layout.
+  stage skipped, its whole sign-off run open on slack, clocks and electrical (above). It lacks the
+  repair stage's mends and the late change's ECO, so neither the nested alarm index nor the alarm
+  history is in any layout.
 - `dmx_top`: r47, commit 491fb9a, with the top's reset distribution, on the partitions of r46
   (whose slice route had left 629 violations); routed without a violation and not judged by
   sign-off, whose last run on a top (r25, commit e65ebef) holds neither the reset distribution nor
@@ -115,15 +115,15 @@ placement or global-route estimates.
 | placed setup slack, `dmx_top` | no worse than -47 ps | +5.5 ps, on the slice's views of r25 | r25 | e65ebef |
 | routed setup and hold, `dmx_top` (sign-off) | met in both modes at every corner | func SS setup -171.8 ps (2 endpoints, a scan input's functional budget), hold -97.9 ps at SS (87 endpoints) and -61.5 ps at FF, removal -71.1 ps in shift, missed; static drop 1.388% passes against 2.0%, and against 1.5% now (3.10% and 3.75% in r21) | r25 | e65ebef |
 | setup and hold after the clock tree, `demux_slice` | met | +1.3 ps setup and +2.7 ps hold after 5,244 hold buffers, with a buffer at each sram clock pin and a setup margin of 30 ps (r52); -4.0 ps setup, missed, and +1.5 ps hold after 3,139 hold buffers (r20); -3.6 ps and -31.0 ps in r18, against -142.1 ps, -58.2 ps and 14,181 hold buffers with the old tree stage on the same placement | r52, r20, r18 | 5b6c6d1, 4478823, f7581fe |
-| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | on the route of r53 without its repair stage, by sign-off's slack check in a run of its layout and timing checks: func SS setup -9.2 ps (8 of 41,039 endpoints), missed; hold met at every corner (+1.5 ps at FF); r49's whole run, on a route with 2 violations and without the repair stage: -62.5 ps (109 endpoints) and -6.0 ps at FF; the repair stage's routes of r50 and r51, kept aside: -202.4 and -447.8 ps, -12.4 and -43.4 ps at FF (their own extraction) | r53, r51, r50, r49 | 57c11e9, 622cd29, 479ff23, 0dd5b24 |
+| routed setup and hold, `demux_slice` (sign-off) | met in both modes at every corner | on the route of r53 without its repair stage, by its whole sign-off run: func SS setup -9.2 ps (8 of 41,039 endpoints), missed; hold met at every corner (+1.5 ps at FF); r49's whole run, on a route with 2 violations and without the repair stage: -62.5 ps (109 endpoints) and -6.0 ps at FF; the repair stage's routes of r50 and r51, kept aside: -202.4 and -447.8 ps, -12.4 and -43.4 ps at FF (their own extraction) | r53, r51, r50, r49 | 57c11e9, 622cd29, 479ff23, 0dd5b24 |
 | setup and hold after the clock tree, `slot_switch` | met | -55.9 ps setup, -3.3 ps hold, missed; 2,280 hold buffers (3,853 with the old tree stage); -259.7 ps setup on global-route parasitics | r18 | 1e83ec1 |
 | routed setup and hold, `slot_switch` (sign-off) | met in both modes at every corner | met: setup +16.3 ps at SS, hold +4.0 ps at FF, after the repair stage on the routed database (r53, built again from synthesis, as r52, r49 and r46); before it, setup +20.3 ps and hold -12.6 ps at FF (r53, by the repair stage's own extraction) | r53, r52, r49, r46 | 57c11e9, 5b6c6d1, 0dd5b24, 7fe589c |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proved | proved at all three levels in r25; in r26 the slice's equiv passes and its rtl check fails on 38 registers of the egress reader, whose code array synthesis had taken for a memory; with arrays elaborated as flops both pass on the slice's floorplan netlist (r31) | r31, r26, r25 | fdb612c, 98fd0fb, e65ebef |
 | gate-level simulation (sign-off gatesim) | every run passes | every run passes at all three levels | r25 | e65ebef |
-| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 28 checks passed with the lock (r53, built again from synthesis, as r52 and r49); the slice's last whole run, on r49's route, did not end when recorded (19 of 23 ended checks passing, lvs, slack, clocks and electrical open); its layout and timing checks alone on r53's route without the repair stage: routing, lvs and drc pass, slack, clocks and electrical open (not a whole run) | r53, r49 | 57c11e9, 0dd5b24 |
+| whole sign-off run, partitions | SIGNOFF PASS | PASS at the switch, 28 checks passed with the lock (r53, built again from synthesis, as r52 and r49); OPEN at the slice, 25 passed with the lock, slack, clocks and electrical open, on r53's route without its repair stage (r53; r49's run, on a route with 2 violations, had lvs open as well) | r53, r49 | 57c11e9, 0dd5b24 |
 | whole sign-off run, `dmx_top` | SIGNOFF PASS | FAIL, 23 checks passed (IR at 1.388% against 2.0%, 1.5% now, routing, mutants among them), failed on DRC (10,560 markers) and LVS (one VDD-to-VSS short), with slack, clocks, electrical and levels open | r25 | e65ebef |
-| power at the workload | recorded | slice 157.24 mW (r25), switch 123.93 mW (r49, at the bench's present workload; 118.98 mW in r46) (runs/signoff.csv) | r49, r25 | 0dd5b24, e65ebef |
-| static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.320%, VSS 0.523% (r25); switch 0.444% (r46; 0.408% in r34, VSS 0.970% in r25), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r46, r25 | 7fe589c, e65ebef |
+| power at the workload | recorded | slice 162.32 mW (r53), switch 123.93 mW (r53, as r49, at the bench's present workload) (runs/signoff.csv) | r53 | 57c11e9 |
+| static IR drop, partitions | at most 1.0% (0.5% until the limits changed after r26) | slice VDD 0.234%, VSS 0.224% (r53); switch 0.444% (r46; 0.408% in r34), within 1.0% (1.80% and 1.44% on the grid before commit 35c2b95, r15, r19) | r53, r46 | 57c11e9, 7fe589c |
 | clock tree, `dmx_top` | balanced with the partitions | slices' pin and own insertion delay 654.7 to 672.6 ps against a register mean of 647.0 ps at SS; 9,157 hold buffers, hold -22.6 ps and setup +13.5 ps after the tree, -48.6 ps and -0.4 ps on global-route parasitics; flat, the slices' registers lie about 320 ps after the top's | r25 | e65ebef |
 | register clock latency at SS (p10 to p90, max) | ports within 47 ps of the mean | slice 382 to 407 ps, 425 ps (trial); switch 405 to 439 ps, 546 ps (trial) | r08 | 8cea900 |
 | setup and hold on global-route parasitics, `demux_slice` | setup within about -50 ps before detailed routing | +17.6 ps setup and +9.6 ps hold after the route stage's repair with a slew margin of 40%, a setup margin of 30 ps and a hold margin of 10 ps (r53, as r52); +0.1 ps setup, TNS 0, hold -6.2 ps without margins (r49); +0.1 ps setup, TNS 0, hold -8.5 ps (one endpoint) after the route stage's repair; -68.8 ps, -3,540.5 ps and -27.7 ps before it, with 609 pins over the slew limit (r37); -192.3 ps with the bank block packed (r30) | r53, r52, r49, r37, r30 | 57c11e9, 5b6c6d1, 0dd5b24, 49e7a32 |
@@ -198,8 +198,8 @@ floorplan settings in CI.
   the switch (39.8 ps, r49) and on the slice's route of r53, where each sram clock pin has a buffer
   of its own (`sram_clock_buffer`), and up to 84.4 ps from it on the top (r25). Nine register clock
   pins of the slice read up to 70.9 ps of slew at TT against 60 ps (r53), and 42 pins of the top
-  break the slew limit at SS (r25). The static drop (switch 0.444%, r46; slice 0.523%, top 1.388%,
-  r25) is within the limits' present split of 1.0% for each partition and 1.5% for the top.
+  break the slew limit at SS (r25). The static drop (switch 0.444%, r46; slice 0.234%, r53; top
+  1.388%, r25) is within the limits' present split of 1.0% for each partition and 1.5% for the top.
 - Size of the RTL. The slice is 71,873 cells by the size check, within its bar of 72,000 but 1.5
   times the limits' figure of 48,000 (r30), which is not met. Its 19,446 registers are required
   state, and the kit's scan flop has only an inverted output, which puts an inverter behind every
