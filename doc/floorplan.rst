@@ -323,7 +323,8 @@ Global placement pads every cell by one site on both sides. The slice also keeps
 sides of each AO222x2 in every detailed placement (``placement_padding``): these seven-pin cells of
 the bank writer's byte-select muxes carried 342 of the 629 violations that its detailed route left
 while they abutted (r46). With the padding the route of 25 rounds leaves 2 (r49), but the middle
-rounds' violations lie in the same region as before: 840 after round 7 against 854 without it.
+rounds' violations lie in the same region as before: 840 after round 7 against 854 without it. With
+the SRAM clock buffers and the repair margins the route leaves none after 19 rounds (r52, r53).
 
 Global routing uses a capacity adjustment of 0.15 on every routing layer and 15 extra rounds for
 overflow; what is left passes to detailed routing. The slice repairs slew, setup and hold on
