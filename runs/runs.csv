@@ -250,3 +250,4 @@ r53,demux_slice,detailed route,,,,,0,,12 threads in 2 h 12 min 43 s at a peak of
 r53,demux_slice,layout and timing checks (repair stage skipped),-9.2,-28.8,1.5,,0,,signoff run --only placement macros grid routing lvs drc parasitics corners slack clocks electrical equiv structure: routing lvs drc pass every own item (their r49 pending rows removed); slack open on 8 setup endpoints at SS; electrical 130 slew pins at SS 74 at TT 56 at FF; clocks 9 register clock pins up to 70.9 ps at TT; not a whole run
 r53,demux_slice,slew on estimates against extraction,,,,,,,scratch script on 5_route.odb at SS: extraction over placement estimate 1.21 median and 6.13 at most over 41335 pins; the 128 pins over 320 ps lie on 21 nets of 27 to 113 um at 2.03 to 5.58 times; switch final database 1.14 median and 2.85 at most
 r53,demux_slice,signoff (repair stage skipped),-9.2,-28.8,1.5,,0,35178.6,whole run on r53's route with the pending rows brought to it: SIGNOFF OPEN with 25 passed and the lock; slack clocks electrical open with the figures of the --only run; IR VDD 0.234% VSS 0.224%; 162.32 mW; 32 min at -j 14
+ci29,all,continuous integration,,,,,,,"clean clone of c5526b4 with an empty home, the machine otherwise idle: 10 of 10 steps in 14.5 min"
