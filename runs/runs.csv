@@ -251,3 +251,4 @@ r53,demux_slice,layout and timing checks (repair stage skipped),-9.2,-28.8,1.5,,
 r53,demux_slice,slew on estimates against extraction,,,,,,,scratch script on 5_route.odb at SS: extraction over placement estimate 1.21 median and 6.13 at most over 41335 pins; the 128 pins over 320 ps lie on 21 nets of 27 to 113 um at 2.03 to 5.58 times; switch final database 1.14 median and 2.85 at most
 r53,demux_slice,signoff (repair stage skipped),-9.2,-28.8,1.5,,0,35178.6,whole run on r53's route with the pending rows brought to it: SIGNOFF OPEN with 25 passed and the lock; slack clocks electrical open with the figures of the --only run; IR VDD 0.234% VSS 0.224%; 162.32 mW; 32 min at -j 14
 ci29,all,continuous integration,,,,,,,"clean clone of c5526b4 with an empty home, the machine otherwise idle: 10 of 10 steps in 14.5 min"
+ci30,all,continuous integration,,,,,,,"clean clone of 8e9a8ab with the top's lvs row of signoff/pending mended, an empty home: 10 of 10 steps in 14.2 min"
